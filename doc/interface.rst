@@ -1,0 +1,275 @@
+Interface
+=========
+
+TL1 is the texture L1 cache of one streaming multiprocessor. The address
+unit sends it one request a cycle, each naming up to four 128-byte lines and
+up to 32 texels (lanes) in them. TL1 returns the texels to the filter in
+beats of up to 32 lanes, fetches missing 32-byte sectors from L2, and
+forwards the requested texels of a returning sector while it writes the
+sector into its banks. This chapter gives what is seen at the ports and
+registers. Every rule here holds in both revisions unless its row says
+otherwise.
+
+Ports
+-----
+
+All ports are sampled and driven on the rising edge of ``clk`` except the
+AXI4-Lite port, which is on ``clk_axi``. A valid/ready transfer happens in a
+cycle in which both are high. A credit is a pulse one cycle long.
+
+======================  ===  =====  ==========================================
+Port                    Dir  Width  Meaning
+======================  ===  =====  ==========================================
+``clk``                 in   1      core clock, 847 ps
+``rst_n``               in   1      core reset, active low, synchronous
+``clk_axi_phase``       in   1      phase of the divide-by-two AXI clock
+``test_mode``           in   1      0 in functional operation
+``scan_en``             in   1      scan shift enable
+``scan_in``             in   60     scan chain inputs
+``scan_out``            out  60     scan chain outputs
+``req_valid``           in   1      request offered
+``req_ready``           out  1      request accepted
+``req_line_addr``       in   156    four 39-bit line addresses (byte address
+                                    bits [45:7]), line 0 in bits [38:0]
+``req_line_valid``      in   4      valid lines
+``req_lane_valid``      in   32     valid lanes
+``req_lane_line``       in   64     line of each lane, 2 bits per lane
+``req_lane_word``       in   160    32-bit word of the line for each lane,
+                                    5 bits per lane
+``req_policy``          in   2      L2 allocation hint, repeated on every
+                                    miss of the request
+``tex_valid``           out  1      a texel beat
+``tex_data``            out  1024   32 bits per lane, lane 0 in bits [31:0]
+``tex_mask``            out  32     lanes carried by the beat
+``tex_last``            out  1      last beat of a request
+``tex_credit``          in   1      one beat buffer freed in the filter
+``miss_valid``          out  1      sector miss offered
+``miss_ready``          in   1      miss accepted by L2
+``miss_addr``           out  41     sector address (byte address bits [45:5])
+``miss_id``             out  5      fill-table entry of the miss
+``miss_policy``         out  2      ``req_policy`` of the request
+``fill_valid``          in   1      a fill sector
+``fill_id``             in   5      ``miss_id`` of the miss it answers
+``fill_data``           in   256    the sector, byte 0 in bits [7:0]
+``fill_credit``         out  1      one landing-queue entry freed
+``s_axi_aresetn``       in   1      AXI reset, active low, synchronous to
+                                    ``clk_axi``
+``s_axi_awvalid``       in   1      write address channel
+``s_axi_awready``       out  1
+``s_axi_awaddr``        in   12
+``s_axi_wvalid``        in   1      write data channel
+``s_axi_wready``        out  1
+``s_axi_wdata``         in   32
+``s_axi_wstrb``         in   4
+``s_axi_bvalid``        out  1      write response channel
+``s_axi_bready``        in   1
+``s_axi_bresp``         out  2
+``s_axi_arvalid``       in   1      read address channel
+``s_axi_arready``       out  1
+``s_axi_araddr``        in   12
+``s_axi_rvalid``        out  1      read data channel
+``s_axi_rready``        in   1
+``s_axi_rdata``         out  32
+``s_axi_rresp``         out  2
+======================  ===  =====  ==========================================
+
+Requests
+--------
+
+A lane whose ``req_lane_valid`` bit is set and whose line is valid is a
+requested lane. Its texel is the little-endian 32-bit word at byte address
+``{line_addr, word, 2'b00}``. A lane that names a line whose
+``req_line_valid`` bit is clear is ignored. Two valid lines of one request
+may carry the same address. Every valid line is looked up, and a missing
+line is allocated even if no lane uses it. Only sectors that hold a
+requested lane are fetched.
+
+Each request returns one or more beats. Every requested lane is carried by
+exactly one beat of its request, and no other lane is. The last beat has
+``tex_last`` set. A request with no requested lane returns a single beat
+with ``tex_mask`` zero. Data bits of lanes outside ``tex_mask`` are zero.
+How the lanes are split over beats, and the order of the beats within a
+request, are free. Requests return in the order they were accepted, and
+every beat of one request leaves before any beat of the next.
+
+A request whose lanes all hit, whose lines lie in different bank partitions
+(line address bits [1:0] differ) or need different banks, returns in one
+beat. Lanes of one line that fall in the same 16-byte bank word never
+conflict.
+
+Throughput and latency
+----------------------
+
+With conflict-free hits and enough texel credits, TL1 accepts one request
+and returns 32 texels every cycle. Fills are accepted at one sector a cycle.
+
+Latency counts from the cycle in which a request or a sector is accepted
+(cycle 0) to the cycle in which its beat is on ``tex_*``.
+
+=====================================================  ==========  =========
+Case                                                   Design      Limit
+=====================================================  ==========  =========
+hit, empty FIFO, no bank conflict                      13 cycles   14 cycles
+forwarded texel, the FIFO head waiting for the sector  8 cycles    8 cycles
+=====================================================  ==========  =========
+
+The forward latency holds when the texel credit count is not zero. A
+sector that arrives before its request reaches the head of the FIFO is read
+later from its landing-queue entry or from the banks.
+
+Credits
+-------
+
+The filter grants texel credits. TL1 sends a beat only while it holds a
+credit, spends one per beat, and counts up to 63. The filter must grant at
+least 12 credits to sustain one beat a cycle when it returns each credit
+within three cycles of the beat that freed it; the credit round trip inside
+TL1 is nine cycles.
+
+TL1 grants fill credits. After ``rst_n`` rises it sends exactly eight
+``fill_credit`` pulses, and then one for every sector that leaves the
+landing queue and for every dropped fill. L2 may send a fill only while it
+holds a credit.
+
+After ``rst_n`` rises (cycle 1 is the first cycle in which ``rst_n`` is
+sampled high), every credit counter of TL1 is out of reset by cycle 4. The
+filter must send no ``tex_credit`` pulse before cycle 8, and TL1 sends no
+``fill_credit`` pulse before cycle 16, by which time the L2 interface must
+be counting.
+
+Misses and fills
+----------------
+
+TL1 sends one miss for each requested sector that is absent. A request that
+finds its sector already missed and not yet written sends no second miss.
+``miss_id`` names one of 32 fill-table entries, which stays in use until the
+sector has been written to both of its banks. Fills arrive in any order.
+
+A fill whose ``fill_id`` does not name an entry whose miss was sent and
+whose fill has not yet arrived is dropped. It returns its credit and
+increments the dropped-fill count in ``STATUS``.
+
+``rst_n`` resets the L2 interface together with TL1, and cancels every miss
+that L2 accepted before it. No fill for such a miss may arrive after
+``rst_n`` falls. A fill that arrives while TL1 is in reset is ignored and
+returns no credit.
+
+Resets
+------
+
+Both resets are synchronous and active low. ``clk_axi`` runs through every
+reset.
+
+==================  =================  =======================================
+Reset               Minimum length     What it clears
+==================  =================  =======================================
+``rst_n``           16 ``clk`` cycles  every register on ``clk``: the request
+                                       and lookup pipeline, the FIFO, the
+                                       fill table, the landing queue, the
+                                       write buffers, all line and sector
+                                       state, the credit counts, the control
+                                       register and the event counters
+``s_axi_aresetn``   4 ``clk_axi``      the AXI slave's channel state:
+                    cycles             pending addresses, data and responses
+==================  =================  =======================================
+
+While ``rst_n`` is low, and for three cycles after it rises, ``req_ready``,
+``tex_valid``, ``miss_valid`` and ``fill_credit`` are low and
+``fill_valid`` and ``tex_credit`` are ignored. The cache contents are lost:
+every line is invalid after a reset. While either reset is low the AXI port
+accepts no address or data (``s_axi_awready``, ``s_axi_wready`` and
+``s_axi_arready`` low). A transfer accepted before ``rst_n`` fell completes
+on the AXI side.
+
+A reset of ``s_axi_aresetn`` alone leaves the cache and counters as they
+are. A control write that was accepted on both channels before it takes
+effect whole. One that was not is lost.
+
+The AXI clock
+-------------
+
+``clk_axi`` is ``clk`` divided by two. TL1 registers ``clk_axi_phase`` on
+every rising edge of ``clk`` and uses the register's output as
+``clk_axi``, so ``clk_axi`` rises at the ``clk`` edge that ends a cycle in
+which ``clk_axi_phase`` was high. The cluster drives ``clk_axi_phase`` high
+and low in alternate cycles, and the AXI master outside derives its clock
+from the same phase. In scan shift (``test_mode`` high) ``clk_axi`` is
+``clk``.
+
+Registers
+---------
+
+The register block is an AXI4-Lite slave with 12-bit addresses and 32-bit
+data. It accepts one write and one read at a time. A write needs both its
+address and its data, in either order. Byte strobes apply to ``CONTROL``. An
+address not in the table below returns ``SLVERR`` (2'b10) and reads zero.
+All other responses are ``OKAY``.
+
+=======  ===========  ======  ===============================================
+Offset   Name         Access  Contents
+=======  ===========  ======  ===============================================
+0x000    ``ID``       RO      0x544C_0008 in the base revision and
+                              0x544C_0108 in the final one (bits [7:0] are
+                              ``BANKS``)
+0x004    ``CONTROL``  WO      bit 0: invalidate all; bit 1: clear the event
+                              counters. Reads zero.
+0x008    ``STATUS``   RO      bit 0: idle; bit 1: invalidation pending;
+                              bits [15:8]: FIFO occupancy; bits [21:16]:
+                              fill-table entries in use; bits [31:24]:
+                              dropped fills, saturating at 255
+0x010    ``REQS``     RO      requests accepted
+0x014    ``HITS``     RO      requested sectors found present or pending
+0x018    ``MISSES``   RO      misses sent
+0x01C    ``FILLS``    RO      fills accepted and not dropped
+0x020    ``FWDS``     RO      lanes returned by forwarding
+0x024    ``PASSES``   RO      beats beyond the first of each request
+=======  ===========  ======  ===============================================
+
+Event counters are 32 bits and wrap. ``rst_n`` and a write of ``CONTROL``
+bit 1 clear them. The dropped-fill count is cleared the same way.
+
+``CONTROL`` bit 0 starts an invalidation. ``req_ready`` falls within four
+cycles of the write response, and stays low until every accepted request
+has returned its last beat and every fill-table entry is free. All lines
+are then invalid, and ``req_ready`` rises again. A request accepted before
+``req_ready`` fell is served from the contents before the invalidation. A
+second write of bit 0 while one is pending has no further effect.
+
+``STATUS`` idle is set when no request is in TL1 and no fill-table entry is
+in use.
+
+Where requests meet
+-------------------
+
+=============================================  ================================
+Case                                           Outcome
+=============================================  ================================
+Two requests for one line, the first missing   The second finds the sector
+                                               pending, sends no miss, and
+                                               returns the filled data after
+                                               the first.
+Two requests missing different lines of one    Each gets its own way. A request
+set, one cycle apart                           behind an allocation sees the
+                                               new tag.
+Four lines of one request missing in one set   Four different ways.
+Two valid lines of one request with the same   One way; both lines read it.
+address
+All ways of a set in use by requests in        The allocation waits until a way
+flight or with pending sectors                 is released.
+Two lines of one request needing one bank of   Served in separate beats, in a
+one partition                                  free order.
+A fill for a sector that the FIFO head needs   Its lanes are forwarded within
+                                               8 cycles; the sector is also
+                                               written.
+A fill for a sector that a later request       The sector is written, and the
+needs                                          request reads it from the
+                                               landing queue, the write buffer
+                                               or the banks.
+A read of a sector still in a write buffer     Base: the read waits until the
+                                               write retires. Final: the read
+                                               takes the buffer's data.
+Invalidation under traffic                     See ``CONTROL``; no accepted
+                                               request is lost or changed.
+A fill with an id that is not outstanding      Dropped and counted, credit
+                                               returned.
+=============================================  ================================

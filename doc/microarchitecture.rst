@@ -1,0 +1,305 @@
+Microarchitecture
+=================
+
+TL1 is built in three levels. The top ``tl1`` holds the request register,
+the bank scheduler, the fill port with its fill table and landing queue, the
+miss queue, the forward path, the lane merge, the register block, the clock
+wrapper and the reset tree. The tag partition ``tl1_tag`` (instance
+``u_tag``) holds the tag RAMs, the lookup and allocation pipeline, the
+sector state, the slot references, the fill-table allocator and the request
+FIFO. Four bank partitions ``tl1_bank`` (instances ``u_bank0`` to
+``u_bank3``) hold the data banks, the write buffers, the bank arbiter and
+the texel select.
+
+Every signal that crosses a partition edge is driven by a flip-flop on the
+sending side and captured by a flip-flop on the receiving side, with no
+logic between them other than buffering. Cycle numbers below count clock
+edges: "captured at edge N" means the register loads at the rising edge that
+ends cycle N.
+
+Sizes and packages
+------------------
+
+``tl1_pkg`` holds the size parameters. ``tl1_rev_pkg`` exists in two
+versions, one file per revision (``rtl/rev/base/tl1_rev_pkg.sv`` and
+``rtl/rev/final/tl1_rev_pkg.sv``), and holds ``REV_FINAL`` (0 or 1). The
+build picks the revision by the file it compiles, so no module is
+instantiated with a parameter override.
+
+============================  =====  ==========================================
+Constant                      Value  Meaning
+============================  =====  ==========================================
+``BANKS``                     8      banks per bank partition (4 supported)
+``WAYS``                      8      equal to ``BANKS``
+``SETS``                      128    sets
+``FILL_ENTRIES``              32     fill-table entries, ``fill_id`` width 5
+``FIFO_DEPTH``                128    request FIFO entries
+``HEAD_CREDITS``              8      top head queue entries
+``LANDING_DEPTH``             8      landing queue entries = fill credits
+``WB_DEPTH``                  2      write-buffer entries per bank
+``SCAN_CHAINS_TOP``           12     chains of the top's own flip-flops
+``SCAN_CHAINS_TAG``           16     chains of ``tl1_tag``
+``SCAN_CHAINS_BANK``          8      chains of each ``tl1_bank``
+``SCAN_CHAINS``               60     top ``scan_in``/``scan_out`` width
+============================  =====  ==========================================
+
+The top's ``scan_in[59:0]`` is split as bits [11:0] for the top's own
+chains, [27:12] for ``u_tag`` and [35:28], [43:36], [51:44], [59:52] for
+``u_bank0`` to ``u_bank3``. ``scan_out`` follows the same split. In the RTL
+every level's own ``scan_out`` bits are tied low. The chains are stitched
+after placement.
+
+Addressing
+----------
+
+A line address is 39 bits (byte address bits [45:7]). The set is line
+address bits [6:0] and the tag is bits [38:7]. The bank partition of a line
+is ``set[1:0]``. A slot is ``{set[6:0], way[2:0]}`` (10 bits). The row of a
+line in its partition's banks is ``{set[6:2], way[2:0]}`` (8 bits).
+
+A lane names a line of the request (``lane_line``, 2 bits) and a 32-bit
+word of that line (``lane_word``, 5 bits). Word ``w`` lies in bank
+``w[4:2]`` at byte offset ``4 * w[1:0]`` of the 128-bit bank word, and in
+sector ``w[4:3]``. Sector ``s`` therefore occupies banks ``2s`` and
+``2s+1``.
+
+With ``BANKS = 4`` there are four ways, bank word ``w[4:2]`` goes to bank
+``w[3:2]`` and the row is ``{set[6:2], way[1:0], w[4]}``. Sector ``s``
+occupies banks ``2*s[0]`` and ``2*s[0]+1`` at row low bit ``s[1]``.
+
+Pipeline of a hit
+-----------------
+
+======  ==================================================================
+Edge    Event
+======  ==================================================================
+0       request accepted at the north edge, captured in the top's request
+        register
+1       captured in ``u_tag``'s input register (``lk_*`` bus)
+2       tag RAM read of the four sets
+3       RAM data captured in the held-tag register
+4       compare, sector check and allocation decision registered
+5       FIFO write, or bypass into the FIFO output register (``hd_*`` bus)
+6       captured in the top's head queue
+7       pass computed from the head register and captured in the pass
+        register (``ps_*`` and ``gr_*`` buses)
+8       captured in the bank partition's input registers
+9       bank arbiter drives the macro enables, macro read
+10      first select stage
+11      second select stage, partition output register (``tx_*`` bus)
+12      lane merge register, which drives ``tex_*``
+======  ==================================================================
+
+The beat is on the port in the cycle after edge 12, which is cycle 13 of
+the request: a hit with an empty FIFO and no bank conflict returns in 13
+cycles, against the limit of 14.
+
+A forwarded sector is captured in the fill register at edge 0, its slot and
+sector are read from the fill table and its forward pass is captured in the
+pass register by edge 2 at the latest. The forward path then takes the same
+six edges as a read pass from the pass register, so the texels are on the
+port in cycle 8 of the sector, against the limit of 8.
+
+Tag partition
+-------------
+
+Lookup and allocation
+~~~~~~~~~~~~~~~~~~~~~
+
+The four copies of the tags each serve one line of the request. Each copy is
+four ``fakeram7_128x64`` macros addressed by the set, word ``i`` of the set
+holding ways ``2i`` and ``2i+1`` (low half way ``2i``). The macros are
+single-port, so a tag write occupies all sixteen and the lookup stages stall
+for that cycle.
+
+The held-tag registers of every request that has read the tag RAMs and not
+yet left the allocation stage are updated by each tag write to the same set.
+Hit results are recomputed from the held tags in the allocation stage, so a
+request behind an allocation, or a later line of the same request, sees the
+new tag. Two valid lines of one request with the same address therefore
+resolve to one slot. A per-slot line-valid bit qualifies every hit.
+
+The allocation stage handles all lines that hit, with all their needed
+sectors present or pending, in one cycle. Each missing line takes one tag
+write cycle (``lk_ready`` falls for it), and each absent needed sector one
+fill-table allocation cycle. The victim is the first way, from a rotating
+start, that has no live reference and no pending sector, preferring a way
+whose line-valid bit is clear.
+
+References
+~~~~~~~~~~
+
+A slot is referenced from the cycle in which a request leaves the
+allocation stage until the top reports the request done (``hd_done``). A
+request takes its references in the allocation stage, after its own
+allocations. A request still in the lookup stages holds none, and its held
+tags are corrected by every allocation ahead of it. A reference may be kept
+as a count or as the sequence number of the youngest request that took it,
+compared with the window of requests still in flight. Both give the rule
+that a slot named by a request in flight is never a victim.
+
+Sector state
+~~~~~~~~~~~~
+
+The tag partition keeps, for each of the 4,096 sectors, one of absent,
+pending (a fill-table entry exists) and valid. The finer states of a pending
+sector (outstanding, landed, buffered) are kept in the top's fill table,
+which the scheduler searches. States only move forward while a slot is
+referenced: absent to pending in the allocation stage, pending to valid on
+``fr_valid``. Allocation sets all four sectors of the new slot absent. An
+invalidation sets every sector absent and every line-valid bit clear.
+
+Bank partition
+--------------
+
+Each bank has a write buffer of two entries, each a row, 128 bits of data
+and the fill id. A write captured at edge N is in the write buffer from
+cycle N+1 and is visible to the row match of a pass captured at the same
+edge. The arbiter gives a bank to the pass when ``gr_read`` names it and
+otherwise retires the oldest write-buffer entry. A retired write is
+reported on ``rt_valid`` and ``rt_id`` two edges after the macro write.
+
+In the final revision a read whose row matches a write-buffer entry takes
+its data from the entry, aligned with the macro's read data. In the base
+revision the scheduler never reads a buffered sector.
+
+Partition interfaces
+--------------------
+
+Lookup bus, top to ``u_tag``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+================================  ===  ===========================================
+Signal                            Dir  Meaning
+================================  ===  ===========================================
+``lk_valid``                      in   a request is offered
+``lk_ready``                      out  ``u_tag`` accepts it; registered, so the
+                                       tag's input has a two-entry skid buffer
+``lk_line_addr[155:0]``           in   four 39-bit line addresses, line 0 lowest
+``lk_line_valid[3:0]``            in   valid lines
+``lk_lane_valid[31:0]``           in   valid lanes
+``lk_lane_line[63:0]``            in   2-bit line index per lane
+``lk_lane_word[159:0]``           in   5-bit word index per lane
+``lk_policy[1:0]``                in   L2 allocation hint
+================================  ===  ===========================================
+
+Head bus, ``u_tag`` to top
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+================================  ===  ===========================================
+Signal                            Dir  Meaning
+================================  ===  ===========================================
+``hd_valid``                      out  one FIFO entry is sent; at most one a cycle
+``hd_slot[39:0]``                 out  four slots ``{set, way}``, line 0 lowest
+``hd_line_valid[3:0]``            out  as requested
+``hd_lane_valid[31:0]``           out  as requested
+``hd_lane_line[63:0]``            out  as requested
+``hd_lane_word[159:0]``           out  as requested
+``hd_done``                       in   pulse: the oldest request sent has issued
+                                       its last pass; returns one of
+                                       ``HEAD_CREDITS`` credits and releases
+                                       the request's references
+================================  ===  ===========================================
+
+``u_tag`` holds ``HEAD_CREDITS`` credits after reset and sends an entry only
+with a credit.
+
+Fill-table buses
+~~~~~~~~~~~~~~~~
+
+================================  ===  ===========================================
+Signal                            Dir  Meaning
+================================  ===  ===========================================
+``fa_valid``                      out  ``u_tag`` allocated a fill-table entry
+``fa_id[4:0]``                    out  the entry
+``fa_slot[9:0]``                  out  its slot
+``fa_sector[1:0]``                out  its sector
+``fa_line_addr[38:0]``            out  line address, for the miss
+``fa_policy[1:0]``                out  the request's hint, for the miss
+``fr_valid``                      in   both bank writes of an entry have retired
+``fr_id[4:0]``                    in   the entry; ``u_tag`` marks the sector
+                                       valid and frees the entry
+================================  ===  ===========================================
+
+At most one allocation and one retirement a cycle. An allocation is sent no
+later than the head-bus transfer of the request that caused it, so the top's
+fill table always knows a pending sector before any head entry that needs
+it arrives. The top queues the miss (the miss queue has ``FILL_ENTRIES``
+entries and needs no back-pressure).
+
+Control and status, between top and ``u_tag``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+================================  ===  ===========================================
+Signal                            Dir  Meaning
+================================  ===  ===========================================
+``inv_valid``                     in   pulse: clear every line and sector; sent
+                                       only while ``tag_idle`` is high and
+                                       ``lk_valid`` is low
+``tag_idle``                      out  no request in the pipeline or FIFO, no
+                                       fill-table entry in use
+``fifo_count[7:0]``               out  requests in the FIFO and FIFO output
+                                       register, saturating at 255
+``fill_count[5:0]``               out  fill-table entries in use
+``ev_hit_sectors[4:0]``           out  needed sectors found present or pending
+                                       by the request leaving the allocation
+                                       stage this cycle
+================================  ===  ===========================================
+
+Pass bus, top to every ``tl1_bank``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The shared part goes to all four partitions on the same wires. The grant
+part has its own wires for each partition.
+
+================================  ===  ===========================================
+Signal                            Dir  Meaning
+================================  ===  ===========================================
+``ps_valid``                      in   a pass is issued this cycle (shared)
+``ps_lane_word[159:0]``           in   the head's word index per lane (shared)
+``ps_row[31:0]``                  in   the row of each of the four lines
+                                       (shared)
+``gr_read[7:0]``                  in   bank ``b`` is read in this pass
+``gr_line[23:0]``                 in   per bank ``{half, line[1:0]}``; half is 0
+                                       with ``BANKS = 8``
+``gr_lanes[31:0]``                in   lanes served by this partition
+================================  ===  ===========================================
+
+Write bus, top to every ``tl1_bank``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+================================  ===  ===========================================
+Signal                            Dir  Meaning
+================================  ===  ===========================================
+``wr_valid``                      in   a sector for this partition (own wire)
+``wr_sector[1:0]``                in   sector of the line (shared)
+``wr_row[7:0]``                   in   row of the line (shared)
+``wr_id[4:0]``                    in   fill-table entry (shared)
+``wr_data[255:0]``                in   sector data, word 0 lowest (shared)
+================================  ===  ===========================================
+
+The top sends a sector only when both of its banks have a free
+write-buffer entry, counted from the writes it sent and the retirements it
+saw.
+
+Retire and texel buses, every ``tl1_bank`` to top
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+================================  ===  ===========================================
+Signal                            Dir  Meaning
+================================  ===  ===========================================
+``rt_valid[7:0]``                 out  bank ``b`` retired one write
+``rt_id[39:0]``                   out  its fill id, 5 bits per bank
+``tx_mask[31:0]``                 out  lanes served by this partition
+``tx_data[1023:0]``               out  their texels, lane 0 lowest
+================================  ===  ===========================================
+
+A pass captured at the partition's inputs at edge N gives ``tx_*`` at edge
+N+3. Lanes outside ``tx_mask`` carry zero.
+
+Common partition pins
+~~~~~~~~~~~~~~~~~~~~~
+
+``clk``, ``rst_n`` (already registered by the top's reset tree; each
+partition registers it again before use), ``test_mode``, ``scan_en``,
+``scan_in`` and ``scan_out``.
