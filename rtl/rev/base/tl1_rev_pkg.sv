@@ -1,0 +1,5 @@
+package tl1_rev_pkg;
+
+  localparam bit REV_FINAL = 1'b0;
+
+endpackage
