@@ -1,0 +1,157 @@
+Design plan
+===========
+
+TL1 is the texture L1 cache of one streaming multiprocessor. The chip holds
+128 of them, so its area is paid 128 times. It accepts one request a cycle
+from the address unit, looks up four 128-byte lines at once in 1,024 lines
+of 8 ways, splits the request into bank-conflict-free passes over 32 data
+banks and returns up to 32 texels a cycle to the filter. Misses go to L2 one
+32-byte sector at a time, and a returning sector is written into its two
+banks while the texels that the oldest request waits for are forwarded
+straight to the output. The block runs at 1.18 GHz (847 ps) at the slow
+corner of ASAP7 (SS, 0.63 V, 100 C).
+
+The ports and registers are specified in :doc:`interface`, and the units and
+the signals between the levels in :doc:`microarchitecture`.
+
+Levels
+------
+
+================  ==========  ===================================================
+Level             Instances   Contents
+================  ==========  ===================================================
+``tl1``           1           request register, bank scheduler, fill port, fill
+                              table, landing queue, miss queue, forward path,
+                              lane merge, register block, clock wrapper, reset
+                              tree
+``tl1_tag``       ``u_tag``   tag RAMs (16 ``fakeram7_128x64``), lookup and
+                              allocation pipeline, sector state, slot
+                              references, fill-table allocation, request FIFO
+                              (5 ``fakeregfile_128x64``)
+``tl1_bank``      ``u_bank0``  data banks (8 ``fakeram_256x128`` each), write
+                  to           buffers, bank arbiter, texel select
+                  ``u_bank3``
+================  ==========  ===================================================
+
+Both revisions are built from one tree. The final revision differs only in
+``tl1_bank`` and in the scheduler, which may read a sector that still sits
+in a write buffer. The revision is selected by the revision package that the
+build compiles (``REV=base`` or ``REV=final``), so that every level keeps
+one set of pins and one outline.
+
+Clocking
+--------
+
+``clk`` is the only clock input. ``clk_axi`` is made inside the top's clock
+wrapper by a flip-flop without reset that samples ``clk_axi_phase`` on
+``clk``, followed by a test multiplexer and a clock buffer. The generated
+clock is defined at the buffer's output, with ``clk`` as its master and a
+division of two. Paths between ``clk`` and ``clk_axi`` are synchronous and
+timed. No crossing needs a synchronizer.
+
+======  =========  ==========  =================================  ==========
+Mode    ``clk``    ``clk_axi``  Case analysis                      Corners
+======  =========  ==========  =================================  ==========
+func    847 ps     1,694 ps    ``test_mode`` 0, ``scan_en`` 0      SS, FF
+shift   5 ns       ``clk``     ``test_mode`` 1, ``scan_en`` 1      SS, FF
+======  =========  ==========  =================================  ==========
+
+Setup uncertainty is 25 ps and hold uncertainty 8 ps in both modes. Every
+cell and net carries a 5% early and late derate, and the SRAM macros, which
+have only a typical timing view, carry 10%.
+
+Clock gates (``tl1_clock_gate``, an integrated clock-gating cell) gate the
+write buffers, the texel select registers, the FIFO output register and the
+forward path. Their test enable is ``scan_en``, so every gate is open during
+shift.
+
+Resets
+------
+
+Both resets are synchronous and active low, because no scan flip-flop of
+the library has an asynchronous reset. ``rst_n`` is registered at the top
+and sent to each partition by its own flip-flop, and each partition
+registers it once more. The reset therefore reaches the partitions' logic
+through two registers, and the specification's minimum length of 16 cycles
+leaves margin for every pipeline that a reset must clear.
+``s_axi_aresetn`` is registered on ``clk_axi`` inside the register block.
+``clk_axi`` runs through both resets.
+
+Port budgets
+------------
+
+The ports are timed against the mean clock arrival at the registers that
+they reach. The time left inside the block for each port follows from the
+period, the budget and the setup uncertainty.
+
+==============  ===========  ===========  ===================================
+Ports           Edge         Budget       Left inside (period - budget - 25)
+==============  ===========  ===========  ===================================
+``req_``        north        340 ps       482 ps
+``tex_``        south        340 ps       482 ps
+``fill_``       west         465 ps       357 ps
+``miss_``       west         465 ps       357 ps
+``s_axi_``      east         850 ps       819 ps (of 1,694 ps)
+others          any          340 ps       482 ps
+==============  ===========  ===========  ===================================
+
+Every input goes to a flip-flop through at most a small amount of logic,
+and every output comes straight from a flip-flop placed near its pin.
+
+Power and layers
+----------------
+
+Partitions route on M1 to M6 and carry their supply pins as M6 straps. The
+top routes on M1 to M7 and joins the partitions with M7 straps. Each macro
+gets M5 straps across its M4 supply pins. The static IR-drop limit of 2.5%
+of the supply per rail is shared as 1.5% inside each partition and 1.0% at
+the top, counting 4 mW for each ``fakeram_256x128`` and 1.5 mW for each
+128x64 macro.
+
+Floorplan
+---------
+
+The floorplan follows the data flow. Requests arrive at the north edge,
+the tag partition stands in the west column beside the fill and miss ports,
+the bank partitions form a 2x2 array, and the texels leave at the south
+edge.
+
+.. code-block:: text
+
+                         north: req_
+    +--------------------------------------------------------+
+    | north band: request register, fill port, scheduler at  |
+    | the midline, register block at the east end            |
+    +---------+---------------------+---------------------+--+
+    |         | u_bank0             | u_bank1             |  |
+    | u_tag   | write side north    |                     |  |
+    |         | macro row           |                     |  | east:
+    | west:   | read side south     |                     |  | s_axi_
+    | fill_,  +---------------------+---------------------+  |
+    | miss_   | u_bank2             | u_bank3             |  |
+    |         |                     |                     |  |
+    +---------+---------------------+---------------------+--+
+    | south band: lane merge, forward select, texel register |
+    +--------------------------------------------------------+
+                         south: tex_
+
+In each bank partition the eight macros stand in one row across the middle,
+in facing pairs (MY and R0) with pin channels between them. The write
+buffers and the arbiter lie north of the row beside the write and address
+pins, and the read registers and texel select south of it beside the read
+data pins. Pass and write pins are on the partition's north edge and lane
+pins on its south edge.
+
+The tag partition holds two columns of eight tag RAMs facing a central
+logic column, and the five FIFO RAMs at its north end next to the north
+band.
+
+Sizes
+-----
+
+The partition outlines are set from synthesis so that standard cells fill
+58% of each bank partition's free area in the final revision (54% in the
+base revision, in the same outline) and 64% of the tag partition's. Free
+area is the core area less the macros. The block outline is then fixed for
+the final revision as a rectangle whose aspect is at most 1.3, with
+channels of at most 10 um between partitions.
