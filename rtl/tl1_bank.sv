@@ -1,0 +1,142 @@
+module tl1_bank
+  import tl1_pkg::*;
+(
+  input  logic          clk,
+  input  logic          rst_n,
+  input  logic          test_mode,
+  input  logic          scan_en,
+  input  logic [7:0]    scan_in,
+  output logic [7:0]    scan_out,
+
+  input  logic          ps_valid,
+  input  logic [159:0]  ps_lane_word,
+  input  logic [31:0]   ps_row,
+  input  logic [7:0]    gr_read,
+  input  logic [23:0]   gr_line,
+  input  logic [31:0]   gr_lanes,
+
+  input  logic          wr_valid,
+  input  logic [1:0]    wr_sector,
+  input  logic [7:0]    wr_row,
+  input  logic [4:0]    wr_id,
+  input  logic [255:0]  wr_data,
+
+  output logic [7:0]    rt_valid,
+  output logic [39:0]   rt_id,
+  output logic [31:0]   tx_mask,
+  output logic [1023:0] tx_data
+);
+
+  localparam int SELECT_BITS = $clog2(BANKS) + 2;
+
+  logic                         reset_n;
+  logic                         pass_valid;
+  logic                         pass_clock;
+  logic [BANKS-1:0]             bank_read;
+  logic [LANES*SELECT_BITS-1:0] pass_lane_word;
+  logic [LINES*ROW_BITS-1:0]    pass_row;
+  logic [LANES-1:0]             pass_lanes;
+  logic [BANKS*128-1:0]         read_data;
+
+  // chains are stitched after placement
+  assign scan_out = '0;
+
+  always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
+
+  // pass register
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      pass_valid <= 1'b0;
+      bank_read <= '0;
+    end else begin
+      pass_valid <= ps_valid;
+      bank_read <= gr_read[BANKS-1:0];
+    end
+  end
+
+  tl1_clock_gate u_pass_gate (
+    .clk         (clk),
+    .enable      (ps_valid),
+    .test_enable (scan_en),
+    .clk_gated   (pass_clock)
+  );
+
+  always_ff @(posedge pass_clock) begin
+    pass_row <= ps_row;
+    pass_lanes <= gr_lanes;
+  end
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane_word
+    always_ff @(posedge pass_clock) begin
+      pass_lane_word[lane*SELECT_BITS +: SELECT_BITS] <= ps_lane_word[lane*WORD_BITS +: SELECT_BITS];
+    end
+  end
+
+  // banks
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
+    logic [1:0]          line;
+    logic [ROW_BITS-1:0] line_row;
+    logic [ROW_BITS-1:0] read_row;
+    logic                load;
+    logic [ROW_BITS-1:0] load_row;
+
+    always_ff @(posedge pass_clock) begin
+      line <= gr_line[3*bank +: 2];
+    end
+
+    assign line_row = pass_row[ROW_BITS*line +: ROW_BITS];
+
+    if (BANKS == 8) begin : g_full
+      assign read_row = line_row;
+      assign load = wr_valid && (wr_sector == 2'(bank / 2));
+      assign load_row = wr_row;
+    end else begin : g_half
+      logic half;
+
+      always_ff @(posedge pass_clock) begin
+        half <= gr_line[3*bank+2];
+      end
+
+      assign read_row = {line_row[ROW_BITS-1:1], half};
+      assign load = wr_valid && (wr_sector[0] == 1'(bank / 2));
+      assign load_row = {wr_row[ROW_BITS-1:1], wr_sector[1]};
+    end
+
+    tl1_bank_slice u_slice (
+      .clk          (clk),
+      .rst_n        (reset_n),
+      .scan_en      (scan_en),
+      .load         (load),
+      .load_row     (load_row),
+      .load_id      (wr_id),
+      .load_data    (wr_data[128*(bank%2) +: 128]),
+      .read         (bank_read[bank]),
+      .read_row     (read_row),
+      .read_data    (read_data[128*bank +: 128]),
+      .retire_valid (rt_valid[bank]),
+      .retire_id    (rt_id[FILL_ID_BITS*bank +: FILL_ID_BITS])
+    );
+  end
+
+  if (BANKS < 8) begin : g_unused_banks
+    assign rt_valid[7:BANKS] = '0;
+    assign rt_id[39:FILL_ID_BITS*BANKS] = '0;
+  end
+
+  tl1_bank_texel_select u_texel_select (
+    .clk        (clk),
+    .rst_n      (reset_n),
+    .scan_en    (scan_en),
+    .pass_valid (pass_valid),
+    .lane_word  (pass_lane_word),
+    .lanes      (pass_lanes),
+    .read_data  (read_data),
+    .tx_mask    (tx_mask),
+    .tx_data    (tx_data)
+  );
+
+  read_without_pass : assert property (@(posedge clk) disable iff (!reset_n) !((|bank_read) && !pass_valid));
+
+endmodule
