@@ -1,0 +1,83 @@
+SYNTHESIS := gatesyn
+ROUTER := laypnr
+EQUIVALENCE := eqcheck
+
+level_dir = $(if $(filter tl1_tag,$(1)),build/common/tl1_tag,build/$(2)/$(1))
+DIR := $(call level_dir,$(LEVEL),$(REV))
+PACKAGE_REV := $(if $(filter tl1_tag,$(LEVEL)),base,$(REV))
+RTL_FILES = $(shell python3 tools/rtl_files.py --rev $(PACKAGE_REV) $(LEVEL))
+BLACKBOXES := $(if $(filter tl1,$(LEVEL)),tl1_tag tl1_bank)
+STAGE = python3 tools/stage.py --dir $(DIR)
+
+ifeq ($(LEVEL),tl1)
+PARTITION_VIEWS := build/common/tl1_tag/tl1_tag build/$(REV)/tl1_bank/tl1_bank
+endif
+VIEW_FILES := $(foreach view,$(PARTITION_VIEWS),$(view).lef $(view)_SS.lib)
+
+SYNTH_VERSION = $(shell $(SYNTHESIS) --version)
+ROUTER_VERSION = $(shell $(ROUTER) -version)
+ROUTER_INPUTS = tools/stage.tcl flow/platform.tcl flow/open.tcl constraints/$(LEVEL).func.sdc \
+	/opt/signoff/sdc.tcl $(VIEW_FILES)
+
+# $(1) stage, $(2) input, $(3) scripts, $(4) further outputs
+define router_stage
+$(STAGE) --name $(1) --inputs $(2) $(3) $(ROUTER_INPUTS) $(wildcard tools/hooks/$(1).tcl) \
+	--settings "$(ROUTER_VERSION)" --outputs $(DIR)/$(1).odb $(4) -- \
+	env LEVEL=$(LEVEL) REV=$(REV) STAGE_IN=$(2) STAGE_OUT=$(DIR)/$(1).odb STAGE_SCRIPTS="$(3)" \
+	PARTITION_VIEWS="$(PARTITION_VIEWS)" \
+	$(ROUTER) -exit -no_splash -threads $(THREADS) -metrics $(DIR)/log/$(1).json tools/stage.tcl
+endef
+
+.PHONY: synth floorplan place
+synth:
+	@mkdir -p $(DIR)/report
+	$(STAGE) --name 1_synth \
+		--inputs $(RTL_FILES) tools/synth.tcl tools/rtl_files.py flow/platform.tcl \
+		constraints/$(LEVEL).func.sdc /opt/signoff/sdc.tcl \
+		--settings "$(SYNTH_VERSION)" --outputs $(DIR)/1_synth.v -- \
+		$(SYNTHESIS) tools/synth.tcl $(LEVEL) $(DIR) $(THREADS) "$(BLACKBOXES)" $(RTL_FILES)
+
+floorplan: synth
+	$(call router_stage,2_1_floorplan,$(DIR)/1_synth.v,flow/$(LEVEL)/floorplan.tcl flow/floorplan.tcl)
+	$(call router_stage,2_2_macros,$(DIR)/2_1_floorplan.odb,flow/$(LEVEL)/macros.tcl flow/tapcells.tcl)
+	$(call router_stage,2_3_pins,$(DIR)/2_2_macros.odb,flow/pins.tcl flow/$(LEVEL)/pins.tcl)
+	$(call router_stage,2_4_grid,$(DIR)/2_3_pins.odb,flow/$(LEVEL)/grid.tcl flow/grid.tcl)
+	$(call router_stage,2_floorplan,$(DIR)/2_4_grid.odb,flow/scan_swap.tcl)
+
+place: floorplan
+	$(call router_stage,3_1_global_place,$(DIR)/2_floorplan.odb,flow/$(LEVEL)/place.tcl flow/global_place.tcl flow/report_timing.tcl)
+	$(call router_stage,3_2_scan_chains,$(DIR)/3_1_global_place.odb,flow/scan_chains.tcl)
+	$(call router_stage,3_place,$(DIR)/3_2_scan_chains.odb,flow/$(LEVEL)/place.tcl flow/detail_place.tcl flow/report_timing.tcl,\
+		$(DIR)/3_place.def $(DIR)/3_place.v)
+
+# every level and revision; the tag is the same in both revisions
+ALL_JOBS ?= 2
+LEVEL_REVS := tl1_bank-base tl1_bank-final tl1_tag-base tl1-base tl1-final
+level_of = $(word 1,$(subst -, ,$(1)))
+rev_of = $(word 2,$(subst -, ,$(1)))
+
+.PHONY: all-synth all-place $(addprefix synth-,$(LEVEL_REVS)) $(addprefix place-,$(LEVEL_REVS))
+all-synth:
+	$(MAKE) -j$(ALL_JOBS) $(addprefix synth-,$(LEVEL_REVS))
+all-place:
+	$(MAKE) -j$(ALL_JOBS) $(addprefix place-,$(LEVEL_REVS))
+
+$(addprefix synth-,$(LEVEL_REVS)): synth-%:
+	$(MAKE) synth LEVEL=$(call level_of,$*) REV=$(call rev_of,$*)
+$(addprefix place-,$(LEVEL_REVS)): place-%:
+	$(MAKE) place LEVEL=$(call level_of,$*) REV=$(call rev_of,$*)
+place-tl1-base: place-tl1_tag-base place-tl1_bank-base
+place-tl1-final: place-tl1_tag-base place-tl1_bank-final
+
+# equivalence of the last netlist of the flow with the RTL
+EQUIVALENCE_LIBS = $(shell echo 'source flow/platform.tcl; puts [concat $$cell_libs(SS) $$macro_libs]' | tclsh)
+EQUIVALENCE_NETLIST = $(lastword $(wildcard $(DIR)/3_place.v $(DIR)/6_final.v))
+
+.PHONY: eqcheck
+eqcheck:
+	@test -n "$(EQUIVALENCE_NETLIST)" || { echo "no netlist of the flow in $(DIR)"; exit 1; }
+	$(STAGE) --name eqcheck --inputs $(EQUIVALENCE_NETLIST) $(RTL_FILES) tools/eqcheck.py flow/platform.tcl \
+		--settings "$(shell $(EQUIVALENCE) --version)" --outputs $(DIR)/eqcheck/pass -- \
+		python3 tools/eqcheck.py --top $(LEVEL) --netlist $(EQUIVALENCE_NETLIST) \
+		--stages $(DIR)/synth_stages --work $(DIR)/eqcheck --threads $(THREADS) \
+		--libs $(EQUIVALENCE_LIBS) --blackboxes $(BLACKBOXES) --rtl $(RTL_FILES)
