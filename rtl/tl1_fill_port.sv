@@ -1,0 +1,319 @@
+module tl1_fill_port
+  import tl1_pkg::*;
+(
+  input  logic                                        clk,
+  input  logic                                        rst_n,
+  input  logic                                        scan_en,
+  input  logic                                        ports_open,
+  input  logic                                        credits_open,
+
+  input  logic                                        fill_valid,
+  input  logic [FILL_ID_BITS-1:0]                     fill_id,
+  input  logic [255:0]                                fill_data,
+  output logic                                        fill_credit,
+
+  output logic [FILL_ID_BITS-1:0]                     lookup_id,
+  input  logic                                        lookup_sent,
+  input  logic [SLOT_BITS-1:0]                        lookup_slot,
+  input  logic [1:0]                                  lookup_sector,
+  output logic                                        land_valid,
+  output logic [FILL_ID_BITS-1:0]                     land_id,
+  output logic                                        write_valid,
+  output logic [FILL_ID_BITS-1:0]                     write_id,
+
+  input  logic [PARTITIONS-1:0][7:0]                  rt_valid,
+  input  logic [PARTITIONS-1:0][7:0][FILL_ID_BITS-1:0] rt_id,
+  output logic [PARTITIONS*8-1:0]                     retire_valid,
+  output logic [PARTITIONS*8-1:0][FILL_ID_BITS-1:0]   retire_id,
+
+  output logic [LANDING_DEPTH-1:0]                    landing_valid,
+  output logic [LANDING_DEPTH-1:0][SLOT_BITS-1:0]     landing_slot,
+  output logic [LANDING_DEPTH-1:0][1:0]               landing_sector,
+  output logic                                        arrival_valid,
+  output logic [$clog2(LANDING_DEPTH)-1:0]            arrival_entry,
+  output logic [SLOT_BITS-1:0]                        arrival_slot,
+  output logic [1:0]                                  arrival_sector,
+  input  logic [LANDING_DEPTH-1:0]                    landing_hold,
+  input  logic [$clog2(LANDING_DEPTH)-1:0]            read_entry,
+  output logic [255:0]                                read_data,
+
+  output logic [PARTITIONS-1:0]                       wr_valid,
+  output logic [1:0]                                  wr_sector,
+  output logic [ROW_BITS-1:0]                         wr_row,
+  output logic [FILL_ID_BITS-1:0]                     wr_id,
+  output logic [255:0]                                wr_data,
+
+  output logic                                        ev_fill,
+  output logic                                        ev_dropped,
+  output logic                                        busy
+);
+
+  localparam int LANDING_BITS = $clog2(LANDING_DEPTH);
+  localparam int SPACE_BITS = $clog2(WB_DEPTH + 1);
+  localparam int OWED_BITS = $clog2(LANDING_DEPTH + 3);
+  localparam int PART_LOW = WAY_BITS;
+
+  logic                                  fill_held;
+  logic [FILL_ID_BITS-1:0]               fill_held_id;
+  logic [255:0]                          fill_held_data;
+  logic                                  fill_clock;
+  logic                                  accept;
+  logic                                  drop;
+  logic [LANDING_DEPTH-1:0]              free_pick;
+  logic [LANDING_BITS-1:0]               free_index;
+
+  logic [LANDING_DEPTH-1:0][FILL_ID_BITS-1:0] landing_id;
+  logic [255:0]                          landing_data [LANDING_DEPTH];
+  logic [LANDING_DEPTH-1:0]              landing_clock;
+  logic [LANDING_DEPTH-1:0]              landing_load;
+
+  logic [PARTITIONS-1:0][BANKS-1:0][SPACE_BITS-1:0] space;
+  logic [PARTITIONS-1:0][SECTORS-1:0]    sector_space;
+  logic [LANDING_DEPTH-1:0]              eligible;
+  logic [LANDING_DEPTH-1:0]              eligible_ahead;
+  logic [LANDING_DEPTH-1:0]              send_pick;
+  logic [LANDING_BITS-1:0]               send_index;
+  logic [LANDING_BITS-1:0]               send_pointer;
+  logic [LANDING_DEPTH-1:0]              pool;
+  logic [PARTITIONS-1:0][BANKS-1:0]      taken;
+  logic [SECTORS-1:0]                    send_sector_hot;
+  logic                                  send;
+  logic [1:0]                            send_partition;
+  logic [1:0]                            send_sector;
+  logic [SLOT_BITS-1:0]                  send_slot;
+  logic                                  write_clock;
+  logic [OWED_BITS-1:0]                  owed;
+  logic                                  credit_pulse;
+  logic                                  space_overflow;
+
+  function automatic int sector_bank(int sector, int half);
+    return (2 * sector + half) % BANKS;
+  endfunction
+
+  // sectors that use a bank: two with eight banks, four with four
+  function automatic int sector_of_bank(int bank, int other);
+    return (BANKS == 8) ? bank / 2 : bank / 2 + 2 * other;
+  endfunction
+
+  // fill register on the west edge
+  tl1_clock_gate u_fill_gate (
+    .clk         (clk),
+    .enable      (fill_valid),
+    .test_enable (scan_en),
+    .clk_gated   (fill_clock)
+  );
+
+  always_ff @(posedge fill_clock) begin
+    fill_held_id <= fill_id;
+    fill_held_data <= fill_data;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fill_held <= 1'b0;
+    end else begin
+      fill_held <= fill_valid && ports_open;
+    end
+  end
+
+  // id check and landing
+  assign lookup_id = fill_held_id;
+  assign accept = fill_held && lookup_sent;
+  assign drop = fill_held && !lookup_sent;
+  assign free_pick = ~landing_valid & ~(~landing_valid - 1'b1);
+
+  always_comb begin
+    free_index = '0;
+    for (int entry = 0; entry < LANDING_DEPTH; entry++) begin
+      if (free_pick[entry]) begin
+        free_index = free_index | LANDING_BITS'(entry);
+      end
+    end
+  end
+
+  assign land_valid = accept;
+  assign land_id = fill_held_id;
+  assign arrival_valid = accept;
+  assign arrival_entry = free_index;
+  assign arrival_slot = lookup_slot;
+  assign arrival_sector = lookup_sector;
+
+  // landing queue
+  for (genvar entry = 0; entry < LANDING_DEPTH; entry++) begin : g_landing
+    assign landing_load[entry] = accept && free_pick[entry];
+
+    tl1_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (landing_load[entry]),
+      .test_enable (scan_en),
+      .clk_gated   (landing_clock[entry])
+    );
+
+    logic [FILL_ID_BITS-1:0] id;
+    logic [SLOT_BITS-1:0]    slot;
+    logic [1:0]              sector;
+    logic [255:0]            data;
+
+    always_ff @(posedge landing_clock[entry]) begin
+      id <= fill_held_id;
+      slot <= lookup_slot;
+      sector <= lookup_sector;
+      data <= fill_held_data;
+    end
+
+    assign landing_id[entry] = id;
+    assign landing_slot[entry] = slot;
+    assign landing_sector[entry] = sector;
+    assign landing_data[entry] = data;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        landing_valid[entry] <= 1'b0;
+      end else begin
+        landing_valid[entry] <= (landing_valid[entry] && !send_pick[entry]) || landing_load[entry];
+      end
+    end
+  end
+
+  assign read_data = landing_data[read_entry];
+
+  // write-buffer space per bank, from writes sent and retirements seen
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      retire_valid <= '0;
+    end else begin
+      retire_valid <= rt_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    retire_id <= rt_id;
+  end
+
+  for (genvar partition = 0; partition < PARTITIONS; partition++) begin : g_space
+    for (genvar sector = 0; sector < SECTORS; sector++) begin : g_sector
+      assign sector_space[partition][sector] = space[partition][sector_bank(sector, 0)] != '0
+                                               && space[partition][sector_bank(sector, 1)] != '0;
+    end
+  end
+
+  for (genvar partition = 0; partition < PARTITIONS; partition++) begin : g_taken
+    for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
+      assign taken[partition][bank] = send && send_partition == 2'(partition)
+                                      && (send_sector_hot[sector_of_bank(bank, 0)]
+                                          || send_sector_hot[sector_of_bank(bank, 1)]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      space <= {PARTITIONS * BANKS{SPACE_BITS'(WB_DEPTH)}};
+    end else begin
+      for (int partition = 0; partition < PARTITIONS; partition++) begin
+        for (int bank = 0; bank < BANKS; bank++) begin
+          space[partition][bank] <= space[partition][bank] + SPACE_BITS'(retire_valid[partition * 8 + bank])
+                                    - SPACE_BITS'(taken[partition][bank]);
+        end
+      end
+    end
+  end
+
+  // write bus: one sector a cycle, rotating from the last one sent
+  for (genvar entry = 0; entry < LANDING_DEPTH; entry++) begin : g_eligible
+    assign eligible[entry] = landing_valid[entry] && !landing_hold[entry]
+                             && sector_space[landing_slot[entry][PART_LOW +: 2]][landing_sector[entry]];
+  end
+
+  assign eligible_ahead = eligible & ~((LANDING_DEPTH'(1) << send_pointer) - 1'b1);
+
+  always_comb begin
+    pool = (eligible_ahead != '0) ? eligible_ahead : eligible;
+    send_pick = pool & ~(pool - 1'b1);
+    send_index = '0;
+    for (int entry = 0; entry < LANDING_DEPTH; entry++) begin
+      if (send_pick[entry]) begin
+        send_index = send_index | LANDING_BITS'(entry);
+      end
+    end
+  end
+
+  assign send = |eligible;
+  assign send_slot = landing_slot[send_index];
+  assign send_partition = send_slot[PART_LOW +: 2];
+  assign send_sector = landing_sector[send_index];
+  assign write_valid = send;
+
+  for (genvar sector = 0; sector < SECTORS; sector++) begin : g_send_sector
+    assign send_sector_hot[sector] = send_sector == 2'(sector);
+  end
+  assign write_id = landing_id[send_index];
+
+  tl1_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (send),
+    .test_enable (scan_en),
+    .clk_gated   (write_clock)
+  );
+
+  always_ff @(posedge write_clock) begin
+    wr_sector <= send_sector;
+    wr_id <= landing_id[send_index];
+    wr_data <= landing_data[send_index];
+    if (BANKS == 8) begin
+      wr_row <= {send_slot[SLOT_BITS-1 -: 5], send_slot[WAY_BITS-1:0]};
+    end else begin
+      wr_row <= {send_slot[SLOT_BITS-1 -: 5], send_slot[1:0], 1'b0};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wr_valid <= '0;
+      send_pointer <= '0;
+    end else begin
+      for (int partition = 0; partition < PARTITIONS; partition++) begin
+        wr_valid[partition] <= send && send_partition == 2'(partition);
+      end
+      if (send) begin
+        send_pointer <= send_index + 1'b1;
+      end
+    end
+  end
+
+  // fill credits: eight after reset, then one per sector sent on and per drop
+  assign credit_pulse = credits_open && owed != '0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      owed <= OWED_BITS'(LANDING_DEPTH);
+      fill_credit <= 1'b0;
+      ev_fill <= 1'b0;
+      ev_dropped <= 1'b0;
+    end else begin
+      owed <= owed + OWED_BITS'(send) + OWED_BITS'(drop) - OWED_BITS'(credit_pulse);
+      fill_credit <= credit_pulse;
+      ev_fill <= accept;
+      ev_dropped <= drop;
+    end
+  end
+
+  always_comb begin
+    space_overflow = 1'b0;
+    for (int partition = 0; partition < PARTITIONS; partition++) begin
+      for (int bank = 0; bank < BANKS; bank++) begin
+        space_overflow = space_overflow || space[partition][bank] > SPACE_BITS'(WB_DEPTH)
+                         || (taken[partition][bank] && space[partition][bank] == '0);
+      end
+    end
+  end
+
+  assign busy = fill_held || (|landing_valid);
+
+  landing_room : assert property (@(posedge clk) disable iff (!rst_n)
+    accept |-> (|free_pick));
+  space_bounded : assert property (@(posedge clk) disable iff (!rst_n)
+    !space_overflow);
+  credits_bounded : assert property (@(posedge clk) disable iff (!rst_n)
+    owed <= OWED_BITS'(LANDING_DEPTH));
+
+endmodule
