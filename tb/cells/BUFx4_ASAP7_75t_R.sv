@@ -1,0 +1,8 @@
+module BUFx4_ASAP7_75t_R (
+  input  logic A,
+  output logic Y
+);
+
+  assign Y = A;
+
+endmodule
