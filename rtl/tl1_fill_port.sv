@@ -310,7 +310,7 @@ module tl1_fill_port
   assign busy = fill_held || (|landing_valid);
 
   landing_room : assert property (@(posedge clk) disable iff (!rst_n)
-    accept |-> (|free_pick));
+    !accept || (|free_pick));
   space_bounded : assert property (@(posedge clk) disable iff (!rst_n)
     !space_overflow);
   credits_bounded : assert property (@(posedge clk) disable iff (!rst_n)

@@ -178,13 +178,13 @@ module tl1_fill_table
   assign empty = !allocation_valid && !(|in_use);
 
   allocate_free : assert property (@(posedge clk) disable iff (!rst_n)
-    allocation_valid |-> state[allocation_id] == FREE);
+    !allocation_valid || state[allocation_id] == FREE);
   sent_allocated : assert property (@(posedge clk) disable iff (!rst_n)
-    sent_valid |-> (state[sent_id] == ALLOCATED || (allocation_valid && allocation_id == sent_id)));
+    !sent_valid || state[sent_id] == ALLOCATED || (allocation_valid && allocation_id == sent_id));
   land_sent : assert property (@(posedge clk) disable iff (!rst_n)
-    land_valid |-> lookup_sent && lookup_id == land_id);
+    !land_valid || (lookup_sent && lookup_id == land_id));
   write_landed : assert property (@(posedge clk) disable iff (!rst_n)
-    write_valid |-> state[write_id] == LANDED);
+    !write_valid || state[write_id] == LANDED);
   retire_buffered : assert property (@(posedge clk) disable iff (!rst_n)
     !stray_retire);
 

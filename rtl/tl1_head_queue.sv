@@ -121,6 +121,6 @@ module tl1_head_queue
   no_overflow : assert property (@(posedge clk) disable iff (!rst_n)
     !(queue_push && !queue_pop && count == COUNT_BITS'(QUEUE_DEPTH)));
   advance_with_head : assert property (@(posedge clk) disable iff (!rst_n)
-    advance |-> head_valid);
+    !advance || head_valid);
 
 endmodule

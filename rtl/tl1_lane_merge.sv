@@ -25,7 +25,7 @@ module tl1_lane_merge
 
   logic [DELAY-1:0]              beat_valid;
   logic [DELAY-1:0]              beat_last;
-  logic [LANES-1:0]              expected [DELAY+1];
+  logic [DELAY:0][LANES-1:0]     expected;
   logic [LANES-1:0]              merged_mask;
   logic [LANES*32-1:0]           merged_data;
   logic                          output_clock;
@@ -78,15 +78,12 @@ module tl1_lane_merge
 
   // lanes expected from the pass, for checking only
   always_ff @(posedge clk) begin
-    expected[0] <= pass_lanes;
-    for (int stage = 1; stage <= DELAY; stage++) begin
-      expected[stage] <= expected[stage-1];
-    end
+    expected <= {expected[DELAY-1:0], pass_lanes};
   end
 
   beat_mask : assert property (@(posedge clk) disable iff (!rst_n)
-    tex_valid |-> tex_mask == expected[DELAY]);
+    !tex_valid || tex_mask == expected[DELAY]);
   no_stray_lanes : assert property (@(posedge clk) disable iff (!rst_n)
-    !beat_valid[DELAY-1] |-> merged_mask == '0);
+    beat_valid[DELAY-1] || merged_mask == '0);
 
 endmodule

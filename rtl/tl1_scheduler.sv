@@ -454,15 +454,15 @@ module tl1_scheduler
   end
 
   no_pass_without_credit : assert property (@(posedge clk) disable iff (!rst_n)
-    issue |-> credit_ok);
+    !issue || credit_ok);
   credit_in_range : assert property (@(posedge clk) disable iff (!rst_n)
     !(credit_input && credit_count == '1 && !issue));
   forward_never_read : assert property (@(posedge clk) disable iff (!rst_n)
     (read_lanes & forward_served) == '0);
   served_once : assert property (@(posedge clk) disable iff (!rst_n)
-    issue |-> ((read_lanes | forward_served) & served_lanes) == '0);
+    !issue || ((read_lanes | forward_served) & served_lanes) == '0);
   last_serves_all : assert property (@(posedge clk) disable iff (!rst_n)
-    advance |-> (served_lanes | read_lanes | forward_served) == requested_lanes);
+    !advance || (served_lanes | read_lanes | forward_served) == requested_lanes);
   one_row_per_bank : assert property (@(posedge clk) disable iff (!rst_n)
     !row_conflict);
 

@@ -94,6 +94,6 @@ module tl1_status
   assign hold = state != RUN || ctl_invalidate || !ports_open;
 
   invalidate_idle : assert property (@(posedge clk) disable iff (!rst_n)
-    inv_valid |-> tag_idle_seen && !request_busy);
+    !inv_valid || (tag_idle_seen && !request_busy));
 
 endmodule

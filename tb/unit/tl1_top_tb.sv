@@ -785,7 +785,7 @@ module tl1_top_tb;
           fill_cycle[id] = cycle + 1;
           l2_credits--;
           fills_sent++;
-        end else if (stray_percent > 0 && $urandom_range(99) < stray_percent) begin
+        end else if (stray_percent > 0 && requests_done < request_total && $urandom_range(99) < stray_percent) begin
           int id;
           logic usable;
           id = $urandom_range(FILL_ENTRIES - 1);
