@@ -1,0 +1,33 @@
+set period 5000
+
+# clk
+create_clock -name clk -period $period [get_ports clk]
+set_clock_uncertainty -setup 25 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# on-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# the data banks have only a typical timing view, so they carry twice the derate
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram_256x128]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_256x128]
+
+# shift mode holds the scan enable and the test mode high
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports scan_en]
+
+# drivers and loads at the partition edge
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# all ports
+set inputs [get_ports {ps_* gr_* wr_* rst_n test_mode scan_en scan_in*}]
+set outputs [get_ports {rt_* tx_* scan_out*}]
+set_input_delay {*}$outside -max 2000 $inputs
+set_input_delay {*}$outside -min 0 $inputs
+set_output_delay {*}$outside -max 2000 $outputs
+set_output_delay {*}$outside -min 0 $outputs
