@@ -1,0 +1,255 @@
+Integration
+===========
+
+TL1 is delivered as a hard block, one for each streaming multiprocessor
+and 128 on the chip. The address unit abuts its north edge and the filter
+its south edge. L2 is reached through the cluster's L2 interface on the
+west edge, and an AXI4-Lite master on the east edge reads and writes the
+registers. The ports and their protocols are specified in the interface
+specification (:doc:`interface`). The rules below are those that the chip
+must keep when it places, connects, clocks, resets, powers and tests the
+block.
+
+Views
+-----
+
+The hand-off views of each revision are produced by ``make handoff`` from
+a clean checkout and written under ``build/<rev>/tl1/``, where ``<rev>`` is
+``base`` or ``final``. That target does not exist yet, and no view of the
+top level has been built, so the file names below are those that the
+target is to write.
+
+=========  ===================================  ==================================
+View       File                                 Content
+=========  ===================================  ==================================
+GDS        ``6_final.gds``                      the block's layout with the
+                                                partitions merged in
+LEF        ``tl1.lef``                          outline, pins and obstructions
+                                                on M1 to M7
+Liberty    ``tl1_SS.lib``, ``tl1_TT.lib``,      timing model, one for each
+           ``tl1_FF.lib``                       corner
+Netlist    ``6_final.v``                        the top's routed netlist, with
+                                                ``u_tag`` and ``u_bank0`` to
+                                                ``u_bank3`` as instances of the
+                                                partitions
+SPEF       ``6_final_SS.spef``,                 the top's extracted parasitics at
+           ``6_final_FF.spef``                  maximum and minimum RC
+SDC        ``tl1.func.sdc``,                    the block's constraints, one file
+           ``tl1.shift.sdc``                    for each mode
+=========  ===================================  ==================================
+
+The partitions' own abstracts (LEF and Liberty) are written beside their
+databases, under ``build/<rev>/tl1_bank/`` for the bank partition and under
+``build/common/tl1_tag/`` for the tag partition, which is the same in both
+revisions.
+
+======  ===========================  ==========================================
+Corner  Conditions                   Use
+======  ===========================  ==========================================
+SS      0.63 V, 100 C, maximum RC    setup and hold, both modes
+TT      0.70 V, 25 C                 typical view, not signed off
+FF      0.77 V, 0 C, minimum RC      setup and hold, both modes
+======  ===========================  ==========================================
+
+The SRAM macros have only a typical timing view and carry a 10% derate at
+SS and FF. Timing figures of the block that pass through a macro are
+therefore estimates.
+
+Outline and pins
+----------------
+
+The outline is a rectangle whose aspect is at most 1.3, about 405 x 430 um
+in the first estimate of the design plan (:doc:`plan`). It is fixed at RTL
+freeze from the final revision and is then the same for both revisions.
+It has not been fixed yet.
+
+=====  ==========================  ===============================  ===========
+Edge   Ports                       Neighbour                        Clock
+=====  ==========================  ===============================  ===========
+North  ``req_*``                   address unit, abutted            ``clk``
+South  ``tex_*``                   filter, abutted                  ``clk``
+West   ``fill_*``, ``miss_*``      L2 interface, across the         ``clk``
+                                   cluster
+East   ``s_axi_*``                 AXI4-Lite master                 ``clk_axi``
+=====  ==========================  ===============================  ===========
+
+The clock, reset and test pins (``clk``, ``clk_axi_phase``, ``rst_n``,
+``test_mode``, ``scan_en``, ``scan_in`` and ``scan_out``) have no fixed
+edge. The LEF gives their positions. The block routes on M1 to M7 over its
+whole outline, so chip wiring can cross it only above M7.
+
+Clocks
+------
+
+``clk`` is the only clock input. It runs at 847 ps in functional
+operation and at 5 ns in scan shift.
+
+``clk_axi_phase`` is the cluster's divide-by-two phase. The cluster drives
+it high and low in alternate ``clk`` cycles, and it is timed as a ``clk``
+input with the 340 ps budget. The block registers it on every rising edge
+of ``clk``, so ``clk_axi`` rises at the ``clk`` edge that ends a cycle in
+which ``clk_axi_phase`` was high. The AXI master must derive its own clock
+from the same phase. The phase must keep toggling while either reset is
+low, because ``clk_axi`` runs from it and the AXI side's reset is
+synchronous.
+
+``clk_axi`` is generated inside the block and is not a pin. A flip-flop
+without reset samples the phase, and a test multiplexer and a clock buffer
+follow it. The SDC defines ``clk_axi`` at the buffer's output as ``clk``
+divided by two. Paths between ``clk`` and ``clk_axi`` are synchronous and
+timed, and no crossing has a synchronizer.
+
+The scan clock is ``clk``. In shift mode ``test_mode`` switches the
+multiplexer to pass ``clk`` as ``clk_axi``, so every flip-flop shifts on
+``clk``.
+
+The port budgets are counted from the mean clock arrival at the block's
+port registers. The chip's clock tree must therefore deliver ``clk`` to
+the neighbours' port registers at the same time as to the block's. The
+Liberty views give the insertion delay from the ``clk`` pin to the block's
+port registers. The same holds for the AXI master's clock against
+``clk_axi``.
+
+Resets
+------
+
+Both resets are synchronous and active low, so each needs its clock
+running for its whole length.
+
+==================  ============  ==================  ==================================
+Reset               Clock         Minimum length      Clears
+==================  ============  ==================  ==================================
+``rst_n``           ``clk``       16 ``clk`` cycles   all state on ``clk``, including the
+                                                      cache contents, the credit counts
+                                                      and the event counters
+``s_axi_aresetn``   ``clk_axi``   4 ``clk_axi``       the AXI slave's channel state
+                                  cycles
+==================  ============  ==================  ==================================
+
+At power-up ``clk`` is started, ``clk_axi_phase`` toggles, and both resets
+are held low for at least their minimum lengths. They can be released in
+either order. While either reset is low the AXI port accepts no address or
+data. A reset of ``s_axi_aresetn`` alone leaves the cache and the counters
+as they are.
+
+Cycle 1 below is the first cycle in which ``rst_n`` is sampled high.
+
+==========  ===================================================================
+Cycle       Event
+==========  ===================================================================
+1 to 3      ``req_ready``, ``tex_valid``, ``miss_valid`` and ``fill_credit``
+            are low, and ``fill_valid`` and ``tex_credit`` are ignored.
+4           Every credit counter of the block is out of reset, and the ports
+            may open.
+8           The filter may send its first ``tex_credit``.
+16          The block may send its first ``fill_credit``. The L2 interface
+            must be counting by then.
+==========  ===================================================================
+
+``rst_n`` also resets the L2 interface and the filter's credit logic,
+which the chip must drive from the same reset. A reset of ``rst_n`` cancels
+every miss that L2 accepted before it. No fill for such a miss may arrive
+after ``rst_n`` falls, and a fill that arrives while the block is in reset
+is ignored and returns no credit.
+
+Credits
+-------
+
+The L2 interface counts fill credits from zero after ``rst_n``. The block
+sends exactly eight ``fill_credit`` pulses after a reset, and then one for
+every sector that leaves its landing queue and for every dropped fill. L2
+may send a fill only while it holds a credit. A fill whose ``fill_id`` is
+not outstanding is dropped, returns its credit and is counted in
+``STATUS``.
+
+The filter grants texel credits, and the block holds at most 63. The credit
+round trip inside the block is nine cycles. A filter that returns each
+credit within three cycles of the beat that freed it must therefore grant
+at least 12 credits for one beat a cycle. With fewer credits the block
+works at a lower rate.
+
+Power
+-----
+
+The supply nets are ``VDD`` and ``VSS``. The block's supply pins are its
+M7 straps, to which the chip connects its grid from above. The partitions
+carry their supply on M6 straps that the M7 straps join, and each macro
+has M5 straps across its M4 supply pins.
+
+The static IR-drop limit is 2.5% of the supply on each rail, counted from
+the block's supply pins. It is shared as 1.0% at the top and 1.5% inside
+each partition. The chip's own drop up to the block's straps comes on top
+of this and belongs to the chip's budget. The limit is checked with 4 mW
+for each of the 32 ``fakeram_256x128`` macros and 1.5 mW for each of the
+21 128x64 macros. The block's power has not been measured yet.
+
+Scan
+----
+
+The block has 60 scan chains, each of at most 2,000 flip-flops, which
+start at ``scan_in`` and end at ``scan_out``. The chains are stitched after
+placement, so the RTL ties ``scan_out`` low and only the netlist carries
+the chains. Their lengths are not known yet.
+
+================  ==========  ===============
+Bits              Chains      Level
+================  ==========  ===============
+[11:0]            12          top
+[27:12]           16          ``u_tag``
+[35:28]           8           ``u_bank0``
+[43:36]           8           ``u_bank1``
+[51:44]           8           ``u_bank2``
+[59:52]           8           ``u_bank3``
+================  ==========  ===============
+
+In shift mode every clock gate is held open by ``scan_en``, which is its
+test enable. Only the two modes below are timed.
+
+=======  =========  ============  =============  ===========
+Mode     ``clk``    ``clk_axi``   ``test_mode``  ``scan_en``
+=======  =========  ============  =============  ===========
+func     847 ps     1,694 ps      0              0
+shift    5 ns       ``clk``       1              1
+=======  =========  ============  =============  ===========
+
+Revisions
+---------
+
+Two revisions are delivered, base and final. Both are built from one tree,
+and the revision is selected at build time with ``REV=base`` or
+``REV=final``. They share the block's outline, its pins and the partition
+outlines, so the chip can take either without a change to its floorplan or
+routing. The final revision changes only the bank partition and the bank
+scheduler. A read of a sector that is still in a write buffer takes the
+buffer's data instead of waiting for the write to retire, which changes
+when beats leave but not what they carry. Software can tell the revisions
+apart by the ``ID`` register, which reads 0x544C_0008 in the base revision
+and 0x544C_0108 in the final one.
+
+Port budgets
+------------
+
+The neighbours must be designed against the budgets below. For an input
+the neighbour's share runs from its clock edge to the block's pin. For an
+output it runs from the block's pin to the neighbour's register, including
+its setup time. The block keeps the rest of the period less the 25 ps
+setup uncertainty.
+
+=========================  =============  ===============  ================
+Ports                      Clock          Neighbour's      Block's share
+                                          share
+=========================  =============  ===============  ================
+``req_*``                  ``clk``        340 ps           482 ps
+``tex_*``                  ``clk``        340 ps           482 ps
+``fill_*``, ``miss_*``     ``clk``        465 ps           357 ps
+``s_axi_*``                ``clk_axi``    850 ps           819 ps of
+                                                           1,694 ps
+other ports                ``clk``        340 ps           482 ps
+every port, shift mode     ``clk``        2,000 ps         2,975 ps of
+                                                           5,000 ps
+=========================  =============  ===============  ================
+
+Every input is timed as driven by a ``BUFx4_ASAP7_75t_R`` and every output
+into a 5 fF load. A neighbour must drive no weaker and load no more. The
+block's hold checks take the minimum external delay on every port as zero,
+so they hold for any neighbour whose clock arrives with the block's.
