@@ -1,0 +1,1566 @@
+module tl1_tb;
+
+  import tl1_tb_pkg::*;
+
+  localparam int SCAN_WIDTH = 60;
+
+  logic clk = 1'b0;
+  logic drive_clk = 1'b0;
+  logic sample_clk = 1'b0;
+  logic clk_axi = 1'b0;
+  logic clk_axi_phase = 1'b0;
+  logic rst_n = 1'b0;
+  logic test_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic [SCAN_WIDTH-1:0] scan_in = '0;
+  logic [SCAN_WIDTH-1:0] scan_out;
+
+  logic req_valid;
+  logic req_ready;
+  logic [155:0] req_line_addr;
+  logic [3:0] req_line_valid;
+  logic [31:0] req_lane_valid;
+  logic [63:0] req_lane_line;
+  logic [159:0] req_lane_word;
+  logic [1:0] req_policy;
+  logic tex_valid;
+  logic [1023:0] tex_data;
+  logic [31:0] tex_mask;
+  logic tex_last;
+  logic tex_credit;
+  logic miss_valid;
+  logic miss_ready;
+  logic [40:0] miss_addr;
+  logic [4:0] miss_id;
+  logic [1:0] miss_policy;
+  logic fill_valid;
+  logic [4:0] fill_id;
+  logic [255:0] fill_data;
+  logic fill_credit;
+  logic s_axi_aresetn;
+  logic s_axi_awvalid;
+  logic s_axi_awready;
+  logic [11:0] s_axi_awaddr;
+  logic s_axi_wvalid;
+  logic s_axi_wready;
+  logic [31:0] s_axi_wdata;
+  logic [3:0] s_axi_wstrb;
+  logic s_axi_bvalid;
+  logic s_axi_bready;
+  logic [1:0] s_axi_bresp;
+  logic s_axi_arvalid;
+  logic s_axi_arready;
+  logic [11:0] s_axi_araddr;
+  logic s_axi_rvalid;
+  logic s_axi_rready;
+  logic [31:0] s_axi_rdata;
+  logic [1:0] s_axi_rresp;
+
+  string test_name = "random";
+  int unsigned seed_value = 1;
+  logic [63:0] seed = 64'd1;
+  logic [63:0] random_state = 64'd0;
+  int period_ps = 847;
+
+  tl1 dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .clk_axi_phase(clk_axi_phase),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .req_valid(req_valid),
+    .req_ready(req_ready),
+    .req_line_addr(req_line_addr),
+    .req_line_valid(req_line_valid),
+    .req_lane_valid(req_lane_valid),
+    .req_lane_line(req_lane_line),
+    .req_lane_word(req_lane_word),
+    .req_policy(req_policy),
+    .tex_valid(tex_valid),
+    .tex_data(tex_data),
+    .tex_mask(tex_mask),
+    .tex_last(tex_last),
+    .tex_credit(tex_credit),
+    .miss_valid(miss_valid),
+    .miss_ready(miss_ready),
+    .miss_addr(miss_addr),
+    .miss_id(miss_id),
+    .miss_policy(miss_policy),
+    .fill_valid(fill_valid),
+    .fill_id(fill_id),
+    .fill_data(fill_data),
+    .fill_credit(fill_credit),
+    .s_axi_aresetn(s_axi_aresetn),
+    .s_axi_awvalid(s_axi_awvalid),
+    .s_axi_awready(s_axi_awready),
+    .s_axi_awaddr(s_axi_awaddr),
+    .s_axi_wvalid(s_axi_wvalid),
+    .s_axi_wready(s_axi_wready),
+    .s_axi_wdata(s_axi_wdata),
+    .s_axi_wstrb(s_axi_wstrb),
+    .s_axi_bvalid(s_axi_bvalid),
+    .s_axi_bready(s_axi_bready),
+    .s_axi_bresp(s_axi_bresp),
+    .s_axi_arvalid(s_axi_arvalid),
+    .s_axi_arready(s_axi_arready),
+    .s_axi_araddr(s_axi_araddr),
+    .s_axi_rvalid(s_axi_rvalid),
+    .s_axi_rready(s_axi_rready),
+    .s_axi_rdata(s_axi_rdata),
+    .s_axi_rresp(s_axi_rresp)
+  );
+
+  tl1_tb_requester u_requester (
+    .drive_clk(drive_clk),
+    .sample_clk(sample_clk),
+    .seed(seed),
+    .req_valid(req_valid),
+    .req_ready(req_ready),
+    .req_line_addr(req_line_addr),
+    .req_line_valid(req_line_valid),
+    .req_lane_valid(req_lane_valid),
+    .req_lane_line(req_lane_line),
+    .req_lane_word(req_lane_word),
+    .req_policy(req_policy)
+  );
+
+  tl1_tb_filter u_filter (
+    .drive_clk(drive_clk),
+    .sample_clk(sample_clk),
+    .seed(seed),
+    .rst_n(rst_n),
+    .tex_valid(tex_valid),
+    .tex_credit(tex_credit)
+  );
+
+  tl1_tb_l2 u_l2 (
+    .drive_clk(drive_clk),
+    .sample_clk(sample_clk),
+    .seed(seed),
+    .rst_n(rst_n),
+    .miss_valid(miss_valid),
+    .miss_ready(miss_ready),
+    .miss_addr(miss_addr),
+    .miss_id(miss_id),
+    .fill_valid(fill_valid),
+    .fill_id(fill_id),
+    .fill_data(fill_data),
+    .fill_credit(fill_credit)
+  );
+
+  tl1_tb_axi_master u_axi (
+    .drive_clk(drive_clk),
+    .sample_clk(sample_clk),
+    .clk_axi(clk_axi),
+    .seed(seed),
+    .s_axi_aresetn(s_axi_aresetn),
+    .s_axi_awvalid(s_axi_awvalid),
+    .s_axi_awready(s_axi_awready),
+    .s_axi_awaddr(s_axi_awaddr),
+    .s_axi_wvalid(s_axi_wvalid),
+    .s_axi_wready(s_axi_wready),
+    .s_axi_wdata(s_axi_wdata),
+    .s_axi_wstrb(s_axi_wstrb),
+    .s_axi_bvalid(s_axi_bvalid),
+    .s_axi_bready(s_axi_bready),
+    .s_axi_bresp(s_axi_bresp),
+    .s_axi_arvalid(s_axi_arvalid),
+    .s_axi_arready(s_axi_arready),
+    .s_axi_araddr(s_axi_araddr),
+    .s_axi_rvalid(s_axi_rvalid),
+    .s_axi_rready(s_axi_rready),
+    .s_axi_rdata(s_axi_rdata),
+    .s_axi_rresp(s_axi_rresp)
+  );
+
+  tl1_tb_monitor u_monitor (
+    .sample_clk(sample_clk),
+    .clk_axi(clk_axi),
+    .rst_n(rst_n),
+    .req_valid(req_valid),
+    .req_ready(req_ready),
+    .req_line_addr(req_line_addr),
+    .req_line_valid(req_line_valid),
+    .req_lane_valid(req_lane_valid),
+    .req_lane_line(req_lane_line),
+    .req_lane_word(req_lane_word),
+    .req_policy(req_policy),
+    .tex_valid(tex_valid),
+    .tex_data(tex_data),
+    .tex_mask(tex_mask),
+    .tex_last(tex_last),
+    .tex_credit(tex_credit),
+    .miss_valid(miss_valid),
+    .miss_ready(miss_ready),
+    .miss_addr(miss_addr),
+    .miss_id(miss_id),
+    .miss_policy(miss_policy),
+    .fill_valid(fill_valid),
+    .fill_id(fill_id),
+    .fill_credit(fill_credit),
+    .s_axi_aresetn(s_axi_aresetn),
+    .s_axi_awvalid(s_axi_awvalid),
+    .s_axi_awready(s_axi_awready),
+    .s_axi_awaddr(s_axi_awaddr),
+    .s_axi_wvalid(s_axi_wvalid),
+    .s_axi_wready(s_axi_wready),
+    .s_axi_wdata(s_axi_wdata),
+    .s_axi_wstrb(s_axi_wstrb),
+    .s_axi_bvalid(s_axi_bvalid),
+    .s_axi_bready(s_axi_bready),
+    .s_axi_bresp(s_axi_bresp),
+    .s_axi_arvalid(s_axi_arvalid),
+    .s_axi_arready(s_axi_arready),
+    .s_axi_rvalid(s_axi_rvalid),
+    .s_axi_rready(s_axi_rready),
+    .s_axi_rdata(s_axi_rdata),
+    .s_axi_rresp(s_axi_rresp)
+  );
+
+  // clocks: inputs change a quarter period after the edge, outputs are read at three quarters
+  initial begin
+    real period;
+    period = 0.847;
+    if ($value$plusargs("period_ns=%f", period)) begin
+      period_ns = period;
+    end
+    period_ps = int'(period * 1000.0);
+    forever begin
+      #((period_ps - 3 * (period_ps / 4)) * 1ps);
+      clk = 1'b1;
+      #((period_ps / 4) * 1ps);
+      drive_clk = 1'b1;
+      #((period_ps / 4) * 1ps);
+      clk = 1'b0;
+      drive_clk = 1'b0;
+      #((period_ps / 4) * 1ps);
+      sample_clk = 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    sample_clk <= 1'b0;
+  end
+
+  // the cluster's phase, and the master's own clk_axi made from it as the DUT makes its own
+  always @(posedge drive_clk) begin
+    clk_axi_phase <= ~clk_axi_phase;
+  end
+
+  always @(posedge clk) begin
+    clk_axi <= clk_axi_phase;
+  end
+
+  function automatic int unsigned below(int unsigned bound);
+    random_state = random_state + 64'h9E3779B97F4A7C15;
+    if (bound == 0) begin
+      return 0;
+    end
+    return int'(mix64(random_state) % 64'(bound));
+  endfunction
+
+  function automatic void fail(string message);
+    errors++;
+    $error("cycle %0d: %s", cycle, message);
+  endfunction
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  // sequence helpers
+
+  function automatic logic [38:0] line_of(int set, logic [31:0] tag);
+    return {tag, 7'(set)};
+  endfunction
+
+  function automatic logic [31:0] tag_of(int index, logic [31:0] base);
+    return base ^ (32'(index) * 32'h9E3779B9);
+  endfunction
+
+  // requests are built in `draft`
+  request_t draft;
+
+  function automatic void new_draft();
+    draft = '{default: '0};
+    draft.policy = 2'(below(4));
+  endfunction
+
+  function automatic void draft_line(int line, logic [38:0] address);
+    draft.line_addr[39 * line +: 39] = address;
+    draft.line_valid[line] = 1'b1;
+  endfunction
+
+  function automatic void draft_lane(int lane, int line, int word);
+    draft.lane_valid[lane] = 1'b1;
+    draft.lane_line[2 * lane +: 2] = 2'(line);
+    draft.lane_word[5 * lane +: 5] = 5'(word);
+  endfunction
+
+  // one line, every word of it
+  function automatic request_t whole_line(logic [38:0] address, int gap);
+    new_draft();
+    draft_line(0, address);
+    draft.lane_valid = '1;
+    for (int lane = 0; lane < LANES; lane++) begin
+      draft.lane_word[5 * lane +: 5] = 5'(lane);
+    end
+    draft.gap = gap;
+    return draft;
+  endfunction
+
+  // one line, the eight words of one sector
+  function automatic request_t one_sector(logic [38:0] address, int sector, int gap);
+    new_draft();
+    draft_line(0, address);
+    for (int word = 0; word < 8; word++) begin
+      draft_lane(word * 4 + below(4), 0, sector * 8 + word);
+    end
+    draft.gap = gap;
+    return draft;
+  endfunction
+
+  task automatic push(request_t r);
+    directed_requests.push_back(r);
+  endtask
+
+  task automatic make_pool(int sets_per_partition, int tags_per_set, int set_offset, logic [31:0] tag_base);
+    pool_lines.delete();
+    for (int partition = 0; partition < 4; partition++) begin
+      for (int k = 0; k < sets_per_partition; k++) begin
+        int set;
+        set = partition + 4 * ((k + set_offset) % 32);
+        for (int t = 0; t < tags_per_set; t++) begin
+          pool_lines.push_back(line_of(set, tag_of(t, tag_base)));
+        end
+      end
+    end
+  endtask
+
+  task automatic wait_accepted(int count, int limit);
+    int start;
+    start = cycle;
+    while (accepted < count) begin
+      if (cycle - start > limit) begin
+        fail($sformatf("only %0d of %0d requests accepted in %0d cycles", accepted, count, limit));
+        return;
+      end
+      @(negedge clk);
+    end
+  endtask
+
+  task automatic wait_drained(int limit);
+    int start;
+    start = cycle;
+    @(negedge clk);
+    while (req_busy || directed_requests.size() > 0 || inflight != 0 || outstanding != 0 || l2_pending != 0) begin
+      if (cycle - start > limit) begin
+        fail($sformatf("not drained after %0d cycles: %0d requests, %0d misses in flight, L2 holds %0d",
+                       limit, inflight, outstanding, l2_pending));
+        return;
+      end
+      @(negedge clk);
+    end
+  endtask
+
+  task automatic normal_knobs();
+    req_gap_percent = 20;
+    req_gap_max = 4;
+    req_lane_percent = 70;
+    req_duplicate_percent = 0;
+    req_invalid_lane_percent = 0;
+    req_empty_percent = 0;
+    req_line_count_max = 4;
+    req_sector_focus_percent = 50;
+    filter_buffers = 12;
+    filter_return_min = 0;
+    filter_return_max = 2;
+    filter_withhold_percent = 0;
+    filter_stop = 1'b0;
+    l2_miss_ready_percent = 100;
+    l2_miss_hold = 1'b0;
+    l2_delay_min = 4;
+    l2_delay_max = 40;
+    l2_fill_hold = 1'b0;
+    l2_fill_gap_percent = 0;
+    l2_stale_percent = 0;
+    l2_repeat_percent = 0;
+    l2_in_order = 1'b0;
+    latency_chain = 1'b0;
+  endtask
+
+  // stop new requests, let everything in flight finish, and let credits come home
+  task automatic quiesce();
+    req_mode = MODE_IDLE;
+    filter_stop = 1'b0;
+    filter_withhold_percent = 0;
+    l2_fill_hold = 1'b0;
+    l2_miss_hold = 1'b0;
+    l2_miss_ready_percent = 100;
+    l2_stale_percent = 0;
+    l2_repeat_percent = 0;
+    wait_drained(30000);
+    wait_cycles(64);
+    if (l2_credits != FILL_CREDITS) begin
+      fail($sformatf("L2 holds %0d fill credits when idle, not %0d", l2_credits, FILL_CREDITS));
+    end
+    if (tex_credits != filter_buffers) begin
+      fail($sformatf("TL1 holds %0d texel credits when idle, the filter granted %0d", tex_credits, filter_buffers));
+    end
+  endtask
+
+  task automatic axi_write(logic [11:0] addr, logic [31:0] data, logic [3:0] strb, output bit lost);
+    axi_op_t op;
+    axi_result_t result;
+    op.write = 1'b1;
+    op.addr = addr;
+    op.data = data;
+    op.strb = strb;
+    axi_write_ops.push_back(op);
+    while (axi_write_results.size() == 0) begin
+      @(negedge clk);
+    end
+    result = axi_write_results.pop_front();
+    lost = result.lost;
+  endtask
+
+  task automatic axi_read(logic [11:0] addr, output logic [31:0] data, output bit lost);
+    axi_op_t op;
+    axi_result_t result;
+    op.write = 1'b0;
+    op.addr = addr;
+    op.data = '0;
+    op.strb = '0;
+    axi_read_ops.push_back(op);
+    while (axi_read_results.size() == 0) begin
+      @(negedge clk);
+    end
+    result = axi_read_results.pop_front();
+    lost = result.lost;
+    data = result.data;
+  endtask
+
+  task automatic read_register(logic [11:0] addr, output logic [31:0] data);
+    bit lost;
+    axi_read(addr, data, lost);
+    if (lost) begin
+      fail($sformatf("AXI read of %h lost with no reset", addr));
+    end
+  endtask
+
+  task automatic write_register(logic [11:0] addr, logic [31:0] data, logic [3:0] strb);
+    bit lost;
+    axi_write(addr, data, strb, lost);
+    if (lost) begin
+      fail($sformatf("AXI write to %h lost with no reset", addr));
+    end
+  endtask
+
+  task automatic check_counter(string name, logic [11:0] addr, longint expected);
+    logic [31:0] value;
+    read_register(addr, value);
+    if (value != expected[31:0]) begin
+      fail($sformatf("%s reads %0d, expected %0d", name, value, expected[31:0]));
+    end
+  endtask
+
+  // at rest: every register against what the ports showed
+  task automatic check_registers();
+    logic [31:0] value;
+    longint dropped;
+    read_register(REG_ID, value);
+    read_register(REG_CONTROL, value);
+    read_register(REG_STATUS, value);
+    dropped = (exp_dropped > 255) ? 255 : exp_dropped;
+    if (value[0] != 1'b1 || value[1] != 1'b0 || value[15:8] != 0 || value[21:16] != 0 || value[31:24] != dropped[7:0]) begin
+      fail($sformatf("STATUS at rest reads %h (idle 1, pending 0, FIFO 0, fill table 0, dropped %0d expected)",
+                     value, dropped));
+    end
+    check_counter("REQS", REG_REQS, exp_reqs);
+    check_counter("MISSES", REG_MISSES, exp_misses);
+    check_counter("FILLS", REG_FILLS, exp_fills);
+    check_counter("PASSES", REG_PASSES, exp_passes);
+    read_register(REG_HITS, value);
+    if (longint'(value) < exp_hits_low - exp_misses || longint'(value) > exp_hits_high - exp_misses) begin
+      fail($sformatf("HITS reads %0d, expected %0d to %0d", value, exp_hits_low - exp_misses,
+                     exp_hits_high - exp_misses));
+    end
+    read_register(REG_FWDS, value);
+    if (longint'(value) > exp_fwds_high) begin
+      fail($sformatf("FWDS reads %0d, more than the %0d lanes whose sector arrived after their request",
+                     value, exp_fwds_high));
+    end
+    read_register(12'h00C, value);
+  endtask
+
+  // rst_n low for exactly `length` cycles; the drivers go quiet a cycle before
+  task automatic core_reset(int length, bit junk, bit resume);
+    quiet = 1'b1;
+    req_block = 1'b1;
+    @(negedge clk);
+    rst_n = 1'b0;
+    for (int k = 1; k <= length; k++) begin
+      if (k == CORE_SETTLE && junk) begin
+        req_junk = 1'b1;
+        filter_junk = 1'b1;
+        l2_junk = 1'b1;
+      end
+      if (k == length) begin
+        req_junk = 1'b0;
+        req_block = !resume;
+        quiet = 1'b0;
+      end
+      @(negedge clk);
+    end
+    rst_n = 1'b1;
+    wait_cycles(4);
+    filter_junk = 1'b0;
+    l2_junk = 1'b0;
+  endtask
+
+  task automatic axi_reset(int length);
+    axi_reset_request = length;
+    while (axi_reset_request != 0) begin
+      @(negedge clk);
+    end
+    wait_cycles(2 * length + 2);
+  endtask
+
+  // both resets from power-up, each at its minimum length
+  task automatic power_up();
+    axi_reset_request = 4;
+    core_reset(16, 1'b1, 1'b0);
+    wait_cycles(20);
+  endtask
+
+  task automatic start_traffic(int mode);
+    req_block = 1'b0;
+    req_mode = mode;
+  endtask
+
+  // every sector of the lines, in requests of one line each
+  task automatic warm_lines(logic [38:0] lines[$]);
+    foreach (lines[i]) begin
+      push(whole_line(lines[i], 0));
+    end
+  endtask
+
+  task automatic expect_no_new_misses(int earlier, string what);
+    if (misses_seen != earlier) begin
+      fail($sformatf("%s: %0d misses where every sector was present", what, misses_seen - earlier));
+    end
+  endtask
+
+
+  // steady hits, fill bursts and mixed traffic; prints the figures
+  task automatic test_workload();
+    int groups;
+    int steady_cycles;
+    int mixed_cycles;
+    int texels_start;
+    int cycle_start;
+    real hit_rate;
+    real fill_rate;
+    int misses_before;
+    normal_knobs();
+    power_up();
+    make_pool(16, 2, 0, 32'h7A11_0000);
+    groups = pool_lines.size() / 4;
+    steady_cycles = 3000;
+    mixed_cycles = 6000;
+
+    // warm-up in bursts of 32 sectors that L2 returns back to back
+    req_block = 1'b0;
+    req_mode = MODE_IDLE;
+    l2_delay_min = 0;
+    l2_delay_max = 0;
+    for (int group = 0; group < groups; group += 2) begin
+      l2_fill_hold = 1'b1;
+      for (int g = group; g < group + 2; g++) begin
+        for (int sector = 0; sector < 4; sector++) begin
+          new_draft();
+          for (int line = 0; line < 4; line++) begin
+            draft_line(line, pool_lines[line * groups + g]);
+            for (int k = 0; k < 8; k++) begin
+              draft_lane(8 * line + k, line, 8 * sector + k);
+            end
+          end
+          push(draft);
+        end
+      end
+      wait_accepted(accepted + 8, 2000);
+      for (int k = 0; k < 400 && outstanding < 32; k++) begin
+        @(negedge clk);
+      end
+      if (outstanding != 32) begin
+        fail($sformatf("%0d misses outstanding after a burst of 32 sectors was requested", outstanding));
+      end
+      l2_measure = 1'b1;
+      l2_fill_hold = 1'b0;
+      wait_drained(4000);
+      l2_measure = 1'b0;
+    end
+    quiesce();
+    check_registers();
+    wait_cycles(300);
+
+    // conflict-free hits, one request a cycle, credits returned three cycles after each beat
+    misses_before = misses_seen;
+    latency_chain = 1'b1;
+    filter_return_min = 2;
+    filter_return_max = 2;
+    req_gap_percent = 0;
+    req_sector_focus_percent = 0;
+    start_traffic(MODE_SPREAD);
+    wait_cycles(100);
+    texels_start = texels;
+    cycle_start = cycle;
+    wait_cycles(steady_cycles);
+    hit_rate = real'(texels - texels_start) / real'(cycle - cycle_start);
+    quiesce();
+    expect_no_new_misses(misses_before, "steady hits on the warm working set");
+    latency_chain = 1'b0;
+    if (hit_rate < 32.0) begin
+      fail($sformatf("conflict-free hits return %0.2f texels a cycle, not 32", hit_rate));
+    end
+
+    // mixed traffic: hits, misses, evictions, conflicts and register reads
+    normal_knobs();
+    make_pool(16, 10, 0, 32'h7A11_0000);
+    req_gap_percent = 25;
+    req_duplicate_percent = 3;
+    l2_miss_ready_percent = 90;
+    start_traffic(MODE_RANDOM);
+    for (int k = 0; k < mixed_cycles / 500; k++) begin
+      logic [31:0] status;
+      wait_cycles(450);
+      read_register(REG_STATUS, status);
+      check_status_busy(status);
+      if (k % 4 == 3) begin
+        req_mode = MODE_IDLE;
+        wait_cycles(40);
+        req_mode = MODE_RANDOM;
+      end
+    end
+    quiesce();
+    check_registers();
+
+    fill_rate = (l2_ready_cycles == 0) ? 0.0 : real'(l2_measured_fills) / real'(l2_ready_cycles);
+    if (fill_rate < 1.0) begin
+      fail($sformatf("fills are accepted at %0.3f sectors a cycle, not 1", fill_rate));
+    end
+    if (hit_latency_samples == 0 || forward_latency_samples == 0) begin
+      fail($sformatf("latency not measured: %0d hits, %0d forwards", hit_latency_samples, forward_latency_samples));
+    end
+    $display("FIGURE hit_texels_per_cycle %0.2f", hit_rate);
+    $display("FIGURE fill_sectors_per_cycle %0.3f", fill_rate);
+    $display("FIGURE hit_latency_cycles %0d", worst_hit_latency);
+    $display("FIGURE forward_latency_cycles %0d", worst_forward_latency);
+  endtask
+
+  task automatic check_status_busy(logic [31:0] status);
+    if (status[15:8] > 128) begin
+      fail($sformatf("STATUS FIFO occupancy %0d is above 128", status[15:8]));
+    end
+    if (status[21:16] > 32) begin
+      fail($sformatf("STATUS fill-table occupancy %0d is above 32", status[21:16]));
+    end
+  endtask
+
+  // random traffic; stress adds few credits, long stalls, small sets and odd requests
+  task automatic test_random(bit stress);
+    int segments;
+    normal_knobs();
+    power_up();
+    segments = 8;
+    if (stress) begin
+      make_pool(3, 12, below(32), 32'(mix64(seed)));
+      req_duplicate_percent = 20;
+      req_invalid_lane_percent = 10;
+      req_empty_percent = 5;
+      req_gap_percent = 30;
+      req_gap_max = 12;
+      req_line_count_max = 4;
+      l2_miss_ready_percent = 40;
+      l2_delay_min = 0;
+      l2_delay_max = 90;
+      l2_stale_percent = 3;
+      l2_repeat_percent = 3;
+      filter_buffers = 1 + below(4);
+      filter_withhold_percent = 10;
+      filter_withhold_max = 30;
+      filter_return_max = 6;
+    end else begin
+      make_pool(24, 6, below(32), 32'(mix64(seed)));
+      req_duplicate_percent = 5;
+      req_invalid_lane_percent = 3;
+      req_empty_percent = 2;
+      l2_miss_ready_percent = 85;
+      l2_stale_percent = 1;
+      l2_repeat_percent = 1;
+    end
+    start_traffic(MODE_RANDOM);
+    for (int segment = 0; segment < segments; segment++) begin
+      logic [31:0] status;
+      wait_cycles(300 + below(300));
+      if (stress) begin
+        case (below(4))
+          0: begin
+            l2_miss_hold = 1'b1;
+            wait_cycles(100 + below(200));
+            l2_miss_hold = 1'b0;
+          end
+          1: begin
+            filter_stop = 1'b1;
+            wait_cycles(100 + below(200));
+            filter_stop = 1'b0;
+          end
+          2: begin
+            l2_fill_hold = 1'b1;
+            wait_cycles(100 + below(200));
+            l2_fill_hold = 1'b0;
+          end
+          default: begin
+            filter_buffers = 1 + below(12);
+          end
+        endcase
+      end
+      read_register(REG_STATUS, status);
+      check_status_busy(status);
+      if (segment % 3 == 2) begin
+        quiesce();
+        check_registers();
+        start_traffic(MODE_RANDOM);
+        if (stress) begin
+          l2_miss_ready_percent = 40;
+          l2_stale_percent = 3;
+          l2_repeat_percent = 3;
+          filter_withhold_percent = 10;
+        end else begin
+          l2_miss_ready_percent = 85;
+          l2_stale_percent = 1;
+          l2_repeat_percent = 1;
+        end
+      end
+    end
+    quiesce();
+    check_registers();
+  endtask
+
+  // lines of one set, every sector present
+  task automatic make_resident(int set, int count, logic [31:0] base);
+    for (int t = 0; t < count; t++) begin
+      push(whole_line(line_of(set, tag_of(t, base)), 0));
+    end
+    wait_drained(4000);
+  endtask
+
+  task automatic expect_misses(int earlier, int count, string what);
+    if (misses_seen - earlier != count) begin
+      fail($sformatf("%s: %0d misses, expected %0d", what, misses_seen - earlier, count));
+    end
+  endtask
+
+  // design-review cases: allocation hazards, beat order, reads right after fills
+  task automatic test_review();
+    logic [31:0] base;
+    int earlier;
+    normal_knobs();
+    power_up();
+    req_block = 1'b0;
+    req_mode = MODE_IDLE;
+    l2_delay_min = 2;
+    l2_delay_max = 12;
+    base = 32'h0BAD_0000;
+
+    // a lookup one, two and three cycles behind an allocation to the same set
+    for (int distance = 1; distance <= 3; distance++) begin
+      for (int variant = 0; variant < 3; variant++) begin
+        int set;
+        logic [38:0] p_line;
+        logic [38:0] q_line;
+        set = 4 * (distance * 3 + variant) + variant;
+        make_resident(set, 5, base);
+        earlier = misses_seen;
+        p_line = line_of(set, tag_of(5, base));
+        q_line = line_of(set, tag_of(6, base));
+        push(one_sector(p_line, 1, 0));
+        case (variant)
+          0: push(one_sector(line_of(set, tag_of(2, base)), 2, distance - 1));
+          1: push(one_sector(p_line, 1, distance - 1));
+          default: push(one_sector(q_line, 0, distance - 1));
+        endcase
+        wait_drained(4000);
+        expect_misses(earlier, (variant == 2) ? 2 : 1, $sformatf("lookup %0d behind an allocation", distance));
+        earlier = misses_seen;
+        for (int t = 0; t < 5; t++) begin
+          push(whole_line(line_of(set, tag_of(t, base)), 0));
+        end
+        push(one_sector(p_line, 1, 0));
+        if (variant == 2) begin
+          push(one_sector(q_line, 0, 0));
+        end
+        wait_drained(4000);
+        expect_no_new_misses(earlier, "reading back a set after allocations behind each other");
+      end
+    end
+
+    // four misses of one request in one set, and a request behind it that looked up first
+    for (int variant = 0; variant < 4; variant++) begin
+      int set;
+      request_t r;
+      request_t b;
+      set = 64 + 4 * variant + variant;
+      make_resident(set, 2, base);
+      earlier = misses_seen;
+      new_draft();
+      for (int line = 0; line < 4; line++) begin
+        draft_line(line, line_of(set, tag_of(2 + line, base)));
+        for (int k = 0; k < 8; k++) begin
+          draft_lane(8 * line + k, line, 8 * line + k);
+        end
+      end
+      r = draft;
+      push(r);
+      if (variant > 0) begin
+        new_draft();
+        draft_line(0, line_of(set, tag_of(3, base)));
+        draft_line(1, line_of(set, tag_of(6, base)));
+        draft_line(2, line_of(set, tag_of(5, base)));
+        draft_line(3, line_of(set, tag_of(0, base)));
+        for (int k = 0; k < 8; k++) begin
+          draft_lane(k, 0, 8 + k);
+          draft_lane(8 + k, 1, 16 + k);
+          draft_lane(16 + k, 2, 24 + k);
+          draft_lane(24 + k, 3, k);
+        end
+        draft.gap = variant - 1;
+        b = draft;
+        push(b);
+      end
+      wait_drained(4000);
+      expect_misses(earlier, (variant > 0) ? 5 : 4, "four misses in one set");
+      earlier = misses_seen;
+      push(r);
+      if (variant > 0) begin
+        b.gap = 0;
+        push(b);
+      end
+      wait_drained(4000);
+      expect_no_new_misses(earlier, "reading back four allocations in one set");
+    end
+
+    // two victims in one tag RAM word: allocations in consecutive cycles after k resident lines
+    for (int present = 0; present < 7; present++) begin
+      int set;
+      set = 96 + present;
+      if (present > 0) begin
+        make_resident(set, present, base);
+      end
+      earlier = misses_seen;
+      push(one_sector(line_of(set, tag_of(present, base)), 0, 0));
+      push(one_sector(line_of(set, tag_of(present + 1, base)), 3, 0));
+      wait_drained(4000);
+      expect_misses(earlier, 2, "two allocations in consecutive cycles");
+      earlier = misses_seen;
+      for (int t = 0; t < present; t++) begin
+        push(whole_line(line_of(set, tag_of(t, base)), 0));
+      end
+      push(one_sector(line_of(set, tag_of(present, base)), 0, 0));
+      push(one_sector(line_of(set, tag_of(present + 1, base)), 3, 0));
+      wait_drained(4000);
+      expect_no_new_misses(earlier, "reading back two allocations made in consecutive cycles");
+    end
+
+    // a forward for the next request right behind the head's read passes
+    make_resident(16, 1, base);
+    make_resident(20, 1, base);
+    for (int delay = 0; delay <= 12; delay++) begin
+      request_t a;
+      new_draft();
+      draft_line(0, line_of(16, tag_of(0, base)));
+      draft_line(1, line_of(20, tag_of(0, base)));
+      for (int lane = 0; lane < LANES; lane++) begin
+        draft_lane(lane, lane % 2, lane);
+      end
+      a = draft;
+      l2_delay_min = delay;
+      l2_delay_max = delay;
+      push(a);
+      push(one_sector(line_of(24 + 4 * (delay % 8) + (delay % 4), tag_of(40 + delay, base)), delay % 4, 0));
+      push(a);
+      wait_drained(4000);
+    end
+
+    // a sector read in the cycles around its fill
+    l2_delay_min = 6;
+    l2_delay_max = 6;
+    for (int distance = 0; distance < 16; distance++) begin
+      logic [38:0] line;
+      line = line_of(33 + 4 * distance, tag_of(50 + distance, base));
+      push(one_sector(line, distance % 4, 0));
+      push(one_sector(line, distance % 4, distance));
+      push(one_sector(line, distance % 4, 0));
+      wait_drained(4000);
+    end
+
+    // fills held in the landing queue while hits keep their banks busy
+    make_resident(1, 1, base);
+    l2_delay_min = 2;
+    l2_delay_max = 10;
+    earlier = misses_seen;
+    for (int k = 0; k < 20; k++) begin
+      push(whole_line(line_of(1, tag_of(0, base)), 0));
+    end
+    for (int k = 0; k < 8; k++) begin
+      push(one_sector(line_of(5 + 4 * k, tag_of(60 + k, base)), k % 4, 0));
+    end
+    for (int k = 0; k < 60; k++) begin
+      push(whole_line(line_of(1, tag_of(0, base)), 0));
+    end
+    for (int k = 0; k < 8; k++) begin
+      push(one_sector(line_of(5 + 4 * k, tag_of(60 + k, base)), k % 4, 0));
+    end
+    wait_drained(6000);
+    expect_misses(earlier, 8, "fills behind a run of hits on their banks");
+    quiesce();
+    check_registers();
+  endtask
+
+  // the filter stops granting and hits on a present line use up the credits TL1 holds
+  task automatic spend_credits(logic [38:0] line);
+    int start;
+    filter_stop = 1'b1;
+    req_block = 1'b0;
+    for (int k = 0; k < 16; k++) begin
+      push(whole_line(line, 0));
+    end
+    start = cycle;
+    while (tex_credits > 0 && cycle - start < 2000) begin
+      @(negedge clk);
+    end
+    if (tex_credits > 0) begin
+      fail("texel credits not used up by hits");
+    end
+  endtask
+
+  // credits at zero, a full FIFO, every fill entry out, long miss stalls, a set with no free way
+  task automatic test_limits();
+    logic [31:0] status;
+    int earlier;
+    int held;
+    logic [31:0] base;
+    normal_knobs();
+    power_up();
+    base = 32'h5EED_0000;
+    make_pool(8, 2, 0, base);
+    req_block = 1'b0;
+    warm_lines(pool_lines);
+    wait_drained(8000);
+    quiesce();
+
+    // no texel credit: the FIFO fills and req_ready stays low
+    req_gap_percent = 0;
+    spend_credits(pool_lines[0]);
+    req_mode = MODE_SPREAD;
+    earlier = accepted;
+    held = cycle;
+    while (cycle - held < 200) begin
+      if (accepted != earlier) begin
+        earlier = accepted;
+        held = cycle;
+      end
+      @(negedge clk);
+    end
+    read_register(REG_STATUS, status);
+    check_status_busy(status);
+    $display("requests held with no texel credit: %0d, STATUS FIFO occupancy %0d", inflight, status[15:8]);
+    if (status[0] || status[15:8] == 0 || status[15:8] > inflight) begin
+      fail($sformatf("STATUS %h with %0d requests held for lack of credits", status, inflight));
+    end
+    req_mode = MODE_IDLE;
+    filter_stop = 1'b0;
+    quiesce();
+    check_registers();
+
+    // every fill-table entry outstanding
+    l2_fill_hold = 1'b1;
+    for (int k = 0; k < 12; k++) begin
+      new_draft();
+      for (int line = 0; line < 4; line++) begin
+        draft_line(line, line_of(line + 4 * (k + 8), tag_of(100 + k, base)));
+        for (int j = 0; j < 8; j++) begin
+          draft_lane(8 * line + j, line, 8 * (k % 4) + j);
+        end
+      end
+      push(draft);
+    end
+    wait_cycles(400);
+    if (outstanding != FILL_IDS) begin
+      fail($sformatf("%0d misses outstanding with 48 sectors wanted, expected all %0d entries", outstanding, FILL_IDS));
+    end
+    read_register(REG_STATUS, status);
+    if (status[21:16] != FILL_IDS) begin
+      fail($sformatf("STATUS shows %0d fill-table entries in use, expected %0d", status[21:16], FILL_IDS));
+    end
+    l2_fill_hold = 1'b0;
+    wait_drained(6000);
+
+    // miss_ready low for a long time
+    l2_miss_hold = 1'b1;
+    earlier = misses_seen;
+    for (int k = 0; k < 6; k++) begin
+      push(one_sector(line_of(2 + 4 * k, tag_of(200 + k, base)), k % 4, 2 * k));
+    end
+    wait_cycles(600);
+    if (misses_seen != earlier) begin
+      fail("a miss was taken while miss_ready was low");
+    end
+    l2_miss_hold = 1'b0;
+    wait_drained(6000);
+    expect_misses(earlier, 6, "misses held by miss_ready");
+
+    // every way of a set referenced by requests in flight, then a ninth line
+    for (int t = 0; t < 8; t++) begin
+      push(whole_line(line_of(121, tag_of(300 + t, base)), 0));
+    end
+    wait_drained(6000);
+    spend_credits(pool_lines[0]);
+    for (int t = 0; t < 8; t++) begin
+      push(one_sector(line_of(121, tag_of(300 + t, base)), t % 4, 0));
+    end
+    push(one_sector(line_of(121, tag_of(308, base)), 1, 0));
+    for (int t = 0; t < 8; t++) begin
+      push(one_sector(line_of(121, tag_of(300 + t, base)), (t + 1) % 4, 0));
+    end
+    wait_cycles(300);
+    filter_stop = 1'b0;
+    wait_drained(6000);
+
+    // every way of a set waiting for a fill, then a ninth line
+    l2_fill_hold = 1'b1;
+    for (int t = 0; t < 9; t++) begin
+      push(one_sector(line_of(125, tag_of(400 + t, base)), t % 4, 0));
+    end
+    wait_cycles(300);
+    l2_fill_hold = 1'b0;
+    wait_drained(6000);
+
+    // the filter withholding credits, then granting fewer
+    make_pool(8, 4, 0, base);
+    start_traffic(MODE_RANDOM);
+    filter_withhold_percent = 30;
+    filter_withhold_max = 20;
+    wait_cycles(1500);
+    filter_buffers = 2;
+    wait_cycles(1000);
+    filter_buffers = 1;
+    filter_withhold_percent = 10;
+    wait_cycles(1000);
+    quiesce();
+    check_registers();
+  endtask
+
+  // each reset alone, in mid-traffic, at minimum length, together, and against AXI transfers
+  task automatic test_resets();
+    logic [31:0] value;
+    logic [31:0] base;
+    logic [38:0] lines[$];
+    bit lost;
+    int earlier;
+    normal_knobs();
+    base = 32'hC0DE_0000;
+    make_pool(8, 4, 0, base);
+
+    // power-up: both resets at minimum length, requests and a read offered from the first cycle after
+    req_mode = MODE_RANDOM;
+    axi_reset_request = 4;
+    fork
+      core_reset(16, 1'b1, 1'b1);
+      begin
+        wait_cycles(12);
+        axi_read(REG_STATUS, value, lost);
+        if (lost) begin
+          fail("a read waiting through rst_n was lost");
+        end
+      end
+    join
+    wait_cycles(600);
+
+    // misses outstanding and fills held in L2 when rst_n falls, then a stale fill
+    quiesce();
+    lines.delete();
+    for (int k = 0; k < 6; k++) begin
+      lines.push_back(line_of(64 + 4 * k + (k % 4), tag_of(500 + k, base)));
+    end
+    l2_fill_hold = 1'b1;
+    req_block = 1'b0;
+    foreach (lines[k]) begin
+      push(one_sector(lines[k], k % 4, 0));
+    end
+    wait_cycles(200);
+    if (outstanding != lines.size()) begin
+      fail($sformatf("%0d misses outstanding before the reset, expected %0d", outstanding, lines.size()));
+    end
+    core_reset(16, 1'b1, 1'b1);
+    l2_fill_hold = 1'b0;
+    wait_cycles(20);
+    earlier = l2_stale_sent;
+    l2_stale_percent = 100;
+    while (l2_stale_sent == earlier) begin
+      @(negedge clk);
+    end
+    l2_stale_percent = 0;
+    earlier = misses_seen;
+    foreach (lines[k]) begin
+      push(one_sector(lines[k], k % 4, 0));
+    end
+    wait_drained(4000);
+    expect_misses(earlier, lines.size(), "sectors requested again after a reset");
+    quiesce();
+    check_registers();
+
+    // rst_n alone in mid-traffic, at minimum length, with fills outstanding
+    l2_delay_min = 20;
+    l2_delay_max = 200;
+    start_traffic(MODE_RANDOM);
+    for (int k = 0; k < 4; k++) begin
+      wait_cycles(300 + below(500));
+      core_reset(16, k[0], 1'b1);
+    end
+    wait_cycles(300);
+    quiesce();
+    check_registers();
+
+    // s_axi_aresetn alone in mid-traffic, with transfers in progress and one offered at once after
+    normal_knobs();
+    start_traffic(MODE_RANDOM);
+    for (int k = 0; k < 6; k++) begin
+      fork
+        begin
+          axi_read(REG_REQS, value, lost);
+          axi_write(REG_ID, 32'hFFFF_FFFF, 4'hF, lost);
+        end
+        begin
+          wait_cycles(k);
+          axi_reset(4);
+        end
+      join
+      axi_eager = 1'b1;
+      axi_reset_request = 4;
+      axi_read(REG_STATUS, value, lost);
+      axi_eager = 1'b0;
+      if (lost) begin
+        fail("a read offered in the first cycle after s_axi_aresetn was lost");
+      end
+      wait_cycles(100 + below(200));
+    end
+    quiesce();
+    check_registers();
+
+    // both resets together at minimum length, at offsets from each other
+    start_traffic(MODE_RANDOM);
+    for (int offset = -8; offset <= 8; offset += 4) begin
+      wait_cycles(200 + below(200));
+      fork
+        begin
+          wait_cycles((offset < 0) ? -offset : 0);
+          axi_reset(4);
+        end
+        begin
+          wait_cycles((offset > 0) ? offset : 0);
+          core_reset(16, 1'b0, 1'b1);
+        end
+      join
+    end
+    wait_cycles(300);
+    quiesce();
+    check_registers();
+
+    // rst_n falling in each clk cycle of an AXI read and write
+    for (int k = 0; k < 8; k++) begin
+      fork
+        begin
+          axi_read(REG_REQS, value, lost);
+          if (lost) begin
+            fail($sformatf("a read lost to rst_n falling %0d cycles after it was offered", k));
+          end
+          axi_write(REG_ID, 32'h0, 4'hF, lost);
+          if (lost) begin
+            fail($sformatf("a write lost to rst_n falling %0d cycles after it was offered", k));
+          end
+        end
+        begin
+          wait_cycles(k);
+          core_reset(16, 1'b0, 1'b0);
+        end
+      join
+      wait_cycles(30);
+    end
+
+    // s_axi_aresetn falling in each clk cycle of a counter-clear write
+    req_block = 1'b0;
+    for (int k = 0; k < 10; k++) begin
+      for (int j = 0; j < 3; j++) begin
+        push(one_sector(line_of(40 + j, tag_of(600 + k, base)), j, 0));
+      end
+      wait_drained(4000);
+      fork
+        axi_write(REG_CONTROL, 32'h2, 4'h1, lost);
+        begin
+          wait_cycles(k);
+          axi_reset(4);
+        end
+      join
+      quiesce();
+      check_registers();
+    end
+
+    // s_axi_aresetn falling in each clk cycle of an invalidation write
+    for (int k = 0; k < 8; k++) begin
+      bit armed;
+      int expected;
+      lines.delete();
+      for (int t = 0; t < 3; t++) begin
+        lines.push_back(line_of(80 + 4 * t, tag_of(700 + t, base)));
+      end
+      warm_lines(lines);
+      wait_drained(4000);
+      earlier = invalidations;
+      fork
+        axi_write(REG_CONTROL, 32'h1, 4'h1, lost);
+        begin
+          wait_cycles(k);
+          axi_reset(4);
+        end
+      join
+      wait_cycles(20);
+      armed = invalidation_pending;
+      expected = armed ? 4 * lines.size() : 0;
+      earlier = misses_seen;
+      warm_lines(lines);
+      wait_drained(4000);
+      expect_misses(earlier, expected, $sformatf("present lines read after an invalidation write cut by s_axi_aresetn at %0d", k));
+    end
+
+    // rst_n while an invalidation waits for requests held by the filter
+    spend_credits(lines[0]);
+    write_register(REG_CONTROL, 32'h1, 4'h1);
+    wait_cycles(10);
+    core_reset(16, 1'b0, 1'b0);
+    filter_stop = 1'b0;
+    wait_cycles(40);
+    read_register(REG_STATUS, value);
+    if (value[1:0] != 2'b01) begin
+      fail($sformatf("STATUS %h after rst_n cut an invalidation", value));
+    end
+    quiesce();
+    check_registers();
+  endtask
+
+  // register map, counters, strobes, invalidation, dropped fills
+  task automatic test_registers();
+    logic [31:0] value;
+    logic [38:0] lines[$];
+    logic [31:0] base;
+    int earlier;
+    bit lost;
+    normal_knobs();
+    power_up();
+    base = 32'hFACE_0000;
+    read_register(REG_ID, value);
+    read_register(REG_CONTROL, value);
+    for (int i = 0; i < 7; i++) begin
+      logic [11:0] unmapped [7];
+      unmapped = '{12'h00C, 12'h028, 12'h02C, 12'h0FC, 12'h100, 12'h800, 12'hFFC};
+      read_register(unmapped[i], value);
+      write_register(unmapped[i], 32'h3, 4'hF);
+    end
+    check_registers();
+
+    make_pool(12, 6, 0, base);
+    start_traffic(MODE_RANDOM);
+    wait_cycles(1000);
+    quiesce();
+    check_registers();
+    write_register(REG_ID, 32'hFFFF_FFFF, 4'hF);
+    write_register(REG_STATUS, 32'hFFFF_FFFF, 4'hF);
+    write_register(REG_REQS, 32'h0, 4'hF);
+    write_register(REG_CONTROL, 32'h2, 4'hE);
+    check_registers();
+    write_register(REG_CONTROL, 32'h2, 4'h1);
+    check_registers();
+
+    // a write and a read at once
+    start_traffic(MODE_RANDOM);
+    for (int k = 0; k < 8; k++) begin
+      fork
+        write_register(REG_ID, 32'(k), 4'hF);
+        begin
+          read_register(REG_STATUS, value);
+          check_status_busy(value);
+        end
+      join
+    end
+
+    // invalidation under traffic
+    for (int k = 0; k < 3; k++) begin
+      wait_cycles(400 + below(400));
+      write_register(REG_CONTROL, 32'h1, 4'h1);
+    end
+    wait_cycles(500);
+    quiesce();
+    check_registers();
+    if (invalidations < 3) begin
+      fail($sformatf("%0d of 3 invalidations seen to complete", invalidations));
+    end
+
+    // a second invalidation write while one is pending
+    lines.delete();
+    for (int t = 0; t < 4; t++) begin
+      lines.push_back(line_of(90 + t, tag_of(800 + t, base)));
+    end
+    warm_lines(lines);
+    wait_drained(4000);
+    spend_credits(lines[0]);
+    write_register(REG_CONTROL, 32'h1, 4'h1);
+    write_register(REG_CONTROL, 32'h1, 4'h1);
+    read_register(REG_STATUS, value);
+    if (value[1:0] != 2'b10) begin
+      fail($sformatf("STATUS %h while an invalidation waits for held requests", value));
+    end
+    filter_stop = 1'b0;
+    wait_drained(4000);
+    wait_cycles(20);
+    read_register(REG_STATUS, value);
+    if (value[1:0] != 2'b01) begin
+      fail($sformatf("STATUS %h after the invalidation", value));
+    end
+    earlier = misses_seen;
+    warm_lines(lines);
+    wait_drained(4000);
+    expect_misses(earlier, 4 * lines.size(), "lines read after an invalidation");
+    earlier = misses_seen;
+    warm_lines(lines);
+    wait_drained(4000);
+    expect_no_new_misses(earlier, "lines read again after a second invalidation write");
+
+    // stale fills until the dropped count saturates
+    quiesce();
+    l2_stale_percent = 100;
+    while (exp_dropped < 260) begin
+      @(negedge clk);
+    end
+    l2_stale_percent = 0;
+    quiesce();
+    check_registers();
+    write_register(REG_CONTROL, 32'h2, 4'h1);
+    check_registers();
+  endtask
+
+
+  // directed streams written by the reference model, with its texels and counters
+  localparam int CASE_INDEX_WORDS = 1024;
+  localparam int CASE_REQUESTS = 4096;
+
+  logic [31:0] case_index [CASE_INDEX_WORDS];
+  logic [447:0] case_stream [CASE_REQUESTS];
+  logic [1055:0] case_results [CASE_REQUESTS];
+
+  task automatic check_model_counter(string name, logic [11:0] addr, logic [31:0] low, logic [31:0] high);
+    logic [31:0] value;
+    read_register(addr, value);
+    if (value < low || value > high) begin
+      fail($sformatf("%s reads %0d, the model expects %0d to %0d", name, value, low, high));
+    end
+  endtask
+
+  task automatic test_cases();
+    int cases;
+    foreach (case_index[i]) begin
+      case_index[i] = '0;
+    end
+    $readmemh("tests/cases/index.hex", case_index);
+    $readmemh("tests/cases/requests.hex", case_stream);
+    $readmemh("tests/cases/expected.hex", case_results);
+    cases = int'(case_index[0]);
+    if (cases == 0) begin
+      fail("no cases in tests/cases/index.hex");
+    end
+    normal_knobs();
+    power_up();
+    for (int c = 0; c < cases; c++) begin
+      int base;
+      int count;
+      int first;
+      bit serial;
+      base = 1 + 16 * c;
+      count = int'(case_index[base]);
+      serial = case_index[base + 2][0];
+      first = int'(case_index[base + 13]);
+      $display("case %0d: %0d requests%s", c, count, serial ? ", one at a time" : "");
+      core_reset(16, 1'b0, 1'b0);
+      wait_cycles(20);
+      generation = int'(case_index[base + 1]);
+      l2_delay_min = int'(case_index[base + 3]);
+      l2_delay_max = int'(case_index[base + 4]);
+      use_case_expect = 1'b1;
+      req_block = 1'b0;
+      for (int i = 0; i < count; i++) begin
+        logic [447:0] word;
+        request_t r;
+        expect_t e;
+        word = case_stream[first + i];
+        if (word[431]) begin
+          wait_drained(6000);
+          write_register(REG_CONTROL, 32'h1, 4'h1);
+        end
+        r.line_addr = word[155:0];
+        r.line_valid = word[159:156];
+        r.lane_valid = word[191:160];
+        r.lane_line = word[255:192];
+        r.lane_word = word[415:256];
+        r.policy = word[417:416];
+        r.gap = int'(word[447:432]);
+        e.mask = case_results[first + i][1055:1024];
+        e.data = case_results[first + i][1023:0];
+        case_expect.push_back(e);
+        push(r);
+        if (serial) begin
+          wait_drained(6000);
+        end
+      end
+      quiesce();
+      use_case_expect = 1'b0;
+      if (case_expect.size() != 0) begin
+        fail($sformatf("case %0d: %0d model results left over", c, case_expect.size()));
+        case_expect.delete();
+      end
+      check_registers();
+      check_model_counter("REQS", REG_REQS, case_index[base + 5], case_index[base + 5]);
+      check_model_counter("MISSES", REG_MISSES, case_index[base + 6], case_index[base + 6]);
+      check_model_counter("FILLS", REG_FILLS, case_index[base + 7], case_index[base + 7]);
+      check_model_counter("HITS", REG_HITS, case_index[base + 8], case_index[base + 9]);
+      check_model_counter("FWDS", REG_FWDS, case_index[base + 10], case_index[base + 11]);
+      check_model_counter("PASSES", REG_PASSES, case_index[base + 12], 32'hFFFF_FFFF);
+    end
+  endtask
+
+  task automatic test_xcheck();
+    logic [31:0] value;
+    normal_knobs();
+    power_up();
+    make_pool(4, 4, 0, 32'h0F0F_0000);
+    start_traffic(MODE_RANDOM);
+    wait_cycles(400);
+    read_register(REG_STATUS, value);
+    quiesce();
+    check_registers();
+  endtask
+
+  bit test_started = 1'b0;
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "random";
+    end
+    if (!$value$plusargs("seed=%d", seed_value)) begin
+      seed_value = 1;
+    end
+    seed = mix64(64'(seed_value) ^ 64'h544C_3142_454E_4348);
+    random_state = seed;
+    $display("test %s seed %0d", test_name, seed_value);
+    if (!(test_name inside {"workload", "random", "stress", "review", "limits", "resets", "registers", "cases",
+                            "xcheck"})) begin
+      fail($sformatf("unknown test %s", test_name));
+      finish_run();
+    end
+    test_started = 1'b1;
+  end
+
+  // one process per test keeps each one's code apart
+  initial begin
+    wait (test_started);
+    if (test_name == "workload") begin
+      test_workload();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "random" || test_name == "stress") begin
+      test_random(test_name == "stress");
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "review") begin
+      test_review();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "limits") begin
+      test_limits();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "resets") begin
+      test_resets();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "registers") begin
+      test_registers();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "cases") begin
+      test_cases();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "xcheck") begin
+      test_xcheck();
+      finish_run();
+    end
+  end
+
+  task automatic finish_run();
+    $display("%0d cycles, %0d requests, %0d beats, %0d misses, %0d fills", cycle, accepted, beats, misses_seen,
+             fills_seen);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d errors", errors);
+    end
+    $finish;
+  endtask
+
+  // watchdog
+  initial begin
+    wait_cycles(400000);
+    fail("watchdog: the run did not finish in 400000 cycles");
+    finish_run();
+  end
+
+endmodule

@@ -1,0 +1,728 @@
+module tl1_tb_monitor
+  import tl1_tb_pkg::*;
+(
+  input logic          sample_clk,
+  input logic          clk_axi,
+  input logic          rst_n,
+  input logic          req_valid,
+  input logic          req_ready,
+  input logic [155:0]  req_line_addr,
+  input logic [3:0]    req_line_valid,
+  input logic [31:0]   req_lane_valid,
+  input logic [63:0]   req_lane_line,
+  input logic [159:0]  req_lane_word,
+  input logic [1:0]    req_policy,
+  input logic          tex_valid,
+  input logic [1023:0] tex_data,
+  input logic [31:0]   tex_mask,
+  input logic          tex_last,
+  input logic          tex_credit,
+  input logic          miss_valid,
+  input logic          miss_ready,
+  input logic [40:0]   miss_addr,
+  input logic [4:0]    miss_id,
+  input logic [1:0]    miss_policy,
+  input logic          fill_valid,
+  input logic [4:0]    fill_id,
+  input logic          fill_credit,
+  input logic          s_axi_aresetn,
+  input logic          s_axi_awvalid,
+  input logic          s_axi_awready,
+  input logic [11:0]   s_axi_awaddr,
+  input logic          s_axi_wvalid,
+  input logic          s_axi_wready,
+  input logic [31:0]   s_axi_wdata,
+  input logic [3:0]    s_axi_wstrb,
+  input logic          s_axi_bvalid,
+  input logic          s_axi_bready,
+  input logic [1:0]    s_axi_bresp,
+  input logic          s_axi_arvalid,
+  input logic          s_axi_arready,
+  input logic          s_axi_rvalid,
+  input logic          s_axi_rready,
+  input logic [31:0]   s_axi_rdata,
+  input logic [1:0]    s_axi_rresp
+);
+
+  typedef struct {
+    int id;
+    int accept;
+    int oldest;
+    request_t req;
+    logic [31:0] requested;
+    logic [31:0] remaining;
+    logic [1023:0] expected;
+    logic [16 * 41 - 1:0] sectors;
+    int sector_count;
+    bit qualified;
+    bit missed;
+    int beats;
+    int first_beat;
+  } record_t;
+
+  typedef struct {
+    int id;
+    logic [31:0] lanes;
+    int fill;
+    bit credit_ok;
+  } watch_t;
+
+  record_t requests[$];
+  watch_t watches[$];
+  bit final_qualified[int];
+  int sector_fill[logic [40:0]];
+  bit sector_pending[logic [40:0]];
+  bit id_busy[FILL_IDS];
+  logic [40:0] id_sector[FILL_IDS];
+
+  int next_id = 0;
+  int low_cycles = 0;
+  int since_rise = 0;
+  bit core_started = 1'b0;
+  int axi_low_cycles = 0;
+  bit axi_started = 1'b0;
+  int last_completion = -1000;
+  int credit_low_cycle = 0;
+
+  bit previous_ready = 1'b0;
+  bit previous_miss_stall = 1'b0;
+  logic [47:0] previous_miss = '0;
+  bit previous_b_stall = 1'b0;
+  logic [1:0] previous_bresp = '0;
+  bit previous_r_stall = 1'b0;
+  logic [33:0] previous_r = '0;
+
+  // invalidation and counter-clear writes as seen on the AXI port
+  bit write_aw = 1'b0;
+  bit write_w = 1'b0;
+  logic [11:0] write_addr = '0;
+  logic [31:0] write_data = '0;
+  logic [3:0] write_strb = '0;
+  bit write_complete = 1'b0;
+  bit reads_open = 1'b0;
+  bit invalidation_armed = 1'b0;
+  int invalidation_arm_cycle = 0;
+  int invalidation_deadline = -1;
+  bit invalidation_saw_low = 1'b0;
+  bit invalidation_drained = 1'b0;
+  bit invalidation_write_open = 1'b0;
+
+  initial begin
+    foreach (id_busy[i]) begin
+      id_busy[i] = 1'b0;
+      id_sector[i] = '0;
+    end
+  end
+
+  function automatic void fail(string message);
+    errors++;
+    $error("cycle %0d: %s", cycle, message);
+  endfunction
+
+  function automatic void clear_state();
+    requests.delete();
+    watches.delete();
+    final_qualified.delete();
+    sector_fill.delete();
+    sector_pending.delete();
+    foreach (id_busy[i]) begin
+      id_busy[i] = 1'b0;
+    end
+    inflight = 0;
+    outstanding = 0;
+  endfunction
+
+  function automatic void clear_counts();
+    exp_reqs = 0;
+    exp_misses = 0;
+    exp_fills = 0;
+    exp_passes = 0;
+    exp_hits_low = 0;
+    exp_hits_high = 0;
+    exp_fwds_high = 0;
+    exp_dropped = 0;
+  endfunction
+
+  function automatic logic [31:0] lanes_in_sector(record_t r, logic [40:0] sector);
+    logic [31:0] lanes;
+    lanes = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      lanes[lane] = r.requested[lane] && lane_sector(r.req, lane) == sector;
+    end
+    return lanes;
+  endfunction
+
+  function automatic bit sector_resident(logic [40:0] sector, int age);
+    if (sector_pending.exists(sector) || !sector_fill.exists(sector)) begin
+      return 1'b0;
+    end
+    return sector_fill[sector] <= cycle - age;
+  endfunction
+
+  // two different lines of one partition that need one bank
+  function automatic bit conflict_free(request_t r, logic [31:0] requested);
+    logic [7:0] banks [4];
+    for (int line = 0; line < LINES; line++) begin
+      banks[line] = '0;
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (requested[lane]) begin
+        banks[r.lane_line[2 * lane +: 2]][r.lane_word[5 * lane + 2 +: 3]] = 1'b1;
+      end
+    end
+    for (int a = 0; a < LINES; a++) begin
+      for (int b = a + 1; b < LINES; b++) begin
+        logic [38:0] line_a;
+        logic [38:0] line_b;
+        line_a = r.line_addr[39 * a +: 39];
+        line_b = r.line_addr[39 * b +: 39];
+        if (line_a != line_b && line_a[1:0] == line_b[1:0] && (banks[a] & banks[b]) != 0) begin
+          return 1'b0;
+        end
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic void accept_request();
+    record_t r;
+    int per_line;
+    bit all_lines_used;
+    bit resident;
+    bit chain;
+    if (invalidation_armed && invalidation_drained) begin
+      if (requests.size() != 0 || outstanding != 0) begin
+        fail("request accepted after an invalidation emptied the block, with work still in it");
+      end
+      generation++;
+      invalidations++;
+      sector_fill.delete();
+      sector_pending.delete();
+      invalidation_armed = 1'b0;
+      invalidation_pending = 1'b0;
+    end else if (invalidation_armed && invalidation_deadline >= 0 && cycle > invalidation_deadline) begin
+      fail("request accepted while an invalidation was pending");
+    end
+    r = '{default: '0};
+    r.id = next_id++;
+    r.accept = cycle;
+    r.oldest = (requests.size() > 0) ? requests[0].id : r.id;
+    r.req.line_addr = req_line_addr;
+    r.req.line_valid = req_line_valid;
+    r.req.lane_valid = req_lane_valid;
+    r.req.lane_line = req_lane_line;
+    r.req.lane_word = req_lane_word;
+    r.req.policy = req_policy;
+    r.requested = requested_lanes(r.req);
+    r.remaining = r.requested;
+    r.first_beat = -1;
+    resident = 1'b1;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (r.requested[lane]) begin
+        logic [40:0] sector;
+        bit known;
+        sector = lane_sector(r.req, lane);
+        r.expected[32 * lane +: 32] = texel_value(sector, generation, r.req.lane_word[5 * lane +: 3]);
+        known = 1'b0;
+        for (int i = 0; i < r.sector_count; i++) begin
+          known |= r.sectors[41 * i +: 41] == sector;
+        end
+        if (!known) begin
+          r.sectors[41 * r.sector_count +: 41] = sector;
+          r.sector_count++;
+          resident &= sector_resident(sector, 256);
+        end
+      end
+    end
+    per_line = 0;
+    all_lines_used = 1'b1;
+    for (int line = 0; line < LINES; line++) begin
+      logic [3:0] used;
+      used = '0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (r.requested[lane] && r.req.lane_line[2 * lane +: 2] == 2'(line)) begin
+          used[r.req.lane_word[5 * lane + 3 +: 2]] = 1'b1;
+        end
+      end
+      per_line += $countones(used);
+      if (r.req.line_valid[line] && used == 0) begin
+        all_lines_used = 1'b0;
+      end
+    end
+    chain = requests.size() == 0;
+    if (latency_chain && requests.size() > 0) begin
+      chain = 1'b1;
+      foreach (requests[i]) begin
+        chain &= requests[i].qualified && !requests[i].missed;
+      end
+    end
+    r.qualified = r.requested != 0 && all_lines_used && resident && chain
+                  && conflict_free(r.req, r.requested) && !invalidation_armed;
+    if (use_case_expect) begin
+      expect_t model;
+      logic [1023:0] model_data;
+      if (case_expect.size() == 0) begin
+        fail("no model result for an accepted request");
+      end else begin
+        model = case_expect.pop_front();
+        model_data = model.data;
+        if (model.mask != r.requested) begin
+          fail($sformatf("request %0d: model lanes %h, bench lanes %h", r.id, model.mask, r.requested));
+        end
+        for (int lane = 0; lane < LANES; lane++) begin
+          if (r.requested[lane] && model_data[32 * lane +: 32] != r.expected[32 * lane +: 32]) begin
+            fail($sformatf("request %0d lane %0d: model texel %h, bench texel %h", r.id, lane,
+                           model_data[32 * lane +: 32], r.expected[32 * lane +: 32]));
+          end
+        end
+      end
+    end
+    exp_reqs++;
+    exp_hits_low += r.sector_count;
+    exp_hits_high += per_line;
+    accepted++;
+    requests.push_back(r);
+    inflight = requests.size();
+  endfunction
+
+  function automatic void check_miss();
+    bit needed;
+    bit policy_seen;
+    logic [40:0] sector;
+    sector = miss_addr;
+    if (id_busy[miss_id]) begin
+      fail($sformatf("miss id %0d sent again before its fill", miss_id));
+    end
+    if (sector_pending.exists(sector)) begin
+      fail($sformatf("second miss for sector %h, already missed and not filled", sector));
+    end
+    needed = 1'b0;
+    policy_seen = 1'b0;
+    foreach (requests[i]) begin
+      for (int s = 0; s < requests[i].sector_count; s++) begin
+        if (requests[i].sectors[41 * s +: 41] == sector) begin
+          needed = 1'b1;
+          policy_seen |= requests[i].req.policy == miss_policy;
+          requests[i].missed = 1'b1;
+        end
+      end
+    end
+    if (!needed) begin
+      fail($sformatf("miss for sector %h that no request in flight needs", sector));
+    end else if (!policy_seen) begin
+      fail($sformatf("miss policy %0d for sector %h matches no request that needs it", miss_policy, sector));
+    end
+    id_busy[miss_id] = 1'b1;
+    id_sector[miss_id] = sector;
+    sector_pending[sector] = 1'b1;
+    if (sector_fill.exists(sector)) begin
+      sector_fill.delete(sector);
+    end
+    exp_misses++;
+    misses_seen++;
+    last_miss_cycle = cycle;
+    outstanding++;
+  endfunction
+
+  function automatic void complete_request(record_t r);
+    bit qualified;
+    int latency;
+    qualified = r.qualified && !r.missed && credit_low_cycle < r.accept
+                && last_fill_cycle < r.accept - 32;
+    for (int id = r.oldest; id < r.id; id++) begin
+      if (!final_qualified.exists(id) || !final_qualified[id]) begin
+        qualified = 1'b0;
+      end
+    end
+    final_qualified[r.id] = qualified;
+    if (final_qualified.exists(r.oldest - 64)) begin
+      final_qualified.delete(r.oldest - 64);
+    end
+    if (qualified) begin
+      latency = r.first_beat - r.accept;
+      hit_latency_samples++;
+      if (latency > worst_hit_latency) begin
+        worst_hit_latency = latency;
+      end
+      if (latency > HIT_LIMIT) begin
+        fail($sformatf("request %0d, a hit with an empty FIFO and no conflict, took %0d cycles", r.id, latency));
+      end
+      if (r.beats != 1) begin
+        fail($sformatf("request %0d, a hit with no conflict, returned in %0d beats", r.id, r.beats));
+      end
+    end
+    exp_passes += r.beats - 1;
+    completed++;
+    last_completion = cycle;
+  endfunction
+
+  function automatic void check_beat();
+    record_t r;
+    logic [1023:0] lane_bits;
+    if (tex_credits <= 0) begin
+      fail("texel beat without a credit");
+    end
+    tex_credits--;
+    beats++;
+    last_beat_cycle = cycle;
+    if (requests.size() == 0) begin
+      fail("texel beat with no request in flight");
+      return;
+    end
+    r = requests[0];
+    if ((tex_mask & ~r.remaining) != 0) begin
+      fail($sformatf("request %0d: beat carries lanes %h not requested or already returned (open %h)",
+                     r.id, tex_mask, r.remaining));
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_bits[32 * lane +: 32] = {32{tex_mask[lane]}};
+      if (tex_mask[lane] && r.remaining[lane]) begin
+        logic [40:0] sector;
+        if (tex_data[32 * lane +: 32] != r.expected[32 * lane +: 32]) begin
+          fail($sformatf("request %0d lane %0d: texel %h, expected %h (line %h word %0d)", r.id, lane,
+                         tex_data[32 * lane +: 32], r.expected[32 * lane +: 32],
+                         r.req.line_addr[39 * r.req.lane_line[2 * lane +: 2] +: 39],
+                         r.req.lane_word[5 * lane +: 5]));
+        end
+        sector = lane_sector(r.req, lane);
+        if (sector_fill.exists(sector) && sector_fill[sector] >= r.accept) begin
+          exp_fwds_high++;
+        end
+        texels++;
+      end
+    end
+    if ((tex_data & ~lane_bits) != 0) begin
+      fail($sformatf("request %0d: data outside the lane mask is not zero", r.id));
+    end
+    r.remaining &= ~tex_mask;
+    r.beats++;
+    if (r.first_beat < 0) begin
+      r.first_beat = cycle;
+    end
+    for (int i = watches.size() - 1; i >= 0; i--) begin
+      if (watches[i].id == r.id) begin
+        watches[i].lanes &= ~tex_mask;
+        if (watches[i].lanes == 0) begin
+          if (watches[i].credit_ok) begin
+            int latency;
+            latency = cycle - watches[i].fill;
+            forward_latency_samples++;
+            if (latency > worst_forward_latency) begin
+              worst_forward_latency = latency;
+            end
+          end
+          watches.delete(i);
+        end
+      end
+    end
+    if (tex_last) begin
+      if (r.remaining != 0) begin
+        fail($sformatf("request %0d: last beat leaves lanes %h unreturned", r.id, r.remaining));
+      end
+      void'(requests.pop_front());
+      complete_request(r);
+    end else begin
+      requests[0] = r;
+    end
+    inflight = requests.size();
+  endfunction
+
+  // the head waits when every lane it still needs is in a sector not yet readable
+  function automatic bit head_waiting(record_t h, logic [40:0] sector);
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (h.remaining[lane]) begin
+        logic [40:0] other;
+        other = lane_sector(h.req, lane);
+        if (other != sector && !sector_pending.exists(other)
+            && !(sector_fill.exists(other) && sector_fill[other] >= cycle - 8)) begin
+          return 1'b0;
+        end
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic void check_fill();
+    logic [40:0] sector;
+    fill_credit_balance--;
+    if (fill_credit_balance < 0) begin
+      fail("the L2 model sent a fill without a credit");
+    end
+    if (!id_busy[fill_id]) begin
+      exp_dropped++;
+      return;
+    end
+    sector = id_sector[fill_id];
+    id_busy[fill_id] = 1'b0;
+    outstanding--;
+    if (sector_pending.exists(sector)) begin
+      sector_pending.delete(sector);
+    end
+    sector_fill[sector] = cycle;
+    exp_fills++;
+    fills_seen++;
+    last_fill_cycle = cycle;
+    if (requests.size() > 0) begin
+      record_t h;
+      logic [31:0] lanes;
+      h = requests[0];
+      lanes = h.remaining & lanes_in_sector(h, sector);
+      if (lanes != 0 && h.accept <= cycle - 10 && last_completion <= cycle - 2 && head_waiting(h, sector)) begin
+        watch_t w;
+        w.id = h.id;
+        w.lanes = lanes;
+        w.fill = cycle;
+        w.credit_ok = tex_credits >= 7;
+        watches.push_back(w);
+      end
+    end
+  endfunction
+
+  function automatic void check_watches();
+    for (int i = watches.size() - 1; i >= 0; i--) begin
+      if (tex_credits < 7) begin
+        watches[i].credit_ok = 1'b0;
+      end
+      if (cycle - watches[i].fill >= FORWARD_LIMIT) begin
+        if (watches[i].credit_ok) begin
+          fail($sformatf("request %0d: lanes %h of the sector filled in cycle %0d not forwarded within %0d cycles",
+                         watches[i].id, watches[i].lanes, watches[i].fill, FORWARD_LIMIT));
+        end
+        watches.delete(i);
+      end
+    end
+  endfunction
+
+  function automatic void core_reset_fall();
+    clear_state();
+    clear_counts();
+    generation++;
+    tex_credits = 0;
+    fill_credit_balance = 0;
+    invalidation_armed = 1'b0;
+    invalidation_pending = 1'b0;
+    previous_miss_stall = 1'b0;
+  endfunction
+
+  function automatic void check_core_outputs_quiet(string phase);
+    if (req_ready) begin
+      fail($sformatf("req_ready high %s", phase));
+    end
+    if (tex_valid) begin
+      fail($sformatf("tex_valid high %s", phase));
+    end
+    if (miss_valid) begin
+      fail($sformatf("miss_valid high %s", phase));
+    end
+    if (fill_credit) begin
+      fail($sformatf("fill_credit high %s", phase));
+    end
+  endfunction
+
+  function automatic void check_unknown();
+    if ($isunknown({req_ready, tex_valid, tex_last, miss_valid, fill_credit})) begin
+      fail("a control output of the core is unknown after reset");
+    end
+  endfunction
+
+  function automatic void check_axi_unknown();
+    if ($isunknown({s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_arready, s_axi_rvalid})) begin
+      fail("a control output of the AXI port is unknown after reset");
+    end
+  endfunction
+
+  function automatic void core_cycle();
+    bit judged;
+    if (!rst_n) begin
+      if (low_cycles == 0) begin
+        core_reset_fall();
+      end
+      low_cycles++;
+      since_rise = 0;
+      if (low_cycles >= CORE_SETTLE) begin
+        core_started = 1'b1;
+      end
+    end else begin
+      if (low_cycles > 0) begin
+        since_rise = 1;
+      end else if (since_rise > 0) begin
+        since_rise++;
+      end
+      low_cycles = 0;
+    end
+    judged = core_started && (rst_n || low_cycles >= CORE_SETTLE);
+    if (!judged) begin
+      return;
+    end
+    check_unknown();
+    if (!rst_n) begin
+      check_core_outputs_quiet("while rst_n is low");
+      return;
+    end
+    if (since_rise <= 3) begin
+      check_core_outputs_quiet($sformatf("in cycle %0d after rst_n rose", since_rise));
+      return;
+    end
+    if (fill_credit && since_rise < 16) begin
+      fail($sformatf("fill_credit in cycle %0d after rst_n rose", since_rise));
+    end
+
+    // valid/ready stability of the miss port
+    if (previous_miss_stall && (!miss_valid || {miss_addr, miss_id, miss_policy} != previous_miss)) begin
+      fail("miss_valid or the miss fields changed before miss_ready");
+    end
+    previous_miss_stall = miss_valid && !miss_ready;
+    previous_miss = {miss_addr, miss_id, miss_policy};
+
+    if (tex_valid) begin
+      check_beat();
+    end
+    if (miss_valid && miss_ready) begin
+      check_miss();
+    end
+    if (fill_valid) begin
+      check_fill();
+    end
+    if (fill_credit) begin
+      fill_credit_balance++;
+      if (fill_credit_balance > FILL_CREDITS) begin
+        fail($sformatf("L2 holds %0d fill credits, more than the landing queue", fill_credit_balance));
+      end
+    end
+    if (tex_credit) begin
+      tex_credits++;
+      if (tex_credits > TEX_CREDIT_MAX) begin
+        fail("the filter model granted more than 63 texel credits");
+      end
+    end
+    if (tex_credits < 7) begin
+      credit_low_cycle = cycle;
+    end
+    check_watches();
+
+    // invalidation progress: req_ready may rise in the cycle of the last beat
+    if (invalidation_armed) begin
+      if (!req_ready && cycle > invalidation_arm_cycle) begin
+        invalidation_saw_low = 1'b1;
+      end
+      if (invalidation_deadline >= 0 && cycle > invalidation_deadline && !invalidation_saw_low) begin
+        fail("req_ready did not fall within four cycles of the invalidation's write response");
+        invalidation_deadline = -1;
+      end
+      if (invalidation_saw_low && (!req_ready || !previous_ready) && requests.size() == 0 && outstanding == 0) begin
+        invalidation_drained = 1'b1;
+      end
+    end
+    previous_ready = req_ready;
+    if (req_valid && req_ready) begin
+      accept_request();
+    end
+  endfunction
+
+  // one clk_axi cycle, sampled in its second clk cycle
+  function automatic void axi_cycle();
+    bit core_reset_settled;
+    bit judged;
+    if (!s_axi_aresetn) begin
+      axi_low_cycles++;
+      if (axi_low_cycles >= AXI_SETTLE) begin
+        axi_started = 1'b1;
+      end
+      write_aw = 1'b0;
+      write_w = 1'b0;
+      reads_open = 1'b0;
+      previous_b_stall = 1'b0;
+      previous_r_stall = 1'b0;
+      if (write_complete) begin
+        write_complete = 1'b0;
+      end
+    end else begin
+      axi_low_cycles = 0;
+    end
+    judged = axi_started && (s_axi_aresetn || axi_low_cycles >= AXI_SETTLE);
+    if (!judged) begin
+      return;
+    end
+    check_axi_unknown();
+    core_reset_settled = !rst_n && low_cycles >= CORE_SETTLE;
+    if (!s_axi_aresetn || core_reset_settled) begin
+      if (s_axi_awready || s_axi_wready || s_axi_arready) begin
+        fail("the AXI port is ready for an address or data while a reset is low");
+      end
+    end
+    if (!s_axi_aresetn) begin
+      if (s_axi_bvalid || s_axi_rvalid) begin
+        fail("an AXI response while s_axi_aresetn is low");
+      end
+      return;
+    end
+    if (previous_b_stall && (!s_axi_bvalid || s_axi_bresp != previous_bresp)) begin
+      fail("bvalid or bresp changed before bready");
+    end
+    if (previous_r_stall && (!s_axi_rvalid || {s_axi_rresp, s_axi_rdata} != previous_r)) begin
+      fail("rvalid, rresp or rdata changed before rready");
+    end
+    previous_b_stall = s_axi_bvalid && !s_axi_bready;
+    previous_bresp = s_axi_bresp;
+    previous_r_stall = s_axi_rvalid && !s_axi_rready;
+    previous_r = {s_axi_rresp, s_axi_rdata};
+
+    if (s_axi_bvalid && !write_complete) begin
+      fail("bvalid with no write accepted on both channels");
+    end
+    if (s_axi_rvalid && !reads_open) begin
+      fail("rvalid with no read accepted");
+    end
+    if (s_axi_bvalid && s_axi_bready) begin
+      write_complete = 1'b0;
+      if (invalidation_write_open) begin
+        invalidation_deadline = cycle + 4;
+        invalidation_write_open = 1'b0;
+      end
+    end
+    if (s_axi_rvalid && s_axi_rready) begin
+      reads_open = 1'b0;
+    end
+    if (s_axi_arvalid && s_axi_arready) begin
+      reads_open = 1'b1;
+    end
+    if (s_axi_awvalid && s_axi_awready) begin
+      write_aw = 1'b1;
+      write_addr = s_axi_awaddr;
+    end
+    if (s_axi_wvalid && s_axi_wready) begin
+      write_w = 1'b1;
+      write_data = s_axi_wdata;
+      write_strb = s_axi_wstrb;
+    end
+    if (write_aw && write_w) begin
+      write_aw = 1'b0;
+      write_w = 1'b0;
+      write_complete = 1'b1;
+      invalidation_write_open = 1'b0;
+      if (write_addr == REG_CONTROL && write_strb[0]) begin
+        if (write_data[1]) begin
+          clear_counts();
+        end
+        if (write_data[0] && !invalidation_armed && rst_n) begin
+          invalidation_armed = 1'b1;
+          invalidation_pending = 1'b1;
+          invalidation_arm_cycle = cycle;
+          invalidation_deadline = -1;
+          invalidation_saw_low = 1'b0;
+          invalidation_drained = 1'b0;
+          invalidation_write_open = 1'b1;
+        end
+      end
+    end
+  endfunction
+
+  always @(posedge sample_clk) begin
+    cycle++;
+    core_cycle();
+    if (!clk_axi) begin
+      axi_cycle();
+    end
+  end
+
+endmodule

@@ -1,0 +1,83 @@
+# testbench runs: `make -f tools/sim.mk bench` or, when included, `make bench`
+
+BENCH_REVS ?= base final
+BENCH_DIR ?= build/bench
+BENCH_PERIOD_NS ?= 0.847
+BENCH_THREADS ?= 4
+VERILATOR ?= verilator
+POPPY ?= poppy
+POPPY_SEED ?= 1
+
+bench_rtl = rtl/tl1_pkg.sv rtl/rev/$(1)/tl1_rev_pkg.sv $(filter-out rtl/tl1_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+BENCH_MODELS = $(sort $(wildcard tb/macros/*.sv)) $(sort $(wildcard tb/cells/*.sv))
+BENCH_FILES = tb/tl1_tb_pkg.sv $(filter-out tb/tl1_tb_pkg.sv tb/tl1_tb.sv,$(sort $(wildcard tb/tl1_tb_*.sv))) tb/tl1_tb.sv
+BENCH_DATA = $(wildcard tests/cases/*.hex)
+
+# at most twelve runs, together under 40 seconds
+BENCH_RUNS = \
+  +test=workload+seed=1 \
+  +test=random+seed=2 \
+  +test=random+seed=3 \
+  +test=stress+seed=4 \
+  +test=stress+seed=5 \
+  +test=review+seed=6 \
+  +test=limits+seed=7 \
+  +test=resets+seed=8 \
+  +test=registers+seed=9 \
+  +test=cases+seed=10
+
+.PHONY: bench bench-build sim-four-state sim-poppy cases $(addprefix bench-,$(BENCH_REVS))
+
+bench: $(addprefix bench-,$(BENCH_REVS))
+
+bench-build: $(foreach rev,$(BENCH_REVS),$(BENCH_DIR)/$(rev)/Vtl1_tb)
+
+$(BENCH_DIR)/%/Vtl1_tb: $(BENCH_FILES) $(BENCH_MODELS) $(wildcard rtl/*.sv rtl/rev/*/*.sv)
+	mkdir -p $(BENCH_DIR)/$*
+	$(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+	  --top-module tl1_tb -j $(BENCH_THREADS) --Mdir $(BENCH_DIR)/$*/obj -o ../Vtl1_tb \
+	  $(call bench_rtl,$*) $(BENCH_MODELS) $(BENCH_FILES) > $(BENCH_DIR)/$*/build.log 2>&1 \
+	  || (tail -40 $(BENCH_DIR)/$*/build.log; exit 1)
+
+# one run per entry of BENCH_RUNS, each judged by its last line
+bench-%: $(BENCH_DIR)/%/Vtl1_tb $(BENCH_DATA)
+	@status=0; total_start=$$(date +%s.%N); \
+	for run in $(BENCH_RUNS); do \
+	  args=$$(echo $$run | sed 's/+/ +/g'); \
+	  name=$$(echo $$run | sed 's/^+//; s/+/,/g'); \
+	  log=$(BENCH_DIR)/$*/$$name.log; \
+	  start=$$(date +%s.%N); \
+	  $(BENCH_DIR)/$*/Vtl1_tb $$args +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
+	  end=$$(date +%s.%N); \
+	  last=$$(grep -v '^- ' $$log | tail -1); \
+	  if [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL\|%Error\|Assertion failed' $$log; then verdict=pass; \
+	  else verdict=FAIL; status=1; fi; \
+	  printf '%-5s %-24s %6.2f s  %s\n' $* $$name $$(echo "$$end - $$start" | bc) $$verdict; \
+	  grep '^FIGURE' $$log | sed 's/^/      /'; \
+	done; \
+	total_end=$$(date +%s.%N); \
+	printf '%-5s %-24s %6.2f s\n' $* total $$(echo "$$total_end - $$total_start" | bc); \
+	exit $$status
+
+# four states: no control output unknown after reset
+sim-four-state: $(BENCH_FILES) $(BENCH_MODELS)
+	mkdir -p $(BENCH_DIR)/four-state
+	printf '%s\n' $(call bench_rtl,base) $(BENCH_MODELS) $(BENCH_FILES) > $(BENCH_DIR)/four-state/files.f
+	$(POPPY) sim -f $(BENCH_DIR)/four-state/files.f --top tl1_tb --timescale 1ns/1ps --seed $(POPPY_SEED) \
+	  +test=xcheck +seed=$(POPPY_SEED) +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_DIR)/four-state/run.log 2>&1; \
+	  status=$$?; tail -3 $(BENCH_DIR)/four-state/run.log; \
+	  [ $$status -eq 0 ] && [ "$$(tail -1 $(BENCH_DIR)/four-state/run.log)" = "BENCH PASS" ]
+
+# any run in four states: make sim-poppy POPPY_RUN='+test=review +seed=6' REV=final
+REV ?= base
+POPPY_RUN ?= +test=random +seed=2
+sim-poppy: $(BENCH_FILES) $(BENCH_MODELS)
+	mkdir -p $(BENCH_DIR)/poppy-$(REV)
+	printf '%s\n' $(call bench_rtl,$(REV)) $(BENCH_MODELS) $(BENCH_FILES) > $(BENCH_DIR)/poppy-$(REV)/files.f
+	$(POPPY) sim -f $(BENCH_DIR)/poppy-$(REV)/files.f --top tl1_tb --timescale 1ns/1ps --seed $(POPPY_SEED) \
+	  $(POPPY_RUN) +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_DIR)/poppy-$(REV)/run.log 2>&1; \
+	  status=$$?; tail -3 $(BENCH_DIR)/poppy-$(REV)/run.log; \
+	  [ $$status -eq 0 ] && [ "$$(tail -1 $(BENCH_DIR)/poppy-$(REV)/run.log)" = "BENCH PASS" ]
+
+cases:
+	python3 model/gen_cases.py tests/cases
