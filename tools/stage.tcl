@@ -16,4 +16,6 @@ foreach script $::env(STAGE_SCRIPTS) {
   puts "stage $stage: $script"
   source $script
 }
-write_db $stage_out
+if {[file extension $stage_out] eq ".odb"} {
+  write_db $stage_out
+}

@@ -19,12 +19,12 @@ ROUTER_VERSION = $(shell $(ROUTER) -version)
 ROUTER_INPUTS = tools/stage.tcl flow/platform.tcl flow/open.tcl constraints/$(LEVEL).func.sdc \
 	/opt/signoff/sdc.tcl $(VIEW_FILES)
 
-# $(1) stage, $(2) input, $(3) scripts, $(4) further outputs
+# $(1) stage, $(2) input, $(3) scripts, $(4) outputs (the first is the database or view that the stage writes)
 define router_stage
 $(STAGE) --name $(1) --inputs $(2) $(3) $(ROUTER_INPUTS) $(wildcard tools/hooks/$(1).tcl) \
-	--settings "$(ROUTER_VERSION)" --outputs $(DIR)/$(1).odb $(4) -- \
-	env LEVEL=$(LEVEL) REV=$(REV) STAGE_IN=$(2) STAGE_OUT=$(DIR)/$(1).odb STAGE_SCRIPTS="$(3)" \
-	PARTITION_VIEWS="$(PARTITION_VIEWS)" \
+	--settings "$(ROUTER_VERSION)" --outputs $(4) -- \
+	env LEVEL=$(LEVEL) REV=$(REV) STAGE_IN=$(2) STAGE_OUT=$(firstword $(4)) STAGE_SCRIPTS="$(3)" \
+	PARTITION_VIEWS="$(PARTITION_VIEWS)" $(5) \
 	$(ROUTER) -exit -no_splash -threads $(THREADS) -metrics $(DIR)/log/$(1).json tools/stage.tcl
 endef
 
@@ -38,17 +38,29 @@ synth:
 		$(SYNTHESIS) tools/synth.tcl $(LEVEL) $(DIR) $(THREADS) "$(BLACKBOXES)" $(RTL_FILES)
 
 floorplan: synth
-	$(call router_stage,2_1_floorplan,$(DIR)/1_synth.v,flow/$(LEVEL)/floorplan.tcl flow/floorplan.tcl)
-	$(call router_stage,2_2_macros,$(DIR)/2_1_floorplan.odb,flow/$(LEVEL)/macros.tcl flow/tapcells.tcl)
-	$(call router_stage,2_3_pins,$(DIR)/2_2_macros.odb,flow/pins.tcl flow/$(LEVEL)/pins.tcl)
-	$(call router_stage,2_4_grid,$(DIR)/2_3_pins.odb,flow/$(LEVEL)/grid.tcl flow/grid.tcl)
-	$(call router_stage,2_floorplan,$(DIR)/2_4_grid.odb,flow/scan_swap.tcl)
+	$(call router_stage,2_1_floorplan,$(DIR)/1_synth.v,flow/$(LEVEL)/floorplan.tcl flow/floorplan.tcl,\
+		$(DIR)/2_1_floorplan.odb)
+	$(call router_stage,2_2_macros,$(DIR)/2_1_floorplan.odb,flow/$(LEVEL)/macros.tcl flow/tapcells.tcl,\
+		$(DIR)/2_2_macros.odb)
+	$(call router_stage,2_3_pins,$(DIR)/2_2_macros.odb,flow/pins.tcl flow/$(LEVEL)/pins.tcl,$(DIR)/2_3_pins.odb)
+	$(call router_stage,2_4_grid,$(DIR)/2_3_pins.odb,flow/$(LEVEL)/grid.tcl flow/grid.tcl,$(DIR)/2_4_grid.odb)
+	$(call router_stage,2_floorplan,$(DIR)/2_4_grid.odb,flow/scan_swap.tcl,$(DIR)/2_floorplan.odb)
 
 place: floorplan
-	$(call router_stage,3_1_global_place,$(DIR)/2_floorplan.odb,flow/$(LEVEL)/place.tcl flow/global_place.tcl flow/report_timing.tcl)
-	$(call router_stage,3_2_scan_chains,$(DIR)/3_1_global_place.odb,flow/scan_chains.tcl)
-	$(call router_stage,3_place,$(DIR)/3_2_scan_chains.odb,flow/$(LEVEL)/place.tcl flow/detail_place.tcl flow/report_timing.tcl,\
-		$(DIR)/3_place.def $(DIR)/3_place.v)
+	$(call router_stage,3_1_global_place,$(DIR)/2_floorplan.odb,\
+		flow/$(LEVEL)/place.tcl flow/global_place.tcl flow/report_timing.tcl,$(DIR)/3_1_global_place.odb)
+	$(call router_stage,3_2_scan_chains,$(DIR)/3_1_global_place.odb,flow/scan_chains.tcl,$(DIR)/3_2_scan_chains.odb)
+	$(call router_stage,3_place,$(DIR)/3_2_scan_chains.odb,\
+		flow/$(LEVEL)/place.tcl flow/detail_place.tcl flow/report_timing.tcl,\
+		$(DIR)/3_place.odb $(DIR)/3_place.def $(DIR)/3_place.v)
+
+# a partition's abstract and timing view, for the top; the views leave out the port drivers
+VIEW_SOURCE = $(lastword $(wildcard $(DIR)/3_place.odb $(DIR)/6_final.odb))
+
+.PHONY: views
+views: place
+	$(call router_stage,views,$(VIEW_SOURCE),flow/views.tcl,$(DIR)/$(LEVEL).lef $(DIR)/$(LEVEL)_SS.lib,\
+		TIMING_VIEWS=1)
 
 # every level and revision; the tag is the same in both revisions
 ALL_JOBS ?= 2
@@ -66,8 +78,10 @@ $(addprefix synth-,$(LEVEL_REVS)): synth-%:
 	$(MAKE) synth LEVEL=$(call level_of,$*) REV=$(call rev_of,$*)
 $(addprefix place-,$(LEVEL_REVS)): place-%:
 	$(MAKE) place LEVEL=$(call level_of,$*) REV=$(call rev_of,$*)
-place-tl1-base: place-tl1_tag-base place-tl1_bank-base
-place-tl1-final: place-tl1_tag-base place-tl1_bank-final
+$(addprefix views-,$(filter-out tl1-%,$(LEVEL_REVS))): views-%:
+	$(MAKE) views LEVEL=$(call level_of,$*) REV=$(call rev_of,$*)
+place-tl1-base: views-tl1_tag-base views-tl1_bank-base
+place-tl1-final: views-tl1_tag-base views-tl1_bank-final
 
 # equivalence of the last netlist of the flow with the RTL
 EQUIVALENCE_LIBS = $(shell echo 'source flow/platform.tcl; puts [concat $$cell_libs(SS) $$macro_libs]' | tclsh)
