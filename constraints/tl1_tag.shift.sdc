@@ -17,8 +17,11 @@ set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeram7_128x64 */fak
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 
-# drivers and loads at the partition edge
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# drivers and loads at the partition edge; the timing views for the top leave the drivers out,
+# since the top times its own cells that drive these pins
+if {![info exists ::env(TIMING_VIEWS)]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 source /opt/signoff/sdc.tcl

@@ -1,0 +1,4 @@
+write_abstract_lef -bloat_occupied_layers $build_dir/$level.lef
+
+estimate_parasitics -placement
+write_timing_model -library_name ${level}_SS $build_dir/${level}_SS.lib
