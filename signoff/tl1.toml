@@ -1,0 +1,50 @@
+include = "signoff/tl1.limits.toml"
+name = "tl1-$rev"
+design = "designs/tl1-$rev.json"
+
+[vars]
+rev = "base"
+
+[files]
+synth = "build/$rev/tl1/1_synth.v"
+def = "build/$rev/tl1/6_final.def"
+gds = "build/$rev/tl1/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/tl1.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tl1.shift.sdc"]
+
+[[macro]]
+name = "tl1_tag"
+lef = "build/common/tl1_tag/views/tl1_tag.lef"
+gds = "build/common/tl1_tag/6_final.gds"
+lib = { slow = "build/common/tl1_tag/views/tl1_tag_SS.lib", typical = "build/common/tl1_tag/views/tl1_tag_TT.lib", fast = "build/common/tl1_tag/views/tl1_tag_FF.lib" }
+
+[[macro]]
+name = "tl1_bank"
+lef = "build/$rev/tl1_bank/views/tl1_bank.lef"
+gds = "build/$rev/tl1_bank/6_final.gds"
+lib = { slow = "build/$rev/tl1_bank/views/tl1_bank_SS.lib", typical = "build/$rev/tl1_bank/views/tl1_bank_TT.lib", fast = "build/$rev/tl1_bank/views/tl1_bank_FF.lib" }
+
+# the partitions' memories, for their models in simulation
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/macros/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["tb/macros/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/macros/fakeregfile_128x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops replace the plain ones after the floorplan, and the chains are stitched after placement"
