@@ -48,3 +48,25 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops replace the plain ones after the floorplan, and the chains are stitched after placement"
+
+# the floorplan check, on the base revision's bank partition
+[[fault]]
+name = "floorplan_turned_bank"
+build = "python3 tests/faults/break_placed_def.py turned-macro build/base/tl1_bank/3_place.def"
+command = "python3 scripts/check_floorplan.py tl1_bank-base"
+says = "orientation not R0, MY, MX or R180"
+needs = ["build/base/tl1_bank/3_place.def"]
+
+[[fault]]
+name = "floorplan_texel_pin_west"
+build = "python3 tests/faults/break_placed_def.py pin-on-west build/base/tl1_bank/3_place.def"
+command = "python3 scripts/check_floorplan.py tl1_bank-base"
+says = "tx_data[0] on the west edge, not south"
+needs = ["build/base/tl1_bank/3_place.def"]
+
+[[fault]]
+name = "floorplan_nets_missing"
+build = "python3 tests/faults/break_placed_def.py no-nets build/base/tl1_bank/3_place.def"
+command = "python3 scripts/check_floorplan.py tl1_bank-base"
+says = "has no NETS section"
+needs = ["build/base/tl1_bank/3_place.def"]
