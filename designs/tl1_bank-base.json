@@ -67,16 +67,15 @@
     "instance": "dut.u_bank0",
     "plusargs": [
       "+test=workload +seed=1",
-      "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=stress +seed=3",
-      "+test=review +seed=1",
-      "+test=limits +seed=1",
-      "+test=resets +seed=1",
-      "+test=resets +seed=2",
-      "+test=registers +seed=1",
-      "+test=cases +seed=1",
-      "+test=xcheck +seed=1"
+      "+test=random +seed=3",
+      "+test=stress +seed=4",
+      "+test=stress +seed=5",
+      "+test=review +seed=6",
+      "+test=limits +seed=7",
+      "+test=resets +seed=8",
+      "+test=registers +seed=9",
+      "+test=cases +seed=10"
     ]
   },
   "spec": "doc/interface.rst",

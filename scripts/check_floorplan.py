@@ -617,7 +617,7 @@ def lef_files(level, rev):
     files = [KIT_LEF / "asap7_tech_1x_201209.lef"] + sorted(KIT_LEF.glob("asap7sc7p5t_28_*_1x_220121a.lef"))
     files += sorted(KIT_LEF.glob("fakeram*.lef")) + sorted(KIT_LEF.glob("fakeregfile*.lef"))
     if level == "tl1":
-        files += [level_dir("tl1_tag", "base") / "views" / "tl1_tag.lef", level_dir("tl1_bank", rev) / "views" / "tl1_bank.lef"]
+        files += [level_dir("tl1_tag", "base") / "tl1_tag.lef", level_dir("tl1_bank", rev) / "tl1_bank.lef"]
     missing = [shown(path) for path in files if not path.is_file()]
     if missing:
         raise CannotJudge(f"missing LEF: {', '.join(missing)}")

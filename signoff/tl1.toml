@@ -20,15 +20,15 @@ sdc = ["constraints/tl1.shift.sdc"]
 
 [[macro]]
 name = "tl1_tag"
-lef = "build/common/tl1_tag/views/tl1_tag.lef"
+lef = "build/common/tl1_tag/tl1_tag.lef"
 gds = "build/common/tl1_tag/6_final.gds"
-lib = { slow = "build/common/tl1_tag/views/tl1_tag_SS.lib", typical = "build/common/tl1_tag/views/tl1_tag_TT.lib", fast = "build/common/tl1_tag/views/tl1_tag_FF.lib" }
+lib = { slow = "build/common/tl1_tag/tl1_tag_SS.lib", typical = "build/common/tl1_tag/tl1_tag_TT.lib", fast = "build/common/tl1_tag/tl1_tag_FF.lib" }
 
 [[macro]]
 name = "tl1_bank"
-lef = "build/$rev/tl1_bank/views/tl1_bank.lef"
+lef = "build/$rev/tl1_bank/tl1_bank.lef"
 gds = "build/$rev/tl1_bank/6_final.gds"
-lib = { slow = "build/$rev/tl1_bank/views/tl1_bank_SS.lib", typical = "build/$rev/tl1_bank/views/tl1_bank_TT.lib", fast = "build/$rev/tl1_bank/views/tl1_bank_FF.lib" }
+lib = { slow = "build/$rev/tl1_bank/tl1_bank_SS.lib", typical = "build/$rev/tl1_bank/tl1_bank_TT.lib", fast = "build/$rev/tl1_bank/tl1_bank_FF.lib" }
 
 # the partitions' memories, for their models in simulation
 [[macro]]

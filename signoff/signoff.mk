@@ -1,0 +1,100 @@
+SIGNOFF ?= signoff
+THREADS ?= 4
+SIGNOFF_DESIGNS := tl1_bank-base tl1_bank-final tl1_tag-base tl1-base tl1-final
+
+# the flow as far as it reaches, the top after its partitions' views, then each level's last netlist against its RTL
+CI_FLOW_GOALS ?= place-tl1_bank-base+place-tl1_bank-final+place-tl1_tag-base place-tl1-base place-tl1-final
+CI_EQUIVALENCE_GOALS ?= $(call joined,$(addprefix equivalence-,$(SIGNOFF_DESIGNS)))
+SIGNOFF_FLOW_GOALS ?= $(CI_FLOW_GOALS)
+
+empty :=
+plus := +
+joined = $(subst $(empty) $(empty),$(plus),$(strip $(1)))
+
+signoff_level = $(word 1,$(subst -, ,$(1)))
+signoff_rev = $(word 2,$(subst -, ,$(1)))
+signoff_dir = $(if $(filter tl1_tag,$(call signoff_level,$(1))),build/common/tl1_tag,build/$(call signoff_rev,$(1))/$(call signoff_level,$(1)))
+signoff_run = $(SIGNOFF) run signoff/$(call signoff_level,$(1)).toml -D rev=$(call signoff_rev,$(1)) -j $(THREADS)
+
+# the placed DEF once the flow has placed the level, else its synthesized netlist
+early_input = $(firstword $(wildcard $(call signoff_dir,$(1))/3_place.def) $(call signoff_dir,$(1))/1_synth.v)
+routed_def = $(call signoff_dir,$(1))/6_final.def
+
+# partial runs write to folders of their own, so that a whole run's report stays for the level above
+.PHONY: signoff-front signoff-early signoff-routed check-floorplan ci signoff
+signoff-front: $(addprefix signoff-front-,$(SIGNOFF_DESIGNS))
+signoff-early: $(addprefix signoff-early-,$(SIGNOFF_DESIGNS))
+signoff-routed: $(addprefix signoff-routed-,$(SIGNOFF_DESIGNS))
+
+.PHONY: $(addprefix signoff-front-,$(SIGNOFF_DESIGNS))
+$(addprefix signoff-front-,$(SIGNOFF_DESIGNS)): signoff-front-%:
+	$(call signoff_run,$*) --only lock,design,bench --out build/signoff/front/$*
+
+.PHONY: $(addprefix signoff-early-,$(SIGNOFF_DESIGNS))
+$(addprefix signoff-early-,$(SIGNOFF_DESIGNS)): signoff-early-%:
+	$(call signoff_run,$*) --early $(call early_input,$*) --out build/signoff/early/$*
+
+# the layout checks that CI holds a routed level to
+.PHONY: $(addprefix signoff-routed-,$(SIGNOFF_DESIGNS))
+$(addprefix signoff-routed-,$(SIGNOFF_DESIGNS)): signoff-routed-%:
+	$(call signoff_run,$*) --only placement,macros,grid,routing,slack --out build/signoff/routed/$*
+
+check-floorplan:
+	python3 scripts/check_floorplan.py
+
+# the equivalence goal that tools/tools.mk gives, for one level and revision
+.PHONY: $(addprefix equivalence-,$(SIGNOFF_DESIGNS))
+$(addprefix equivalence-,$(SIGNOFF_DESIGNS)): equivalence-%:
+	$(MAKE) --no-print-directory $(EQUIVALENCE) LEVEL=$(call signoff_level,$*) REV=$(call signoff_rev,$*)
+
+# each whole run empties build/signoff/NAME, where the top's check of its levels finds the partitions' reports
+.PHONY: $(addprefix signoff-whole-,$(SIGNOFF_DESIGNS))
+$(addprefix signoff-whole-,$(SIGNOFF_DESIGNS)): signoff-whole-%:
+	$(call signoff_run,$*)
+
+# steps run in order, the goals of one step (joined by +) side by side; every goal runs even where one
+# before it failed, a goal@FILE only where FILE is built, and the last line is the tally
+define run_steps
+@mkdir -p build/signoff/steps; \
+passed=0; failed=0; skipped=0; : > $(2); \
+for step in $(1); do \
+  goals=""; \
+  for entry in $$(echo $$step | tr + ' '); do \
+    goal=$${entry%%@*}; needed=$${entry#*@}; \
+    if [ "$$needed" != "$$entry" ] && [ ! -f "$$needed" ]; then \
+      echo "skipped $$goal: $$needed is not built" >> $(2); skipped=$$((skipped + 1)); continue; \
+    fi; \
+    goals="$$goals $$goal"; \
+    ( $(MAKE) --no-print-directory $$goal > build/signoff/steps/$$goal.log 2>&1; echo $$? > build/signoff/steps/$$goal.status ) & \
+  done; \
+  wait; \
+  for goal in $$goals; do \
+    echo "== $$goal"; cat build/signoff/steps/$$goal.log; \
+    if [ "$$(cat build/signoff/steps/$$goal.status)" = 0 ]; then \
+      echo "passed $$goal" >> $(2); passed=$$((passed + 1)); \
+    else \
+      echo "failed $$goal" >> $(2); failed=$$((failed + 1)); \
+    fi; \
+  done; \
+done; \
+echo "== tally"; cat $(2); \
+echo "$$passed passed, $$failed failed, $$skipped skipped" | tee -a $(2); \
+test $$failed -eq 0
+endef
+
+CI_STEPS = $(call joined,$(addprefix signoff-front-,$(SIGNOFF_DESIGNS))) \
+	$(CI_FLOW_GOALS) \
+	$(CI_EQUIVALENCE_GOALS) \
+	$(call joined,$(addprefix signoff-early-,$(SIGNOFF_DESIGNS))) \
+	$(call joined,$(foreach design,$(SIGNOFF_DESIGNS),signoff-routed-$(design)@$(call routed_def,$(design)))) \
+	check-floorplan
+
+ci:
+	$(call run_steps,$(CI_STEPS),build/signoff/ci.txt)
+
+SIGNOFF_STEPS = $(SIGNOFF_FLOW_GOALS) \
+	$(addprefix signoff-whole-,$(SIGNOFF_DESIGNS)) \
+	check-floorplan
+
+signoff:
+	$(call run_steps,$(SIGNOFF_STEPS),build/signoff/signoff.txt)
