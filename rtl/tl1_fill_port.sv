@@ -68,7 +68,12 @@ module tl1_fill_port
   logic [LANDING_DEPTH-1:0]              landing_load;
 
   logic [PARTITIONS-1:0][BANKS-1:0][SPACE_BITS-1:0] space;
-  logic [PARTITIONS-1:0][SECTORS-1:0]    sector_space;
+  logic [PARTITIONS-1:0][BANKS-1:0]      room;
+  logic [LANDING_DEPTH-1:0][PARTITIONS-1:0] entry_partition;
+  logic [LANDING_DEPTH-1:0][BANKS-1:0]   entry_banks;
+  logic [PARTITIONS-1:0]                 sent_partition;
+  logic [FILL_ID_BITS-1:0]               send_id;
+  logic [255:0]                          send_data;
   logic [LANDING_DEPTH-1:0]              eligible;
   logic [LANDING_DEPTH-1:0]              eligible_ahead;
   logic [LANDING_DEPTH-1:0]              send_pick;
@@ -76,9 +81,7 @@ module tl1_fill_port
   logic [LANDING_BITS-1:0]               send_pointer;
   logic [LANDING_DEPTH-1:0]              pool;
   logic [PARTITIONS-1:0][BANKS-1:0]      taken;
-  logic [SECTORS-1:0]                    send_sector_hot;
   logic                                  send;
-  logic [1:0]                            send_partition;
   logic [1:0]                            send_sector;
   logic [SLOT_BITS-1:0]                  send_slot;
   logic                                  write_clock;
@@ -90,10 +93,6 @@ module tl1_fill_port
     return (2 * sector + half) % BANKS;
   endfunction
 
-  // sectors that use a bank: two with eight banks, four with four
-  function automatic int sector_of_bank(int bank, int other);
-    return (BANKS == 8) ? bank / 2 : bank / 2 + 2 * other;
-  endfunction
 
   // fill register on the west edge
   tl1_clock_gate u_fill_gate (
@@ -154,12 +153,25 @@ module tl1_fill_port
     logic [1:0]              sector;
     logic [255:0]            data;
 
+    logic [PARTITIONS-1:0]   partition_hot;
+    logic [BANKS-1:0]        banks;
+
+    // the entry keeps its partition and the two banks that its sector writes
     always_ff @(posedge landing_clock[entry]) begin
       id <= fill_held_id;
       slot <= lookup_slot;
       sector <= lookup_sector;
       data <= fill_held_data;
+      for (int partition = 0; partition < PARTITIONS; partition++) begin
+        partition_hot[partition] <= lookup_slot[PART_LOW +: 2] == 2'(partition);
+      end
+      for (int bank = 0; bank < BANKS; bank++) begin
+        banks[bank] <= bank == sector_bank(int'(lookup_sector), 0) || bank == sector_bank(int'(lookup_sector), 1);
+      end
     end
+
+    assign entry_partition[entry] = partition_hot;
+    assign entry_banks[entry] = banks;
 
     assign landing_id[entry] = id;
     assign landing_slot[entry] = slot;
@@ -190,18 +202,25 @@ module tl1_fill_port
     retire_id <= rt_id;
   end
 
-  for (genvar partition = 0; partition < PARTITIONS; partition++) begin : g_space
-    for (genvar sector = 0; sector < SECTORS; sector++) begin : g_sector
-      assign sector_space[partition][sector] = space[partition][sector_bank(sector, 0)] != '0
-                                               && space[partition][sector_bank(sector, 1)] != '0;
+  for (genvar partition = 0; partition < PARTITIONS; partition++) begin : g_room
+    for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
+      assign room[partition][bank] = space[partition][bank] != '0;
     end
   end
 
-  for (genvar partition = 0; partition < PARTITIONS; partition++) begin : g_taken
-    for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
-      assign taken[partition][bank] = send && send_partition == 2'(partition)
-                                      && (send_sector_hot[sector_of_bank(bank, 0)]
-                                          || send_sector_hot[sector_of_bank(bank, 1)]);
+  always_comb begin
+    taken = '0;
+    sent_partition = '0;
+    for (int entry = 0; entry < LANDING_DEPTH; entry++) begin
+      for (int partition = 0; partition < PARTITIONS; partition++) begin
+        sent_partition[partition] = sent_partition[partition]
+                                    || (send_pick[entry] && entry_partition[entry][partition]);
+        for (int bank = 0; bank < BANKS; bank++) begin
+          taken[partition][bank] = taken[partition][bank]
+                                   || (send_pick[entry] && entry_partition[entry][partition]
+                                       && entry_banks[entry][bank]);
+        end
+      end
     end
   end
 
@@ -220,8 +239,12 @@ module tl1_fill_port
 
   // write bus: one sector a cycle, rotating from the last one sent
   for (genvar entry = 0; entry < LANDING_DEPTH; entry++) begin : g_eligible
-    assign eligible[entry] = landing_valid[entry] && !landing_hold[entry]
-                             && sector_space[landing_slot[entry][PART_LOW +: 2]][landing_sector[entry]];
+    logic [PARTITIONS-1:0] fits;
+    for (genvar partition = 0; partition < PARTITIONS; partition++) begin : g_partition
+      assign fits[partition] = entry_partition[entry][partition]
+                               && ((entry_banks[entry] & ~room[partition]) == '0);
+    end
+    assign eligible[entry] = landing_valid[entry] && !landing_hold[entry] && (|fits);
   end
 
   assign eligible_ahead = eligible & ~((LANDING_DEPTH'(1) << send_pointer) - 1'b1);
@@ -238,15 +261,8 @@ module tl1_fill_port
   end
 
   assign send = |eligible;
-  assign send_slot = landing_slot[send_index];
-  assign send_partition = send_slot[PART_LOW +: 2];
-  assign send_sector = landing_sector[send_index];
-  assign write_valid = send;
-
-  for (genvar sector = 0; sector < SECTORS; sector++) begin : g_send_sector
-    assign send_sector_hot[sector] = send_sector == 2'(sector);
-  end
-  assign write_id = landing_id[send_index];
+  assign write_valid = |wr_valid;
+  assign write_id = wr_id;
 
   tl1_clock_gate u_write_gate (
     .clk         (clk),
@@ -255,10 +271,25 @@ module tl1_fill_port
     .clk_gated   (write_clock)
   );
 
+  always_comb begin
+    send_slot = '0;
+    send_sector = '0;
+    send_id = '0;
+    send_data = '0;
+    for (int entry = 0; entry < LANDING_DEPTH; entry++) begin
+      if (send_pick[entry]) begin
+        send_slot = send_slot | landing_slot[entry];
+        send_sector = send_sector | landing_sector[entry];
+        send_id = send_id | landing_id[entry];
+        send_data = send_data | landing_data[entry];
+      end
+    end
+  end
+
   always_ff @(posedge write_clock) begin
     wr_sector <= send_sector;
-    wr_id <= landing_id[send_index];
-    wr_data <= landing_data[send_index];
+    wr_id <= send_id;
+    wr_data <= send_data;
     if (BANKS == 8) begin
       wr_row <= {send_slot[SLOT_BITS-1 -: 5], send_slot[WAY_BITS-1:0]};
     end else begin
@@ -271,9 +302,7 @@ module tl1_fill_port
       wr_valid <= '0;
       send_pointer <= '0;
     end else begin
-      for (int partition = 0; partition < PARTITIONS; partition++) begin
-        wr_valid[partition] <= send && send_partition == 2'(partition);
-      end
+      wr_valid <= sent_partition;
       if (send) begin
         send_pointer <= send_index + 1'b1;
       end

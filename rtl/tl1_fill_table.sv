@@ -54,6 +54,7 @@ module tl1_fill_table
   logic [FILL_ENTRIES-1:0][2:0]  state_next;
   logic [FILL_ENTRIES-1:0][1:0]  done;
   logic [FILL_ENTRIES-1:0][1:0]  done_next;
+  logic [FILL_ENTRIES-1:0][1:0]  retire_decoded;
   logic [FILL_ENTRIES-1:0][1:0]  retire_hit;
   logic [FILL_ENTRIES-1:0]       retired;
   logic [FILL_ENTRIES-1:0]       release_pick;
@@ -80,13 +81,21 @@ module tl1_fill_table
     end
   end
 
-  // retirement reports, one bit per bank parity
+  // retirement reports, one bit per bank parity, decoded a cycle ahead
   always_comb begin
-    retire_hit = '0;
+    retire_decoded = '0;
     for (int report = 0; report < PARTITIONS * 8; report++) begin
       if (retire_valid[report]) begin
-        retire_hit[retire_id[report]][report % 2] = 1'b1;
+        retire_decoded[retire_id[report]][report % 2] = 1'b1;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      retire_hit <= '0;
+    end else begin
+      retire_hit <= retire_decoded;
     end
   end
 
@@ -114,30 +123,27 @@ module tl1_fill_table
     end
   end
 
-  // entry states
+  // entry states; the events of one entry are exclusive, so they select in parallel
   always_comb begin
     for (int entry = 0; entry < FILL_ENTRIES; entry++) begin
-      state_next[entry] = state[entry];
-      done_next[entry] = done[entry] | retire_hit[entry];
-      if (allocation_valid && allocation_id == FILL_ID_BITS'(entry)) begin
-        state_next[entry] = (sent_valid && sent_id == allocation_id) ? SENT : ALLOCATED;
-        done_next[entry] = '0;
-      end
-      if (sent_valid && sent_id == FILL_ID_BITS'(entry) && state[entry] == ALLOCATED) begin
-        state_next[entry] = SENT;
-      end
-      if (land_valid && land_id == FILL_ID_BITS'(entry)) begin
-        state_next[entry] = LANDED;
-      end
-      if (write_valid && write_id == FILL_ID_BITS'(entry)) begin
-        state_next[entry] = BUFFERED;
-      end
-      if (state[entry] == BUFFERED && done_next[entry] == 2'b11) begin
-        state_next[entry] = RETIRED;
-      end
-      if (release_pick[entry]) begin
-        state_next[entry] = FREE;
-      end
+      logic allocate;
+      logic send;
+      logic land;
+      logic write;
+      logic retire;
+      allocate = allocation_valid && allocation_id == FILL_ID_BITS'(entry);
+      send = sent_valid && sent_id == FILL_ID_BITS'(entry) && state[entry] == ALLOCATED;
+      land = land_valid && land_id == FILL_ID_BITS'(entry);
+      write = write_valid && write_id == FILL_ID_BITS'(entry);
+      done_next[entry] = allocate ? 2'b00 : done[entry] | retire_hit[entry];
+      retire = state[entry] == BUFFERED && done_next[entry] == 2'b11;
+      state_next[entry] = ({3{allocate && !(sent_valid && sent_id == allocation_id)}} & ALLOCATED)
+                          | ({3{(allocate && sent_valid && sent_id == allocation_id) || send}} & SENT)
+                          | ({3{land}} & LANDED)
+                          | ({3{write}} & BUFFERED)
+                          | ({3{retire}} & RETIRED)
+                          | ({3{!(allocate || send || land || write || retire || release_pick[entry])}}
+                             & state[entry]);
     end
   end
 

@@ -39,6 +39,7 @@ module tl1_head_queue
   logic                    queue_filled;
   logic                    head_free;
   logic                    head_load;
+  logic                    head_offer;
   logic                    queue_push;
   logic                    queue_pop;
   logic [QUEUE_DEPTH-1:0]  entry_load;
@@ -55,7 +56,8 @@ module tl1_head_queue
   assign queue_push = hd_valid && !(head_free && !queue_filled);
 
   for (genvar entry = 0; entry < QUEUE_DEPTH; entry++) begin : g_entry
-    assign entry_load[entry] = queue_push && (write_pointer == POINTER_BITS'(entry));
+    // written on every arrival, counted only when not taken straight into the head
+    assign entry_load[entry] = hd_valid && (write_pointer == POINTER_BITS'(entry));
 
     tl1_clock_gate u_gate (
       .clk         (clk),
@@ -91,16 +93,22 @@ module tl1_head_queue
     end
   end
 
-  // head register, straight from the head bus when the queue is empty
+  // head register, straight from the head bus when the queue is empty; the
+  // clock runs whenever a request could load, and the late load decision
+  // selects at the data input, since a gate's enable is due before its tree
+  assign head_offer = queue_filled || hd_valid;
+
   tl1_clock_gate u_head_gate (
     .clk         (clk),
-    .enable      (head_load),
+    .enable      (head_offer),
     .test_enable (scan_en),
     .clk_gated   (head_clock)
   );
 
   always_ff @(posedge head_clock) begin
-    head <= queue_filled ? queue_front : incoming;
+    if (head_load) begin
+      head <= queue_filled ? queue_front : incoming;
+    end
   end
 
   always_ff @(posedge clk) begin

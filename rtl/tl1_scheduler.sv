@@ -86,7 +86,9 @@ module tl1_scheduler
   logic [KEYS-1:0][BANKS-1:0]                candidate;
   logic [KEYS-1:0][BANKS-1:0]                selected;
   logic [KEYS-1:0][BANKS-1:0]                read_cell;
-  logic [KEYS-1:0][BANKS-1:0]                covered;
+  logic [KEYS-1:0][BANKS-1:0]                read_covered;
+  logic [KEYS-1:0][BANKS-1:0]                forward_covered;
+  logic [KEYS-1:0][BANKS-1:0]                granted_covered;
 
   logic [LANDING_DEPTH-1:0]                  forward_candidate;
   logic [LANDING_DEPTH-1:0]                  forward_pick;
@@ -274,16 +276,28 @@ module tl1_scheduler
     forward_served = forward_served & head_lane_valid;
   end
 
-  for (genvar key = 0; key < KEYS; key++) begin : g_covered
+  // last pass: every waiting cell is readable and no bank needs two rows, or
+  // every waiting cell lies in the forwarded sector; this skips the bank choice
+  for (genvar key = 0; key < KEYS; key++) begin : g_last
     for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
-      assign covered[key][bank] = !waiting[key][bank] || read_cell[key][bank]
-                                  || forward_cell[key_line(key)][cell_sector(key, bank)];
+      logic [KEYS-1:0] clash;
+      for (genvar other = 0; other < KEYS; other++) begin : g_other
+        if (other < key) begin : g_lower
+          assign clash[other] = waiting[other][bank] && conflict[other][key];
+        end else begin : g_higher
+          assign clash[other] = 1'b0;
+        end
+      end
+      assign read_covered[key][bank] = !waiting[key][bank]
+                                       || (!blocked[key_line(key)][cell_sector(key, bank)] && !(|clash));
+      assign forward_covered[key][bank] = !waiting[key][bank]
+                                          || forward_cell[key_line(key)][cell_sector(key, bank)];
     end
   end
 
   assign any_candidate = |candidate;
   assign none_requested = !(|requested);
-  assign last = &covered;
+  assign last = forward_any ? &forward_covered : &read_covered;
   assign issue = head_valid && credit_ok && (forward_any || any_candidate || (first && none_requested));
   assign advance = issue && last;
   assign head_free = !head_valid || advance;
@@ -340,6 +354,14 @@ module tl1_scheduler
           row_conflict = row_conflict || (read_cell[key][bank] && read_cell[other][bank] && conflict[key][other]);
         end
       end
+    end
+  end
+
+  // the last mark from the granted cells, for checking only
+  for (genvar key = 0; key < KEYS; key++) begin : g_granted
+    for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
+      assign granted_covered[key][bank] = !waiting[key][bank] || read_cell[key][bank]
+                                          || forward_cell[key_line(key)][cell_sector(key, bank)];
     end
   end
 
@@ -402,10 +424,10 @@ module tl1_scheduler
     end
   end
 
-  // pass register
+  // pass register; its shared part is a copy of the head, loaded once per head
   tl1_clock_gate u_pass_gate (
     .clk         (clk),
-    .enable      (issue),
+    .enable      (head_loaded),
     .test_enable (scan_en),
     .clk_gated   (pass_clock)
   );
@@ -439,14 +461,14 @@ module tl1_scheduler
         gr_read[partition] <= '0;
         gr_line[partition] <= '0;
         for (int bank = 0; bank < BANKS; bank++) begin
-          gr_read[partition][bank] <= issue && grant_read[partition][bank];
+          gr_read[partition][bank] <= credit_ok && grant_read[partition][bank];
           gr_line[partition][bank] <= grant_line[partition][bank];
         end
-        gr_lanes[partition] <= issue ? (read_lanes & partition_lanes[partition]) : '0;
+        gr_lanes[partition] <= credit_ok ? (read_lanes & partition_lanes[partition]) : '0;
       end
       pass_last <= advance;
       forward_valid <= issue && forward_any;
-      forward_lanes <= issue ? forward_served : '0;
+      forward_lanes <= credit_ok ? forward_served : '0;
       forward_entry <= forward_index;
       ev_extra_pass <= issue && !first;
       ev_forward_lanes <= forward_count;
@@ -463,6 +485,8 @@ module tl1_scheduler
     !issue || ((read_lanes | forward_served) & served_lanes) == '0);
   last_serves_all : assert property (@(posedge clk) disable iff (!rst_n)
     !advance || (served_lanes | read_lanes | forward_served) == requested_lanes);
+  last_matches_grants : assert property (@(posedge clk) disable iff (!rst_n)
+    !head_valid || last == (&granted_covered));
   one_row_per_bank : assert property (@(posedge clk) disable iff (!rst_n)
     !row_conflict);
 
