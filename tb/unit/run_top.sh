@@ -41,7 +41,8 @@ for rev in base final; do
     --top-module tl1_top_tb --Mdir "$out/obj" -o tl1_top_tb "${files[@]}" > "$out/build.log" 2>&1 \
     || { cat "$out/build.log"; exit 1; }
 
-  runs=("+test=latency +requests=8" "+test=throughput +requests=400")
+  runs=("+test=latency +requests=8" "+test=throughput +requests=400"
+        "+test=throughput +requests=400 +credits=12 +credit_delay=3")
   for seed in $(seq 1 "$seeds"); do
     runs+=("+test=random +requests=$requests +seed=$seed" "+test=random +requests=$requests +stingy=1 +seed=$seed"
            "+test=random +requests=$requests +alias=40 +rate=100 +latency_max=8 +seed=$seed")

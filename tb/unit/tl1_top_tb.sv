@@ -406,6 +406,7 @@ module tl1_top_tb;
   int          beats_seen = 0;
   int          tex_pending [$];
   int          tex_initial;
+  int          credit_delay;
 
   // measurements
   int          hit_latency_min = 1000;
@@ -578,7 +579,8 @@ module tl1_top_tb;
     if (!$value$plusargs("rate=%d", request_percent)) request_percent = 60;
     if (!$value$plusargs("latency_min=%d", l2_latency_min)) l2_latency_min = 2;
     if (!$value$plusargs("latency_max=%d", l2_latency_max)) l2_latency_max = 40;
-    tex_initial = stingy ? 2 : 16;
+    if (!$value$plusargs("credits=%d", tex_initial)) tex_initial = stingy ? 2 : 16;
+    if (!$value$plusargs("credit_delay=%d", credit_delay)) credit_delay = 0;
     if (test_name == "latency") begin
       stray_percent = 0;
       evict_percent = 0;
@@ -818,7 +820,8 @@ module tl1_top_tb;
     end else begin
       tex_credit <= 1'b0;
       if (tex_valid) begin
-        tex_pending.push_back(cycle + (stingy ? $urandom_range(1, 20) : $urandom_range(1, 3)));
+        tex_pending.push_back(cycle + (credit_delay > 0 ? credit_delay
+                                       : stingy ? $urandom_range(1, 20) : $urandom_range(1, 3)));
       end
       if (cycle >= 40 && tex_granted < tex_initial) begin
         tex_credit <= 1'b1;
