@@ -269,7 +269,7 @@ module tl1_tag
     .leave_slot       (alloc_slot),
     .leave_line_valid (alloc_line_valid),
     .done             (done),
-    .lookup_set       (held_set),
+    .lookup_set       (read_set),
     .line_valid_row   (line_valid_row),
     .absent_row       (absent_row),
     .victim_set       (victim_set),

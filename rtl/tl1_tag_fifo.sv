@@ -104,9 +104,19 @@ module tl1_tag_fifo
   end
 
   // a head entry is sent only with a credit
+  logic [3:0] outstanding;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      outstanding <= 4'd0;
+    end else begin
+      outstanding <= outstanding + 4'(hd_valid) - 4'(done);
+    end
+  end
+
   always @(posedge clk) begin
     if (!rst) begin
-      assert (!(bypass || read) || credits != 4'd0);
+      assert (!hd_valid || outstanding < 4'(HEAD_CREDITS));
       assert (credits <= 4'(HEAD_CREDITS));
     end
   end

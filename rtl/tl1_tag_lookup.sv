@@ -59,6 +59,12 @@ module tl1_tag_lookup
   logic [LINES*LINE_ADDR_BITS-1:0]   read_line_addr;
   logic [LINES*WAYS*TAG_BITS-1:0]    held_tags;
   logic [LINES*WAYS*TAG_BITS-1:0]    ram_tags_now;
+  logic [LINES*WAYS-1:0]             held_line_valid_row;
+  logic [LINES*WAYS*SECTORS-1:0]     held_absent_row;
+  logic [LINES*WAYS-1:0]             read_line_valid_now;
+  logic [LINES*WAYS*SECTORS-1:0]     read_absent_now;
+  logic [LINES*WAYS*SECTORS-1:0]     absent_now;
+  logic [LINES*WAYS-1:0]             held_new;
   logic [LINES*WAYS-1:0]             match;
 
   // tag RAM read stage
@@ -95,24 +101,46 @@ module tl1_tag_lookup
 
   assign {held_line_addr, held_line_valid, held_lane_valid, held_lane_line, held_lane_word, held_policy} = held_request;
 
-  // a tag write in flight replaces its way in every held copy of its set
+  // the tag write and fill allocation in flight are applied to every held copy of their set
   for (genvar l = 0; l < LINES; l++) begin : g_patch
-    for (genvar w = 0; w < WAYS; w++) begin : g_way
-      logic read_hit;
-      logic held_hit;
+    logic [SET_BITS-1:0] read_line_set;
+    logic [SET_BITS-1:0] held_line_set;
 
-      assign read_hit = tw_valid & (tw_set == read_set[l*SET_BITS +: SET_BITS]) & (tw_way == WAY_BITS'(w));
-      assign held_hit = tw_valid & (tw_set == held_set[l*SET_BITS +: SET_BITS]) & (tw_way == WAY_BITS'(w));
-      assign ram_tags_now[(l*WAYS + w)*TAG_BITS +: TAG_BITS] = read_hit ? tw_tag : ram_tags[(l*WAYS + w)*TAG_BITS +: TAG_BITS];
-      assign tags[(l*WAYS + w)*TAG_BITS +: TAG_BITS] = held_hit ? tw_tag : held_tags[(l*WAYS + w)*TAG_BITS +: TAG_BITS];
+    assign read_line_set = read_set[l*SET_BITS +: SET_BITS];
+    assign held_line_set = held_set[l*SET_BITS +: SET_BITS];
+
+    for (genvar w = 0; w < WAYS; w++) begin : g_way
+      logic read_new;
+      logic read_filled;
+      logic held_filled;
+
+      assign read_new = tw_valid & (tw_set == read_line_set) & (tw_way == WAY_BITS'(w));
+      assign held_new[l*WAYS + w] = tw_valid & (tw_set == held_line_set) & (tw_way == WAY_BITS'(w));
+      assign read_filled = fa_valid & (fa_slot == {read_line_set, WAY_BITS'(w)});
+      assign held_filled = fa_valid & (fa_slot == {held_line_set, WAY_BITS'(w)});
+      assign ram_tags_now[(l*WAYS + w)*TAG_BITS +: TAG_BITS] = read_new ? tw_tag : ram_tags[(l*WAYS + w)*TAG_BITS +: TAG_BITS];
+      assign tags[(l*WAYS + w)*TAG_BITS +: TAG_BITS] = held_new[l*WAYS + w] ? tw_tag : held_tags[(l*WAYS + w)*TAG_BITS +: TAG_BITS];
+      assign read_line_valid_now[l*WAYS + w] = line_valid_row[l*WAYS + w] | read_new;
+      assign line_valid_now[l*WAYS + w] = held_line_valid_row[l*WAYS + w] | held_new[l*WAYS + w];
+
+      for (genvar k = 0; k < SECTORS; k++) begin : g_sector
+        localparam int BIT = (l*WAYS + w)*SECTORS + k;
+
+        assign read_absent_now[BIT] = read_new | (absent_row[BIT] & ~(read_filled & (fa_sector == 2'(k))));
+        assign absent_now[BIT] = held_new[l*WAYS + w] | (held_absent_row[BIT] & ~(held_filled & (fa_sector == 2'(k))));
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (load_held) begin
       held_tags <= ram_tags_now;
+      held_line_valid_row <= read_line_valid_now;
+      held_absent_row <= read_absent_now;
     end else begin
       held_tags <= tags;
+      held_line_valid_row <= line_valid_now;
+      held_absent_row <= absent_now;
     end
   end
 
@@ -144,29 +172,21 @@ module tl1_tag_lookup
     end
   end
 
-  // compare, with the update in flight applied to line and sector state
+  // compare, the tag in flight compared apart
   for (genvar l = 0; l < LINES; l++) begin : g_compare
-    logic [SET_BITS-1:0]         set;
     logic [TAG_BITS-1:0]         tag;
-    logic [WAYS*SECTORS-1:0]     absent_now;
+    logic                        new_match;
     logic [SECTORS-1:0]          hit_absent;
     logic [WAY_BITS-1:0]         way;
 
-    assign set = held_line_addr[l*LINE_ADDR_BITS +: SET_BITS];
     assign tag = held_line_addr[l*LINE_ADDR_BITS + SET_BITS +: TAG_BITS];
+    assign new_match = (tw_tag == tag);
 
     for (genvar w = 0; w < WAYS; w++) begin : g_way
-      logic new_line;
-      logic filled;
+      logic tag_match;
 
-      assign new_line = tw_valid & (tw_set == set) & (tw_way == WAY_BITS'(w));
-      assign filled = fa_valid & (fa_slot == {set, WAY_BITS'(w)});
-      assign line_valid_now[l*WAYS + w] = line_valid_row[l*WAYS + w] | new_line;
-      assign match[l*WAYS + w] = held_line_valid[l] & line_valid_now[l*WAYS + w] & (tags[(l*WAYS + w)*TAG_BITS +: TAG_BITS] == tag);
-
-      for (genvar s = 0; s < SECTORS; s++) begin : g_sector
-        assign absent_now[w*SECTORS + s] = new_line | (absent_row[(l*WAYS + w)*SECTORS + s] & ~(filled & (fa_sector == 2'(s))));
-      end
+      assign tag_match = held_new[l*WAYS + w] ? new_match : (held_tags[(l*WAYS + w)*TAG_BITS +: TAG_BITS] == tag);
+      assign match[l*WAYS + w] = held_line_valid[l] & line_valid_now[l*WAYS + w] & tag_match;
     end
 
     always_comb begin
@@ -175,7 +195,7 @@ module tl1_tag_lookup
       for (int w = 0; w < WAYS; w++) begin
         if (match[l*WAYS + w]) begin
           way = way | WAY_BITS'(w);
-          hit_absent = hit_absent | absent_now[w*SECTORS +: SECTORS];
+          hit_absent = hit_absent | absent_now[(l*WAYS + w)*SECTORS +: SECTORS];
         end
       end
     end

@@ -35,6 +35,8 @@ module tl1_tag_state
   logic [SLOTS-1:0]          new_line;
   logic [SLOTS-1:0]          filled_line;
   logic [SECTORS-1:0]        filled_sector;
+  logic [SLOTS*SECTORS-1:0]  new_sectors;
+  logic [SLOTS*SECTORS-1:0]  filled;
   logic [SLOTS-1:0]          taken;
   logic                      current;
   logic [7:0]                count0;
@@ -70,6 +72,11 @@ module tl1_tag_state
 
   assign filled_sector = SECTORS'(1) << fa_sector;
 
+  for (genvar i = 0; i < SLOTS; i++) begin : g_sectors
+    assign new_sectors[i*SECTORS +: SECTORS] = {SECTORS{new_line[i]}};
+    assign filled[i*SECTORS +: SECTORS] = {SECTORS{filled_line[i]}} & filled_sector;
+  end
+
   // line valid and sector state; a sector is present once it is pending or valid
   always_ff @(posedge clk) begin
     if (rst || clear) begin
@@ -77,11 +84,7 @@ module tl1_tag_state
       present <= '0;
     end else begin
       line_valid <= line_valid | new_line;
-      for (int i = 0; i < SLOTS; i++) begin
-        for (int s = 0; s < SECTORS; s++) begin
-          present[i*SECTORS + s] <= ~new_line[i] & (present[i*SECTORS + s] | (filled_line[i] & filled_sector[s]));
-        end
-      end
+      present <= ~new_sectors & (present | filled);
     end
   end
 
