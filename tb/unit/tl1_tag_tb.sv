@@ -572,6 +572,38 @@ module tl1_tag_tb;
     $display("hit latency from lookup transfer to head valid: %0d cycles", last_latency);
   endtask
 
+  // back-to-back hits: one request accepted and one head entry sent every cycle
+  task automatic case_stream();
+    request_t r;
+    int first;
+    int last;
+    int heads;
+    r = new_request(address(3, 100), address(40, 1), address(77, 20), address(9, 9), 4'b1111, 0);
+    lanes_for(r, 16'h1234);
+    send(r);
+    wait_idle("stream warm");
+    done_delay_max = 1;
+    for (int i = 0; i < 200; i++) begin
+      send(r);
+    end
+    while (in_pipe.size() == 0) begin
+      @(posedge clk);
+    end
+    first = cycle;
+    heads = 0;
+    while (to_send.size() != 0 || offering) begin
+      @(posedge clk);
+      heads += int'(hd_valid);
+    end
+    last = cycle;
+    wait_idle("stream");
+    done_delay_max = 6;
+    $display("hit stream: 200 requests accepted in %0d cycles, %0d head entries sent meanwhile", last - first + 1, heads);
+    if (last - first + 1 > 205) begin
+      fail("hit stream below one request a cycle");
+    end
+  endtask
+
   // a four-line allocation in one set, then lookups one to four cycles behind it
   task automatic case_behind(input int set, input int distance, input bit shift);
     request_t p;
@@ -814,6 +846,7 @@ module tl1_tag_tb;
     wait_cycles(5);
 
     case_latency();
+    case_stream();
     for (int d = 1; d <= 4; d++) begin
       case_behind(16 + 2 * d, d, 1'b0);
       case_behind(17 + 2 * d, d, 1'b1);
