@@ -109,6 +109,7 @@ module tl1_tag
   logic [2*TAG_BITS-1:0]              tw_data;
   logic                               fill_go;
   logic [SLOT_BITS-1:0]               fill_slot;
+  logic [1:0]                         fill_sector;
   logic                               free_any;
   logic [FILL_ID_BITS-1:0]            free_id;
   logic                               fill_empty;
@@ -174,8 +175,8 @@ module tl1_tag
     .empty           (skid_empty)
   );
 
-  // stage moves; read data is valid only in the cycle after a read, so a read stage that
-  // cannot move reads again
+  // stage moves
+  // read data is valid only in the cycle after a read, so a read stage that cannot move reads again
   assign move_held = held_valid & (~alloc_valid | leave);
   assign move_read = read_valid & read_done & (~held_valid | move_held);
   assign read_head = head_valid & (~read_valid | move_read) & ~tw_valid;
@@ -277,20 +278,21 @@ module tl1_tag
   );
 
   tl1_tag_fill u_fill (
-    .clk           (clk),
-    .rst           (rst),
-    .allocate      (fill_go),
-    .allocate_slot (fill_slot),
-    .free_any      (free_any),
-    .free_id       (free_id),
-    .retire        (retire),
-    .retire_id     (fr_id_q),
-    .victim_set    (victim_set),
-    .pending_row   (pending_row),
-    .check_valid   (tw_valid),
-    .check_slot    ({tw_set, tw_way}),
-    .count         (fill_count),
-    .empty         (fill_empty)
+    .clk             (clk),
+    .rst             (rst),
+    .allocate        (fill_go),
+    .allocate_slot   (fill_slot),
+    .allocate_sector (fill_sector),
+    .free_any        (free_any),
+    .free_id         (free_id),
+    .retire          (retire),
+    .retire_id       (fr_id_q),
+    .victim_set      (victim_set),
+    .pending_row     (pending_row),
+    .check_valid     (tw_valid),
+    .check_slot      ({tw_set, tw_way}),
+    .count           (fill_count),
+    .empty           (fill_empty)
   );
 
   tl1_tag_alloc u_alloc (
@@ -327,6 +329,7 @@ module tl1_tag
     .tw_data           (tw_data),
     .fill_go           (fill_go),
     .fill_slot         (fill_slot),
+    .fill_sector_index (fill_sector),
     .fa_valid          (fa_valid),
     .fa_id             (fa_id),
     .fa_slot           (fa_slot),

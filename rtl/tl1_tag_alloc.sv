@@ -39,6 +39,7 @@ module tl1_tag_alloc
 
   output logic                                    fill_go,
   output logic [SLOT_BITS-1:0]                    fill_slot,
+  output logic [1:0]                              fill_sector_index,
   output logic                                    fa_valid,
   output logic [FILL_ID_BITS-1:0]                 fa_id,
   output logic [SLOT_BITS-1:0]                    fa_slot,
@@ -224,6 +225,7 @@ module tl1_tag_alloc
   end
 
   assign fill_go = valid & ~|miss & |fill_lines & free_any;
+  assign fill_sector_index = encode_four(fill_sector);
   assign leave = valid & ~|miss & ~|fill_lines & ~fifo_full;
 
   // per-line status
@@ -263,8 +265,8 @@ module tl1_tag_alloc
     end
   end
 
-  // reference and pending rows, refreshed every cycle; on a load the request leaving at the
-  // same edge has not yet set its references, so its slots are added here
+  // reference and pending rows, refreshed every cycle
+  // the request leaving at a load has not yet set its references, so its slots are added here
   always_comb begin
     taken_row = '0;
     for (int l = 0; l < LINES; l++) begin
@@ -295,7 +297,7 @@ module tl1_tag_alloc
     end
   end
 
-  // tag write, one cycle after the choice; the partner way comes from the held tags
+  // tag write one cycle after the choice, the partner way taken from the held tags
   always_ff @(posedge clk) begin
     if (rst) begin
       tw_valid <= 1'b0;
@@ -335,7 +337,7 @@ module tl1_tag_alloc
   always_ff @(posedge clk) begin
     fa_id <= free_id;
     fa_slot <= fill_slot;
-    fa_sector <= encode_four(fill_sector);
+    fa_sector <= fill_sector_index;
     fa_policy <= policy;
     fa_line_addr <= '0;
     for (int l = 0; l < LINES; l++) begin
@@ -345,7 +347,7 @@ module tl1_tag_alloc
     end
   end
 
-  // needed sectors found present or pending: distinct needed sectors less the fills allocated
+  // hit sectors are the distinct needed sectors less the fills allocated
   always_comb begin
     logic [SECTORS-1:0] covered;
     distinct = '0;

@@ -6,6 +6,7 @@ module tl1_tag_fill
 
   input  logic                             allocate,
   input  logic [SLOT_BITS-1:0]             allocate_slot,
+  input  logic [1:0]                       allocate_sector,
   output logic                             free_any,
   output logic [FILL_ID_BITS-1:0]          free_id,
 
@@ -24,6 +25,7 @@ module tl1_tag_fill
 
   logic [FILL_ENTRIES-1:0]  busy;
   logic [SLOT_BITS-1:0]     slot [FILL_ENTRIES];
+  logic [1:0]               sector [FILL_ENTRIES];
   logic                     retired;
 
   // lowest free entry
@@ -60,6 +62,7 @@ module tl1_tag_fill
     for (int e = 0; e < FILL_ENTRIES; e++) begin
       if (allocate && free_id == FILL_ID_BITS'(e)) begin
         slot[e] <= allocate_slot;
+        sector[e] <= allocate_sector;
       end
     end
   end
@@ -78,11 +81,12 @@ module tl1_tag_fill
     end
   end
 
-  // victim never pending
+  // victim never pending, and a pending sector never allocated again
   always @(posedge clk) begin
-    if (!rst && check_valid) begin
+    if (!rst) begin
       for (int e = 0; e < FILL_ENTRIES; e++) begin
-        assert (!(busy[e] && slot[e] == check_slot));
+        assert (!(check_valid && busy[e] && slot[e] == check_slot));
+        assert (!(allocate && busy[e] && slot[e] == allocate_slot && sector[e] == allocate_sector));
       end
     end
   end

@@ -77,7 +77,7 @@ module tl1_tag_state
     assign filled[i*SECTORS +: SECTORS] = {SECTORS{filled_line[i]}} & filled_sector;
   end
 
-  // line valid and sector state; a sector is present once it is pending or valid
+  // a sector is present once it is pending or valid
   always_ff @(posedge clk) begin
     if (rst || clear) begin
       line_valid <= '0;
@@ -88,8 +88,8 @@ module tl1_tag_state
     end
   end
 
-  // references are kept in two planes: a request sets its slots in the current plane, and the
-  // other plane is cleared, and becomes current, once every request that set it is done
+  // a request sets its slots in the current reference plane, and the other plane is cleared and
+  // made current once every request that set it is done
   assign retire0 = done & (current ? count0 != 8'd0 : count1 == 8'd0);
   assign retire1 = done & (current ? count0 == 8'd0 : count1 != 8'd0);
   assign release0 = current & (count0 == 8'd0);

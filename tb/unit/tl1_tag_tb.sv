@@ -140,6 +140,11 @@ module tl1_tag_tb;
   int          ev_total = 0;
   int          ev_expected_total = 0;
   int          writes_in_set [SETS];
+  int          last_write_cycle [SETS][4];
+  int          count_partner_writes = 0;
+  int          count_read_patches = 0;
+  int          count_held_updates = 0;
+  int          count_load_in_flight = 0;
 
   function automatic void fail(input string message);
     errors++;
@@ -339,6 +344,10 @@ module tl1_tag_tb;
         line = {dut.u_alloc.tw_tag, dut.u_alloc.tw_set};
         count_writes++;
         writes_in_set[dut.u_alloc.tw_set]++;
+        if (cycle - last_write_cycle[dut.u_alloc.tw_set][dut.u_alloc.tw_way / 2] <= 3) begin
+          count_partner_writes++;
+        end
+        last_write_cycle[dut.u_alloc.tw_set][dut.u_alloc.tw_way / 2] = cycle;
         checks++;
         if (model_reference[s] != 0) begin
           fail($sformatf("victim slot %0d is referenced by %0d requests", s, model_reference[s]));
@@ -377,6 +386,21 @@ module tl1_tag_tb;
         model_line[s] = line;
         for (int k = 0; k < SECTORS; k++) begin
           model_sector[s][k] = ABSENT;
+        end
+      end
+
+      // tag writes seen by lookups behind them
+      if (dut.u_alloc.tw_valid) begin
+        for (int l = 0; l < LINES; l++) begin
+          if (dut.move_read && dut.read_line_valid[l] && dut.read_set[l*SET_BITS +: SET_BITS] == dut.u_alloc.tw_set) begin
+            count_read_patches++;
+          end
+          if (dut.held_valid && !dut.move_read && dut.held_line_valid[l] && dut.held_set[l*SET_BITS +: SET_BITS] == dut.u_alloc.tw_set) begin
+            count_held_updates++;
+          end
+          if (dut.move_held && dut.held_line_valid[l] && dut.held_set[l*SET_BITS +: SET_BITS] == dut.u_alloc.tw_set) begin
+            count_load_in_flight++;
+          end
         end
       end
 
@@ -455,7 +479,7 @@ module tl1_tag_tb;
       end
     end
 
-    // top model: done pulses in order, fills after a delay
+    // top model with done pulses in order and fills after a delay
     next_done = 0;
     if (!hold_done && at_top.size() > 0 && done_due[0] <= cycle && rst_n) begin
       request_t r;
@@ -572,7 +596,7 @@ module tl1_tag_tb;
     $display("hit latency from lookup transfer to head valid: %0d cycles", last_latency);
   endtask
 
-  // back-to-back hits: one request accepted and one head entry sent every cycle
+  // back-to-back hits, one request accepted and one head entry sent every cycle
   task automatic case_stream();
     request_t r;
     int first;
@@ -681,7 +705,7 @@ module tl1_tag_tb;
     wait_idle("duplicates");
   endtask
 
-  // every way of a set referenced by requests in flight: the allocation waits
+  // every way of a set referenced by requests in flight, so the allocation waits
   task automatic case_all_referenced();
     request_t r;
     int set;
@@ -837,6 +861,9 @@ module tl1_tag_tb;
     end
     for (int s = 0; s < SETS; s++) begin
       writes_in_set[s] = 0;
+      for (int w = 0; w < 4; w++) begin
+        last_write_cycle[s][w] = -100;
+      end
     end
     rst_n = 1'b0;
     offer = '0;
@@ -870,6 +897,11 @@ module tl1_tag_tb;
       fail($sformatf("hit-sector events %0d, expected %0d", ev_total, ev_expected_total));
     end
     $display("hit-sector events %0d, checks %0d", ev_total, checks);
+    $display("tag writes to a word written up to 3 cycles before %0d, read captures corrected %0d, held lines corrected %0d, loads with a write in flight %0d",
+             count_partner_writes, count_read_patches, count_held_updates, count_load_in_flight);
+    if (count_partner_writes == 0 || count_read_patches == 0 || count_held_updates == 0 || count_load_in_flight == 0) begin
+      fail("a tag-write hazard was not exercised");
+    end
     if (errors != 0) begin
       $display("0 passed, 1 failed");
       $fatal(1, "%0d errors", errors);
