@@ -570,17 +570,39 @@ module tl1_top_tb;
   endfunction
 
   initial begin
-    if (!$value$plusargs("test=%s", test_name)) test_name = "random";
-    if (!$value$plusargs("requests=%d", request_total)) request_total = 2000;
-    if (!$value$plusargs("stingy=%d", stingy)) stingy = 0;
-    if (!$value$plusargs("stray=%d", stray_percent)) stray_percent = 2;
-    if (!$value$plusargs("evict=%d", evict_percent)) evict_percent = 5;
-    if (!$value$plusargs("alias=%d", alias_percent)) alias_percent = 10;
-    if (!$value$plusargs("rate=%d", request_percent)) request_percent = 60;
-    if (!$value$plusargs("latency_min=%d", l2_latency_min)) l2_latency_min = 2;
-    if (!$value$plusargs("latency_max=%d", l2_latency_max)) l2_latency_max = 40;
-    if (!$value$plusargs("credits=%d", tex_initial)) tex_initial = stingy ? 2 : 16;
-    if (!$value$plusargs("credit_delay=%d", credit_delay)) credit_delay = 0;
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "random";
+    end
+    if (!$value$plusargs("requests=%d", request_total)) begin
+      request_total = 2000;
+    end
+    if (!$value$plusargs("stingy=%d", stingy)) begin
+      stingy = 0;
+    end
+    if (!$value$plusargs("stray=%d", stray_percent)) begin
+      stray_percent = 2;
+    end
+    if (!$value$plusargs("evict=%d", evict_percent)) begin
+      evict_percent = 5;
+    end
+    if (!$value$plusargs("alias=%d", alias_percent)) begin
+      alias_percent = 10;
+    end
+    if (!$value$plusargs("rate=%d", request_percent)) begin
+      request_percent = 60;
+    end
+    if (!$value$plusargs("latency_min=%d", l2_latency_min)) begin
+      l2_latency_min = 2;
+    end
+    if (!$value$plusargs("latency_max=%d", l2_latency_max)) begin
+      l2_latency_max = 40;
+    end
+    if (!$value$plusargs("credits=%d", tex_initial)) begin
+      tex_initial = stingy ? 2 : 16;
+    end
+    if (!$value$plusargs("credit_delay=%d", credit_delay)) begin
+      credit_delay = 0;
+    end
     if (test_name == "latency") begin
       stray_percent = 0;
       evict_percent = 0;
