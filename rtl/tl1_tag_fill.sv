@@ -69,16 +69,20 @@ module tl1_tag_fill
 
   // ways of each victim set with a pending sector
   for (genvar l = 0; l < LINES; l++) begin : g_row
+    logic [WAYS-1:0] row;
+
     always_comb begin
-      pending_row[l*WAYS +: WAYS] = '0;
+      row = '0;
       for (int e = 0; e < FILL_ENTRIES; e++) begin
         for (int w = 0; w < WAYS; w++) begin
           if (busy[e] && slot[e] == {victim_set[l*SET_BITS +: SET_BITS], WAY_BITS'(w)}) begin
-            pending_row[l*WAYS + w] = 1'b1;
+            row[w] = 1'b1;
           end
         end
       end
     end
+
+    assign pending_row[l*WAYS +: WAYS] = row;
   end
 
   // victim never pending, and a pending sector never allocated again
