@@ -113,6 +113,9 @@ module tl1_tag
   logic                               free_any;
   logic [FILL_ID_BITS-1:0]            free_id;
   logic                               fill_empty;
+  logic                               pending_valid;
+  logic [SLOT_BITS-1:0]               pending_slot;
+  logic [1:0]                         pending_sector;
 
   logic [LINES*SLOT_BITS-1:0]         alloc_slot;
   logic [LINES-1:0]                   alloc_line_valid;
@@ -139,7 +142,7 @@ module tl1_tag
   assign invalidate = inv_seen & rst_q;
 
   // an invalidation waits until no request is between the input and the FIFO
-  assign pipe_empty = skid_empty & ~read_valid & ~held_valid & ~alloc_valid & ~tw_valid & ~fa_valid;
+  assign pipe_empty = skid_empty & ~read_valid & ~held_valid & ~alloc_valid & ~tw_valid & ~pending_valid;
   assign invalidate_now = (invalidate | invalidate_pending) & pipe_empty;
 
   always_ff @(posedge clk) begin
@@ -229,9 +232,9 @@ module tl1_tag
     .tw_set          (tw_set),
     .tw_way          (tw_way),
     .tw_tag          (tw_tag),
-    .fa_valid        (fa_valid),
-    .fa_slot         (fa_slot),
-    .fa_sector       (fa_sector),
+    .pending_valid   (pending_valid),
+    .pending_slot    (pending_slot),
+    .pending_sector  (pending_sector),
     .line_valid_row  (line_valid_row),
     .absent_row      (absent_row),
     .read_set        (read_set),
@@ -263,9 +266,9 @@ module tl1_tag
     .tw_valid         (tw_valid),
     .tw_set           (tw_set),
     .tw_way           (tw_way),
-    .fa_valid         (fa_valid),
-    .fa_slot          (fa_slot),
-    .fa_sector        (fa_sector),
+    .pending_valid    (pending_valid),
+    .pending_slot     (pending_slot),
+    .pending_sector   (pending_sector),
     .leave            (leave),
     .leave_slot       (alloc_slot),
     .leave_line_valid (alloc_line_valid),
@@ -336,6 +339,9 @@ module tl1_tag
     .fa_sector         (fa_sector),
     .fa_line_addr      (fa_line_addr),
     .fa_policy         (fa_policy),
+    .pending_valid     (pending_valid),
+    .pending_slot      (pending_slot),
+    .pending_sector    (pending_sector),
     .slot              (alloc_slot),
     .line_valid        (alloc_line_valid),
     .lane_valid        (alloc_lane_valid),

@@ -46,6 +46,9 @@ module tl1_tag_alloc
   output logic [1:0]                              fa_sector,
   output logic [LINE_ADDR_BITS-1:0]               fa_line_addr,
   output logic [1:0]                              fa_policy,
+  output logic                                    pending_valid,
+  output logic [SLOT_BITS-1:0]                    pending_slot,
+  output logic [1:0]                              pending_sector,
 
   output logic [LINES*SLOT_BITS-1:0]              slot,
   output logic [LINES-1:0]                        line_valid,
@@ -325,12 +328,14 @@ module tl1_tag_alloc
     tw_data = tw_way[0] ? {tw_tag, word[TAG_BITS-1:0]} : {word[2*TAG_BITS-1:TAG_BITS], tw_tag};
   end
 
-  // fill allocation
+  // fill allocation, with a copy of the port registers for the sector state
   always_ff @(posedge clk) begin
     if (rst) begin
       fa_valid <= 1'b0;
+      pending_valid <= 1'b0;
     end else begin
       fa_valid <= fill_go;
+      pending_valid <= fill_go;
     end
   end
 
@@ -338,6 +343,8 @@ module tl1_tag_alloc
     fa_id <= free_id;
     fa_slot <= fill_slot;
     fa_sector <= fill_sector_index;
+    pending_slot <= fill_slot;
+    pending_sector <= fill_sector_index;
     fa_policy <= policy;
     fa_line_addr <= '0;
     for (int l = 0; l < LINES; l++) begin

@@ -22,9 +22,9 @@ module tl1_tag_lookup
   input  logic [SET_BITS-1:0]                     tw_set,
   input  logic [WAY_BITS-1:0]                     tw_way,
   input  logic [TAG_BITS-1:0]                     tw_tag,
-  input  logic                                    fa_valid,
-  input  logic [SLOT_BITS-1:0]                    fa_slot,
-  input  logic [1:0]                              fa_sector,
+  input  logic                                    pending_valid,
+  input  logic [SLOT_BITS-1:0]                    pending_slot,
+  input  logic [1:0]                              pending_sector,
 
   input  logic [LINES*WAYS-1:0]                   line_valid_row,
   input  logic [LINES*WAYS*SECTORS-1:0]           absent_row,
@@ -116,8 +116,8 @@ module tl1_tag_lookup
 
       assign read_new = tw_valid & (tw_set == read_line_set) & (tw_way == WAY_BITS'(w));
       assign held_new[l*WAYS + w] = tw_valid & (tw_set == held_line_set) & (tw_way == WAY_BITS'(w));
-      assign read_filled = fa_valid & (fa_slot == {read_line_set, WAY_BITS'(w)});
-      assign held_filled = fa_valid & (fa_slot == {held_line_set, WAY_BITS'(w)});
+      assign read_filled = pending_valid & (pending_slot == {read_line_set, WAY_BITS'(w)});
+      assign held_filled = pending_valid & (pending_slot == {held_line_set, WAY_BITS'(w)});
       assign ram_tags_now[(l*WAYS + w)*TAG_BITS +: TAG_BITS] = read_new ? tw_tag : ram_tags[(l*WAYS + w)*TAG_BITS +: TAG_BITS];
       assign tags[(l*WAYS + w)*TAG_BITS +: TAG_BITS] = held_new[l*WAYS + w] ? tw_tag : held_tags[(l*WAYS + w)*TAG_BITS +: TAG_BITS];
       assign read_line_valid_now[l*WAYS + w] = line_valid_row[l*WAYS + w] | read_new;
@@ -126,8 +126,8 @@ module tl1_tag_lookup
       for (genvar k = 0; k < SECTORS; k++) begin : g_sector
         localparam int BIT = (l*WAYS + w)*SECTORS + k;
 
-        assign read_absent_now[BIT] = read_new | (absent_row[BIT] & ~(read_filled & (fa_sector == 2'(k))));
-        assign absent_now[BIT] = held_new[l*WAYS + w] | (held_absent_row[BIT] & ~(held_filled & (fa_sector == 2'(k))));
+        assign read_absent_now[BIT] = read_new | (absent_row[BIT] & ~(read_filled & (pending_sector == 2'(k))));
+        assign absent_now[BIT] = held_new[l*WAYS + w] | (held_absent_row[BIT] & ~(held_filled & (pending_sector == 2'(k))));
       end
     end
   end

@@ -8,9 +8,9 @@ module tl1_tag_state
   input  logic                               tw_valid,
   input  logic [SET_BITS-1:0]                tw_set,
   input  logic [WAY_BITS-1:0]                tw_way,
-  input  logic                               fa_valid,
-  input  logic [SLOT_BITS-1:0]               fa_slot,
-  input  logic [1:0]                         fa_sector,
+  input  logic                               pending_valid,
+  input  logic [SLOT_BITS-1:0]               pending_slot,
+  input  logic [1:0]                         pending_sector,
 
   input  logic                               leave,
   input  logic [LINES*SLOT_BITS-1:0]         leave_slot,
@@ -58,8 +58,8 @@ module tl1_tag_state
     if (tw_valid) begin
       new_line[index(tw_set, tw_way)] = 1'b1;
     end
-    if (fa_valid) begin
-      filled_line[index(fa_slot[SLOT_BITS-1 -: SET_BITS], fa_slot[WAY_BITS-1:0])] = 1'b1;
+    if (pending_valid) begin
+      filled_line[index(pending_slot[SLOT_BITS-1 -: SET_BITS], pending_slot[WAY_BITS-1:0])] = 1'b1;
     end
     if (leave) begin
       for (int l = 0; l < LINES; l++) begin
@@ -70,7 +70,7 @@ module tl1_tag_state
     end
   end
 
-  assign filled_sector = SECTORS'(1) << fa_sector;
+  assign filled_sector = SECTORS'(1) << pending_sector;
 
   for (genvar i = 0; i < SLOTS; i++) begin : g_sectors
     assign new_sectors[i*SECTORS +: SECTORS] = {SECTORS{new_line[i]}};
