@@ -115,7 +115,6 @@ module tl1_tag_tb;
   bit          next_invalidate = 0;
   int          last_latency = -1;
   int          expected_ev = -1;
-  int          fills_now = 0;
 
   // golden tag and sector model
   bit                          model_valid [SLOTS];
@@ -293,7 +292,6 @@ module tl1_tag_tb;
         bit wanted;
         s = slot_index(fa_slot);
         count_fills++;
-        fills_now++;
         if (in_pipe.size() == 0) begin
           fail("fill allocation with no request in the allocation stage");
         end else begin
