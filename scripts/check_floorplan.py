@@ -132,6 +132,7 @@ class Pin:
         self.x = x
         self.y = y
         self.status = status
+        self.supply = False
 
 
 def statements(body):
@@ -191,6 +192,8 @@ class Layout:
                     pin.net = tokens[index + 1]
                 elif token == "DIRECTION":
                     pin.direction = tokens[index + 1]
+                elif token == "USE":
+                    pin.supply = tokens[index + 1] in ("POWER", "GROUND")
                 elif token == "LAYER" and pin.layer is None:
                     pin.layer = tokens[index + 1]
                 elif token in ("PLACED", "FIXED", "COVER") and pin.x is None:
@@ -332,11 +335,19 @@ def check_outline(report, layout, level, settings):
 
 def check_layers(report, level, settings):
     limit = LEVELS[level]["top_layer"]
+    ordinal = lambda layer: int(re.sub(r"\D", "", layer) or 99)
+    for name in ("supply_pin_layer", "strap_layers"):
+        if name not in settings:
+            raise CannotJudge(f"flow/{level}/ sets no {name}")
+    (pin_layer,), path = settings["supply_pin_layer"]
+    straps, _ = settings["strap_layers"]
+    highest = max(straps, key=ordinal)
+    report.item("layers/supply", pin_layer == limit and ordinal(highest) <= ordinal(limit),
+                f"{path} puts the supply pins on {pin_layer} and straps on {' '.join(straps)}, against supply pins on {limit}")
     if "signal_layers" not in settings:
         raise CannotJudge(f"no set_routing_layers -signal in flow/*.tcl or flow/{level}/*.tcl")
     (low, high), path = settings["signal_layers"]
-    ordinal = int(re.sub(r"\D", "", high) or 99)
-    report.item("layers/settings", ordinal <= int(limit[1:]), f"{path} routes signals on {low} to {high}, against M1 to {limit}")
+    report.item("layers/signal", ordinal(high) <= ordinal(limit), f"{path} routes signals on {low} to {high}, against M1 to {limit}")
 
 
 def check_utilization(report, layout, library, level, rev):
@@ -428,8 +439,9 @@ def check_pins(report, layout, library, die, level):
     if die is None:
         return
     off_edge, wrong, counted = [], [], {}
+    # supply pins are straps over the core
     for pin in layout.pins.values():
-        if pin.x is None:
+        if pin.x is None or pin.supply:
             continue
         side, distance = side_of(layout, die, pin)
         if distance > EDGE_TOLERANCE_UM:
@@ -439,7 +451,7 @@ def check_pins(report, layout, library, die, level):
                 counted[wanted] = counted.get(wanted, 0) + 1
                 if side != wanted:
                     wrong.append(f"{pin.name} on the {side} edge, not {wanted}")
-    report.item("pins/edge", not off_edge, "every pin on the die edge" if not off_edge else f"{len(off_edge)} pins off the die edge: {', '.join(off_edge[:6])}")
+    report.item("pins/edge", not off_edge, "every signal pin on the die edge" if not off_edge else f"{len(off_edge)} pins off the die edge: {', '.join(off_edge[:6])}")
     if LEVELS[level]["sides"]:
         missing = [side for side in LEVELS[level]["sides"] if not counted.get(side)]
         text = ", ".join(f"{counted.get(side, 0)} {side}" for side in LEVELS[level]["sides"])
