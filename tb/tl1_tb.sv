@@ -1400,7 +1400,7 @@ module tl1_tb;
       count = int'(case_index[base]);
       serial = case_index[base + 2][0];
       first = int'(case_index[base + 13]);
-      $display("case %0d: %0d requests%s", c, count, serial ? ", one at a time" : "");
+      $display("case %0d: %0d requests, serial %0d", c, count, serial);
       core_reset(16, 1'b0, 1'b0);
       wait_cycles(20);
       generation = int'(case_index[base + 1]);

@@ -370,7 +370,7 @@ module tl1_tb_monitor
       return;
     end
     r = requests[0];
-    if ((tex_mask & ~r.remaining) != 0) begin
+    if ($isunknown(tex_mask) || (tex_mask & ~r.remaining) != 0) begin
       fail($sformatf("request %0d: beat carries lanes %h not requested or already returned (open %h)",
                      r.id, tex_mask, r.remaining));
     end
@@ -378,7 +378,7 @@ module tl1_tb_monitor
       lane_bits[32 * lane +: 32] = {32{tex_mask[lane]}};
       if (tex_mask[lane] && r.remaining[lane]) begin
         logic [40:0] sector;
-        if (tex_data[32 * lane +: 32] != r.expected[32 * lane +: 32]) begin
+        if (tex_data[32 * lane +: 32] !== r.expected[32 * lane +: 32]) begin
           fail($sformatf("request %0d lane %0d: texel %h, expected %h (line %h word %0d)", r.id, lane,
                          tex_data[32 * lane +: 32], r.expected[32 * lane +: 32],
                          r.req.line_addr[39 * r.req.lane_line[2 * lane +: 2] +: 39],
@@ -391,7 +391,7 @@ module tl1_tb_monitor
         texels++;
       end
     end
-    if ((tex_data & ~lane_bits) != 0) begin
+    if ((tex_data & ~lane_bits) !== '0) begin
       fail($sformatf("request %0d: data outside the lane mask is not zero", r.id));
     end
     r.remaining &= ~tex_mask;
@@ -523,11 +523,20 @@ module tl1_tb_monitor
     if ($isunknown({req_ready, tex_valid, tex_last, miss_valid, fill_credit})) begin
       fail("a control output of the core is unknown after reset");
     end
+    if (tex_valid === 1'b1 && $isunknown(tex_mask)) begin
+      fail("tex_mask is unknown in a beat");
+    end
+    if (miss_valid === 1'b1 && $isunknown({miss_addr, miss_id, miss_policy})) begin
+      fail("a miss field is unknown while miss_valid is high");
+    end
   endfunction
 
   function automatic void check_axi_unknown();
     if ($isunknown({s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_arready, s_axi_rvalid})) begin
       fail("a control output of the AXI port is unknown after reset");
+    end
+    if ((s_axi_bvalid === 1'b1 && $isunknown(s_axi_bresp)) || (s_axi_rvalid === 1'b1 && $isunknown({s_axi_rresp, s_axi_rdata}))) begin
+      fail("an AXI response field is unknown while its valid is high");
     end
   endfunction
 
@@ -652,7 +661,8 @@ module tl1_tb_monitor
     end
     if (!s_axi_aresetn) begin
       if (s_axi_bvalid || s_axi_rvalid) begin
-        fail("an AXI response while s_axi_aresetn is low");
+        fail($sformatf("an AXI response in clk_axi cycle %0d of s_axi_aresetn low (bvalid %b rvalid %b)",
+                       axi_low_cycles, s_axi_bvalid, s_axi_rvalid));
       end
       return;
     end

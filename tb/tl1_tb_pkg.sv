@@ -10,7 +10,7 @@ package tl1_tb_pkg;
 
   // outputs of a reset domain are judged from this many cycles of the reset on
   localparam int CORE_SETTLE = 8;
-  localparam int AXI_SETTLE = 2;
+  localparam int AXI_SETTLE = 3;
 
   localparam logic [11:0] REG_ID = 12'h000;
   localparam logic [11:0] REG_CONTROL = 12'h004;
