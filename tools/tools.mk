@@ -48,8 +48,11 @@ floorplan: synth
 
 place: floorplan
 	$(call router_stage,3_1_global_place,$(DIR)/2_floorplan.odb,\
-		flow/$(LEVEL)/place.tcl flow/global_place.tcl flow/report_timing.tcl,$(DIR)/3_1_global_place.odb)
-	$(call router_stage,3_2_scan_chains,$(DIR)/3_1_global_place.odb,flow/scan_chains.tcl,$(DIR)/3_2_scan_chains.odb)
+		flow/$(LEVEL)/place.tcl flow/port_buffers.tcl $(wildcard flow/$(LEVEL)/bands.tcl) flow/global_place.tcl \
+		flow/report_timing.tcl,\
+		$(DIR)/3_1_global_place.odb)
+	$(call router_stage,3_2_scan_chains,$(DIR)/3_1_global_place.odb,\
+		flow/scan_chains.tcl $(wildcard flow/$(LEVEL)/scan.tcl),$(DIR)/3_2_scan_chains.odb)
 	$(call router_stage,3_place,$(DIR)/3_2_scan_chains.odb,\
 		flow/$(LEVEL)/place.tcl flow/detail_place.tcl flow/report_timing.tcl,\
 		$(DIR)/3_place.odb $(DIR)/3_place.def $(DIR)/3_place.v)
