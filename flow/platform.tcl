@@ -43,8 +43,9 @@ set dont_use {
   DLL*
 }
 
-# scan flops come in after the floorplan, and clock gates only where the RTL puts them
-set synth_dont_use [concat $dont_use SDF* ICG*]
+# scan flops come in after the floorplan, clock gates only where the RTL puts them, and adders are built
+# from plain gates, since the full and half adder cells are slow at the slow corner
+set synth_dont_use [concat $dont_use SDF* ICG* FAx1* HAxp5*]
 
 set tie_high TIEHIx1_ASAP7_75t_R
 set tie_low TIELOx1_ASAP7_75t_R
