@@ -33,18 +33,16 @@ foreach bus {lk_valid lk_ready lk_lane_valid lk_lane_line lk_lane_word lk_policy
 }
 place_edge_pins north M5 $north $left $right
 
-# scan chains run from west to east in bands, chain 0 lowest
-set west {}
-set east {}
+# scan chains start and end on the west edge, in bands with chain 0 lowest
+set scan {}
 foreach port [bus_bits scan_in] {
   regexp {\[(\d+)\]} $port -> bit
-  lappend west [list $port $bit]
+  lappend scan [list $port $bit]
 }
 foreach port [bus_bits scan_out] {
   regexp {\[(\d+)\]} $port -> bit
-  lappend east [list $port $bit]
+  lappend scan [list $port [expr {$bit + 0.5}]]
 }
-place_edge_pins west M4 $west $bottom $top
-place_edge_pins east M4 $east $bottom $top
+place_edge_pins west M4 $scan $bottom $top
 
 check_pins_placed
