@@ -1,4 +1,10 @@
-# every port that switches gets its own buffer at the edge
-buffer_ports -buffer_cell $port_buffer
-
 global_placement -timing_driven -routability_driven -density $place_density -random_seed $place_seed
+
+# placement regions only steer global placement: repair and clock buffers join no region
+set block [ord::get_db_block]
+foreach group [$block getGroups] {
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}

@@ -26,4 +26,10 @@ if {[llength $macro_straps]} {
   add_pdn_connect -grid macros -layers {M5 M6}
 }
 
+# partitions: their M6 supply pins join the straps above
+if {[info exists partition_masters]} {
+  define_pdn_grid -name partitions -macro -cells $partition_masters -voltage_domains CORE
+  add_pdn_connect -grid partitions -layers {M6 M7} {*}$via_options(M7)
+}
+
 pdngen
