@@ -517,6 +517,14 @@ module tl1_tag_tb;
     end
   end
 
+  // watchdog
+  always @(posedge clk) begin
+    if (cycle > 200000) begin
+      $display("0 passed, 1 failed");
+      $fatal(1, "no end after %0d cycles", cycle);
+    end
+  end
+
   // inputs change at the falling edge
   always @(negedge clk) begin
     lk_valid <= offering;
