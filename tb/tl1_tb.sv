@@ -568,8 +568,8 @@ module tl1_tb;
     power_up();
     make_pool(16, 2, 0, 32'h7A11_0000);
     groups = pool_lines.size() / 4;
-    steady_cycles = 3000;
-    mixed_cycles = 6000;
+    steady_cycles = 6000;
+    mixed_cycles = 18000;
 
     // warm-up in bursts of 32 sectors that L2 returns back to back
     req_block = 1'b0;
@@ -669,42 +669,43 @@ module tl1_tb;
     end
   endtask
 
+  // a line fetched, the block left idle, then single hits on it
+  task automatic hit_probes(int count);
+    int mode;
+    mode = req_mode;
+    req_mode = MODE_IDLE;
+    wait_drained(30000);
+    for (int k = 0; k < count; k++) begin
+      logic [38:0] line;
+      line = pool_lines[below(pool_lines.size())];
+      push(whole_line(line, 0));
+      wait_drained(4000);
+      wait_cycles(70);
+      push(whole_line(line, 0));
+      wait_drained(4000);
+    end
+    req_mode = mode;
+  endtask
+
   // random traffic; stress adds few credits, long stalls, small sets and odd requests
   task automatic test_random(bit stress);
     int segments;
     normal_knobs();
     power_up();
-    segments = 8;
+    segments = stress ? 40 : 50;
     if (stress) begin
       make_pool(3, 12, below(32), 32'(mix64(seed)));
-      req_duplicate_percent = 20;
-      req_invalid_lane_percent = 10;
-      req_empty_percent = 5;
-      req_gap_percent = 30;
-      req_gap_max = 12;
-      req_line_count_max = 4;
-      l2_miss_ready_percent = 40;
-      l2_delay_min = 0;
-      l2_delay_max = 90;
-      l2_stale_percent = 3;
-      l2_repeat_percent = 3;
       filter_buffers = 1 + below(4);
-      filter_withhold_percent = 10;
-      filter_withhold_max = 30;
       filter_return_max = 6;
+      filter_withhold_max = 30;
     end else begin
-      make_pool(24, 6, below(32), 32'(mix64(seed)));
-      req_duplicate_percent = 5;
-      req_invalid_lane_percent = 3;
-      req_empty_percent = 2;
-      l2_miss_ready_percent = 85;
-      l2_stale_percent = 1;
-      l2_repeat_percent = 1;
+      make_pool(12, 10, below(32), 32'(mix64(seed)));
     end
     start_traffic(MODE_RANDOM);
     for (int segment = 0; segment < segments; segment++) begin
       logic [31:0] status;
-      wait_cycles(300 + below(300));
+      random_profile(stress);
+      wait_cycles(200 + below(300));
       if (stress) begin
         case (below(4))
           0: begin
@@ -729,24 +730,54 @@ module tl1_tb;
       end
       read_register(REG_STATUS, status);
       check_status_busy(status);
-      if (segment % 3 == 2) begin
+      if (segment % 5 == 1) begin
+        hit_probes(2);
+      end
+      if (segment % 8 == 7) begin
         quiesce();
         check_registers();
-        start_traffic(MODE_RANDOM);
-        if (stress) begin
-          l2_miss_ready_percent = 40;
-          l2_stale_percent = 3;
-          l2_repeat_percent = 3;
-          filter_withhold_percent = 10;
-        end else begin
-          l2_miss_ready_percent = 85;
-          l2_stale_percent = 1;
-          l2_repeat_percent = 1;
+        if (below(2) == 0) begin
+          write_register(REG_CONTROL, 32'h2, 4'h1);
+          check_registers();
         end
+        start_traffic(MODE_RANDOM);
       end
     end
     quiesce();
     check_registers();
+  endtask
+
+  // the traffic of one segment
+  task automatic random_profile(bit stress);
+    req_mode = (below(6) == 0) ? MODE_SPREAD : MODE_RANDOM;
+    req_gap_percent = (below(3) == 0) ? 70 : below(40);
+    req_gap_max = 1 + below(12);
+    req_lane_percent = 20 + below(81);
+    req_line_count_max = 1 + below(4);
+    req_sector_focus_percent = below(101);
+    l2_delay_min = below(10);
+    l2_delay_max = l2_delay_min + below(120);
+    l2_in_order = below(4) == 0;
+    l2_fill_gap_percent = below(3) == 0 ? below(60) : 0;
+    if (stress) begin
+      req_duplicate_percent = 20;
+      req_invalid_lane_percent = 10;
+      req_empty_percent = 5;
+      l2_miss_ready_percent = 20 + below(60);
+      l2_stale_percent = below(6);
+      l2_repeat_percent = below(6);
+      filter_withhold_percent = below(20);
+      filter_return_max = below(8);
+    end else begin
+      req_duplicate_percent = below(8);
+      req_invalid_lane_percent = below(5);
+      req_empty_percent = below(3);
+      l2_miss_ready_percent = 60 + below(41);
+      l2_stale_percent = below(2);
+      l2_repeat_percent = below(2);
+      filter_withhold_percent = 0;
+      filter_return_max = 2;
+    end
   endtask
 
   // lines of one set, every sector present
@@ -1048,6 +1079,26 @@ module tl1_tb;
     l2_fill_hold = 1'b0;
     wait_drained(6000);
 
+    // the most credits TL1 counts: 63 granted, then none until all are used
+    filter_buffers = TEX_CREDIT_MAX;
+    wait_cycles(100);
+    filter_stop = 1'b1;
+    for (int k = 0; k < 80; k++) begin
+      push(whole_line(pool_lines[k % 8], 0));
+    end
+    held = cycle;
+    while (tex_credits > 0 && cycle - held < 2000) begin
+      @(negedge clk);
+    end
+    wait_cycles(50);
+    if (tex_credits != 0 || inflight == 0) begin
+      fail($sformatf("with 63 credits granted and 80 one-beat requests, %0d credits left and %0d requests held",
+                     tex_credits, inflight));
+    end
+    filter_stop = 1'b0;
+    wait_drained(6000);
+    filter_buffers = 12;
+
     // the filter withholding credits, then granting fewer
     make_pool(8, 4, 0, base);
     start_traffic(MODE_RANDOM);
@@ -1126,8 +1177,8 @@ module tl1_tb;
     l2_delay_min = 20;
     l2_delay_max = 200;
     start_traffic(MODE_RANDOM);
-    for (int k = 0; k < 4; k++) begin
-      wait_cycles(300 + below(500));
+    for (int k = 0; k < 10; k++) begin
+      wait_cycles(300 + below(600));
       core_reset(16, k[0], 1'b1);
     end
     wait_cycles(300);
@@ -1306,15 +1357,15 @@ module tl1_tb;
     end
 
     // invalidation under traffic
-    for (int k = 0; k < 3; k++) begin
-      wait_cycles(400 + below(400));
+    for (int k = 0; k < 8; k++) begin
+      wait_cycles(300 + below(600));
       write_register(REG_CONTROL, 32'h1, 4'h1);
     end
     wait_cycles(500);
     quiesce();
     check_registers();
-    if (invalidations < 3) begin
-      fail($sformatf("%0d of 3 invalidations seen to complete", invalidations));
+    if (invalidations < 8) begin
+      fail($sformatf("%0d of 8 invalidations seen to complete", invalidations));
     end
 
     // a second invalidation write while one is pending
@@ -1546,8 +1597,8 @@ module tl1_tb;
   end
 
   task automatic finish_run();
-    $display("%0d cycles, %0d requests, %0d beats, %0d misses, %0d fills", cycle, accepted, beats, misses_seen,
-             fills_seen);
+    $display("%0d cycles, %0d requests, %0d beats, %0d misses, %0d fills, %0d hit and %0d forward latencies judged",
+             cycle, accepted, beats, misses_seen, fills_seen, hit_latency_samples, forward_latency_samples);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin

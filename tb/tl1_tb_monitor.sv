@@ -230,7 +230,7 @@ module tl1_tb_monitor
         if (!known) begin
           r.sectors[41 * r.sector_count +: 41] = sector;
           r.sector_count++;
-          resident &= sector_resident(sector, 256);
+          resident &= sector_resident(sector, 64);
         end
       end
     end

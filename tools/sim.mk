@@ -13,18 +13,9 @@ BENCH_MODELS = $(sort $(wildcard tb/macros/*.sv)) $(sort $(wildcard tb/cells/*.s
 BENCH_FILES = tb/tl1_tb_pkg.sv $(filter-out tb/tl1_tb_pkg.sv tb/tl1_tb.sv,$(sort $(wildcard tb/tl1_tb_*.sv))) tb/tl1_tb.sv
 BENCH_DATA = $(wildcard tests/cases/*.hex)
 
-# at most twelve runs, together under 40 seconds
-BENCH_RUNS = \
-  +test=workload+seed=1 \
-  +test=random+seed=2 \
-  +test=random+seed=3 \
-  +test=stress+seed=4 \
-  +test=stress+seed=5 \
-  +test=review+seed=6 \
-  +test=limits+seed=7 \
-  +test=resets+seed=8 \
-  +test=registers+seed=9 \
-  +test=cases+seed=10
+# the runs that sign-off makes, from the design description of each revision
+bench_runs = $(shell python3 -c "import json; print(' '.join(a.replace(' ', '') for a in \
+  json.load(open('designs/tl1-$(1).json'))['bench']['plusargs']))")
 
 .PHONY: bench bench-build sim-four-state sim-poppy cases $(addprefix bench-,$(BENCH_REVS))
 
@@ -40,9 +31,9 @@ $(BENCH_DIR)/%/Vtl1_tb: $(BENCH_FILES) $(BENCH_MODELS) $(wildcard rtl/*.sv rtl/r
 	  || (tail -40 $(BENCH_DIR)/$*/build.log; exit 1)
 
 # one run per entry of BENCH_RUNS, each judged by its last line
-bench-%: $(BENCH_DIR)/%/Vtl1_tb $(BENCH_DATA)
+$(addprefix bench-,$(BENCH_REVS)): bench-%: $(BENCH_DIR)/%/Vtl1_tb $(BENCH_DATA)
 	@status=0; total_start=$$(date +%s.%N); \
-	for run in $(BENCH_RUNS); do \
+	for run in $(call bench_runs,$*); do \
 	  args=$$(echo $$run | sed 's/+/ +/g'); \
 	  name=$$(echo $$run | sed 's/^+//; s/+/,/g'); \
 	  log=$(BENCH_DIR)/$*/$$name.log; \
