@@ -173,13 +173,21 @@ Reset               Minimum length     What it clears
                     cycles             pending addresses, data and responses
 ==================  =================  =======================================
 
-While ``rst_n`` is low, and for three cycles after it rises, ``req_ready``,
-``tex_valid``, ``miss_valid`` and ``fill_credit`` are low and
-``fill_valid`` and ``tex_credit`` are ignored. The cache contents are lost:
-every line is invalid after a reset. While either reset is low the AXI port
-accepts no address or data (``s_axi_awready``, ``s_axi_wready`` and
-``s_axi_arready`` low). A transfer accepted before ``rst_n`` fell completes
-on the AXI side.
+The reset is registered before it reaches the port logic, so the ports
+follow ``rst_n`` two cycles late. A transfer offered in the first two cycles
+of a reset may be accepted and is then lost. This is harmless, because the
+address unit, the filter and the L2 interface are reset by the same
+``rst_n``. From the third cycle of a reset until cycle 4 after ``rst_n``
+rises (cycle 1 being the first cycle in which ``rst_n`` is sampled high),
+``req_ready``, ``tex_valid``, ``miss_valid`` and ``fill_credit`` are low and
+``fill_valid`` and ``tex_credit`` are ignored. ``req_ready`` may rise from
+cycle 5. The cache contents are lost, so every line is invalid after a
+reset.
+
+The AXI port stops accepting addresses and data within two ``clk_axi``
+cycles after either reset falls (``s_axi_awready``, ``s_axi_wready`` and
+``s_axi_arready`` low), and accepts none while either reset is low after
+that. A transfer accepted before ``rst_n`` fell completes on the AXI side.
 
 A reset of ``s_axi_aresetn`` alone leaves the cache and counters as they
 are. A control write that was accepted on both channels before it takes

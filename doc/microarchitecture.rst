@@ -12,8 +12,10 @@ FIFO. Four bank partitions ``tl1_bank`` (instances ``u_bank0`` to
 the texel select.
 
 Every signal that crosses a partition edge is driven by a flip-flop on the
-sending side and captured by a flip-flop on the receiving side, with no
-logic between them other than buffering. Cycle numbers below count clock
+sending side and captured by a flip-flop on the receiving side. Between
+them there is at most a small select in front of the capturing register
+(the head register takes the head bus or its own queue, and the lane merge
+register takes the OR of the four partitions' lanes). Cycle numbers below count clock
 edges: "captured at edge N" means the register loads at the rising edge that
 ends cycle N.
 
@@ -133,21 +135,29 @@ A slot is referenced from the cycle in which a request leaves the
 allocation stage until the top reports the request done (``hd_done``). A
 request takes its references in the allocation stage, after its own
 allocations. A request still in the lookup stages holds none, and its held
-tags are corrected by every allocation ahead of it. A reference may be kept
-as a count or as the sequence number of the youngest request that took it,
-compared with the window of requests still in flight. Both give the rule
-that a slot named by a request in flight is never a victim.
+tags are corrected by every allocation ahead of it.
+
+The references are kept in two planes of 1,024 bits. A request leaving the
+allocation stage sets its slots in the current plane. When every request
+counted in the other plane is done, that plane is cleared and becomes the
+current one. A slot is referenced while its bit is set in either plane.
+This is conservative, since a slot can stay referenced for up to two
+windows of requests in flight after its last use, and it cannot deadlock,
+because both planes empty when the FIFO drains. It avoids a per-slot count,
+whose 1,024-entry reads would not fit the allocation stage.
 
 Sector state
 ~~~~~~~~~~~~
 
-The tag partition keeps, for each of the 4,096 sectors, one of absent,
-pending (a fill-table entry exists) and valid. The finer states of a pending
-sector (outstanding, landed, buffered) are kept in the top's fill table,
-which the scheduler searches. States only move forward while a slot is
-referenced: absent to pending in the allocation stage, pending to valid on
-``fr_valid``. Allocation sets all four sectors of the new slot absent. An
-invalidation sets every sector absent and every line-valid bit clear.
+The tag partition keeps one present bit for each of the 4,096 sectors and
+a 32-entry fill table. A sector is absent when its bit is clear, pending
+when it is set and a busy fill-table entry names it, and valid otherwise.
+The finer states of a pending sector (outstanding, landed, buffered) are
+kept in the top's fill table, which the scheduler searches together with
+the landing queue. States only move forward while a slot is referenced:
+absent to pending in the allocation stage, pending to valid on
+``fr_valid``. Allocation clears all four present bits of the new slot. An
+invalidation clears every present bit and every line-valid bit.
 
 Bank partition
 --------------
