@@ -2,6 +2,9 @@ SIGNOFF ?= signoff
 THREADS ?= 4
 SIGNOFF_DESIGNS := tl1_bank-base tl1_bank-final tl1_tag-base tl1-base tl1-final
 
+# coverage joins at RTL freeze
+FRONT_CHECKS ?= lock,design,bench,mutants
+
 # the flow as far as it reaches, the top after its partitions' views, then each level's last netlist against its RTL
 CI_FLOW_GOALS ?= place-tl1_bank-base+place-tl1_bank-final+place-tl1_tag-base place-tl1-base place-tl1-final
 CI_EQUIVALENCE_GOALS ?= $(call joined,$(addprefix equivalence-,$(SIGNOFF_DESIGNS)))
@@ -20,6 +23,11 @@ signoff_run = $(SIGNOFF) run signoff/$(call signoff_level,$(1)).toml -D rev=$(ca
 early_input = $(firstword $(wildcard $(call signoff_dir,$(1))/3_place.def) $(call signoff_dir,$(1))/1_synth.v)
 routed_def = $(call signoff_dir,$(1))/6_final.def
 
+# the top's early run reads the partitions' slow views at every corner until their typical and fast views exist
+partition_views = build/common/tl1_tag/tl1_tag $(call signoff_dir,tl1_bank-$(call signoff_rev,$(1)))/tl1_bank
+early_views = $(if $(filter tl1,$(call signoff_level,$(1))),$(if $(strip $(foreach view,$(call partition_views,$(1)),\
+	$(if $(wildcard $(view)_TT.lib $(view)_FF.lib),,$(view)))),-D typical_view=SS -D fast_view=SS))
+
 # partial runs write to folders of their own, so that a whole run's report stays for the level above
 .PHONY: signoff-front signoff-early signoff-routed check-floorplan ci signoff
 signoff-front: $(addprefix signoff-front-,$(SIGNOFF_DESIGNS))
@@ -28,11 +36,11 @@ signoff-routed: $(addprefix signoff-routed-,$(SIGNOFF_DESIGNS))
 
 .PHONY: $(addprefix signoff-front-,$(SIGNOFF_DESIGNS))
 $(addprefix signoff-front-,$(SIGNOFF_DESIGNS)): signoff-front-%:
-	$(call signoff_run,$*) --only lock,design,bench --out build/signoff/front/$*
+	$(call signoff_run,$*) --only $(FRONT_CHECKS) --out build/signoff/front/$*
 
 .PHONY: $(addprefix signoff-early-,$(SIGNOFF_DESIGNS))
 $(addprefix signoff-early-,$(SIGNOFF_DESIGNS)): signoff-early-%:
-	$(call signoff_run,$*) --early $(call early_input,$*) --out build/signoff/early/$*
+	$(call signoff_run,$*) $(call early_views,$*) --early $(call early_input,$*) --out build/signoff/early/$*
 
 # the layout checks that CI holds a routed level to
 .PHONY: $(addprefix signoff-routed-,$(SIGNOFF_DESIGNS))

@@ -4,6 +4,9 @@ design = "designs/tl1-$rev.json"
 
 [vars]
 rev = "base"
+# corners of the partitions' typical and fast timing views; an early run before they exist reads the slow ones
+typical_view = "TT"
+fast_view = "FF"
 
 [files]
 synth = "build/$rev/tl1/1_synth.v"
@@ -22,13 +25,13 @@ sdc = ["constraints/tl1.shift.sdc"]
 name = "tl1_tag"
 lef = "build/common/tl1_tag/tl1_tag.lef"
 gds = "build/common/tl1_tag/6_final.gds"
-lib = { slow = "build/common/tl1_tag/tl1_tag_SS.lib", typical = "build/common/tl1_tag/tl1_tag_TT.lib", fast = "build/common/tl1_tag/tl1_tag_FF.lib" }
+lib = { slow = "build/common/tl1_tag/tl1_tag_SS.lib", typical = "build/common/tl1_tag/tl1_tag_$typical_view.lib", fast = "build/common/tl1_tag/tl1_tag_$fast_view.lib" }
 
 [[macro]]
 name = "tl1_bank"
 lef = "build/$rev/tl1_bank/tl1_bank.lef"
 gds = "build/$rev/tl1_bank/6_final.gds"
-lib = { slow = "build/$rev/tl1_bank/tl1_bank_SS.lib", typical = "build/$rev/tl1_bank/tl1_bank_TT.lib", fast = "build/$rev/tl1_bank/tl1_bank_FF.lib" }
+lib = { slow = "build/$rev/tl1_bank/tl1_bank_SS.lib", typical = "build/$rev/tl1_bank/tl1_bank_$typical_view.lib", fast = "build/$rev/tl1_bank/tl1_bank_$fast_view.lib" }
 
 # the partitions' memories, for their models in simulation
 [[macro]]
