@@ -10,6 +10,9 @@ CI_FLOW_GOALS ?= place-tl1_bank-base+place-tl1_bank-final+place-tl1_tag-base pla
 CI_EQUIVALENCE_GOALS ?= $(call joined,$(addprefix equivalence-,$(SIGNOFF_DESIGNS)))
 SIGNOFF_FLOW_GOALS ?= $(CI_FLOW_GOALS)
 
+# the project's own checks that a sign-off runs beside the command
+SIGNOFF_SCRIPT_GOALS ?= check-floorplan sim-four-state
+
 empty :=
 plus := +
 joined = $(subst $(empty) $(empty),$(plus),$(strip $(1)))
@@ -102,7 +105,7 @@ ci:
 
 SIGNOFF_STEPS = $(SIGNOFF_FLOW_GOALS) \
 	$(addprefix signoff-whole-,$(SIGNOFF_DESIGNS)) \
-	check-floorplan
+	$(SIGNOFF_SCRIPT_GOALS)
 
 signoff:
 	$(call run_steps,$(SIGNOFF_STEPS),build/signoff/signoff.txt)
