@@ -223,9 +223,7 @@ module tl1_tb;
   initial begin
     real period;
     period = 0.847;
-    if ($value$plusargs("period_ns=%f", period)) begin
-      period_ns = period;
-    end
+    void'($value$plusargs("period_ns=%f", period));
     period_ps = int'(period * 1000.0);
     forever begin
       #((period_ps - 3 * (period_ps / 4)) * 1ps);
@@ -414,12 +412,18 @@ module tl1_tb;
   task automatic axi_write(logic [11:0] addr, logic [31:0] data, logic [3:0] strb, output bit lost);
     axi_op_t op;
     axi_result_t result;
+    int start;
     op.write = 1'b1;
     op.addr = addr;
     op.data = data;
     op.strb = strb;
     axi_write_ops.push_back(op);
+    start = cycle;
     while (axi_write_results.size() == 0) begin
+      if (axi_write_ops.size() == 0 && cycle > start + 4000) begin
+        fail($sformatf("AXI write to %h got no response", addr));
+        start = cycle + 1000000;
+      end
       @(negedge clk);
     end
     result = axi_write_results.pop_front();
@@ -429,12 +433,18 @@ module tl1_tb;
   task automatic axi_read(logic [11:0] addr, output logic [31:0] data, output bit lost);
     axi_op_t op;
     axi_result_t result;
+    int start;
     op.write = 1'b0;
     op.addr = addr;
     op.data = '0;
     op.strb = '0;
     axi_read_ops.push_back(op);
+    start = cycle;
     while (axi_read_results.size() == 0) begin
+      if (axi_read_ops.size() == 0 && cycle > start + 4000) begin
+        fail($sformatf("AXI read of %h got no response", addr));
+        start = cycle + 1000000;
+      end
       @(negedge clk);
     end
     result = axi_read_results.pop_front();
@@ -495,13 +505,22 @@ module tl1_tb;
     read_register(12'h00C, value);
   endtask
 
-  // rst_n low for exactly `length` cycles; the drivers go quiet a cycle before
+  // rst_n low for exactly `length` cycles; the drivers stop a cycle before or, as the
+  // specification allows, keep offering in the first two cycles of the reset
   task automatic core_reset(int length, bit junk, bit resume);
-    quiet = 1'b1;
-    req_block = 1'b1;
-    @(negedge clk);
+    bit lead;
+    lead = below(2) == 1;
+    if (lead) begin
+      quiet = 1'b1;
+      req_block = 1'b1;
+      @(negedge clk);
+    end
     rst_n = 1'b0;
     for (int k = 1; k <= length; k++) begin
+      if (k == 2) begin
+        quiet = 1'b1;
+        req_block = 1'b1;
+      end
       if (k == CORE_SETTLE && junk) begin
         req_junk = 1'b1;
         filter_junk = 1'b1;
@@ -531,7 +550,7 @@ module tl1_tb;
   // both resets from power-up, each at its minimum length
   task automatic power_up();
     axi_reset_request = 4;
-    core_reset(16, 1'b1, 1'b0);
+    core_reset(16, 1'b0, 1'b0);
     wait_cycles(20);
   endtask
 
@@ -1125,7 +1144,9 @@ module tl1_tb;
     base = 32'hC0DE_0000;
     make_pool(8, 4, 0, base);
 
-    // power-up: both resets at minimum length, requests and a read offered from the first cycle after
+    // power-up: both resets at minimum length, requests and a read offered from the first cycle after;
+    // fills and credits offered in the ignored cycles up to cycle 3, and to cycle 4 at the end
+    junk_last_cycle = 3;
     req_mode = MODE_RANDOM;
     axi_reset_request = 4;
     fork
@@ -1306,6 +1327,19 @@ module tl1_tb;
     read_register(REG_STATUS, value);
     if (value[1:0] != 2'b01) begin
       fail($sformatf("STATUS %h after rst_n cut an invalidation", value));
+    end
+    quiesce();
+    check_registers();
+
+    // fills and texel credits offered in every ignored cycle, to cycle 4 after the rise,
+    // with a single credit granted so that a counted one shows as an extra beat
+    junk_last_cycle = CORE_QUIET_AFTER;
+    filter_buffers = 1;
+    make_pool(4, 4, 0, base);
+    req_mode = MODE_RANDOM;
+    for (int k = 0; k < 3; k++) begin
+      core_reset(16, 1'b1, 1'b1);
+      wait_cycles(400);
     end
     quiesce();
     check_registers();

@@ -171,8 +171,6 @@ module tl1_tb_axi_master
         s_axi_bready <= axi_eager || below(100) < axi_b_percent;
         s_axi_rready <= axi_eager || below(100) < axi_r_percent;
       end
-      axi_idle = !write_active && !read_active && axi_write_ops.size() == 0
-                 && axi_read_ops.size() == 0 && reset_left == 0;
     end
   end
 

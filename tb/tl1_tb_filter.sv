@@ -41,7 +41,7 @@ module tl1_tb_filter
     end else begin
       low_cycles = 0;
       since_rise++;
-      if (since_rise > 3 && tex_valid) begin
+      if (since_rise > CORE_QUIET_AFTER && tex_valid) begin
         release_at.push_back(now + filter_return_min + below(filter_return_max - filter_return_min + 1));
       end
     end
@@ -54,11 +54,11 @@ module tl1_tb_filter
     end
     tex_credit <= 1'b0;
     if (!rst_n || quiet) begin
-      if (filter_junk && (low_cycles >= CORE_SETTLE || since_rise < 3)) begin
+      if (filter_junk && !rst_n && low_cycles >= CORE_SETTLE) begin
         tex_credit <= below(2) == 1;
       end
     end else if (since_rise + 1 < 8) begin
-      if (filter_junk && since_rise + 1 <= 3) begin
+      if (filter_junk && since_rise + 1 <= junk_last_cycle) begin
         tex_credit <= below(2) == 1;
       end
     end else begin

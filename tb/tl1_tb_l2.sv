@@ -75,7 +75,7 @@ module tl1_tb_l2
     end else begin
       low_cycles = 0;
       since_rise++;
-      if (miss_valid && miss_ready && since_rise > 3) begin
+      if (miss_valid && miss_ready && since_rise > CORE_QUIET_AFTER) begin
         pending_t entry;
         entry.id = miss_id;
         entry.sector = miss_addr;
@@ -103,8 +103,8 @@ module tl1_tb_l2
       if (l2_junk && !rst_n && low_cycles >= CORE_SETTLE) begin
         fill_valid <= below(2) == 1;
       end
-    end else if (since_rise + 1 <= 3) begin
-      if (l2_junk) begin
+    end else if (since_rise + 1 <= CORE_QUIET_AFTER) begin
+      if (l2_junk && since_rise + 1 <= junk_last_cycle) begin
         fill_valid <= below(2) == 1;
       end
     end else if (below(100) >= l2_fill_gap_percent) begin

@@ -80,6 +80,7 @@ module tl1_tb_monitor
   int since_rise = 0;
   bit core_started = 1'b0;
   int axi_low_cycles = 0;
+  int axi_core_low_cycles = 0;
   bit axi_started = 1'b0;
   int last_completion = -1000;
   int credit_low_cycle = 0;
@@ -320,7 +321,6 @@ module tl1_tb_monitor
     end
     exp_misses++;
     misses_seen++;
-    last_miss_cycle = cycle;
     outstanding++;
   endfunction
 
@@ -352,7 +352,6 @@ module tl1_tb_monitor
       end
     end
     exp_passes += r.beats - 1;
-    completed++;
     last_completion = cycle;
   endfunction
 
@@ -364,7 +363,6 @@ module tl1_tb_monitor
     end
     tex_credits--;
     beats++;
-    last_beat_cycle = cycle;
     if (requests.size() == 0) begin
       fail("texel beat with no request in flight");
       return;
@@ -568,7 +566,7 @@ module tl1_tb_monitor
       check_core_outputs_quiet("while rst_n is low");
       return;
     end
-    if (since_rise <= 3) begin
+    if (since_rise <= CORE_QUIET_AFTER) begin
       check_core_outputs_quiet($sformatf("in cycle %0d after rst_n rose", since_rise));
       return;
     end
@@ -632,6 +630,7 @@ module tl1_tb_monitor
   function automatic void axi_cycle();
     bit core_reset_settled;
     bit judged;
+    axi_core_low_cycles = rst_n ? 0 : axi_core_low_cycles + 1;
     if (!s_axi_aresetn) begin
       axi_low_cycles++;
       if (axi_low_cycles >= AXI_SETTLE) begin
@@ -653,7 +652,7 @@ module tl1_tb_monitor
       return;
     end
     check_axi_unknown();
-    core_reset_settled = !rst_n && low_cycles >= CORE_SETTLE;
+    core_reset_settled = !rst_n && axi_core_low_cycles >= AXI_SETTLE;
     if (!s_axi_aresetn || core_reset_settled) begin
       if (s_axi_awready || s_axi_wready || s_axi_arready) begin
         fail("the AXI port is ready for an address or data while a reset is low");

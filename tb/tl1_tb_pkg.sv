@@ -8,8 +8,9 @@ package tl1_tb_pkg;
   localparam int HIT_LIMIT = 14;
   localparam int FORWARD_LIMIT = 8;
 
-  // outputs of a reset domain are judged from this many cycles of the reset on
-  localparam int CORE_SETTLE = 8;
+  // ports follow a reset two cycles late; after rst_n rises they stay quiet to cycle 4
+  localparam int CORE_SETTLE = 3;
+  localparam int CORE_QUIET_AFTER = 4;
   localparam int AXI_SETTLE = 3;
 
   localparam logic [11:0] REG_ID = 12'h000;
@@ -25,7 +26,6 @@ package tl1_tb_pkg;
   localparam int MODE_IDLE = 0;
   localparam int MODE_RANDOM = 1;
   localparam int MODE_SPREAD = 2;
-  localparam int MODE_DIRECTED = 3;
 
   typedef struct {
     logic [155:0] line_addr;
@@ -55,8 +55,6 @@ package tl1_tb_pkg;
     logic [31:0] data;
   } axi_result_t;
 
-  real period_ns = 0.847;
-
   // shared by the sequence and the drivers
   int req_mode = MODE_IDLE;
   int req_gap_percent = 0;
@@ -80,6 +78,7 @@ package tl1_tb_pkg;
   int filter_withhold_max = 20;
   bit filter_stop = 1'b0;
   bit filter_junk = 1'b0;
+  int junk_last_cycle = CORE_QUIET_AFTER;
 
   int l2_miss_ready_percent = 100;
   bit l2_miss_hold = 1'b0;
@@ -107,7 +106,6 @@ package tl1_tb_pkg;
   int axi_w_percent = 60;
   int axi_b_percent = 70;
   int axi_r_percent = 70;
-  bit axi_idle = 1'b1;
   bit axi_eager = 1'b0;
   int axi_reset_request = 0;
 
@@ -116,7 +114,6 @@ package tl1_tb_pkg;
   int errors = 0;
   int generation = 1;
   int accepted = 0;
-  int completed = 0;
   int inflight = 0;
   int outstanding = 0;
   int tex_credits = 0;
@@ -125,8 +122,6 @@ package tl1_tb_pkg;
   int texels = 0;
   int fills_seen = 0;
   int misses_seen = 0;
-  int last_beat_cycle = 0;
-  int last_miss_cycle = 0;
   int last_fill_cycle = 0;
   int invalidations = 0;
   bit invalidation_pending = 1'b0;

@@ -19,7 +19,9 @@ bench_runs = $(shell python3 -c "import json; print(' '.join(a.replace(' ', '') 
 
 .PHONY: bench bench-build sim-four-state sim-poppy cases $(addprefix bench-,$(BENCH_REVS))
 
-bench: $(addprefix bench-,$(BENCH_REVS))
+# every revision runs; the target fails after all of them if one failed
+bench:
+	@status=0; for rev in $(BENCH_REVS); do $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) bench-$$rev || status=1; done; exit $$status
 
 bench-build: $(foreach rev,$(BENCH_REVS),$(BENCH_DIR)/$(rev)/Vtl1_tb)
 
