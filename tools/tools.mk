@@ -57,13 +57,16 @@ place: floorplan
 		flow/$(LEVEL)/place.tcl flow/detail_place.tcl flow/report_timing.tcl,\
 		$(DIR)/3_place.odb $(DIR)/3_place.def $(DIR)/3_place.v)
 
-# a partition's abstract and timing view, for the top; the views leave out the port drivers
+# a partition's abstract and its timing views at each corner, one session a corner, for the top;
+# the views leave out the port drivers
 VIEW_SOURCE = $(lastword $(wildcard $(DIR)/3_place.odb $(DIR)/6_final.odb))
 
 .PHONY: views
 views: place
 	$(call router_stage,views,$(VIEW_SOURCE),flow/views.tcl,$(DIR)/$(LEVEL).lef $(DIR)/$(LEVEL)_SS.lib,\
 		TIMING_VIEWS=1)
+	$(call router_stage,views_TT,$(VIEW_SOURCE),flow/views.tcl,$(DIR)/$(LEVEL)_TT.lib,TIMING_VIEWS=1 STAGE_CORNER=TT)
+	$(call router_stage,views_FF,$(VIEW_SOURCE),flow/views.tcl,$(DIR)/$(LEVEL)_FF.lib,TIMING_VIEWS=1 STAGE_CORNER=FF)
 
 # every level and revision; the tag is the same in both revisions
 ALL_JOBS ?= 2
