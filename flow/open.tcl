@@ -1,10 +1,15 @@
 source flow/platform.tcl
 
-foreach lib [concat $cell_libs(SS) $macro_libs] {
+# one corner a session, the slow one unless a stage names another
+set corner SS
+if {[info exists ::env(STAGE_CORNER)]} {
+  set corner $::env(STAGE_CORNER)
+}
+foreach lib [concat $cell_libs($corner) $macro_libs] {
   read_liberty $lib
 }
 foreach view $partition_views {
-  read_liberty ${view}_SS.lib
+  read_liberty ${view}_$corner.lib
 }
 
 if {[file extension $stage_in] eq ".v"} {

@@ -11,7 +11,7 @@ set cell_lefs {}
 foreach tag $vt_tags {
   lappend cell_lefs $platform_dir/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
 }
-foreach corner {SS FF} {
+foreach corner {SS TT FF} {
   set libs {}
   foreach vt $vt_names {
     lappend libs $lib_dir/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz

@@ -1,4 +1,6 @@
-write_abstract_lef -bloat_occupied_layers $build_dir/$level.lef
+if {$corner eq "SS"} {
+  write_abstract_lef -bloat_occupied_layers $build_dir/$level.lef
+}
 
 estimate_parasitics -placement
-write_timing_model -library_name ${level}_SS $build_dir/${level}_SS.lib
+write_timing_model -library_name ${level}_$corner $build_dir/${level}_$corner.lib
