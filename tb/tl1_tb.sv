@@ -679,6 +679,54 @@ module tl1_tb;
     $display("FIGURE forward_latency_cycles %0d", worst_forward_latency);
   endtask
 
+  // STATUS read in traffic, against what was in flight from a little before the read to its data
+  task automatic read_status_window();
+    logic [31:0] status;
+    bit lost;
+    int least_requests;
+    int least_misses;
+    int most_requests;
+    int window_start;
+    axi_op_t op;
+    axi_result_t result;
+    least_requests = requests_inside;
+    least_misses = outstanding;
+    most_requests = inflight;
+    window_start = cycle;
+    for (int k = 0; k < 8; k++) begin
+      @(negedge clk);
+      least_requests = (requests_inside < least_requests) ? requests_inside : least_requests;
+      least_misses = (outstanding < least_misses) ? outstanding : least_misses;
+      most_requests = (inflight > most_requests) ? inflight : most_requests;
+    end
+    op = '{write: 1'b0, addr: REG_STATUS, data: '0, strb: '0};
+    axi_read_ops.push_back(op);
+    while (axi_read_results.size() == 0) begin
+      @(negedge clk);
+      least_requests = (requests_inside < least_requests) ? requests_inside : least_requests;
+      least_misses = (outstanding < least_misses) ? outstanding : least_misses;
+      most_requests = (inflight > most_requests) ? inflight : most_requests;
+    end
+    result = axi_read_results.pop_front();
+    status = result.data;
+    if (result.lost) begin
+      return;
+    end
+    check_status_busy(status);
+    if (least_requests + least_misses > 0 && status[0]) begin
+      fail($sformatf("STATUS %h read in cycles %0d to %0d shows idle with at least %0d requests and %0d misses in flight (oldest request: %s)",
+                     status, window_start, cycle, least_requests, least_misses, oldest_request));
+    end
+    if (status[21:16] < least_misses) begin
+      fail($sformatf("STATUS %h shows %0d fill-table entries with at least %0d misses outstanding",
+                     status, status[21:16], least_misses));
+    end
+    if (status[15:8] > most_requests) begin
+      fail($sformatf("STATUS %h shows %0d requests in the FIFO with at most %0d in flight",
+                     status, status[15:8], most_requests));
+    end
+  endtask
+
   task automatic check_status_busy(logic [31:0] status);
     if (status[15:8] > 128) begin
       fail($sformatf("STATUS FIFO occupancy %0d is above 128", status[15:8]));
@@ -747,8 +795,7 @@ module tl1_tb;
           end
         endcase
       end
-      read_register(REG_STATUS, status);
-      check_status_busy(status);
+      read_status_window();
       if (segment % 5 == 1) begin
         hit_probes(2);
       end
@@ -956,6 +1003,56 @@ module tl1_tb;
       wait_drained(4000);
     end
 
+    // every fill of a head request arriving while the filter grants nothing, so that
+    // several forwards wait at once
+    for (int variant = 0; variant < 4; variant++) begin
+      logic [38:0] line;
+      line = line_of(11 + 4 * variant, tag_of(70 + variant, base));
+      spend_credits(line_of(16, tag_of(0, base)), 0);
+      new_draft();
+      for (int k = 0; k < 4; k++) begin
+        draft_line(k, line_of(k + 4 * (20 + variant), tag_of(80 + variant, base)));
+      end
+      for (int lane = 0; lane < LANES; lane++) begin
+        draft_lane(lane, lane % 4, (lane * 5 + variant) % 32);
+      end
+      l2_delay_min = 0;
+      l2_delay_max = 3 * variant;
+      push(draft);
+      wait_cycles(60 + 20 * variant);
+      filter_stop = 1'b0;
+      wait_drained(4000);
+    end
+
+    // back-to-back fills that need the same banks of one partition
+    for (int variant = 0; variant < 3; variant++) begin
+      l2_fill_hold = 1'b1;
+      l2_in_order = variant == 0;
+      l2_delay_min = 0;
+      l2_delay_max = 0;
+      for (int k = 0; k < 8; k++) begin
+        push(one_sector(line_of(4 * (k + 8 * variant), tag_of(90 + variant, base)),
+                        (variant == 2) ? k % 4 : 0, 0));
+      end
+      new_draft();
+      draft_line(0, line_of(100 + 4 * variant, tag_of(90 + variant, base)));
+      for (int lane = 0; lane < LANES; lane++) begin
+        draft_lane(lane, 0, lane);
+      end
+      push(draft);
+      wait_cycles(150);
+      l2_fill_hold = 1'b0;
+      wait_drained(4000);
+      l2_in_order = 1'b0;
+      earlier = misses_seen;
+      for (int k = 0; k < 8; k++) begin
+        push(one_sector(line_of(4 * (k + 8 * variant), tag_of(90 + variant, base)),
+                        (variant == 2) ? k % 4 : 0, 0));
+      end
+      wait_drained(4000);
+      expect_no_new_misses(earlier, "reading back sectors filled back to back on one partition's banks");
+    end
+
     // fills held in the landing queue while hits keep their banks busy
     make_resident(1, 1, base);
     l2_delay_min = 2;
@@ -979,16 +1076,18 @@ module tl1_tb;
     check_registers();
   endtask
 
-  // the filter stops granting and hits on a present line use up the credits TL1 holds
-  task automatic spend_credits(logic [38:0] line);
+  // the filter stops granting, one-beat hits on a present line use up the credits TL1 holds,
+  // and `waiting` more hits stay in flight
+  task automatic spend_credits(logic [38:0] line, int waiting);
     int start;
     filter_stop = 1'b1;
     req_block = 1'b0;
-    for (int k = 0; k < 16; k++) begin
+    wait_cycles(8);
+    for (int k = 0; k < tex_credits + waiting; k++) begin
       push(whole_line(line, 0));
     end
     start = cycle;
-    while (tex_credits > 0 && cycle - start < 2000) begin
+    while ((tex_credits > 0 || inflight > waiting) && cycle - start < 2000) begin
       @(negedge clk);
     end
     if (tex_credits > 0) begin
@@ -1013,7 +1112,7 @@ module tl1_tb;
 
     // no texel credit: the FIFO fills and req_ready stays low
     req_gap_percent = 0;
-    spend_credits(pool_lines[0]);
+    spend_credits(pool_lines[0], 0);
     req_mode = MODE_SPREAD;
     earlier = accepted;
     held = cycle;
@@ -1052,8 +1151,8 @@ module tl1_tb;
       fail($sformatf("%0d misses outstanding with 48 sectors wanted, expected all %0d entries", outstanding, FILL_IDS));
     end
     read_register(REG_STATUS, status);
-    if (status[21:16] != FILL_IDS) begin
-      fail($sformatf("STATUS shows %0d fill-table entries in use, expected %0d", status[21:16], FILL_IDS));
+    if (status[21:16] != FILL_IDS || status[0]) begin
+      fail($sformatf("STATUS %h with every fill-table entry outstanding", status));
     end
     l2_fill_hold = 1'b0;
     wait_drained(6000);
@@ -1077,7 +1176,7 @@ module tl1_tb;
       push(whole_line(line_of(121, tag_of(300 + t, base)), 0));
     end
     wait_drained(6000);
-    spend_credits(pool_lines[0]);
+    spend_credits(pool_lines[0], 0);
     for (int t = 0; t < 8; t++) begin
       push(one_sector(line_of(121, tag_of(300 + t, base)), t % 4, 0));
     end
@@ -1318,7 +1417,7 @@ module tl1_tb;
     end
 
     // rst_n while an invalidation waits for requests held by the filter
-    spend_credits(lines[0]);
+    spend_credits(lines[0], 4);
     write_register(REG_CONTROL, 32'h1, 4'h1);
     wait_cycles(10);
     core_reset(16, 1'b0, 1'b0);
@@ -1409,7 +1508,7 @@ module tl1_tb;
     end
     warm_lines(lines);
     wait_drained(4000);
-    spend_credits(lines[0]);
+    spend_credits(lines[0], 4);
     write_register(REG_CONTROL, 32'h1, 4'h1);
     write_register(REG_CONTROL, 32'h1, 4'h1);
     read_register(REG_STATUS, value);
@@ -1442,6 +1541,23 @@ module tl1_tb;
     quiesce();
     check_registers();
     write_register(REG_CONTROL, 32'h2, 4'h1);
+    check_registers();
+
+    // STATUS while hits pass one or two at a time, none waiting in the FIFO
+    warm_lines(lines);
+    wait_drained(4000);
+    for (int gap = 8; gap <= 11; gap++) begin
+      for (int k = 0; k < 100; k++) begin
+        push(whole_line(lines[k % lines.size()], gap));
+      end
+      for (int k = 0; k < 16; k++) begin
+        wait_cycles(below(gap + 1));
+        read_status_window();
+      end
+      wait_drained(4000);
+    end
+
+    quiesce();
     check_registers();
   endtask
 

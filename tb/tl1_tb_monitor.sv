@@ -284,6 +284,14 @@ module tl1_tb_monitor
     accepted++;
     requests.push_back(r);
     inflight = requests.size();
+    describe_oldest();
+  endfunction
+
+  function automatic void describe_oldest();
+    oldest_request = (requests.size() == 0) ? "none"
+                     : $sformatf("%0d, accepted in cycle %0d, %0d beats so far, lanes %h open, lines valid %b",
+                                 requests[0].id, requests[0].accept, requests[0].beats, requests[0].remaining,
+                                 requests[0].req.line_valid);
   endfunction
 
   function automatic void check_miss();
@@ -423,6 +431,7 @@ module tl1_tb_monitor
       requests[0] = r;
     end
     inflight = requests.size();
+    describe_oldest();
   endfunction
 
   // the head waits when every lane it still needs is in a sector not yet readable
@@ -621,6 +630,7 @@ module tl1_tb_monitor
       end
     end
     previous_ready = req_ready;
+    requests_inside = requests.size();
     if (req_valid && req_ready) begin
       accept_request();
     end
