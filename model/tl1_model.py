@@ -139,9 +139,8 @@ class Counters:
     dropped: int = 0
 
 
+# requests in acceptance order, each missing sector filled before any later read of it
 class TL1Model:
-    """Requests in acceptance order; each missing sector is filled before any later read of it."""
-
     def __init__(self, generation):
         self.cache = Cache()
         self.generation = generation

@@ -1,5 +1,3 @@
-# testbench runs: `make -f tools/sim.mk bench` or, when included, `make bench`
-
 BENCH_REVS ?= base final
 BENCH_DIR ?= build/bench
 BENCH_PERIOD_NS ?= 0.847
@@ -32,7 +30,7 @@ $(BENCH_DIR)/%/Vtl1_tb: $(BENCH_FILES) $(BENCH_MODELS) $(wildcard rtl/*.sv rtl/r
 	  $(call bench_rtl,$*) $(BENCH_MODELS) $(BENCH_FILES) > $(BENCH_DIR)/$*/build.log 2>&1 \
 	  || (tail -40 $(BENCH_DIR)/$*/build.log; exit 1)
 
-# one run per entry of BENCH_RUNS, each judged by its last line
+# one run per entry of the run list, each judged by its last line
 $(addprefix bench-,$(BENCH_REVS)): bench-%: $(BENCH_DIR)/%/Vtl1_tb $(BENCH_DATA)
 	@status=0; total_start=$$(date +%s.%N); \
 	for run in $(call bench_runs,$*); do \
