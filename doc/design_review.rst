@@ -1,0 +1,170 @@
+Design review
+=============
+
+This table records every fault that a review of the plan showed with a
+failing case, the fix adopted for it, and the test or run that covers it.
+Rows R1 to R11 concern the plan as first written, and rows S1 to S5 the
+ordering, reset and credit rules of the fixed plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A request that misses takes way 3 of a set, and the request behind it
+       reads the set before the tag write, hits way 3 as the old line and
+       returns the new line's texels. A request for the new line in the
+       same window allocates it a second way.
+     - high
+     - One allocation stage allocates the missing lines of a request one
+       after another, one tag write a cycle with ``req_ready`` low, and every
+       request between tag read and allocation sees each write (see S1).
+     - top-level bench cases for a lookup one, two and three cycles behind
+       an allocation to the same set, and four misses in one set; Murphi
+       pipeline model
+   * - R2
+     - Two requests miss in the same set in consecutive cycles. The tag RAM
+       has no write mask, so the second write puts back the partner way as
+       it was read, before the first write, and the first request's tag is
+       lost while its fills still land in that way.
+     - high
+     - The partner way of each write word comes from held tags that have
+       followed every earlier write.
+     - top-level bench case with both victims in one RAM word; Murphi
+       pipeline model
+   * - R3
+     - The forward path was three cycles shorter than the read path, so a
+       sector forwarded for the next request left before the last read beat
+       of the current one, and the filter gave its texels to the wrong
+       request.
+     - high
+     - A forward is a pass of the bank scheduler and leaves five cycles
+       after the pass, as a read does.
+     - top-level bench assertion on beat order; latency figures of the
+       workload run; Murphi message model
+   * - R4
+     - A read that met a buffered write in one bank waited a cycle there
+       while the other banks read, so its lanes left with the next beat and
+       collided with the next pass on the single-port bank.
+     - high
+     - A pass is never split. The base revision does not read a buffered
+       sector and retires the write first; the final revision reads the
+       write buffer.
+     - top-level bench case reading a sector right after its fill, in both
+       revisions; Murphi message model in both revisions
+   * - R5
+     - A sector waiting in the landing queue was marked valid either too
+       early, so a read got the old row, or so late that its slot could be
+       reallocated and the old sector made the new line valid.
+     - high
+     - Sector states absent, pending and valid, with the finer states of a
+       pending sector in the fill table. The fill-table entry is held until
+       both bank writes retire, and a slot named by an entry is never a
+       victim.
+     - top-level bench case with a fill held in the landing queue while hits
+       keep its banks busy; Murphi message and pipeline models
+   * - R6
+     - The texel credit count was kept after the lane merge, five or more
+       cycles behind the scheduler, so passes already in flight had no
+       credit when the filter stopped granting.
+     - medium
+     - The scheduler spends a credit when it issues a beat and sees
+       ``tex_credit`` through one register. The specification states the
+       filter's minimum grant.
+     - top-level bench run with credits withheld at random and an assertion
+       that no beat leaves without a credit
+   * - R7
+     - The AXI clock divider was cleared by reset, so ``clk_axi`` stopped
+       during a joint reset and the AXI domain's synchronous reset never
+       acted. An AXI master one ``clk`` cycle out of phase had 847 ps for an
+       850 ps budget.
+     - high
+     - The divider follows the phase input ``clk_axi_phase`` and has no
+       reset, so ``clk_axi`` runs through every reset in the master's phase.
+     - reset tests from random start states; four-state simulation after
+       reset; AXI port budgets at sign-off
+   * - R8
+     - A reset of ``rst_n`` alone in mid-traffic left L2 with old credits and
+       sectors outstanding. New credits overfilled the landing queue, old
+       fills were written into slots whose entries had been cleared, and the
+       filter never granted credits again.
+     - medium
+     - The L2 interface's and the filter's credit logic are in the ``rst_n``
+       domain. A fill whose id is not outstanding is dropped, returns its
+       credit and is counted.
+     - top-level bench case resetting ``rst_n`` alone with fills
+       outstanding, then a stale fill; Murphi message model
+   * - R9
+     - The south band was too short for the 1,056 lane wires and the fill
+       sector that cross the midline, 1,376 wires against about 1,035 usable
+       tracks.
+     - high
+     - The south band is about 55 um tall, measured again at the top's first
+       global route, and the tag partition becomes 68 x 305 um.
+     - global-route congestion report and layout picture of the top
+   * - R10
+     - With the scheduler at the west end of the north band, four pass buses
+       and the write bus crossed one cut, 1,323 wires against about 1,064
+       tracks.
+     - high
+     - The scheduler sits at the midline, and the head's lane fields go once
+       on a bus shared by all partitions with a grant word for each.
+     - global-route congestion report of the top
+   * - R11
+     - With the macro row along the north edge of a bank partition, 2,667
+       nets had to cross the row's south edge, 93% of the vertical tracks.
+     - medium
+     - The macro row runs across the middle, with the write side north of it
+       and the read side south.
+     - placement and global route of ``tl1_bank``
+   * - S1
+     - A request that allocates four lines is followed by a lookup that
+       compares only the last three allocations, so it misses the first
+       write and hits a way that now holds another line. The pipeline model
+       shows that a bypass as deep as a request's lines also fails, because
+       a request's own writes push the earlier ones out.
+     - high
+     - The held tags of every request between tag read and allocation are
+       updated by every tag write, including a write in the cycle in which
+       the tags are captured. Outcome: fixed in the specification, and the
+       bypass variants fail in the model.
+     - Murphi pipeline model; top-level bench case of four misses followed
+       by a lookup of the first line
+   * - S2
+     - A fill that L2 owes for a miss sent before ``rst_n`` arrives after
+       the reset and answers a new miss that reuses its id, so the new line
+       gets the old line's data.
+     - high
+     - A reset of ``rst_n`` cancels every miss that L2 accepted, and no fill
+       for such a miss may arrive after ``rst_n`` falls. Outcome: fixed in
+       the specification, and the variant without the cancel fails in the
+       model.
+     - Murphi message model; top-level bench case resetting ``rst_n`` with a
+       miss accepted and unanswered
+   * - S3
+     - A credit sent in the first cycles after reset reaches a counter that
+       is still in reset and is lost, so L2 holds fewer fill credits than
+       the landing queue has entries, and with all of them lost no fill can
+       arrive.
+     - high
+     - Every credit counter of TL1 leaves reset by cycle 4, the filter sends
+       no credit before cycle 8, and TL1 sends no fill credit before cycle
+       16, by which time L2 counts. Outcome: fixed in the specification, and
+       the variant with early fill credits fails in the model.
+     - Murphi message model; top-level bench case checking the credit count
+       of each side after reset
+   * - S5
+     - With four ways, a request in the allocation stage needs a victim in a
+       set whose ways are all referenced by requests still in the lookup
+       stages, which cannot advance until it leaves.
+     - high
+     - References are taken when a request leaves the allocation stage and
+       released when it is done. Outcome: fixed in the specification, and
+       the variant with references at lookup deadlocks in the model.
+     - Murphi pipeline model; top-level bench case with ``BANKS = 4`` and a
+       miss behind hits on all four ways of its set
