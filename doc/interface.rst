@@ -113,9 +113,13 @@ hit, empty FIFO, no bank conflict                      13 cycles   14 cycles
 forwarded texel, the FIFO head waiting for the sector  8 cycles    8 cycles
 =====================================================  ==========  =========
 
-The forward latency holds when the texel credit count is not zero. A
-sector that arrives before its request reaches the head of the FIFO is read
-later from its landing-queue entry or from the banks.
+The hit latency applies to a request whose lanes all hit sectors filled
+at least 64 cycles earlier and that finds no older request in TL1. The
+forward latency applies to the oldest request in TL1 while every other lane
+it still has to return waits for a sector, and while the filter has granted
+at least seven credits that TL1 has not spent. A sector that arrives before
+its request is the oldest is read later from its landing-queue entry, its
+write buffers or the banks.
 
 Credits
 -------
@@ -132,10 +136,20 @@ landing queue and for every dropped fill. L2 may send a fill only while it
 holds a credit.
 
 After ``rst_n`` rises (cycle 1 is the first cycle in which ``rst_n`` is
-sampled high), every credit counter of TL1 is out of reset by cycle 4. The
+sampled high), every credit counter of TL1 counts from cycle 4 on. The
 filter must send no ``tex_credit`` pulse before cycle 8, and TL1 sends no
 ``fill_credit`` pulse before cycle 16, by which time the L2 interface must
 be counting.
+
+Capacity and replacement
+------------------------
+
+TL1 holds up to 128 requests in its request FIFO, plus those in its lookup
+pipeline and its head queue. A missing line takes a way whose line is
+invalid if its set has one. Otherwise it takes the first way, from a
+rotating start, that no request in TL1 uses and that has no sector waiting
+for a fill. If there is none, the allocation waits. A valid line is
+therefore never evicted while its set has an invalid way.
 
 Misses and fills
 ----------------
@@ -145,8 +159,9 @@ finds its sector already missed and not yet written sends no second miss.
 ``miss_id`` names one of 32 fill-table entries, which stays in use until the
 sector has been written to both of its banks. Fills arrive in any order.
 
-A fill whose ``fill_id`` does not name an entry whose miss was sent and
-whose fill has not yet arrived is dropped. It returns its credit and
+A fill whose ``fill_id`` does not name an entry whose miss transfer
+completed in an earlier cycle and whose fill has not yet arrived is
+dropped. It returns its credit and
 increments the dropped-fill count in ``STATUS``.
 
 ``rst_n`` resets the L2 interface together with TL1, and cancels every miss
@@ -177,17 +192,23 @@ The reset is registered before it reaches the port logic, so the ports
 follow ``rst_n`` two cycles late. A transfer offered in the first two cycles
 of a reset may be accepted and is then lost. This is harmless, because the
 address unit, the filter and the L2 interface are reset by the same
-``rst_n``. From the third cycle of a reset until cycle 4 after ``rst_n``
+``rst_n``. From the third cycle of a reset through cycle 3 after ``rst_n``
 rises (cycle 1 being the first cycle in which ``rst_n`` is sampled high),
 ``req_ready``, ``tex_valid``, ``miss_valid`` and ``fill_credit`` are low and
 ``fill_valid`` and ``tex_credit`` are ignored. ``req_ready`` may rise from
-cycle 5. The cache contents are lost, so every line is invalid after a
+cycle 5. The rules of the Credits section keep the neighbours from sending
+in cycles 4 to 7. The cache contents are lost, so every line is invalid after a
 reset.
 
 The AXI port stops accepting addresses and data within two ``clk_axi``
 cycles after either reset falls (``s_axi_awready``, ``s_axi_wready`` and
 ``s_axi_arready`` low), and accepts none while either reset is low after
-that. A transfer accepted before ``rst_n`` fell completes on the AXI side.
+that. A transfer that the AXI port has accepted completes on the AXI side.
+``s_axi_bvalid`` and ``s_axi_rvalid`` fall by the third ``clk_axi`` cycle
+of ``s_axi_aresetn`` low, so the AXI master, which is reset by the same
+signal, must ignore them in the first two cycles of the reset. Driving them
+low at once would need a path from the reset input to the outputs, which
+the two port budgets of 850 ps leave no time for in a 1,694 ps cycle.
 
 A reset of ``s_axi_aresetn`` alone leaves the cache and counters as they
 are. A control write that was accepted on both channels before it takes
@@ -211,6 +232,7 @@ The register block is an AXI4-Lite slave with 12-bit addresses and 32-bit
 data. It accepts one write and one read at a time. A write needs both its
 address and its data, in either order. Byte strobes apply to ``CONTROL``. An
 address not in the table below returns ``SLVERR`` (2'b10) and reads zero.
+Address bits [1:0] are ignored.
 All other responses are ``OKAY``.
 
 =======  ===========  ======  ===============================================
@@ -233,7 +255,10 @@ Offset   Name         Access  Contents
 0x024    ``PASSES``   RO      beats beyond the first of each request
 =======  ===========  ======  ===============================================
 
-Event counters are 32 bits and wrap. ``rst_n`` and a write of ``CONTROL``
+Event counters are 32 bits and wrap. ``HITS`` counts each distinct
+requested sector of a request once, so two lines with one address add their
+sectors once. A counter clear takes effect in one ``clk`` cycle, and an
+event in that cycle may or may not be counted. ``rst_n`` and a write of ``CONTROL``
 bit 1 clear them. The dropped-fill count is cleared the same way.
 
 ``CONTROL`` bit 0 starts an invalidation. ``req_ready`` falls within four

@@ -159,6 +159,32 @@ absent to pending in the allocation stage, pending to valid on
 ``fr_valid``. Allocation clears all four present bits of the new slot. An
 invalidation clears every present bit and every line-valid bit.
 
+Rules from the protocol models
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The protocol models of the tag pipeline and of the messages between the
+units fixed these rules, which the RTL follows.
+
+- Tag RAM read data is good for one cycle only. A request in the read stage
+  that cannot move on reads its sets again in every cycle without a tag
+  write.
+- A tag write in the cycle in which read data is captured is applied to the
+  captured held tags.
+- A way that the allocating request itself hits is never its own victim.
+- The allocation stage does its tag writes first and its fill-table
+  allocations after them, recomputing the hits in every cycle.
+- Held tags follow every tag write. A bypass of the last few allocations is
+  not enough, since it must cover the writes of the request ahead and the
+  request's own writes.
+- The top frees a fill-table entry in the cycle in which it reports the
+  retirement, so an id is reused only after both levels have freed it, and a
+  slot with no fill-table entry can be read as valid.
+- Dropping a stale fill is a safeguard only. L2 sends exactly one fill for
+  each accepted miss.
+- Requests accepted before ``rst_n`` falls return no beats.
+- In the base revision the head waits until both bank writes of a buffered
+  sector have retired.
+
 Bank partition
 --------------
 
