@@ -35,6 +35,7 @@ module tl1_status
   logic [1:0]   state;
   logic [2:0]   quiet_count;
   logic         tag_idle_seen;
+  logic [1:0]   request_recent;
   logic         quiet;
 
   // status from the tag partition
@@ -52,7 +53,17 @@ module tl1_status
     end
   end
 
-  assign quiet = tag_idle_seen && !request_busy && !head_busy && !pass_busy && !fill_busy;
+  // a request handed to the tag partition shows in tag_idle_seen only from the
+  // third cycle after the transfer, so the two cycles between are covered here
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      request_recent <= '0;
+    end else begin
+      request_recent <= {request_recent[0], request_busy};
+    end
+  end
+
+  assign quiet = tag_idle_seen && !request_busy && request_recent == '0 && !head_busy && !pass_busy && !fill_busy;
 
   // invalidation: hold requests, drain, clear the tags, resume
   always_ff @(posedge clk) begin
