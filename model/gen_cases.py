@@ -201,11 +201,11 @@ def main(out_dir):
             raise SystemExit(f"{name}: a valid line was evicted, so the counters depend on the order")
         c = model.counters
         words = [len(requests), generation, int(serial), delay_min, delay_max,
-                 c.reqs, c.misses, c.fills, c.hits_low, c.hits_high, c.fwds_low, c.fwds_high,
+                 c.reqs, c.misses, c.fills, c.hits, 0, c.fwds_low, c.fwds_high,
                  c.passes_min, first, 0, 0]
         assert len(words) == INDEX_WORDS
         index.extend(words)
-        print(f"{name}: {len(requests)} requests, {c.misses} misses, hits {c.hits_low}..{c.hits_high}, "
+        print(f"{name}: {len(requests)} requests, {c.misses} misses, hits {c.hits}, "
               f"forwarded {c.fwds_low}..{c.fwds_high}, extra beats at least {c.passes_min}")
     (out / "index.hex").write_text(HEADER + "".join(f"{word:08x}\n" for word in index))
     (out / "requests.hex").write_text(HEADER + "".join(f"{word:0112x}\n" for word in stream))

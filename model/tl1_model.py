@@ -131,8 +131,7 @@ class Counters:
     reqs: int = 0
     misses: int = 0
     fills: int = 0
-    hits_low: int = 0
-    hits_high: int = 0
+    hits: int = 0
     fwds_low: int = 0
     fwds_high: int = 0
     passes_min: int = 0
@@ -168,11 +167,9 @@ class TL1Model:
 
         mask = request.requested_mask()
         lanes_of = {}
-        per_line = set()
         for lane in range(LANES):
             if mask >> lane & 1:
                 lanes_of.setdefault(request.lane_sector(lane), []).append(lane)
-                per_line.add((request.lane_line[lane], request.lane_word[lane] >> 3))
 
         misses = []
         forwarded = 0
@@ -184,8 +181,8 @@ class TL1Model:
                 forwarded += len(lanes)
         counters.misses += len(misses)
         counters.fills += len(misses)
-        counters.hits_low += len(lanes_of) - len(misses)
-        counters.hits_high += len(per_line) - len(misses)
+        # each distinct sector once, even where two lines carry one address
+        counters.hits += len(lanes_of) - len(misses)
         counters.fwds_high += forwarded
         if serial:
             counters.fwds_low += forwarded

@@ -384,9 +384,9 @@ module tl1_tb;
     l2_fill_hold = 1'b0;
     l2_fill_gap_percent = 0;
     l2_stale_percent = 0;
+    l2_beside_miss_percent = 0;
     l2_repeat_percent = 0;
     l2_in_order = 1'b0;
-    latency_chain = 1'b0;
   endtask
 
   // stop new requests, let everything in flight finish, and let credits come home
@@ -398,6 +398,7 @@ module tl1_tb;
     l2_miss_hold = 1'b0;
     l2_miss_ready_percent = 100;
     l2_stale_percent = 0;
+    l2_beside_miss_percent = 0;
     l2_repeat_percent = 0;
     wait_drained(30000);
     wait_cycles(64);
@@ -492,11 +493,7 @@ module tl1_tb;
     check_counter("MISSES", REG_MISSES, exp_misses);
     check_counter("FILLS", REG_FILLS, exp_fills);
     check_counter("PASSES", REG_PASSES, exp_passes);
-    read_register(REG_HITS, value);
-    if (longint'(value) < exp_hits_low - exp_misses || longint'(value) > exp_hits_high - exp_misses) begin
-      fail($sformatf("HITS reads %0d, expected %0d to %0d", value, exp_hits_low - exp_misses,
-                     exp_hits_high - exp_misses));
-    end
+    check_counter("HITS", REG_HITS, exp_hit_sectors - exp_misses);
     read_register(REG_FWDS, value);
     if (longint'(value) > exp_fwds_high) begin
       fail($sformatf("FWDS reads %0d, more than the %0d lanes whose sector arrived after their request",
@@ -506,7 +503,8 @@ module tl1_tb;
   endtask
 
   // rst_n low for exactly `length` cycles; the drivers stop a cycle before or, as the
-  // specification allows, keep offering in the first two cycles of the reset
+  // specification allows, keep offering in the first two cycles of the reset. Junk
+  // requests, fills and credits go from the third cycle of the reset to cycle 3 after it.
   task automatic core_reset(int length, bit junk, bit resume);
     bit lead;
     lead = below(2) == 1;
@@ -517,14 +515,14 @@ module tl1_tb;
     end
     rst_n = 1'b0;
     for (int k = 1; k <= length; k++) begin
-      if (k == 2) begin
+      if (k == CORE_SETTLE - 1) begin
         quiet = 1'b1;
         req_block = 1'b1;
-      end
-      if (k == CORE_SETTLE && junk) begin
-        req_junk = 1'b1;
-        filter_junk = 1'b1;
-        l2_junk = 1'b1;
+        if (junk) begin
+          req_junk = 1'b1;
+          filter_junk = 1'b1;
+          l2_junk = 1'b1;
+        end
       end
       if (k == length) begin
         req_junk = 1'b0;
@@ -627,7 +625,6 @@ module tl1_tb;
 
     // conflict-free hits, one request a cycle, credits returned three cycles after each beat
     misses_before = misses_seen;
-    latency_chain = 1'b1;
     filter_return_min = 2;
     filter_return_max = 2;
     req_gap_percent = 0;
@@ -639,11 +636,24 @@ module tl1_tb;
     wait_cycles(steady_cycles);
     hit_rate = real'(texels - texels_start) / real'(cycle - cycle_start);
     quiesce();
-    expect_no_new_misses(misses_before, "steady hits on the warm working set");
-    latency_chain = 1'b0;
     if (hit_rate < 32.0) begin
       fail($sformatf("conflict-free hits return %0.2f texels a cycle, not 32", hit_rate));
     end
+
+    // single hits on all four partitions, each into an empty block, for the hit latency
+    for (int k = 0; k < 24; k++) begin
+      new_draft();
+      for (int line = 0; line < 4; line++) begin
+        draft_line(line, pool_lines[line * groups + (5 * k) % groups]);
+        for (int j = 0; j < 8; j++) begin
+          draft_lane(8 * line + j, line, 8 * ((k + line) % 4) + j);
+        end
+      end
+      push(draft);
+      wait_drained(200);
+      wait_cycles(below(4));
+    end
+    expect_no_new_misses(misses_before, "steady and single hits on the warm working set");
 
     // mixed traffic: hits, misses, evictions, conflicts and register reads
     normal_knobs();
@@ -831,6 +841,7 @@ module tl1_tb;
       req_empty_percent = 5;
       l2_miss_ready_percent = 20 + below(60);
       l2_stale_percent = below(6);
+      l2_beside_miss_percent = below(4);
       l2_repeat_percent = below(6);
       filter_withhold_percent = below(20);
       filter_return_max = below(8);
@@ -840,6 +851,7 @@ module tl1_tb;
       req_empty_percent = below(3);
       l2_miss_ready_percent = 60 + below(41);
       l2_stale_percent = below(2);
+      l2_beside_miss_percent = below(2);
       l2_repeat_percent = below(2);
       filter_withhold_percent = 0;
       filter_return_max = 2;
@@ -1243,9 +1255,8 @@ module tl1_tb;
     base = 32'hC0DE_0000;
     make_pool(8, 4, 0, base);
 
-    // power-up: both resets at minimum length, requests and a read offered from the first cycle after;
-    // fills and credits offered in the ignored cycles up to cycle 3, and to cycle 4 at the end
-    junk_last_cycle = 3;
+    // power-up: both resets at minimum length, requests and a read offered from the first cycle after,
+    // fills and credits offered in the ignored cycles
     req_mode = MODE_RANDOM;
     axi_reset_request = 4;
     fork
@@ -1430,9 +1441,8 @@ module tl1_tb;
     quiesce();
     check_registers();
 
-    // fills and texel credits offered in every ignored cycle, to cycle 4 after the rise,
+    // fills and texel credits offered in every ignored cycle, to cycle 3 after the rise,
     // with a single credit granted so that a counted one shows as an extra beat
-    junk_last_cycle = CORE_QUIET_AFTER;
     filter_buffers = 1;
     make_pool(4, 4, 0, base);
     req_mode = MODE_RANDOM;
@@ -1530,6 +1540,21 @@ module tl1_tb;
     warm_lines(lines);
     wait_drained(4000);
     expect_no_new_misses(earlier, "lines read again after a second invalidation write");
+
+    // fills that carry the id of the miss taken in the same cycle, so that the id is not yet
+    // outstanding and the fill is dropped
+    earlier = l2_beside_miss_sent;
+    start_traffic(MODE_RANDOM);
+    l2_beside_miss_percent = 50;
+    for (int k = 0; k < 8000 && l2_beside_miss_sent < earlier + 20; k++) begin
+      @(negedge clk);
+    end
+    l2_beside_miss_percent = 0;
+    if (l2_beside_miss_sent < earlier + 20) begin
+      fail($sformatf("only %0d fills sent beside the miss of their id", l2_beside_miss_sent - earlier));
+    end
+    quiesce();
+    check_registers();
 
     // stale fills until the dropped count saturates
     quiesce();
@@ -1643,7 +1668,7 @@ module tl1_tb;
       check_model_counter("REQS", REG_REQS, case_index[base + 5], case_index[base + 5]);
       check_model_counter("MISSES", REG_MISSES, case_index[base + 6], case_index[base + 6]);
       check_model_counter("FILLS", REG_FILLS, case_index[base + 7], case_index[base + 7]);
-      check_model_counter("HITS", REG_HITS, case_index[base + 8], case_index[base + 9]);
+      check_model_counter("HITS", REG_HITS, case_index[base + 8], case_index[base + 8]);
       check_model_counter("FWDS", REG_FWDS, case_index[base + 10], case_index[base + 11]);
       check_model_counter("PASSES", REG_PASSES, case_index[base + 12], 32'hFFFF_FFFF);
     end

@@ -143,8 +143,9 @@ module tl1_tb_axi_master
         s_axi_awvalid <= 1'b0;
         s_axi_wvalid <= 1'b0;
         s_axi_arvalid <= 1'b0;
-        s_axi_bready <= 1'b0;
-        s_axi_rready <= 1'b0;
+        // the readies are free in reset, and a response still shown in its first two cycles is ignored
+        s_axi_bready <= below(2) == 1;
+        s_axi_rready <= below(2) == 1;
       end else begin
         s_axi_aresetn <= 1'b1;
         if (!write_active && axi_write_ops.size() > 0) begin

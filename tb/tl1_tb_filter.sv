@@ -54,11 +54,11 @@ module tl1_tb_filter
     end
     tex_credit <= 1'b0;
     if (!rst_n || quiet) begin
-      if (filter_junk && !rst_n && low_cycles >= CORE_SETTLE) begin
+      if (filter_junk && !rst_n && low_cycles + 1 >= CORE_SETTLE) begin
         tex_credit <= below(2) == 1;
       end
     end else if (since_rise + 1 < 8) begin
-      if (filter_junk && since_rise + 1 <= junk_last_cycle) begin
+      if (filter_junk && since_rise + 1 <= CORE_IGNORED_LAST) begin
         tex_credit <= below(2) == 1;
       end
     end else begin

@@ -92,19 +92,21 @@ module tl1_tb_l2
   end
 
   always @(posedge drive_clk) begin
+    bit ready;
     if (random_state == 64'd0) begin
       random_state = seed ^ 64'h4C32_4D4F_4445_4C00;
     end
+    ready = !l2_miss_hold && below(100) < l2_miss_ready_percent;
     fill_valid <= 1'b0;
     fill_id <= 5'(below(32));
     fill_data <= random_sector();
-    miss_ready <= !l2_miss_hold && below(100) < l2_miss_ready_percent;
+    miss_ready <= ready;
     if (!rst_n || quiet) begin
-      if (l2_junk && !rst_n && low_cycles >= CORE_SETTLE) begin
+      if (l2_junk && !rst_n && low_cycles + 1 >= CORE_SETTLE) begin
         fill_valid <= below(2) == 1;
       end
     end else if (since_rise + 1 <= CORE_QUIET_AFTER) begin
-      if (l2_junk && since_rise + 1 <= junk_last_cycle) begin
+      if (l2_junk && since_rise + 1 <= CORE_IGNORED_LAST) begin
         fill_valid <= below(2) == 1;
       end
     end else if (below(100) >= l2_fill_gap_percent) begin
@@ -128,12 +130,19 @@ module tl1_tb_l2
       end
       if (credits == 0) begin
         // no credit, no fill
+      end else if (chosen < 0 && ready && miss_valid && l2_beside_miss_percent > 0
+          && below(100) < l2_beside_miss_percent && !id_pending(miss_id)) begin
+        // the id of the miss taken in this same cycle, which is not yet outstanding
+        fill_valid <= 1'b1;
+        fill_id <= miss_id;
+        credits--;
+        l2_stale_sent++;
+        l2_beside_miss_sent++;
       end else if (chosen < 0 && last_valid && l2_repeat_percent > 0 && below(100) < l2_repeat_percent
           && !id_pending(last_id)) begin
         // the same id again, after its fill has arrived
         fill_valid <= 1'b1;
         fill_id <= last_id;
-        miss_ready <= 1'b0;
         credits--;
         last_valid = 1'b0;
         l2_stale_sent++;
@@ -146,7 +155,6 @@ module tl1_tb_l2
         if (!id_pending(id)) begin
           fill_valid <= 1'b1;
           fill_id <= id;
-          miss_ready <= 1'b0;
           credits--;
           l2_stale_sent++;
         end

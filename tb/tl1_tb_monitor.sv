@@ -47,7 +47,6 @@ module tl1_tb_monitor
   typedef struct {
     int id;
     int accept;
-    int oldest;
     request_t req;
     logic [31:0] requested;
     logic [31:0] remaining;
@@ -55,6 +54,7 @@ module tl1_tb_monitor
     logic [16 * 41 - 1:0] sectors;
     int sector_count;
     bit qualified;
+    bit one_beat;
     bit missed;
     int beats;
     int first_beat;
@@ -69,11 +69,14 @@ module tl1_tb_monitor
 
   record_t requests[$];
   watch_t watches[$];
-  bit final_qualified[int];
   int sector_fill[logic [40:0]];
   bit sector_pending[logic [40:0]];
   bit id_busy[FILL_IDS];
   logic [40:0] id_sector[FILL_IDS];
+
+  // lines looked up since the last reset or invalidation, counted per set
+  bit line_seen[logic [38:0]];
+  int set_lines[128];
 
   int next_id = 0;
   int low_cycles = 0;
@@ -82,7 +85,6 @@ module tl1_tb_monitor
   int axi_low_cycles = 0;
   int axi_core_low_cycles = 0;
   bit axi_started = 1'b0;
-  int last_completion = -1000;
   int credit_low_cycle = 0;
 
   bit previous_ready = 1'b0;
@@ -113,6 +115,9 @@ module tl1_tb_monitor
       id_busy[i] = 1'b0;
       id_sector[i] = '0;
     end
+    foreach (set_lines[i]) begin
+      set_lines[i] = 0;
+    end
   end
 
   function automatic void fail(string message);
@@ -120,12 +125,19 @@ module tl1_tb_monitor
     $error("cycle %0d: %s", cycle, message);
   endfunction
 
+  function automatic void clear_lines();
+    line_seen.delete();
+    foreach (set_lines[i]) begin
+      set_lines[i] = 0;
+    end
+  endfunction
+
   function automatic void clear_state();
     requests.delete();
     watches.delete();
-    final_qualified.delete();
     sector_fill.delete();
     sector_pending.delete();
+    clear_lines();
     foreach (id_busy[i]) begin
       id_busy[i] = 1'b0;
     end
@@ -138,8 +150,7 @@ module tl1_tb_monitor
     exp_misses = 0;
     exp_fills = 0;
     exp_passes = 0;
-    exp_hits_low = 0;
-    exp_hits_high = 0;
+    exp_hit_sectors = 0;
     exp_fwds_high = 0;
     exp_dropped = 0;
   endfunction
@@ -187,10 +198,8 @@ module tl1_tb_monitor
 
   function automatic void accept_request();
     record_t r;
-    int per_line;
     bit all_lines_used;
     bit resident;
-    bit chain;
     if (invalidation_armed && invalidation_drained) begin
       if (requests.size() != 0 || outstanding != 0) begin
         fail("request accepted after an invalidation emptied the block, with work still in it");
@@ -199,6 +208,7 @@ module tl1_tb_monitor
       invalidations++;
       sector_fill.delete();
       sector_pending.delete();
+      clear_lines();
       invalidation_armed = 1'b0;
       invalidation_pending = 1'b0;
     end else if (invalidation_armed && invalidation_deadline >= 0 && cycle > invalidation_deadline) begin
@@ -207,7 +217,6 @@ module tl1_tb_monitor
     r = '{default: '0};
     r.id = next_id++;
     r.accept = cycle;
-    r.oldest = (requests.size() > 0) ? requests[0].id : r.id;
     r.req.line_addr = req_line_addr;
     r.req.line_valid = req_line_valid;
     r.req.lane_valid = req_lane_valid;
@@ -235,30 +244,28 @@ module tl1_tb_monitor
         end
       end
     end
-    per_line = 0;
     all_lines_used = 1'b1;
     for (int line = 0; line < LINES; line++) begin
-      logic [3:0] used;
-      used = '0;
+      logic [38:0] address;
+      bit used;
+      address = r.req.line_addr[39 * line +: 39];
+      used = 1'b0;
       for (int lane = 0; lane < LANES; lane++) begin
-        if (r.requested[lane] && r.req.lane_line[2 * lane +: 2] == 2'(line)) begin
-          used[r.req.lane_word[5 * lane + 3 +: 2]] = 1'b1;
-        end
+        used |= r.requested[lane] && r.req.lane_line[2 * lane +: 2] == 2'(line);
       end
-      per_line += $countones(used);
-      if (r.req.line_valid[line] && used == 0) begin
+      if (r.req.line_valid[line] && !used) begin
         all_lines_used = 1'b0;
       end
-    end
-    chain = requests.size() == 0;
-    if (latency_chain && requests.size() > 0) begin
-      chain = 1'b1;
-      foreach (requests[i]) begin
-        chain &= requests[i].qualified && !requests[i].missed;
+      if (r.req.line_valid[line] && !line_seen.exists(address)) begin
+        line_seen[address] = 1'b1;
+        set_lines[address[6:0]]++;
       end
     end
-    r.qualified = r.requested != 0 && all_lines_used && resident && chain
-                  && conflict_free(r.req, r.requested) && !invalidation_armed;
+
+    // all lanes on sectors filled 64 cycles ago, no bank conflict: one beat, and the
+    // hit latency when no older request is in TL1
+    r.one_beat = resident && all_lines_used && conflict_free(r.req, r.requested) && !invalidation_armed;
+    r.qualified = r.one_beat && requests.size() == 0;
     if (use_case_expect) begin
       expect_t model;
       logic [1023:0] model_data;
@@ -279,8 +286,7 @@ module tl1_tb_monitor
       end
     end
     exp_reqs++;
-    exp_hits_low += r.sector_count;
-    exp_hits_high += per_line;
+    exp_hit_sectors += r.sector_count;
     accepted++;
     requests.push_back(r);
     inflight = requests.size();
@@ -304,6 +310,10 @@ module tl1_tb_monitor
     end
     if (sector_pending.exists(sector)) begin
       fail($sformatf("second miss for sector %h, already missed and not filled", sector));
+    end
+    if (sector_fill.exists(sector) && set_lines[sector[8:2]] <= tl1_pkg::WAYS) begin
+      fail($sformatf("miss for sector %h, filled in cycle %0d, in a set that has held %0d lines since the last reset or invalidation: a valid line was evicted while its set had an invalid way",
+                     sector, sector_fill[sector], set_lines[sector[8:2]]));
     end
     needed = 1'b0;
     policy_seen = 1'b0;
@@ -333,20 +343,8 @@ module tl1_tb_monitor
   endfunction
 
   function automatic void complete_request(record_t r);
-    bit qualified;
     int latency;
-    qualified = r.qualified && !r.missed && credit_low_cycle < r.accept
-                && last_fill_cycle < r.accept - 32;
-    for (int id = r.oldest; id < r.id; id++) begin
-      if (!final_qualified.exists(id) || !final_qualified[id]) begin
-        qualified = 1'b0;
-      end
-    end
-    final_qualified[r.id] = qualified;
-    if (final_qualified.exists(r.oldest - 64)) begin
-      final_qualified.delete(r.oldest - 64);
-    end
-    if (qualified) begin
+    if (r.qualified && !r.missed && credit_low_cycle < r.accept) begin
       latency = r.first_beat - r.accept;
       hit_latency_samples++;
       if (latency > worst_hit_latency) begin
@@ -355,12 +353,14 @@ module tl1_tb_monitor
       if (latency > HIT_LIMIT) begin
         fail($sformatf("request %0d, a hit with an empty FIFO and no conflict, took %0d cycles", r.id, latency));
       end
-      if (r.beats != 1) begin
-        fail($sformatf("request %0d, a hit with no conflict, returned in %0d beats", r.id, r.beats));
-      end
+    end
+    if (r.one_beat && !r.missed && r.requested != 0 && r.beats != 1) begin
+      fail($sformatf("request %0d, a hit with no bank conflict, returned in %0d beats", r.id, r.beats));
+    end
+    if (r.requested == 0 && r.beats != 1) begin
+      fail($sformatf("request %0d, with no requested lane, returned in %0d beats", r.id, r.beats));
     end
     exp_passes += r.beats - 1;
-    last_completion = cycle;
   endfunction
 
   function automatic void check_beat();
@@ -468,13 +468,12 @@ module tl1_tb_monitor
     sector_fill[sector] = cycle;
     exp_fills++;
     fills_seen++;
-    last_fill_cycle = cycle;
     if (requests.size() > 0) begin
       record_t h;
       logic [31:0] lanes;
       h = requests[0];
       lanes = h.remaining & lanes_in_sector(h, sector);
-      if (lanes != 0 && h.accept <= cycle - 10 && last_completion <= cycle - 2 && head_waiting(h, sector)) begin
+      if (lanes != 0 && head_waiting(h, sector)) begin
         watch_t w;
         w.id = h.id;
         w.lanes = lanes;
@@ -590,14 +589,15 @@ module tl1_tb_monitor
     previous_miss_stall = miss_valid && !miss_ready;
     previous_miss = {miss_addr, miss_id, miss_policy};
 
+    // a fill in the cycle of its id's miss transfer is not outstanding yet
     if (tex_valid) begin
       check_beat();
     end
-    if (miss_valid && miss_ready) begin
-      check_miss();
-    end
     if (fill_valid) begin
       check_fill();
+    end
+    if (miss_valid && miss_ready) begin
+      check_miss();
     end
     if (fill_credit) begin
       fill_credit_balance++;

@@ -8,9 +8,11 @@ package tl1_tb_pkg;
   localparam int HIT_LIMIT = 14;
   localparam int FORWARD_LIMIT = 8;
 
-  // ports follow a reset two cycles late; after rst_n rises they stay quiet to cycle 4
+  // ports follow a reset two cycles late; after rst_n rises they stay quiet to cycle 4,
+  // and fills and texel credits are ignored to cycle 3 and counted from cycle 4
   localparam int CORE_SETTLE = 3;
   localparam int CORE_QUIET_AFTER = 4;
+  localparam int CORE_IGNORED_LAST = 3;
   localparam int AXI_SETTLE = 3;
 
   localparam logic [11:0] REG_ID = 12'h000;
@@ -78,7 +80,6 @@ package tl1_tb_pkg;
   int filter_withhold_max = 20;
   bit filter_stop = 1'b0;
   bit filter_junk = 1'b0;
-  int junk_last_cycle = CORE_QUIET_AFTER;
 
   int l2_miss_ready_percent = 100;
   bit l2_miss_hold = 1'b0;
@@ -87,6 +88,7 @@ package tl1_tb_pkg;
   bit l2_fill_hold = 1'b0;
   int l2_fill_gap_percent = 0;
   int l2_stale_percent = 0;
+  int l2_beside_miss_percent = 0;
   int l2_repeat_percent = 0;
   bit l2_in_order = 1'b0;
   bit l2_junk = 1'b0;
@@ -94,6 +96,7 @@ package tl1_tb_pkg;
   int l2_pending = 0;
   int l2_credits = 0;
   int l2_stale_sent = 0;
+  int l2_beside_miss_sent = 0;
   bit l2_measure = 1'b0;
   int l2_ready_cycles = 0;
   int l2_measured_fills = 0;
@@ -123,13 +126,11 @@ package tl1_tb_pkg;
   int texels = 0;
   int fills_seen = 0;
   int misses_seen = 0;
-  int last_fill_cycle = 0;
   int invalidations = 0;
   string oldest_request = "";
   bit invalidation_pending = 1'b0;
   bit use_case_expect = 1'b0;
   expect_t case_expect[$];
-  bit latency_chain = 1'b0;
   int worst_hit_latency = 0;
   int worst_forward_latency = 0;
   int hit_latency_samples = 0;
@@ -140,8 +141,7 @@ package tl1_tb_pkg;
   longint exp_misses = 0;
   longint exp_fills = 0;
   longint exp_passes = 0;
-  longint exp_hits_low = 0;
-  longint exp_hits_high = 0;
+  longint exp_hit_sectors = 0;
   longint exp_fwds_high = 0;
   longint exp_dropped = 0;
 
