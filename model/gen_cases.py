@@ -168,11 +168,75 @@ def case_stream_invalidate(rng):
     return first + again
 
 
+def case_stream_protocol_models(rng):
+    base = 0x5A1F_0000
+    requests = []
+
+    def spread_lanes(request, lines, first_sector):
+        for lane in range(LANES):
+            line = lane % lines
+            request.set_lane(lane, line, 8 * ((first_sector + line) % 4) + lane % 8)
+
+    # a lookup that carries a line allocated just ahead of it, with three lines missing in other sets
+    for gap in (0, 1, 2):
+        first = one_sector(line_address(20 + 4 * gap, tag_of(0, base)), 1, rng)
+        behind = Request()
+        behind.set_line(0, first.line_addr[0])
+        for line in range(1, LINES):
+            behind.set_line(line, line_address(20 + 4 * gap + line, tag_of(1, base)))
+        spread_lanes(behind, LINES, 1)
+        behind.gap = gap
+        requests += [first, behind]
+
+    # the same behind a request that allocates four lines
+    ahead = Request()
+    for line in range(LINES):
+        ahead.set_line(line, line_address(40 + line, tag_of(2, base)))
+    spread_lanes(ahead, LINES, 0)
+    behind = Request()
+    behind.set_line(0, ahead.line_addr[0])
+    for line in range(1, LINES):
+        behind.set_line(line, line_address(44 + line, tag_of(2, base)))
+    spread_lanes(behind, LINES, 0)
+    requests += [ahead, behind]
+
+    # two allocations in one set, then a lookup carrying the first and a line of another set
+    pair = Request()
+    pair.set_line(0, line_address(50, tag_of(3, base)))
+    pair.set_line(1, line_address(50, tag_of(4, base)))
+    spread_lanes(pair, 2, 0)
+    behind = Request()
+    behind.set_line(0, pair.line_addr[0])
+    behind.set_line(1, line_address(51, tag_of(3, base)))
+    spread_lanes(behind, 2, 0)
+    requests += [pair, behind]
+
+    # one request missing two lines of a set after two resident ones, whose victims share a word
+    requests += [whole_line(line_address(52, tag_of(5 + index, base))) for index in range(2)]
+    pair = Request()
+    pair.set_line(0, line_address(52, tag_of(7, base)))
+    pair.set_line(1, line_address(52, tag_of(8, base)))
+    spread_lanes(pair, 2, 2)
+    requests.append(pair)
+
+    # a hit on a pending sector right behind the miss that fetches it
+    for index in range(4):
+        address = line_address(60 + index, tag_of(9, base))
+        requests += [one_sector(address, index, rng), one_sector(address, index, rng), whole_line(address)]
+
+    # everything again, all present
+    requests += [Request(**{**vars(request), "gap": 0}) for request in list(requests)]
+    for request in requests:
+        request.policy = rng.randrange(4)
+    return requests
+
+
 CASES = [
     ("serial_basics", case_serial_basics, True, 30, 40),
     ("stream_mixed", case_stream_mixed, False, 0, 60),
     ("stream_allocation", case_stream_allocation, False, 2, 20),
     ("stream_invalidate", case_stream_invalidate, False, 0, 30),
+    ("stream_protocol_models", case_stream_protocol_models, False, 0, 12),
 ]
 
 

@@ -535,6 +535,14 @@ module tl1_tb;
     wait_cycles(4);
     filter_junk = 1'b0;
     l2_junk = 1'b0;
+    if (!resume) begin
+      // with no traffic, L2 holds all eight initial fill credits; one sent before its
+      // counter leaves reset would be lost
+      wait_cycles(60);
+      if (l2_credits != FILL_CREDITS) begin
+        fail($sformatf("L2 holds %0d fill credits 64 cycles after rst_n rose, not %0d", l2_credits, FILL_CREDITS));
+      end
+    end
   endtask
 
   task automatic axi_reset(int length);
@@ -1086,6 +1094,183 @@ module tl1_tb;
     expect_misses(earlier, 8, "fills behind a run of hits on their banks");
     quiesce();
     check_registers();
+    protocol_model_cases();
+    quiesce();
+    check_registers();
+  endtask
+
+  // lines never requested before, a few to each of sets 112 to 127
+  int fresh_count[128];
+  int fresh_set = 0;
+
+  function automatic int next_fresh_set();
+    fresh_set = (fresh_set + 1) % 16;
+    return 112 + fresh_set;
+  endfunction
+
+  function automatic logic [38:0] fresh_line_in(int set);
+    fresh_count[set]++;
+    return line_of(set, tag_of(1000 + fresh_count[set], 32'h5A1E_0000));
+  endfunction
+
+  function automatic logic [38:0] fresh_line();
+    return fresh_line_in(next_fresh_set());
+  endfunction
+
+  // the failures that the protocol models showed in their broken variants, at full size
+  task automatic protocol_model_cases();
+    logic [31:0] base;
+    int partner_sets [7];
+    int earlier;
+    base = 32'h5A1E_0000;
+    partner_sets = '{51, 54, 58, 59, 62, 63, 103};
+    l2_delay_min = 2;
+    l2_delay_max = 12;
+
+    // a lookup read before the allocation ahead of it, carrying the allocated line and three lines
+    // that miss in other sets, behind a request of one line or of four (a bypass of recent writes)
+    for (int variant = 0; variant < 9; variant++) begin
+      request_t p;
+      request_t q;
+      int lines_p;
+      bit same_sector;
+      lines_p = (variant < 6) ? 1 : 4;
+      same_sector = variant / 3 != 1;
+      new_draft();
+      for (int line = 0; line < lines_p; line++) begin
+        draft_line(line, fresh_line());
+      end
+      for (int lane = 0; lane < LANES; lane++) begin
+        draft_lane(lane, lane % lines_p, 8 * ((lane % lines_p + 1) % 4) + lane % 8);
+      end
+      p = draft;
+      new_draft();
+      draft_line(0, p.line_addr[38:0]);
+      for (int line = 1; line < 4; line++) begin
+        draft_line(line, fresh_line());
+      end
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (lane < 8) begin
+          draft_lane(lane, 0, (same_sector ? 8 : 24) + lane % 8);
+        end else begin
+          draft_lane(lane, lane / 8, 8 * (lane / 8) + lane % 8);
+        end
+      end
+      draft.gap = variant % 3;
+      q = draft;
+      earlier = misses_seen;
+      push(p);
+      push(q);
+      wait_drained(4000);
+      expect_misses(earlier, lines_p + 3 + (same_sector ? 0 : 1), "a lookup carrying a line allocated just ahead of it");
+      earlier = misses_seen;
+      q.gap = 0;
+      push(p);
+      push(q);
+      wait_drained(4000);
+      expect_no_new_misses(earlier, "reading back lines allocated by requests one behind the other");
+    end
+
+    // two lines allocated in one set, then a lookup read before both writes that carries the
+    // first of them and a line missing in another set
+    for (int gap = 0; gap < 3; gap++) begin
+      request_t p;
+      request_t q;
+      int set;
+      set = next_fresh_set();
+      new_draft();
+      draft_line(0, fresh_line_in(set));
+      draft_line(1, fresh_line_in(set));
+      for (int lane = 0; lane < LANES; lane++) begin
+        draft_lane(lane, lane / 16, (lane < 16) ? lane % 8 : 16 + lane % 8);
+      end
+      p = draft;
+      new_draft();
+      draft_line(0, p.line_addr[38:0]);
+      draft_line(1, fresh_line());
+      for (int lane = 0; lane < LANES; lane++) begin
+        draft_lane(lane, lane / 16, (lane < 16) ? lane % 8 : 8 + lane % 8);
+      end
+      draft.gap = gap;
+      q = draft;
+      earlier = misses_seen;
+      push(p);
+      push(q);
+      wait_drained(4000);
+      expect_misses(earlier, 3, "a lookup behind two allocations in one set");
+      earlier = misses_seen;
+      q.gap = 0;
+      push(p);
+      push(q);
+      wait_drained(4000);
+      expect_no_new_misses(earlier, "reading back two allocations in one set and the lookup behind them");
+    end
+
+    // one request missing two lines of a set after `present` resident lines, so that its two
+    // victims can share a tag RAM word
+    for (int present = 0; present < 7; present++) begin
+      int set;
+      request_t r;
+      set = partner_sets[present];
+      if (present > 0) begin
+        make_resident(set, present, base);
+      end
+      new_draft();
+      draft_line(0, line_of(set, tag_of(present, base)));
+      draft_line(1, line_of(set, tag_of(present + 1, base)));
+      for (int lane = 0; lane < LANES; lane++) begin
+        draft_lane(lane, lane / 16, (lane < 16) ? lane % 8 : 24 + lane % 8);
+      end
+      r = draft;
+      earlier = misses_seen;
+      push(r);
+      wait_drained(4000);
+      expect_misses(earlier, 2, "one request missing two lines of one set");
+      earlier = misses_seen;
+      for (int t = 0; t < present; t++) begin
+        push(whole_line(line_of(set, tag_of(t, base)), 0));
+      end
+      push(r);
+      wait_drained(4000);
+      expect_no_new_misses(earlier, "reading back a set after one request allocated two of its ways");
+    end
+
+    // a request missing lines of a set whose other ways the requests right behind it hit; it
+    // must complete, since a request in the lookup stages holds no way
+    for (int variant = 0; variant < 2; variant++) begin
+      int set;
+      int resident;
+      set = (variant == 0) ? 107 : 111;
+      resident = 7 + variant;
+      make_resident(set, resident, base);
+      new_draft();
+      draft_line(0, line_of(set, tag_of(20, base)));
+      if (variant == 0) begin
+        draft_line(1, line_of(set, tag_of(21, base)));
+      end
+      for (int lane = 0; lane < LANES; lane++) begin
+        draft_lane(lane, (variant == 0) ? lane / 16 : 0, 8 * (lane / 16) + lane % 8);
+      end
+      push(draft);
+      for (int t = 0; t < resident; t++) begin
+        push(one_sector(line_of(set, tag_of(t, base)), t % 4, 0));
+      end
+      wait_drained(4000);
+    end
+
+    // a request that finds a sector pending right behind the miss that fetches it: the miss's
+    // lanes are forwarded, the later request's read later, and the beats keep request order
+    for (int delay = 0; delay < 9; delay++) begin
+      for (int variant = 0; variant < 2; variant++) begin
+        logic [38:0] line;
+        line = fresh_line();
+        l2_delay_min = delay;
+        l2_delay_max = delay;
+        push(one_sector(line, delay % 4, 0));
+        push((variant == 0) ? one_sector(line, delay % 4, 0) : whole_line(line, 0));
+        wait_drained(4000);
+      end
+    end
   endtask
 
   // the filter stops granting, one-beat hits on a present line use up the credits TL1 holds,
@@ -1301,6 +1486,43 @@ module tl1_tb;
     end
     wait_drained(4000);
     expect_misses(earlier, lines.size(), "sectors requested again after a reset");
+    quiesce();
+    check_registers();
+
+    // every fill-table entry outstanding when rst_n falls, then other lines whose misses take
+    // the same ids; only fills for the new misses may answer them
+    l2_fill_hold = 1'b1;
+    req_block = 1'b0;
+    for (int k = 0; k < 12; k++) begin
+      new_draft();
+      for (int line = 0; line < 4; line++) begin
+        draft_line(line, line_of(line + 4 * (k + 8), tag_of(540 + k, base)));
+        for (int j = 0; j < 8; j++) begin
+          draft_lane(8 * line + j, line, 8 * (k % 4) + j);
+        end
+      end
+      push(draft);
+    end
+    wait_cycles(400);
+    if (outstanding != FILL_IDS) begin
+      fail($sformatf("%0d misses outstanding before the reset, expected all %0d entries", outstanding, FILL_IDS));
+    end
+    core_reset(16, 1'b0, 1'b0);
+    l2_fill_hold = 1'b0;
+    req_block = 1'b0;
+    earlier = misses_seen;
+    for (int k = 0; k < 8; k++) begin
+      new_draft();
+      for (int line = 0; line < 4; line++) begin
+        draft_line(line, line_of(line + 4 * (k + 8), tag_of(560 + k, base)));
+        for (int j = 0; j < 8; j++) begin
+          draft_lane(8 * line + j, line, 8 * ((k + line) % 4) + j);
+        end
+      end
+      push(draft);
+    end
+    wait_drained(4000);
+    expect_misses(earlier, FILL_IDS, "other lines missed after a reset with every entry outstanding");
     quiesce();
     check_registers();
 
