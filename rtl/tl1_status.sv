@@ -54,13 +54,10 @@ module tl1_status
   end
 
   // a request handed to the tag partition shows in tag_idle_seen only from the
-  // third cycle after the transfer, so the two cycles between are covered here
+  // third cycle after the transfer, so the two cycles between are covered here;
+  // no reset, since lk_valid is low through every reset
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      request_recent <= '0;
-    end else begin
-      request_recent <= {request_recent[0], request_busy};
-    end
+    request_recent <= {request_recent[0], request_busy};
   end
 
   assign quiet = tag_idle_seen && !request_busy && request_recent == '0 && !head_busy && !pass_busy && !fill_busy;
@@ -104,7 +101,16 @@ module tl1_status
 
   assign hold = state != RUN || ctl_invalidate || !ports_open;
 
-  invalidate_idle : assert property (@(posedge clk) disable iff (!rst_n)
+  // assertions only; two-state, so it is 0 until the first reset
+  bit checking;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checking <= 1'b1;
+    end
+  end
+
+  invalidate_idle : assert property (@(posedge clk) disable iff (!rst_n || !checking)
     !inv_valid || (tag_idle_seen && !request_busy));
 
 endmodule
