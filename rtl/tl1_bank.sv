@@ -137,6 +137,15 @@ module tl1_bank
     .tx_data    (tx_data)
   );
 
-  read_without_pass : assert property (@(posedge clk) disable iff (!reset_n) !((|bank_read) && !pass_valid));
+  // assertions only; two-state, so it is 0 until the first reset
+  bit checking;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      checking <= 1'b1;
+    end
+  end
+
+  read_without_pass : assert property (@(posedge clk) disable iff (!reset_n || !checking) !((|bank_read) && !pass_valid));
 
 endmodule

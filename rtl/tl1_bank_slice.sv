@@ -118,11 +118,20 @@ module tl1_bank_slice
       read_data <= buffer_hit ? buffer_data : macro_data;
     end
   end else begin : g_direct
+    // assertions only; two-state, so it is 0 until the first reset
+    bit checking;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        checking <= 1'b1;
+      end
+    end
+
     always_ff @(posedge read_clock) begin
       read_data <= macro_data;
     end
 
-    buffered_read : assert property (@(posedge clk) disable iff (!rst_n) !(read && match));
+    buffered_read : assert property (@(posedge clk) disable iff (!rst_n || !checking) !(read && match));
   end
 
   // retire report, two edges after the macro write

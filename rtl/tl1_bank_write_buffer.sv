@@ -91,6 +91,15 @@ module tl1_bank_write_buffer
   assign match_select = hit[1] && !(hit[0] && read_pointer);
   assign match_data = data[match_select];
 
-  full_write : assert property (@(posedge clk) disable iff (!rst_n) !(load && (&valid)));
+  // assertions only; two-state, so it is 0 until the first reset
+  bit checking;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checking <= 1'b1;
+    end
+  end
+
+  full_write : assert property (@(posedge clk) disable iff (!rst_n || !checking) !(load && (&valid)));
 
 endmodule

@@ -338,11 +338,20 @@ module tl1_fill_port
 
   assign busy = fill_held || (|landing_valid);
 
-  landing_room : assert property (@(posedge clk) disable iff (!rst_n)
+  // assertions only; two-state, so it is 0 until the first reset
+  bit checking;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checking <= 1'b1;
+    end
+  end
+
+  landing_room : assert property (@(posedge clk) disable iff (!rst_n || !checking)
     !accept || (|free_pick));
-  space_bounded : assert property (@(posedge clk) disable iff (!rst_n)
+  space_bounded : assert property (@(posedge clk) disable iff (!rst_n || !checking)
     !space_overflow);
-  credits_bounded : assert property (@(posedge clk) disable iff (!rst_n)
+  credits_bounded : assert property (@(posedge clk) disable iff (!rst_n || !checking)
     owed <= OWED_BITS'(LANDING_DEPTH));
 
 endmodule

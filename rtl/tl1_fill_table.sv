@@ -183,15 +183,24 @@ module tl1_fill_table
 
   assign empty = !allocation_valid && !(|in_use);
 
-  allocate_free : assert property (@(posedge clk) disable iff (!rst_n)
+  // assertions only; two-state, so it is 0 until the first reset
+  bit checking;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checking <= 1'b1;
+    end
+  end
+
+  allocate_free : assert property (@(posedge clk) disable iff (!rst_n || !checking)
     !allocation_valid || state[allocation_id] == FREE);
-  sent_allocated : assert property (@(posedge clk) disable iff (!rst_n)
+  sent_allocated : assert property (@(posedge clk) disable iff (!rst_n || !checking)
     !sent_valid || state[sent_id] == ALLOCATED || (allocation_valid && allocation_id == sent_id));
-  land_sent : assert property (@(posedge clk) disable iff (!rst_n)
+  land_sent : assert property (@(posedge clk) disable iff (!rst_n || !checking)
     !land_valid || (lookup_sent && lookup_id == land_id));
-  write_landed : assert property (@(posedge clk) disable iff (!rst_n)
+  write_landed : assert property (@(posedge clk) disable iff (!rst_n || !checking)
     !write_valid || state[write_id] == LANDED);
-  retire_buffered : assert property (@(posedge clk) disable iff (!rst_n)
+  retire_buffered : assert property (@(posedge clk) disable iff (!rst_n || !checking)
     !stray_retire);
 
 endmodule

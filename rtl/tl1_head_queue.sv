@@ -126,9 +126,18 @@ module tl1_head_queue
   assign {head_slot, head_line_valid, head_lane_valid, head_lane_line, head_lane_word} = head;
   assign empty = !head_valid && !queue_filled;
 
-  no_overflow : assert property (@(posedge clk) disable iff (!rst_n)
+  // assertions only; two-state, so it is 0 until the first reset
+  bit checking;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checking <= 1'b1;
+    end
+  end
+
+  no_overflow : assert property (@(posedge clk) disable iff (!rst_n || !checking)
     !(queue_push && !queue_pop && count == COUNT_BITS'(QUEUE_DEPTH)));
-  advance_with_head : assert property (@(posedge clk) disable iff (!rst_n)
+  advance_with_head : assert property (@(posedge clk) disable iff (!rst_n || !checking)
     !advance || head_valid);
 
 endmodule

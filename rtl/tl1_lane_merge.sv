@@ -81,9 +81,18 @@ module tl1_lane_merge
     expected <= {expected[DELAY-1:0], pass_lanes};
   end
 
-  beat_mask : assert property (@(posedge clk) disable iff (!rst_n)
+  // assertions only; two-state, so it is 0 until the first reset
+  bit checking;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checking <= 1'b1;
+    end
+  end
+
+  beat_mask : assert property (@(posedge clk) disable iff (!rst_n || !checking)
     !tex_valid || tex_mask == expected[DELAY]);
-  no_stray_lanes : assert property (@(posedge clk) disable iff (!rst_n)
+  no_stray_lanes : assert property (@(posedge clk) disable iff (!rst_n || !checking)
     beat_valid[DELAY-1] || merged_mask == '0);
 
 endmodule

@@ -475,19 +475,28 @@ module tl1_scheduler
     end
   end
 
-  no_pass_without_credit : assert property (@(posedge clk) disable iff (!rst_n)
+  // assertions only; two-state, so it is 0 until the first reset
+  bit checking;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checking <= 1'b1;
+    end
+  end
+
+  no_pass_without_credit : assert property (@(posedge clk) disable iff (!rst_n || !checking)
     !issue || credit_ok);
-  credit_in_range : assert property (@(posedge clk) disable iff (!rst_n)
+  credit_in_range : assert property (@(posedge clk) disable iff (!rst_n || !checking)
     !(credit_input && credit_count == '1 && !issue));
-  forward_never_read : assert property (@(posedge clk) disable iff (!rst_n)
+  forward_never_read : assert property (@(posedge clk) disable iff (!rst_n || !checking)
     (read_lanes & forward_served) == '0);
-  served_once : assert property (@(posedge clk) disable iff (!rst_n)
+  served_once : assert property (@(posedge clk) disable iff (!rst_n || !checking)
     !issue || ((read_lanes | forward_served) & served_lanes) == '0);
-  last_serves_all : assert property (@(posedge clk) disable iff (!rst_n)
+  last_serves_all : assert property (@(posedge clk) disable iff (!rst_n || !checking)
     !advance || (served_lanes | read_lanes | forward_served) == requested_lanes);
-  last_matches_grants : assert property (@(posedge clk) disable iff (!rst_n)
+  last_matches_grants : assert property (@(posedge clk) disable iff (!rst_n || !checking)
     !head_valid || last == (&granted_covered));
-  one_row_per_bank : assert property (@(posedge clk) disable iff (!rst_n)
+  one_row_per_bank : assert property (@(posedge clk) disable iff (!rst_n || !checking)
     !row_conflict);
 
 endmodule

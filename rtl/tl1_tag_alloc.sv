@@ -379,6 +379,15 @@ module tl1_tag_alloc
     end
   end
 
+  // assertions only; two-state, so it is 0 until the first reset
+  bit checking;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checking <= 1'b1;
+    end
+  end
+
   // a resolved line holds its tag, and a missing line matches no valid way
   for (genvar l = 0; l < LINES; l++) begin : g_check
     logic [TAG_BITS-1:0] tag;
@@ -394,7 +403,7 @@ module tl1_tag_alloc
     end
 
     always @(posedge clk) begin
-      if (!rst && valid && line_valid[l]) begin
+      if (!rst && checking && valid && line_valid[l]) begin
         if (resolved[l]) begin
           assert (resolved_tag == tag);
         end else begin

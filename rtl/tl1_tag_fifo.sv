@@ -103,6 +103,15 @@ module tl1_tag_fifo
     {hd_lane_word, hd_lane_line, hd_lane_valid, hd_line_valid, hd_slot} <= head_entry;
   end
 
+  // assertions only; two-state, so it is 0 until the first reset
+  bit checking;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checking <= 1'b1;
+    end
+  end
+
   // a head entry is sent only with a credit
   logic [3:0] outstanding;
 
@@ -115,7 +124,7 @@ module tl1_tag_fifo
   end
 
   always @(posedge clk) begin
-    if (!rst) begin
+    if (!rst && checking) begin
       assert (!hd_valid || outstanding < 4'(HEAD_CREDITS));
       assert (credits <= 4'(HEAD_CREDITS));
     end

@@ -85,9 +85,18 @@ module tl1_tag_fill
     assign pending_row[l*WAYS +: WAYS] = row;
   end
 
+  // assertions only; two-state, so it is 0 until the first reset
+  bit checking;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checking <= 1'b1;
+    end
+  end
+
   // victim never pending, and a pending sector never allocated again
   always @(posedge clk) begin
-    if (!rst) begin
+    if (!rst && checking) begin
       for (int e = 0; e < FILL_ENTRIES; e++) begin
         assert (!(check_valid && busy[e] && slot[e] == check_slot));
         assert (!(allocate && busy[e] && slot[e] == allocate_slot && sector[e] == allocate_sector));

@@ -205,6 +205,15 @@ module tl1_tag_lookup
     assign absent[l*SECTORS +: SECTORS] = needed[l*SECTORS +: SECTORS] & hit_absent;
   end
 
+  // assertions only; two-state, so it is 0 until the first reset
+  bit checking;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checking <= 1'b1;
+    end
+  end
+
   // no two ways of a set hold the same valid tag
   for (genvar l = 0; l < LINES; l++) begin : g_check
     logic [WAYS-1:0] line_match;
@@ -212,7 +221,7 @@ module tl1_tag_lookup
     assign line_match = match[l*WAYS +: WAYS];
 
     always @(posedge clk) begin
-      if (!rst && held_valid) begin
+      if (!rst && checking && held_valid) begin
         assert ((line_match & (line_match - WAYS'(1))) == '0);
       end
     end

@@ -98,8 +98,17 @@ module tl1_tag_skid
     end
   end
 
+  // assertions only; two-state, so it is 0 until the first reset
+  bit checking;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checking <= 1'b1;
+    end
+  end
+
   always @(posedge clk) begin
-    if (!rst) begin
+    if (!rst && checking) begin
       assert (count_next <= 2'd2);
     end
   end

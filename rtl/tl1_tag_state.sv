@@ -135,9 +135,18 @@ module tl1_tag_state
     assign reference_row[l*WAYS +: WAYS] = referenced[int'(victim)*WAYS +: WAYS];
   end
 
+  // assertions only; two-state, so it is 0 until the first reset
+  bit checking;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checking <= 1'b1;
+    end
+  end
+
   // victim never referenced
   always @(posedge clk) begin
-    if (!rst && tw_valid) begin
+    if (!rst && checking && tw_valid) begin
       assert (!referenced[index(tw_set, tw_way)]);
     end
   end
