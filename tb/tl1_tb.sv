@@ -1414,6 +1414,9 @@ module tl1_tb;
     wait_drained(6000);
     filter_buffers = 12;
 
+    write_buffers_full(base);
+    victims_waiting_for_writes(base);
+
     // the filter withholding credits, then granting fewer
     make_pool(8, 4, 0, base);
     start_traffic(MODE_RANDOM);
@@ -1427,6 +1430,123 @@ module tl1_tb;
     wait_cycles(1000);
     quiesce();
     check_registers();
+  endtask
+
+  // two lines of one partition on one bank, so that each request takes two passes and the FIFO
+  // fills up behind the head
+  function automatic request_t bank_hog(logic [38:0] first, logic [38:0] second, int bank);
+    new_draft();
+    draft_line(0, first);
+    draft_line(1, second);
+    for (int lane = 0; lane < LANES; lane++) begin
+      draft_lane(lane, lane % 2, 4 * bank + lane % 4);
+    end
+    return draft;
+  endfunction
+
+  // fills that land while reads hold one bank of their pair, for every bank, so that one write
+  // buffer fills while its partner drains and the landing queue holds the rest
+  task automatic write_buffers_full(logic [31:0] base);
+    int earlier;
+    l2_delay_min = 0;
+    l2_delay_max = 4;
+    for (int partition = 0; partition < 4; partition++) begin
+      logic [38:0] first;
+      logic [38:0] second;
+      first = line_of(112 + partition, tag_of(0, base));
+      second = line_of(116 + partition, tag_of(0, base));
+      push(whole_line(first, 0));
+      push(whole_line(second, 0));
+      wait_drained(4000);
+      for (int bank = 0; bank < 8; bank++) begin
+        earlier = misses_seen;
+        for (int k = 0; k < 30; k++) begin
+          push(bank_hog(first, second, bank));
+        end
+        for (int k = 0; k < 4; k++) begin
+          push(one_sector(line_of(partition + 4 * (k + 4 * (bank % 2)), tag_of(900 + 4 * bank + k, base)), bank / 2, 0));
+        end
+        for (int k = 0; k < 8; k++) begin
+          push(bank_hog(first, second, bank));
+        end
+        wait_drained(4000);
+        expect_misses(earlier, 4, $sformatf("fills for a bank held by reads, partition %0d bank %0d", partition, bank));
+      end
+    end
+  endtask
+
+  // a set whose ways hold four present lines, referenced by a request in flight, and four lines of
+  // a request that is done while reads behind it keep its sectors' bank writes waiting; a request
+  // that needs a victim there must wait until those writes retire, so that a later read of that
+  // sector of the new line misses instead of finding the old line's data. Every line position
+  // runs twice, the second time after three more tag writes, so that the waiting lines take the
+  // other half of the set from the rotating start.
+  task automatic victims_waiting_for_writes(logic [31:0] base);
+    for (int variant = 0; variant < 8; variant++) begin
+      int partition;
+      int sector;
+      int position;
+      int set;
+      logic [38:0] hot;
+      logic [38:0] newcomer;
+      request_t waiting;
+      request_t holder;
+      partition = variant / 2;
+      sector = variant % 4;
+      position = variant / 2;
+      set = partition + 4 * (24 + variant % 2);
+      hot = line_of(112 + partition, tag_of(0, base));
+      l2_delay_min = 0;
+      l2_delay_max = 0;
+      for (int k = 0; k < 3 * (variant % 2); k++) begin
+        push(one_sector(line_of(partition + 4 * (20 + k), tag_of(930 + 4 * variant + k, base)), k, 0));
+      end
+      for (int line = 0; line < 4; line++) begin
+        push(whole_line(line_of(set, tag_of(910 + 8 * variant + line, base)), 0));
+      end
+      new_draft();
+      for (int line = 0; line < 4; line++) begin
+        draft_line(line, line_of(set, tag_of(910 + 8 * variant + line, base)));
+        for (int k = 0; k < 8; k++) begin
+          draft_lane(8 * line + k, line, 8 * line + k);
+        end
+      end
+      holder = draft;
+      wait_drained(4000);
+      new_draft();
+      for (int line = 0; line < 4; line++) begin
+        draft_line(line, line_of(set, tag_of(914 + 8 * variant + line, base)));
+        for (int k = 0; k < 8; k++) begin
+          draft_lane(8 * line + k, line, 8 * sector + k);
+        end
+      end
+      waiting = draft;
+      newcomer = line_of(set, tag_of(950 + variant, base));
+      l2_fill_hold = 1'b1;
+      push(waiting);
+      for (int k = 0; k < 40; k++) begin
+        push(whole_line(hot, 0));
+      end
+      push(holder);
+      for (int k = 0; k < 60; k++) begin
+        push(whole_line(hot, 0));
+      end
+      new_draft();
+      draft_line(position, newcomer);
+      for (int k = 0; k < 8; k++) begin
+        draft_lane(k, position, 8 * ((sector + 2) % 4) + k);
+      end
+      push(draft);
+      for (int k = 0; k < 20; k++) begin
+        push(whole_line(hot, 0));
+      end
+      push(one_sector(newcomer, sector, 0));
+      wait_cycles(250);
+      l2_fill_hold = 1'b0;
+      wait_drained(6000);
+      push(one_sector(newcomer, sector, 0));
+      wait_drained(4000);
+    end
   endtask
 
   // each reset alone, in mid-traffic, at minimum length, together, and against AXI transfers
