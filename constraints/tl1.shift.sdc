@@ -9,9 +9,10 @@ set_clock_uncertainty -hold 8 [get_clocks clk]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
-# shift mode holds the scan enable and the test mode high
+# test mode is held high, and the scan enable is left free so that the
+# capture cycles between shifts are timed here as well: in capture the
+# functional paths run on the test clock, where clk_axi is clk itself
 set_case_analysis 1 [get_ports test_mode]
-set_case_analysis 1 [get_ports scan_en]
 
 # drivers and loads outside the block
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]

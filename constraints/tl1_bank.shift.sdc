@@ -13,9 +13,10 @@ set_timing_derate -late 1.05
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram_256x128]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_256x128]
 
-# shift mode holds the scan enable and the test mode high
+# test mode is held high, and the scan enable is left free so that the
+# capture cycles between shifts are timed here as well: in capture the
+# functional paths run on the test clock, where clk_axi is clk itself
 set_case_analysis 1 [get_ports test_mode]
-set_case_analysis 1 [get_ports scan_en]
 
 # drivers and loads at the partition edge; the timing views for the top leave the drivers out,
 # since the top times its own cells that drive these pins

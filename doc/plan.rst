@@ -53,8 +53,14 @@ timed. No crossing needs a synchronizer.
 Mode    ``clk``    ``clk_axi``  Case analysis                      Corners
 ======  =========  ==========  =================================  ==========
 func    847 ps     1,694 ps    ``test_mode`` 0, ``scan_en`` 0      SS, FF
-shift   5 ns       ``clk``     ``test_mode`` 1, ``scan_en`` 1      SS, FF
+shift   5 ns       ``clk``     ``test_mode`` 1                    SS, FF
 ======  =========  ==========  =================================  ==========
+
+The shift mode leaves ``scan_en`` free, so that it times the capture
+cycles between shifts as well as the chains. In capture the functional
+paths run on the test clock, and ``clk_axi`` is ``clk`` itself, so paths
+between the register block and the core have a skew in capture that the
+functional mode does not show.
 
 Setup uncertainty is 25 ps and hold uncertainty 8 ps in both modes. Every
 cell and net carries a 5% early and late derate, and the SRAM macros, which
