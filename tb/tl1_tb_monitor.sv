@@ -86,6 +86,7 @@ module tl1_tb_monitor
   int axi_core_low_cycles = 0;
   bit axi_started = 1'b0;
   int credit_low_cycle = 0;
+  int last_completion = -1000;
 
   bit previous_ready = 1'b0;
   bit previous_miss_stall = 1'b0;
@@ -361,6 +362,7 @@ module tl1_tb_monitor
       fail($sformatf("request %0d, with no requested lane, returned in %0d beats", r.id, r.beats));
     end
     exp_passes += r.beats - 1;
+    last_completion = cycle;
   endfunction
 
   function automatic void check_beat();
@@ -434,14 +436,13 @@ module tl1_tb_monitor
     describe_oldest();
   endfunction
 
-  // the head waits when every lane it still needs is in a sector not yet readable
+  // every other lane that the head still has to return waits for a sector that has not arrived
   function automatic bit head_waiting(record_t h, logic [40:0] sector);
     for (int lane = 0; lane < LANES; lane++) begin
       if (h.remaining[lane]) begin
         logic [40:0] other;
         other = lane_sector(h.req, lane);
-        if (other != sector && !sector_pending.exists(other)
-            && !(sector_fill.exists(other) && sector_fill[other] >= cycle - 8)) begin
+        if (other != sector && !sector_pending.exists(other)) begin
           return 1'b0;
         end
       end
@@ -473,7 +474,8 @@ module tl1_tb_monitor
       logic [31:0] lanes;
       h = requests[0];
       lanes = h.remaining & lanes_in_sector(h, sector);
-      if (lanes != 0 && head_waiting(h, sector)) begin
+      // the request ahead is in TL1 until the cycle of its last beat
+      if (lanes != 0 && last_completion < cycle && head_waiting(h, sector)) begin
         watch_t w;
         w.id = h.id;
         w.lanes = lanes;
