@@ -2,15 +2,22 @@ Runs
 ====
 
 Synthesis at the slow corner (SS, 0.63 V, 100 C) with every register kept
-under its RTL name. Cell counts include the macros and the clock gates
-that the RTL instantiates. The logic area leaves out the macros.
+under its RTL name and adders built from plain gates. Cell counts include
+the macros and the clock gates that the RTL instantiates, and the top
+counts each partition as one cell. Logic area leaves out the macros.
 
-===========  ========  ======  =========  ===========  =====================
+===========  ========  ======  =========  ===========  ================
 Level        Revision  Cells   Registers  Clock gates  Logic area (um2)
-===========  ========  ======  =========  ===========  =====================
-``tl1_bank``  base     25,091  5,157      28           4,117.5
-``tl1_bank``  final    30,411  6,189      36           4,821.6
-===========  ========  ======  =========  ===========  =====================
+===========  ========  ======  =========  ===========  ================
+``tl1_bank`` base      25,632  5,157      28           4,088.0
+``tl1_bank`` final     31,311  6,189      36           4,864.3
+``tl1_tag``  both      65,880  12,919     6            9,259.6
+``tl1``      base      44,293  11,857     24           6,738.5
+``tl1``      final     44,214  11,857     24           6,727.8
+===========  ========  ======  =========  ===========  ================
+
+With four bank partitions the block holds 212,701 cells in the base
+revision and 235,338 in the final one.
 
 Layout runs. Slack is at the slow corner with ideal clocks, 5% derates, the
 specification's uncertainty and scan flip-flops in place. Utilization is
@@ -18,14 +25,28 @@ the placed cell area (taps left out) over the core area less the macros.
 Overflow is that of a trial global route of the placed database on M2 to
 M6. Hold, routing and DRC figures follow with the clock tree and routing.
 
-==========================  ========  ===========  ========  =========  ====  ========  ===  ===========
-Run                         Revision  Stage        WNS (ps)  TNS (ps)   Hold  Overflow  DRC  Utilization
-==========================  ========  ===========  ========  =========  ====  ========  ===  ===========
-``tl1_bank`` 160 x 128.8    final     placement    -20.9     -20.9      --    55,306    --   64.6%
-``tl1_bank`` 160 x 165.2    final     placement    29.4      0          --    25,061    --   41.5%
-``tl1_bank`` 160 x 145.3    final     placement    77.5      0          --    8,479     --   50.7%
-``tl1_bank`` 160 x 135.0    final     placement    43.0      0          --    14,497    --   58.1%
-``tl1_bank`` 160 x 135.0    base      placement    65.6      0          --    --        --   51.0%
-==========================  ========  ===========  ========  =========  ====  ========  ===  ===========
+==============================  ========  =========  ========  ========  ====  ========  ===  ===========
+Run                             Revision  Stage      WNS (ps)  TNS (ps)  Hold  Overflow  DRC  Utilization
+==============================  ========  =========  ========  ========  ====  ========  ===  ===========
+``tl1_bank`` 160 x 128.8        final     placement  -20.9     -20.9     --    55,306    --   64.6%
+``tl1_bank`` 160 x 165.2        final     placement  29.4      0         --    25,061    --   41.5%
+``tl1_bank`` 160 x 145.3        final     placement  77.5      0         --    8,479     --   50.7%
+``tl1_bank`` 160 x 135.0        final     placement  43.0      0         --    14,497    --   58.1%
+``tl1_tag`` 92.3 x 275.4        both      placement  53.1      0         --    --        --   62.1%
+``tl1`` first placement         base      placement  -993.4    -276,756  --    --        --   21.1%
+``tl1`` bands, M6/M7 wires      base      placement  -68.4     -152.3    --    --        --   23.9%
+``tl1_bank`` 160.4 x 135.0      base      placement  54.5      0         --    --        --   50.2%
+``tl1_bank`` 160.4 x 135.0      final     placement  76.2      0         --    --        --   58.6%
+``tl1_tag`` 92.3 x 268.1        both      placement  48.6      0         --    --        --   62.8%
+``tl1`` 434.2 x 361.3           base      placement  -10.3     -23.8     --    --        --   23.2%
+``tl1`` 434.2 x 361.3           final     placement  -5.8      -16.3     --    --        --   22.7%
+==============================  ========  =========  ========  ========  ====  ========  ===  ===========
 
-Records: :doc:`tl1_bank_outline`.
+The last five rows are the present flow. Run times on four threads, with
+peak memory: synthesis 4 to 14 s (0.4 to 0.7 GB); floorplan, macros, pins,
+grid and scan swap about 1 s each; global placement 14 s (bank), 22 s
+(tag), 35 s (top); detailed placement with repair 28 s, 18 s and 45 s; the
+partition views 5 s a corner. No stage took more than 0.9 GB.
+
+Records: :doc:`tl1_bank_outline`, :doc:`tl1_tag_outline`,
+:doc:`tl1_top_placement`.
