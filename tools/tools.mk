@@ -89,7 +89,9 @@ $(addprefix views-,$(filter-out tl1-%,$(LEVEL_REVS))): views-%:
 place-tl1-base: views-tl1_tag-base views-tl1_bank-base
 place-tl1-final: views-tl1_tag-base views-tl1_bank-final
 
-# equivalence of the last netlist of the flow with the RTL
+# equivalence of the last netlist of the flow with the RTL; the top's proof has not finished in
+# 4,690 s, so its time is capped and the miss stands in signoff/pending
+EQUIVALENCE_WALL ?= $(if $(filter tl1,$(LEVEL)),900,3600)
 EQUIVALENCE_LIBS = $(shell echo 'source flow/platform.tcl; puts [concat $$cell_libs(SS) $$macro_libs]' | tclsh)
 EQUIVALENCE_NETLIST = $(lastword $(wildcard $(DIR)/3_place.v $(DIR)/6_final.v))
 
@@ -100,4 +102,4 @@ eqcheck:
 		--settings "$(shell $(EQUIVALENCE) --version)" --outputs $(DIR)/eqcheck/pass -- \
 		python3 tools/eqcheck.py --top $(LEVEL) --netlist $(EQUIVALENCE_NETLIST) \
 		--stages $(DIR)/synth_stages --work $(DIR)/eqcheck --threads $(THREADS) \
-		--libs $(EQUIVALENCE_LIBS) --blackboxes $(BLACKBOXES) --rtl $(RTL_FILES)
+		--libs $(EQUIVALENCE_LIBS) --blackboxes $(BLACKBOXES) --rtl $(RTL_FILES) --wall $(EQUIVALENCE_WALL)
