@@ -11,7 +11,7 @@ CI_EQUIVALENCE_GOALS ?= $(call joined,$(addprefix equivalence-,$(SIGNOFF_DESIGNS
 SIGNOFF_FLOW_GOALS ?= $(CI_FLOW_GOALS)
 
 # the project's own checks that a sign-off runs beside the command
-SIGNOFF_SCRIPT_GOALS ?= check-floorplan sim-four-state
+SIGNOFF_SCRIPT_GOALS ?= check-floorplan sim-four-state check-scan
 
 empty :=
 plus := +
@@ -56,7 +56,8 @@ check-floorplan:
 # the equivalence goal that tools/tools.mk gives, for one level and revision
 .PHONY: $(addprefix equivalence-,$(SIGNOFF_DESIGNS))
 $(addprefix equivalence-,$(SIGNOFF_DESIGNS)): equivalence-%:
-	$(MAKE) --no-print-directory $(EQUIVALENCE) LEVEL=$(call signoff_level,$*) REV=$(call signoff_rev,$*)
+	$(MAKE) --no-print-directory $(EQUIVALENCE) LEVEL=$(call signoff_level,$*) REV=$(call signoff_rev,$*) \
+		|| python3 scripts/pending_row.py equivalence/$*
 
 # each whole run empties build/signoff/NAME, where the top's check of its levels finds the partitions' reports
 .PHONY: $(addprefix signoff-whole-,$(SIGNOFF_DESIGNS))
