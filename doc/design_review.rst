@@ -24,9 +24,9 @@ ordering, reset and credit rules of the fixed plan.
      - One allocation stage allocates the missing lines of a request one
        after another, one tag write a cycle with ``req_ready`` low, and every
        request between tag read and allocation sees each write (see S1).
-     - top-level bench cases for a lookup one, two and three cycles behind
-       an allocation to the same set, and four misses in one set; Murphi
-       pipeline model
+     - bench run ``test=review`` (lookups one to three cycles behind a
+       four-line allocation in one set, four misses in one set);
+       ``model/murphi/tl1_pipeline.m``; tag partition unit bench
    * - R2
      - Two requests miss in the same set in consecutive cycles. The tag RAM
        has no write mask, so the second write puts back the partner way as
@@ -35,8 +35,8 @@ ordering, reset and credit rules of the fixed plan.
      - high
      - The partner way of each write word comes from held tags that have
        followed every earlier write.
-     - top-level bench case with both victims in one RAM word; Murphi
-       pipeline model
+     - bench run ``test=review`` (two victims in one tag RAM word);
+       ``model/murphi/tl1_pipeline.m`` and its variant ``broken-partner``
    * - R3
      - The forward path was three cycles shorter than the read path, so a
        sector forwarded for the next request left before the last read beat
@@ -45,8 +45,9 @@ ordering, reset and credit rules of the fixed plan.
      - high
      - A forward is a pass of the bank scheduler and leaves five cycles
        after the pass, as a read does.
-     - top-level bench assertion on beat order; latency figures of the
-       workload run; Murphi message model
+     - beat-order check of the bench monitor in every run; forward latency of
+       ``test=workload``; ``model/murphi/tl1_messages.m`` and its variant
+       ``broken-forward-order``
    * - R4
      - A read that met a buffered write in one bank waited a cycle there
        while the other banks read, so its lanes left with the next beat and
@@ -55,8 +56,8 @@ ordering, reset and credit rules of the fixed plan.
      - A pass is never split. The base revision does not read a buffered
        sector and retires the write first; the final revision reads the
        write buffer.
-     - top-level bench case reading a sector right after its fill, in both
-       revisions; Murphi message model in both revisions
+     - bench run ``test=review`` (a read right after its fill), compiled for
+       each revision; ``model/murphi/tl1_messages.m`` for each revision
    * - R5
      - A sector waiting in the landing queue was marked valid either too
        early, so a read got the old row, or so late that its slot could be
@@ -66,8 +67,8 @@ ordering, reset and credit rules of the fixed plan.
        pending sector in the fill table. The fill-table entry is held until
        both bank writes retire, and a slot named by an entry is never a
        victim.
-     - top-level bench case with a fill held in the landing queue while hits
-       keep its banks busy; Murphi message and pipeline models
+     - bench run ``test=limits`` (fills landing while reads hold a bank of
+       their pair); ``model/murphi/tl1_messages.m`` and ``tl1_pipeline.m``
    * - R6
      - The texel credit count was kept after the lane merge, five or more
        cycles behind the scheduler, so passes already in flight had no
@@ -76,8 +77,8 @@ ordering, reset and credit rules of the fixed plan.
      - The scheduler spends a credit when it issues a beat and sees
        ``tex_credit`` through one register. The specification states the
        filter's minimum grant.
-     - top-level bench run with credits withheld at random and an assertion
-       that no beat leaves without a credit
+     - bench runs ``test=stress`` (credits withheld at random) with the
+       no-beat-without-credit check; RTL assertion in the scheduler
    * - R7
      - The AXI clock divider was cleared by reset, so ``clk_axi`` stopped
        during a joint reset and the AXI domain's synchronous reset never
@@ -86,8 +87,9 @@ ordering, reset and credit rules of the fixed plan.
      - high
      - The divider follows the phase input ``clk_axi_phase`` and has no
        reset, so ``clk_axi`` runs through every reset in the master's phase.
-     - reset tests from random start states; four-state simulation after
-       reset; AXI port budgets at sign-off
+     - bench run ``test=resets`` from random start states; ``make
+       sim-four-state``; the AXI port budgets are not yet timed on a routed
+       layout
    * - R8
      - A reset of ``rst_n`` alone in mid-traffic left L2 with old credits and
        sectors outstanding. New credits overfilled the landing queue, old
@@ -97,8 +99,8 @@ ordering, reset and credit rules of the fixed plan.
      - The L2 interface's and the filter's credit logic are in the ``rst_n``
        domain. A fill whose id is not outstanding is dropped, returns its
        credit and is counted.
-     - top-level bench case resetting ``rst_n`` alone with fills
-       outstanding, then a stale fill; Murphi message model
+     - bench run ``test=resets`` (``rst_n`` alone with fills outstanding,
+       then stale fills)
    * - R9
      - The south band was too short for the 1,056 lane wires and the fill
        sector that cross the midline, 1,376 wires against about 1,035 usable
@@ -106,7 +108,8 @@ ordering, reset and credit rules of the fixed plan.
      - high
      - The south band is about 55 um tall, measured again at the top's first
        global route, and the tag partition becomes 68 x 305 um.
-     - global-route congestion report and layout picture of the top
+     - not yet run: the top has been placed with a 55 um south band, but its
+       global route and congestion map are still to come
    * - R10
      - With the scheduler at the west end of the north band, four pass buses
        and the write bus crossed one cut, 1,323 wires against about 1,064
@@ -114,14 +117,15 @@ ordering, reset and credit rules of the fixed plan.
      - high
      - The scheduler sits at the midline, and the head's lane fields go once
        on a bus shared by all partitions with a grant word for each.
-     - global-route congestion report of the top
+     - not yet run: the top's global route is still to come
    * - R11
      - With the macro row along the north edge of a bank partition, 2,667
        nets had to cross the row's south edge, 93% of the vertical tracks.
      - medium
      - The macro row runs across the middle, with the write side north of it
        and the read side south.
-     - placement and global route of ``tl1_bank``
+     - placement of ``tl1_bank`` (runs/README.rst); its global route is still
+       to come
    * - S1
      - A request that allocates four lines is followed by a lookup that
        compares only the last three allocations, so it misses the first
@@ -133,8 +137,8 @@ ordering, reset and credit rules of the fixed plan.
        updated by every tag write, including a write in the cycle in which
        the tags are captured. Outcome: fixed in the specification, and the
        bypass variants fail in the model.
-     - Murphi pipeline model; top-level bench case of four misses followed
-       by a lookup of the first line
+     - ``model/murphi/tl1_pipeline.m`` and its variants ``broken-bypass`` and
+       ``broken-bypass-deep``; bench runs ``test=review`` and ``test=cases``
    * - S2
      - A fill that L2 owes for a miss sent before ``rst_n`` arrives after
        the reset and answers a new miss that reuses its id, so the new line
@@ -144,8 +148,9 @@ ordering, reset and credit rules of the fixed plan.
        for such a miss may arrive after ``rst_n`` falls. Outcome: fixed in
        the specification, and the variant without the cancel fails in the
        model.
-     - Murphi message model; top-level bench case resetting ``rst_n`` with a
-       miss accepted and unanswered
+     - ``model/murphi/tl1_messages.m`` and its variant
+       ``broken-reset-cancel``; bench run ``test=resets`` (every fill id
+       outstanding at the reset, then reused)
    * - S3
      - A credit sent in the first cycles after reset reaches a counter that
        is still in reset and is lost, so L2 holds fewer fill credits than
@@ -156,8 +161,20 @@ ordering, reset and credit rules of the fixed plan.
        no credit before cycle 8, and TL1 sends no fill credit before cycle
        16, by which time L2 counts. Outcome: fixed in the specification, and
        the variant with early fill credits fails in the model.
-     - Murphi message model; top-level bench case checking the credit count
-       of each side after reset
+     - ``model/murphi/tl1_messages.m`` and its variant
+       ``broken-early-credit``; bench run ``test=resets`` (credits offered in
+       the ignored cycles, all eight fill credits after each reset)
+   * - S4
+     - In capture, ``test_mode`` is high and ``scan_en`` low, so ``clk_axi``
+       is ``clk`` through the test multiplexer and the functional paths
+       between the register block and the core run with a skew that neither
+       the functional mode nor a shift mode holding ``scan_en`` high times.
+     - medium
+     - The shift mode leaves ``scan_en`` free, so it times the capture
+       cycles at 5 ns as well. Outcome: fixed in the constraints of every
+       level.
+     - sign-off early runs of every level in the shift mode; hold at the
+       fast corner waits for the first routed layout
    * - S5
      - With four ways, a request in the allocation stage needs a victim in a
        set whose ways are all referenced by requests still in the lookup
@@ -166,5 +183,7 @@ ordering, reset and credit rules of the fixed plan.
      - References are taken when a request leaves the allocation stage and
        released when it is done. Outcome: fixed in the specification, and
        the variant with references at lookup deadlocks in the model.
-     - Murphi pipeline model; top-level bench case with ``BANKS = 4`` and a
-       miss behind hits on all four ways of its set
+     - ``model/murphi/tl1_pipeline.m`` and its variant
+       ``broken-lookup-references``; tag partition unit bench at four ways (a
+       fully referenced set); bench run ``test=review`` at eight ways. The
+       top-level bench is not built at four ways
