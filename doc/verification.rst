@@ -163,18 +163,30 @@ R11   bank partition routing across the macro row           placement and global
 Figures
 ~~~~~~~
 
-================================================  ===========  =====  ============
-Figure                                            Limit        Run    Measured
-================================================  ===========  =====  ============
-texels per cycle, conflict-free hits              at least 32         not measured
-fill sectors per cycle                            at least 1          not measured
-hit latency, empty FIFO, no conflict              14 cycles           not measured
-forwarded texel latency                           8 cycles            not measured
-texel credits needed for one beat a cycle         12                  not measured
-RTL line and branch coverage                      90%                 not measured
-mutants caught, all modules                       85% of 30           not measured
-mutants caught, control logic                     70% of 20           not measured
-================================================  ===========  =====  ============
+Every figure below comes from the sign-off command's front checks on the
+base revision (``signoff run signoff/tl1.toml --only design,bench,mutants,coverage``),
+with the bench at commit f8853ad. The final revision gives the same bench
+figures.
+
+==========================================  ===========  ==================  =================
+Figure                                      Limit        Run                 Measured
+==========================================  ===========  ==================  =================
+texels per cycle, conflict-free hits        at least 32  ``test=workload``   32.00
+fill sectors per cycle                      at least 1   ``test=workload``   1.000
+hit latency, empty FIFO, no conflict        14 cycles    ``test=workload``   13
+forwarded texel latency                     8 cycles     ``test=workload``   8
+RTL line and branch coverage, ``tl1``       90%          all runs            100%, 100%
+mutants caught, all modules                 26 of 30     all runs            28 (``tl1``),
+                                                                             29 (``tl1_bank``),
+                                                                             28 (``tl1_tag``)
+mutants caught, control logic               14 of 20     all runs            19, 19, 17
+==========================================  ===========  ==================  =================
+
+The surviving mutants are listed with their analysis in the runs record.
+Those in the tag fill table's pending rows change nothing at the ports,
+since a later request misses again and the writes retire in order, and an
+RTL assertion catches them in ordinary runs. One is a high bit of a
+32-bit counter that no short run reaches.
 
 Protocol models
 ---------------
@@ -184,18 +196,19 @@ model-checked. ``make model`` runs the models outside CI. Each model checks
 ownership, data, order and deadlock. A model that runs longer than five
 minutes is cut down, and its results state what it leaves out.
 
-===========  =========================================  ========================
-Model        Scope                                      Status
-===========  =========================================  ========================
-pipeline     lookup, allocation stage, held tags,       written, no result
-             references, fill table and FIFO, cycle by  recorded
-             cycle, with 2 sets, 2 ways, 3 tags, 2
-             lines per request, 2 fill entries and a
-             FIFO of 2
-message      misses, fills in any order, the landing    not in the repository
-             queue, write retirement, stale fills and   yet
-             ``rst_n``
-===========  =========================================  ========================
+=========  ===================================  =========  ========  =================
+Model      Scope                                States     Time      Result
+=========  ===================================  =========  ========  =================
+pipeline   lookup, allocation stage, held       3,818,276  175 s     pass; five broken
+           tags, references, fill table and                          variants fail as
+           FIFO, cycle by cycle                                      expected
+message    misses, fills in any order,          3,787,173  50 s      pass in both
+           landing queue, write retirement,                          revisions
+           stale fills and ``rst_n``
+=========  ===================================  =========  ========  =================
+
+``model/murphi/README.rst`` gives each model's size, what it leaves out and
+each counterexample of the broken variants, which are bench cases.
 
 The pipeline model holds these invariants: one way per line, a valid way
 has a tag, a fill entry owns its slot, a pending sector has one fill entry,
@@ -207,8 +220,9 @@ Equivalence
 The last netlist of each level's flow is proved equal to the level's RTL,
 in each revision. Its make target is defined in the tool layer under
 ``tools/``. The sign-off command also proves the final netlist equal to the
-synthesized one and matches the final netlist to the RTL. No proof of the
-top level has been run yet.
+synthesized one and matches the final netlist to the RTL. The placed
+netlists of ``tl1_bank`` and ``tl1_tag`` are proved equal to their RTL. The
+top's run ended undecided after 4,690 s, which ``signoff/pending`` lists.
 
 Sign-off
 --------
@@ -253,8 +267,8 @@ run to the end yet.
 =================================  ==========================================  =============
 Own check                          Covers                                      Status
 =================================  ==========================================  =============
-scan shift simulation              a pattern through every chain of the        not written
-                                   netlist in shift mode
+scan shift simulation              a pattern through every chain of the        ``make
+                                   placed netlists in shift mode               check-scan``
 four-state run                     no control output unknown after reset       ``xcheck``
                                    (``make sim-four-state``)
 flat timing                        the top with its partitions flat, across    not written
@@ -262,5 +276,7 @@ flat timing                        the top with its partitions flat, across    n
 floorplan and scan targets         utilization, channels, aspect, pin sides,   ``make
                                    macro orientation, chain length, routing    check-floorplan``
                                    layers
-SLVT share                         at most 28% of cells                        not written
+SLVT share                         at most 28% of cells                        in the flow's
+                                                                               placement
+                                                                               summary
 =================================  ==========================================  =============

@@ -40,6 +40,9 @@ DESIGNS = ["tl1_bank-base", "tl1_bank-final", "tl1_tag", "tl1-base", "tl1-final"
 BUILD = ROOT / "build"
 
 
+SLVT_LIMIT = 28.0
+
+
 def level_and_rev(design):
     level, _, rev = design.partition("-")
     return level, rev or "base"
@@ -265,6 +268,9 @@ def flow_settings(level):
             values[name] = (value.strip("{}").split(), path.relative_to(ROOT))
         for low, high in re.findall(r"^[ \t]*set_routing_layers\b[^\n]*-signal\s+\{?\s*(\w+)\s*-\s*(\w+)", text, re.M):
             values["signal_layers"] = ([low, high], path.relative_to(ROOT))
+    if "signal_layers" in values and len(values["signal_layers"][0]) == 1:
+        words, path = values["signal_layers"]
+        values["signal_layers"] = (words[0].split("-"), path)
     return values
 
 
@@ -374,6 +380,17 @@ def check_utilization(report, layout, library, level, rev):
     report.item("utilization", share >= target,
                 f"standard cells {cell_area / square:.0f} um2 in a free area of {free / square:.0f} um2 "
                 f"(core {core_area / square:.0f} um2 less macros {macro_area / square:.0f} um2): {share:.1f}% against {target:g}%")
+
+
+def check_slvt(report, layout, library):
+    cells = [component.master for component in layout.components.values() if library.masters[component.master].is_cell()]
+    logic = [master for master in cells if master.endswith(("_ASAP7_75t_R", "_ASAP7_75t_L", "_ASAP7_75t_SL"))
+             and not master.startswith(("TAPCELL", "FILLER", "DECAP"))]
+    if not logic:
+        raise CannotJudge("no standard cell of a known threshold")
+    slvt = sum(1 for master in logic if master.endswith("_ASAP7_75t_SL"))
+    share = 100.0 * slvt / len(logic)
+    report.item("slvt", share <= SLVT_LIMIT, f"{slvt} of {len(logic)} standard cells are SLVT: {share:.1f}% against at most {SLVT_LIMIT:g}%")
 
 
 def check_macros(report, layout, library):
@@ -657,6 +674,7 @@ def judge(design):
         ("layers", lambda: check_layers(report, level, settings)),
         ("utilization", lambda: check_utilization(report, layout, library, level, rev)),
         ("macros", lambda: check_macros(report, layout, library)),
+        ("slvt", lambda: check_slvt(report, layout, library)),
         ("keepouts", lambda: check_keepouts(report, layout, library, results["macros"], level, settings)),
         ("pins", lambda: check_pins(report, layout, library, results["outline"], level)),
         ("channels", lambda: check_channels(report, layout, library, results["macros"], level)),
