@@ -73,3 +73,10 @@ build = "python3 tests/faults/break_placed_def.py no-nets build/base/tl1_bank/3_
 command = "python3 scripts/check_floorplan.py tl1_bank-base"
 says = "has no NETS section"
 needs = ["build/base/tl1_bank/3_place.def"]
+
+[[fault]]
+name = "floorplan_all_slvt"
+build = "python3 tests/faults/break_placed_def.py all-slvt build/base/tl1_bank/3_place.def"
+command = "python3 scripts/check_floorplan.py tl1_bank-base"
+says = "are SLVT"
+needs = ["build/base/tl1_bank/3_place.def"]

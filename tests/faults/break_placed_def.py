@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# deliberate test bug: damages a placed DEF in one of three ways, for the floorplan check's faults
+# deliberate test bug: damages a placed DEF in one of four ways, for the floorplan check's faults
 import re
 import sys
 from pathlib import Path
@@ -18,6 +18,10 @@ elif kind == "pin-on-west":
 elif kind == "no-nets":
     # the netlist left out, as an interrupted write would
     text, count = re.subn(r"^NETS\s+\d+\s*;.*?^END NETS\s*$", "", text, count=1, flags=re.M | re.S)
+elif kind == "all-slvt":
+    # every regular-threshold cell swapped to its SLVT twin
+    text, count = re.subn(r"(^\s*-\s+\S+\s+\w+)_ASAP7_75t_R\b", r"\1_ASAP7_75t_SL", text, flags=re.M)
+    count = min(count, 1)
 else:
     sys.exit(f"unknown fault {kind}")
 
