@@ -82,7 +82,7 @@ set midline [expr {($west_right + $east_left) / 2}]
 place_edge_pins north M5 $common [expr {$midline - 5.0}] [expr {$midline + 5.0}]
 
 # scan ports of the partitions' chains on the die edge nearest the partition's pin; the top's own
-# chains take theirs beside their ends once they are stitched
+# chains take fixed places south of the tag column, the same in both revisions
 set die [$block getDieArea]
 set die_box [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {expr {double($value) / $dbu}}]
 lassign $die_box die_left die_bottom die_right die_top
