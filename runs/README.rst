@@ -37,9 +37,9 @@ Run                             Revision  Stage      WNS (ps)  TNS (ps)  Hold  O
 ``tl1`` bands, M6/M7 wires      base      placement  -68.4     -152.3    --    --        --   23.9%
 ``tl1_bank`` 160.4 x 135.0      base      placement  54.5      0         --    --        --   50.2%
 ``tl1_bank`` 160.4 x 135.0      final     placement  76.2      0         --    --        --   58.6%
-``tl1_tag`` 92.3 x 268.1        both      placement  48.6      0         --    --        --   62.8%
-``tl1`` 434.2 x 361.3           base      placement  -10.3     -23.8     --    --        --   23.2%
-``tl1`` 434.2 x 361.3           final     placement  -5.8      -16.3     --    --        --   22.7%
+``tl1_tag`` 92.3 x 264.6        both      placement  45.7      0         --    --        --   64.1%
+``tl1`` 434.2 x 361.3           base      placement  16.4      0         --    --        --   22.2%
+``tl1`` 434.2 x 361.3           final     placement  -43.7     -98.5     --    --        --   22.8%
 ==============================  ========  =========  ========  ========  ====  ========  ===  ===========
 
 The last five rows are the present flow. Run times on four threads, with
