@@ -40,9 +40,13 @@ Run                             Revision  Stage      WNS (ps)  TNS (ps)  Hold  O
 ``tl1_tag`` 92.3 x 264.6        both      placement  45.7      0         --    --        --   64.1%
 ``tl1`` 434.2 x 361.3           base      placement  16.4      0         --    --        --   22.2%
 ``tl1`` 434.2 x 361.3           final     placement  -43.7     -98.5     --    --        --   22.8%
+``tl1`` own scan ports fixed    base      placement  -79.4     -965.1    --    --        --   22.8%
+``tl1`` own scan ports fixed    final     placement  4.1       0         --    --        --   22.8%
 ==============================  ========  =========  ========  ========  ====  ========  ===  ===========
 
-The last five rows are the present flow. Run times on four threads, with
+The five rows before the last two were the flow before the top's own scan
+ports were fixed (:doc:`tl1_scan_ports`), and the last two are the top in
+the present flow. Run times on four threads, with
 peak memory: synthesis 4 to 14 s (0.4 to 0.7 GB); floorplan, macros, pins,
 grid and scan swap about 1 s each; global placement 14 s (bank), 22 s
 (tag), 35 s (top); detailed placement with repair 28 s, 18 s and 45 s; the

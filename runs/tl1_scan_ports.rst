@@ -13,9 +13,9 @@ revision where the base revision has it.
 ==========  =================================  ===========  ============
 Revision    Run                                WNS (ps)     TNS (ps)
 ==========  =================================  ===========  ============
-base        ports beside the chain ends        -10.3        -23.8
+base        ports beside the chain ends        16.4         0
 base        fixed ports                        -79.4        -965.1
-final       ports beside the chain ends        -5.8         -16.3
+final       ports beside the chain ends        -43.7        -98.5
 final       fixed ports                        4.1          0
 ==========  =================================  ===========  ============
 
