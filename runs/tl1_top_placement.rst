@@ -42,16 +42,15 @@ took the top from -50 ps to +5 ps on that netlist.
 Step                               WNS (ps)  TNS (ps)
 =================================  ========  ========
 first placement                    -993.4    -276,757
-rows cut beside the partitions     -734.0    -611,567
-cells held to their bands          -347.1    --
+rows cut, cells held to bands      -347.1    --
 M6 and M7 wire estimates           -68.4     -152.3
 plain-gate adders                  -50.0     -1,357.3
 second repair after legalization   5.2       0
 texel port's cone in the south     -10.3     -23.8
 =================================  ========  ========
 
-The first three rows' WNS are after the placement stage's own repair; the
-first's TNS is before it. The figures of the present outline and RTL are
+Each row is after the placement stage's repair. The TNS of the second row
+was not kept. The figures of the present outline and RTL are
 in the table of runs: base +16.4 ps, final -43.7 ps.
 
 Open paths
