@@ -103,3 +103,41 @@ eqcheck:
 		python3 tools/eqcheck.py --top $(LEVEL) --netlist $(EQUIVALENCE_NETLIST) \
 		--stages $(DIR)/synth_stages --work $(DIR)/eqcheck --threads $(THREADS) \
 		--libs $(EQUIVALENCE_LIBS) --blackboxes $(BLACKBOXES) --rtl $(RTL_FILES) --wall $(EQUIVALENCE_WALL)
+
+# clock tree, routing and the final database, one level at a time
+.PHONY: cts route final
+cts: place
+	$(call router_stage,4_1_cts,$(DIR)/3_place.odb,flow/$(LEVEL)/cts.tcl flow/cts.tcl flow/report_layout.tcl,\
+		$(DIR)/4_1_cts.odb)
+	$(call router_stage,4_cts,$(DIR)/4_1_cts.odb,\
+		flow/tree_constraints.tcl flow/$(LEVEL)/cts.tcl flow/cts_repair.tcl flow/report_layout.tcl,$(DIR)/4_cts.odb)
+
+route: cts
+	$(call router_stage,5_1_global_route,$(DIR)/4_cts.odb,\
+		flow/tree_constraints.tcl flow/$(LEVEL)/route.tcl flow/global_route.tcl flow/report_layout.tcl,\
+		$(DIR)/5_1_global_route.odb)
+	$(call router_stage,5_2_detail_route,$(DIR)/5_1_global_route.odb,\
+		flow/tree_constraints.tcl flow/$(LEVEL)/route.tcl flow/detail_route.tcl flow/route_check.tcl,\
+		$(DIR)/5_2_detail_route.odb)
+	$(call router_stage,5_route,$(DIR)/5_2_detail_route.odb,flow/route_check.tcl flow/report_layout.tcl,\
+		$(DIR)/5_route.odb)
+
+# the DEF is the stage's first output, since the database is written ahead of extraction
+GDS_SETTING = $(shell echo 'source flow/gds.tcl; puts [concat $(1)]' | tclsh)
+
+final: route
+	$(call router_stage,6_final,$(DIR)/5_route.odb,\
+		flow/tree_constraints.tcl flow/$(LEVEL)/route.tcl flow/final.tcl flow/report_layout.tcl,\
+		$(DIR)/6_final.def $(DIR)/6_final.odb $(DIR)/6_final.v)
+	$(call router_stage,6_report_TT,$(DIR)/6_final.odb,flow/final_report.tcl flow/report_layout.tcl,\
+		$(DIR)/6_final_TT.sdc,STAGE_CORNER=TT)
+	$(call router_stage,6_report_FF,$(DIR)/6_final.odb,flow/final_report.tcl flow/report_layout.tcl,\
+		$(DIR)/6_final_FF.sdc,STAGE_CORNER=FF)
+	$(STAGE) --name 6_gds --inputs $(DIR)/6_final.def flow/gds_merge.py flow/gds.tcl flow/platform.tcl \
+		--settings "$(shell python3 -c 'import klayout.db; print(klayout.db.__version__)')" \
+		--outputs $(DIR)/6_final.gds -- \
+		python3 flow/gds_merge.py --def $(DIR)/6_final.def --top $(LEVEL) \
+		--tech $(call GDS_SETTING,$$gds_tech) \
+		--lef $(call GDS_SETTING,$$tech_lef $$cell_lefs $$macro_lefs) \
+		--gds $(call GDS_SETTING,$$cell_gds $$macro_gds) \
+		--allow-empty '$(call GDS_SETTING,$$gds_allow_empty)' --out $(DIR)/6_final.gds
