@@ -56,7 +56,8 @@ foreach bus {ps_valid ps_row wr_valid wr_sector wr_row wr_id clk rst_n test_mode
 }
 place_edge_pins north M5 $north $left $right
 
-# scan chains start and end on the east edge, in bands with chain 0 lowest
+# scan chains start and end on the east edge, chain 0 lowest; the ports gather beside the lower end of the
+# macro row, so that every bank position at the top lies about 110 um from a die edge
 set scan {}
 foreach port [bus_bits scan_in] {
   regexp {\[(\d+)\]} $port -> bit
@@ -66,6 +67,6 @@ foreach port [bus_bits scan_out] {
   regexp {\[(\d+)\]} $port -> bit
   lappend scan [list $port [expr {$bit + 0.5}]]
 }
-place_edge_pins east M4 $scan $bottom $top
+place_edge_pins east M4 $scan [expr {$bottom + 45.0}] [expr {$bottom + 65.0}]
 
 check_pins_placed
