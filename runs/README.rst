@@ -23,7 +23,10 @@ Layout runs. Slack is at the slow corner with ideal clocks, 5% derates, the
 specification's uncertainty and scan flip-flops in place. Utilization is
 the placed cell area (taps left out) over the core area less the macros.
 Overflow is that of a trial global route of the placed database on M2 to
-M6. Hold, routing and DRC figures follow with the clock tree and routing.
+M6, or for a routed run the tracks over the global router's reduced
+capacity (25% off each layer). DRC is the router's violation count. Routed
+runs give slack and hold at the slow corner on extracted wires, with the
+tree's port budgets, and utilization after routing.
 
 ==============================  ========  =========  ========  ========  ====  ========  ===  ===========
 Run                             Revision  Stage      WNS (ps)  TNS (ps)  Hold  Overflow  DRC  Utilization
@@ -42,6 +45,10 @@ Run                             Revision  Stage      WNS (ps)  TNS (ps)  Hold  O
 ``tl1`` 434.2 x 361.3           final     placement  -43.7     -98.5     --    --        --   22.8%
 ``tl1`` own scan ports fixed    base      placement  -79.4     -965.1    --    --        --   22.8%
 ``tl1`` own scan ports fixed    final     placement  4.1       0         --    --        --   22.8%
+``tl1_bank`` route 1            base      GDS        38.6      0         16.1  6,231     0    53.8%
+``tl1_bank`` route 2            base      GDS        58.6      0         8.6   8,511     0    53.9%
+``tl1_bank`` route 3, FF hold   base      GDS        -32.6     -108.1    0.1   9,858     0    55.2%
+``tl1_bank`` route 4, as 2      base      GDS        58.6      0         8.6   8,511     0    53.9%
 ==============================  ========  =========  ========  ========  ====  ========  ===  ===========
 
 The five rows before the last two were the flow before the top's own scan
@@ -52,5 +59,12 @@ grid and scan swap about 1 s each; global placement 14 s (bank), 22 s
 (tag), 35 s (top); detailed placement with repair 28 s, 18 s and 45 s; the
 partition views 5 s a corner. No stage took more than 0.9 GB.
 
+The routed runs of the bank partition took, on four threads: clock tree
+5 s, repair after the tree 14 to 32 s, global route with repair 25 to
+96 s, detailed route 71 to 128 s (920 s in route 3), repair on extracted
+wires 3 to 7 s (1,369 s in route 3, both corners), final database and
+reports 5 s, GDS merge 7 s. Peak memory was 1.7 GB (3.1 GB in route 3).
+Cell areas and the other corners are in :doc:`tl1_bank_route`.
+
 Records: :doc:`tl1_bank_outline`, :doc:`tl1_tag_outline`,
-:doc:`tl1_top_placement`.
+:doc:`tl1_top_placement`, :doc:`tl1_bank_route`.

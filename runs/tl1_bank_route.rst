@@ -1,0 +1,121 @@
+Bank partition, first routing
+=============================
+
+The base revision of the bank partition was taken from its placement
+through the clock tree, routing, fill and the GDS merge in the outline of
+:doc:`tl1_bank_outline` (160.4 x 135.0 um). Each stage runs at the slow
+corner unless named otherwise, on four threads.
+
+Clock tree
+----------
+
+The tree is built on the registers alone, with LVT buffers (``BUFx4f`` to
+``BUFx12f``), a skew limit of 30 ps and clock wires estimated on M5. The
+eight data banks' clock pins are taken off ``clk`` while it is built and
+joined to it afterwards. The first try joined each bank to the nearest leaf
+net of the register tree. Each leaf buffer (``BUFx4f``) then drove two
+25 fF macro clock pins besides its registers, and 42 register clock pins
+under four leaves saw 215 ps of slew:
+
+.. code-block:: text
+
+   clock_slew_ps 215.5 at g_bank[1].u_slice.u_write_buffer.valid[0]$_DFF_P_/CLK
+
+Each bank now has a ``BUFx6f`` of its own beside its clock pin, driven
+from the net that feeds the nearest leaf buffer, so that the bank is
+clocked at the depth of the registers around it. The worst clock pin slew
+fell to 58.2 ps, and the hold repair after the tree needed 706 buffers
+instead of 2,588. With a slew aim of 60 ps the routed tree reached 61.0 ps
+at the slow corner, over the 60 ps clock pin limit, so the aim is now
+50 ps (52.0 ps routed).
+
+Hold at the fast corner
+-----------------------
+
+Each stage loads one corner. The second run repaired hold at the slow
+corner only, and the sign-off command's layout and slack checks on its
+database gave:
+
+.. code-block:: text
+
+   PASS  placement    4 of 4 items passed, 12 s
+   PASS  grid         7 of 7 items passed, 21 s
+   PASS  macros       7 of 7 items passed, 180 s
+   PASS  routing      6 of 6 items passed, 294 s
+   FAIL  slack        32 of 36 items passed, 372 s
+   fail hold/func/TT: -0.008758 ns ... 13 of 11446 endpoints miss
+   fail hold/func/FF: -0.024406 ns, g_bank[4].u_slice.u_write_buffer.g_entry[1].entry_data[92]$_DFF_P_/QN
+        to g_bank[4].u_slice.u_sram.u_macro/wd_in[92]; 663 of 11446 endpoints miss
+
+The misses are short paths into the banks' write data pins, whose 50 ps
+hold holds at every corner while the data path is fastest at FF. The slow
+corner's setup (+62.7 ps) and hold (+10.0 ps) agreed with the flow's own
+report on the extracted database (+58.6 and +8.6 ps).
+
+A third run added a hold repair at the fast corner after the tree and
+again on extracted wires after routing, each stage loading the FF
+libraries. With buffers alone the first of these took 3,979 cells and
+moved registers up to 90 um from their leaf buffers (200 ps of clock pin
+slew), because the router's repair places a crowded die again behind the
+tree. With the delay cells (``HB*``) freed, cells held in place and the
+same repair in the other stages told to move nothing, it took 1,659 cells.
+The estimate on the placement was no guide to the routed fast corner,
+though: after detailed routing it still read -20.7 ps, and the repair on
+extracted wires stopped at -14.4 ps because most of its new cells found no
+room to route (``RCX-0953``). The extra cells also cost the slow corner:
+
+.. code-block:: text
+
+   6_final (SS)  worst_slack_ps -32.6  total_negative_slack_ps -108.1  worst_hold_slack_ps 0.1
+                 clock_slew_ps 62.0 at g_bank[7].u_slice.u_write_buffer.g_entry[1].entry_data[1]$_DFF_P_/CLK
+   6_report_TT   worst_hold_slack_ps -1.5, 2 endpoints
+   6_report_FF   worst_hold_slack_ps -14.8, 172 endpoints
+
+Detailed routing took 920 s instead of 97 s and left 19 violations, which
+the repair's reroutes cleared. The fast corner stages were taken out
+again, and the committed flow is that of the second run, with reports at
+the typical and fast corners added. Hold at the fast corner stays open:
+the next attempt is a repair on extracted wires alone at FF, on a
+placement that leaves room beside the banks' write data pins.
+
+Results
+-------
+
+Figures of the base revision on extracted wires. Hold at TT and FF comes
+from the flow's own report in a session of that corner (``6_report_TT``,
+``6_report_FF``), which read within 3 ps of the sign-off command's figures
+for the same database.
+
+==========================  ========  ========  ========  =======  =======  =====  ======  ===  ============
+Run                         WNS (ps)  TNS (ps)  Hold SS   Hold TT  Hold FF  Clock   Cells  DRC  Cell area
+                                                (ps)      (ps)     (ps)     slew                 (um2)
+==========================  ========  ========  ========  =======  =======  =====  ======  ===  ============
+1, macros on leaf nets      38.6      0         16.1      --       --       61.0   34,758  0    5,428.1
+2, slew aim 50 ps           58.6      0         8.6       -8.8     -24.4    52.0   34,808  0    5,443.4
+3, FF hold stages           -32.6     -108.1    0.1       -1.5     -14.8    62.0   36,344  0    5,572.6
+4, flow of run 2 again      58.6      0         8.6       -5.9     -22.1    52.0   34,808  0    5,443.4
+==========================  ========  ========  ========  =======  =======  =====  ======  ===  ============
+
+Clock slew is the slowest edge at a register or macro clock pin at the slow
+corner, in ps. Run 2's TT and FF figures are the sign-off command's. Run 4
+reproduced run 2 (same cells, area, slack and overflow), and its database
+is the one in ``build/``. The SLVT share is 11.6% of the cells (limit 28%),
+and utilization of the free area after routing 53.9%.
+
+Routing
+-------
+
+The global route uses M2 to M6 with a 25% capacity reduction on each
+layer, and signal pins are reached from M1. The crowding lies along the
+south edge, where the 1,056 texel and mask wires leave above the texel
+select, and along the north edge under the write data pins. Every gcell
+edge over its reduced capacity still had free tracks, and the router rated
+the die as closable. The second run's detailed route ended with no
+violations after five iterations in 97 s.
+
+The merged GDS holds the standard cells' layouts. The platform ships no
+layout for ``fakeram_256x128``, so the macros stay as their abstracts (cell
+outline and pins) in the GDS, and the merge lists them as allowed empty.
+
+Not run: the sign-off command's DRC, LVS, antenna, IR drop and electrical
+checks, and any check of the fast corner's repair by the command.
