@@ -49,6 +49,7 @@ Run                             Revision  Stage      WNS (ps)  TNS (ps)  Hold  O
 ``tl1_bank`` route 2            base      GDS        58.6      0         8.6   8,511     0    53.9%
 ``tl1_bank`` route 3, FF hold   base      GDS        -32.6     -108.1    0.1   9,858     0    55.2%
 ``tl1_bank`` route 4, as 2      base      GDS        58.6      0         8.6   8,511     0    53.9%
+``tl1_bank`` route 1            final     global     -463.4    -126,096  -161  42,067    --   60.2%
 ==============================  ========  =========  ========  ========  ====  ========  ===  ===========
 
 The five rows before the last two were the flow before the top's own scan

@@ -117,5 +117,28 @@ The merged GDS holds the standard cells' layouts. The platform ships no
 layout for ``fakeram_256x128``, so the macros stay as their abstracts (cell
 outline and pins) in the GDS, and the merge lists them as allowed empty.
 
+Final revision
+--------------
+
+The final revision went through the same flow as far as the global route,
+which was stopped after it. The repair after the tree left hold at -67.0 ps
+with the rows packed (``RSZ-9481``: 88 hold fixes without room) at 59.7%
+of the free area. The global route's first pass left 42,067 tracks over
+the reduced capacity, against 8,302 in the base revision, with 57% of the
+die over what detailed routing can fill and up to 160% near the north
+edge. Its repair added 3,611 hold buffers, and the router's repair placed
+the crowded die again behind the tree:
+
+.. code-block:: text
+
+   5_1_global_route  worst_slack_ps -463.4  total_negative_slack_ps -126096.5
+                     worst_hold_slack_ps -161.4
+                     clock_slew_ps 285.2 at g_bank[5].u_slice.u_write_buffer.g_entry[1].entry_data[9]$_DFF_P_/CLK
+
+At 58% the final revision does not route in this outline with this flow.
+The write buffers' hold paths and the crowding at the north and south
+edges come first: a larger outline for both revisions, or room kept free
+beside the write data pins, are the next attempts.
+
 Not run: the sign-off command's DRC, LVS, antenna, IR drop and electrical
 checks, and any check of the fast corner's repair by the command.
