@@ -45,6 +45,10 @@ Run                             Revision  Stage      WNS (ps)  TNS (ps)  Hold  O
 ``tl1`` 434.2 x 361.3           final     placement  -43.7     -98.5     --    --        --   22.8%
 ``tl1`` own scan ports fixed    base      placement  -79.4     -965.1    --    --        --   22.8%
 ``tl1`` own scan ports fixed    final     placement  4.1       0         --    --        --   22.8%
+``tl1_bank`` scan ports lower   base      placement  121.9     0         --    --        --   50.4%
+``tl1_bank`` scan ports lower   final     placement  83.7      0         --    --        --   58.8%
+``tl1`` bank scan ports lower   base      placement  -11.8     -41.1     --    --        --   22.4%
+``tl1`` bank scan ports lower   final     placement  -19.3     -84.9     --    --        --   22.7%
 ``tl1_bank`` route 1            base      GDS        38.6      0         16.1  6,231     0    53.8%
 ``tl1_bank`` route 2            base      GDS        58.6      0         8.6   8,511     0    53.9%
 ``tl1_bank`` route 3, FF hold   base      GDS        -32.6     -108.1    0.1   9,858     0    55.2%
@@ -52,9 +56,11 @@ Run                             Revision  Stage      WNS (ps)  TNS (ps)  Hold  O
 ``tl1_bank`` route 1            final     global     -463.4    -126,096  -161  42,067    --   60.2%
 ==============================  ========  =========  ========  ========  ====  ========  ===  ===========
 
-The five rows before the last two were the flow before the top's own scan
-ports were fixed (:doc:`tl1_scan_ports`), and the last two are the top in
-the present flow. Run times on four threads, with
+The rows with fixed scan ports and with the bank's scan ports gathered at
+the lower end of its macro row are recorded in :doc:`tl1_scan_ports` and
+:doc:`tl1_bank_scan_ports`; the four "scan ports lower" rows are the
+present placement of every level. The routed bank rows are recorded in
+:doc:`tl1_bank_route`. Run times on four threads, with
 peak memory: synthesis 4 to 14 s (0.4 to 0.7 GB); floorplan, macros, pins,
 grid and scan swap about 1 s each; global placement 14 s (bank), 22 s
 (tag), 35 s (top); detailed placement with repair 28 s, 18 s and 45 s; the
