@@ -25,6 +25,7 @@ module tl1_bank_slice
   logic [127:0]            oldest_data;
   logic                    match;
   logic [127:0]            match_data;
+  logic [127:0]            held_data;
   logic                    enable;
   logic                    write;
   logic [ROW_BITS-1:0]     address;
@@ -51,7 +52,9 @@ module tl1_bank_slice
     .oldest_data (oldest_data),
     .match_row   (read_row),
     .match       (match),
-    .match_data  (match_data)
+    .match_data  (match_data),
+    .hold        (read && match),
+    .held_data   (held_data)
   );
 
   tl1_bank_arbiter u_arbiter (
@@ -90,9 +93,7 @@ module tl1_bank_slice
   );
 
   if (REV_FINAL) begin : g_buffer_read
-    logic         buffer_hit;
-    logic         buffer_clock;
-    logic [127:0] buffer_data;
+    logic buffer_hit;
 
     // buffered row, aligned with the macro read data
     always_ff @(posedge clk) begin
@@ -103,20 +104,21 @@ module tl1_bank_slice
       end
     end
 
-    tl1_clock_gate u_buffer_gate (
-      .clk         (clk),
-      .enable      (read && match),
-      .test_enable (scan_en),
-      .clk_gated   (buffer_clock)
-    );
-
-    always_ff @(posedge buffer_clock) begin
-      buffer_data <= match_data;
-    end
-
     always_ff @(posedge read_clock) begin
-      read_data <= buffer_hit ? buffer_data : macro_data;
+      read_data <= held_data | ({128{!buffer_hit}} & macro_data);
     end
+
+    // assertions only; two-state, so it is 0 until the first reset
+    bit checking;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        checking <= 1'b1;
+      end
+    end
+
+    held_entry : assert property (@(posedge clk) disable iff (!rst_n || !checking)
+      buffer_hit |-> held_data == $past(match_data));
   end else begin : g_direct
     // assertions only; two-state, so it is 0 until the first reset
     bit checking;

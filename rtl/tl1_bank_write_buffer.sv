@@ -18,7 +18,10 @@ module tl1_bank_write_buffer
 
   input  logic [ROW_BITS-1:0]     match_row,
   output logic                    match,
-  output logic [127:0]            match_data
+  output logic [127:0]            match_data,
+
+  input  logic                    hold,
+  output logic [127:0]            held_data
 );
 
   logic [WB_DEPTH-1:0]     valid;
@@ -32,6 +35,7 @@ module tl1_bank_write_buffer
   logic [127:0]            data [WB_DEPTH];
   logic [WB_DEPTH-1:0]     hit;
   logic                    match_select;
+  logic [WB_DEPTH-1:0]     held;
 
   // entries, loaded straight from the write bus
   for (genvar entry = 0; entry < WB_DEPTH; entry++) begin : g_entry
@@ -90,6 +94,23 @@ module tl1_bank_write_buffer
   assign match = |hit;
   assign match_select = hit[1] && !(hit[0] && read_pointer);
   assign match_data = data[match_select];
+
+  // a matched entry neither retires nor reloads in the cycle of its read, so the entry is held by a
+  // one-hot select alone and read again one cycle later
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      held <= '0;
+    end else begin
+      held <= hold ? {match_select, !match_select} : '0;
+    end
+  end
+
+  always_comb begin
+    held_data = '0;
+    for (int entry = 0; entry < WB_DEPTH; entry++) begin
+      held_data |= {128{held[entry]}} & data[entry];
+    end
+  end
 
   // assertions only; two-state, so it is 0 until the first reset
   bit checking;

@@ -47,6 +47,7 @@ lint_off -rule UNUSEDSIGNAL -file "*rtl/tl1_bank.sv" -match "*'test_mode'*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/tl1_bank.sv" -match "*'scan_in'*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/tl1_bank.sv" -match "*'gr_line'*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/tl1_bank_slice.sv" -match "*'match_data'*"
+lint_off -rule UNUSEDSIGNAL -file "*rtl/tl1_bank_slice.sv" -match "*'held_data'*"
 EOF
 
 lint() {
