@@ -32,6 +32,7 @@ def main():
     parser.add_argument("--rtl", nargs="+", required=True)
     parser.add_argument("--threads", default="4")
     parser.add_argument("--wall", default="7200")
+    parser.add_argument("--golden-x", choices=["free", "dont_care"], default="free")
     args = parser.parse_args()
 
     work = pathlib.Path(os.path.realpath(args.work))
@@ -51,6 +52,15 @@ def main():
         reference += ["--blackbox", box]
     subprocess.run(reference + args.rtl, check=True)
 
+    # an x of the reference may stand for any value only where the findings name one
+    unknowns = [line for line in (inputs / "findings.txt").read_text().splitlines() if line.startswith("x ")]
+    if args.golden_x == "dont_care":
+        if not unknowns:
+            print("golden x set to dont_care, but the reference holds no x")
+            return 4
+        for line in unknowns:
+            print(f"any value taken for the reference's {line}")
+
     strip_scan_outputs(pathlib.Path(args.netlist), inputs / "net.v", "scan_out")
     shutil.copytree(args.stages, inputs / "stages")
 
@@ -69,7 +79,7 @@ def main():
         f"verilog_design2_top: '{args.top}'",
         f"liberty_files: [{', '.join(libs)}]",
         "mode: replace",
-        "golden_x: free",
+        f"golden_x: {args.golden_x}",
         "coarse_cells: true",
         "clock: ['clk']",
         "control_rule: off",
@@ -85,7 +95,8 @@ def main():
     verdict = {0: "equivalent", 1: "not equivalent", 2: "no answer"}.get(result.returncode, "refused or failed")
     print(f"equivalence of {args.netlist}: {verdict} (exit {result.returncode})")
     if result.returncode == 0:
-        (work / "pass").write_text(f"{args.netlist}\n")
+        taken = unknowns if args.golden_x == "dont_care" else []
+        (work / "pass").write_text("\n".join([args.netlist, f"golden_x {args.golden_x}"] + taken) + "\n")
     return result.returncode
 
 
