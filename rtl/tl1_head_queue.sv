@@ -75,7 +75,15 @@ module tl1_head_queue
     assign queue[entry] = stored;
   end
 
-  assign queue_front = queue[read_pointer];
+  // the pointer has one code more than the queue has entries, and that code reads zero
+  always_comb begin
+    queue_front = '0;
+    for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin
+      if (read_pointer == POINTER_BITS'(entry)) begin
+        queue_front = queue[entry];
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
