@@ -74,7 +74,8 @@ LEVEL_REVS := tl1_bank-base tl1_bank-final tl1_tag-base tl1-base tl1-final
 level_of = $(word 1,$(subst -, ,$(1)))
 rev_of = $(word 2,$(subst -, ,$(1)))
 
-.PHONY: all-synth all-place $(addprefix synth-,$(LEVEL_REVS)) $(addprefix place-,$(LEVEL_REVS))
+.PHONY: all-synth all-place $(addprefix synth-,$(LEVEL_REVS)) $(addprefix place-,$(LEVEL_REVS)) \
+	$(addprefix views-,$(filter-out tl1-%,$(LEVEL_REVS)))
 all-synth:
 	$(MAKE) -j$(ALL_JOBS) $(addprefix synth-,$(LEVEL_REVS))
 all-place:
@@ -84,17 +85,20 @@ $(addprefix synth-,$(LEVEL_REVS)): synth-%:
 	$(MAKE) synth LEVEL=$(call level_of,$*) REV=$(call rev_of,$*)
 $(addprefix place-,$(LEVEL_REVS)): place-%:
 	$(MAKE) place LEVEL=$(call level_of,$*) REV=$(call rev_of,$*)
-$(addprefix views-,$(filter-out tl1-%,$(LEVEL_REVS))): views-%:
+$(addprefix views-,$(filter-out tl1-%,$(LEVEL_REVS))): views-%: final-%
 	$(MAKE) views LEVEL=$(call level_of,$*) REV=$(call rev_of,$*)
 place-tl1-base: views-tl1_tag-base views-tl1_bank-base
 place-tl1-final: views-tl1_tag-base views-tl1_bank-final
 
+# a partition's views come from its routed database, so the top waits for its partitions' routing
+.PHONY: $(addprefix final-,$(LEVEL_REVS))
+$(addprefix final-,$(LEVEL_REVS)): final-%:
+	$(MAKE) final LEVEL=$(call level_of,$*) REV=$(call rev_of,$*)
+final-tl1-base: views-tl1_tag-base views-tl1_bank-base
+final-tl1-final: views-tl1_tag-base views-tl1_bank-final
+
 # equivalence of the last netlist of the flow with the RTL, capped shorter at the top
 EQUIVALENCE_WALL ?= $(if $(filter tl1,$(LEVEL)),900,3600)
-
-# the head queue reads its seven entries with a three-bit pointer, so the reference holds x at
-# the eighth index; with that x free the top's run finds no relation between the registers
-EQUIVALENCE_X := $(if $(filter tl1,$(LEVEL)),--golden-x dont_care)
 
 EQUIVALENCE_LIBS = $(shell echo 'source flow/platform.tcl; puts [concat $$cell_libs(SS) $$macro_libs]' | tclsh)
 EQUIVALENCE_NETLIST = $(lastword $(wildcard $(DIR)/3_place.v $(DIR)/6_final.v))
@@ -106,7 +110,7 @@ eqcheck:
 		--settings "$(shell $(EQUIVALENCE) --version)" --outputs $(DIR)/eqcheck/pass -- \
 		python3 tools/eqcheck.py --top $(LEVEL) --netlist $(EQUIVALENCE_NETLIST) \
 		--stages $(DIR)/synth_stages --work $(DIR)/eqcheck --threads $(THREADS) \
-		--libs $(EQUIVALENCE_LIBS) --blackboxes $(BLACKBOXES) --rtl $(RTL_FILES) --wall $(EQUIVALENCE_WALL) $(EQUIVALENCE_X)
+		--libs $(EQUIVALENCE_LIBS) --blackboxes $(BLACKBOXES) --rtl $(RTL_FILES) --wall $(EQUIVALENCE_WALL)
 
 # clock tree, routing and the final database, one level at a time
 .PHONY: cts route final
