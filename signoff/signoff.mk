@@ -5,13 +5,13 @@ SIGNOFF_DESIGNS := tl1_bank-base tl1_bank-final tl1_tag-base tl1-base tl1-final
 # coverage joins at RTL freeze
 FRONT_CHECKS ?= lock,design,bench,mutants
 
-# the flow as far as it reaches, the top after its partitions' views, then each level's last netlist against its RTL
-CI_FLOW_GOALS ?= place-tl1_bank-base+place-tl1_bank-final+place-tl1_tag-base place-tl1-base place-tl1-final
+# the flow to GDS, the partitions and their views first, then the top; each level's last netlist against its RTL
+CI_FLOW_GOALS ?= views-tl1_bank-base+views-tl1_bank-final+views-tl1_tag-base final-tl1-base+final-tl1-final
 CI_EQUIVALENCE_GOALS ?= $(call joined,$(addprefix equivalence-,$(SIGNOFF_DESIGNS)))
 SIGNOFF_FLOW_GOALS ?= $(CI_FLOW_GOALS)
 
 # the project's own checks that a sign-off runs beside the command
-SIGNOFF_SCRIPT_GOALS ?= check-floorplan sim-four-state check-scan
+SIGNOFF_SCRIPT_GOALS ?= check-floorplan sim-four-state check-scan check-flat-timing check-port-skew
 
 empty :=
 plus := +
