@@ -120,6 +120,10 @@ cts: place
 	$(call router_stage,4_cts,$(DIR)/4_1_cts.odb,\
 		flow/tree_constraints.tcl flow/$(LEVEL)/cts.tcl flow/cts_repair.tcl flow/report_layout.tcl,$(DIR)/4_cts.odb)
 
+# levels whose hold is also repaired at FF on extracted wires, ahead of the last repair at SS
+FAST_HOLD_LEVELS := tl1_tag
+FAST_HOLD = $(filter $(LEVEL),$(FAST_HOLD_LEVELS))
+
 route: cts
 	$(call router_stage,5_1_global_route,$(DIR)/4_cts.odb,\
 		flow/tree_constraints.tcl flow/$(LEVEL)/route.tcl flow/global_route.tcl flow/report_layout.tcl,\
@@ -127,8 +131,10 @@ route: cts
 	$(call router_stage,5_2_detail_route,$(DIR)/5_1_global_route.odb,\
 		flow/tree_constraints.tcl flow/$(LEVEL)/route.tcl flow/detail_route.tcl flow/route_check.tcl,\
 		$(DIR)/5_2_detail_route.odb)
-	$(call router_stage,5_route,$(DIR)/5_2_detail_route.odb,flow/route_check.tcl flow/report_layout.tcl,\
-		$(DIR)/5_route.odb)
+	$(if $(FAST_HOLD),$(call router_stage,5_3_hold_FF,$(DIR)/5_2_detail_route.odb,\
+		flow/route_check.tcl flow/report_layout.tcl,$(DIR)/5_3_hold_FF.odb,STAGE_CORNER=FF))
+	$(call router_stage,5_route,$(DIR)/$(if $(FAST_HOLD),5_3_hold_FF,5_2_detail_route).odb,flow/route_check.tcl \
+		flow/report_layout.tcl,$(DIR)/5_route.odb)
 
 # the DEF is the stage's first output, since the database is written ahead of extraction
 GDS_SETTING = $(shell echo 'source flow/gds.tcl; puts [concat $(1)]' | tclsh)
