@@ -2,6 +2,9 @@
 set fifo_top_margin 12.0
 set fifo_gap 4.0
 set column_gap 1.0
+# the lowest pin of a tag RAM lies 48 nm above its lower edge, inside the 72 nm that M4 keeps from the wide
+# obstruction of an abutting RAM, so the RAMs of a column stand three M4 tracks apart
+set ram_gap 0.144
 set macro_halo {2.0 1.0}
 
 set block [ord::get_db_block]
@@ -52,7 +55,7 @@ set ram_height [expr {double([$ram_master getHeight]) / $dbu}]
 foreach entry [lsort -integer -index 0 $tag_rams] {
   lassign $entry index copy inst
   set slot [expr {$index % 8}]
-  set y [expr {$fifo_bottom - $column_gap - ($slot + 1) * $ram_height}]
+  set y [expr {$fifo_bottom - $column_gap - ($slot + 1) * $ram_height - $slot * $ram_gap}]
   if {$copy < 2} {
     place_macro -macro_name [$inst getName] -location [list $left $y] -orientation MY
   } else {
