@@ -89,6 +89,17 @@ foreach entry $macro_clock_pins {
     error "clock tree: no leaf of [$source getName] for [[$iterm getInst] getName]"
   }
   set parent [[[[$best getFirstOutput] getInst] findITerm A] getNet]
+  # a level that clocks its macros early names how many tree levels above the leaf they hang
+  if {![info exists clock_macro_lift]} {
+    set clock_macro_lift 0
+  }
+  for {set level 0} {$level < $clock_macro_lift} {incr level} {
+    set driver [$parent getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set parent [[[$driver getInst] findITerm A] getNet]
+  }
   set buffer [odb::dbInst_create $block [$db findMaster $clock_macro_buffer] clkbuf_macro_$index]
   set net [odb::dbNet_create $block clknet_macro_$index]
   $net setSigType CLOCK

@@ -142,3 +142,70 @@ beside the write data pins, are the next attempts.
 
 Not run: the sign-off command's DRC, LVS, antenna, IR drop and electrical
 checks, and any check of the fast corner's repair by the command.
+
+Final revision in the shared outline
+------------------------------------
+
+The final revision's buffered read first copied the matched write-buffer
+entry into a register of its own, 1,024 flip-flops a partition. A matched
+entry can neither retire nor reload in the cycle of its read, so the RTL now
+registers a one-hot select of the entry and reads the entry again one cycle
+later. The final revision's placed cell area fell from 14% to 10.6% over the
+base revision's.
+
+The outline was then lowered from 135.0 to 131.0 um, so that the final
+revision places at 58.5% of the free area. Its detailed route stopped after
+nine iterations with 104,040 violations (base revision: 25). The global
+route's overflow lay in the south third of the die, above the texel
+select:
+
+.. code-block:: text
+
+   GRT-9038 Overflow: 47910 tracks on 28700 gcell edges, 123 edges short of tracks.
+
+The free area counts the four 6 um pin channels in the macro row (2,016 um2
+of 9,452), but a halo of 3 um on each side of a bank had kept every row out
+of them, so the cells packed the bands north and south of the row to 76%.
+With a halo of 1 um the channels hold 4 um of rows each, and the registers
+that drive the write data pins and take the read data move into them. The
+overflow fell to 21,057 tracks with no gcell edge short, and both revisions
+routed with no violations.
+
+Hold at the fast corner
+~~~~~~~~~~~~~~~~~~~~~~~
+
+In the first of those runs the banks' clock pins still hung one level
+above the nearest register leaf. The write buffer registers sit behind a
+clock gate and a leaf buffer, and the banks were clocked 20 to 30 ps after
+them at FF, so the 50 ps hold of the write data pins was missed:
+
+.. code-block:: text
+
+   g_bank[4].u_slice.u_sram.u_macro/wd_in[78]   194.3  181.8  -12.5 (VIOLATED)
+
+Each bank's clock buffer now hangs two levels further up the tree
+(``clock_macro_lift``), so the banks are clocked about 18 ps before the
+write buffers at FF. No write data pin misses hold at any corner, and the
+paths into the banks were not among the 200 worst setup endpoints. What is
+left at FF are scan shift paths between registers under different clock
+gates, a few ps each.
+
+================================  ========  ========  =======  =======  =======  =====  ======  ===  ===========
+Run (160.4 x 131.0 um)            Revision  WNS (ps)  Hold SS  Hold TT  Hold FF  Clock   Cells  DRC  Utilization
+                                                      (ps)     (ps)     (ps)     slew                placed/routed
+================================  ========  ========  =======  =======  =======  =====  ======  ===  ===========
+5, halo 3 um                      final     --        --       --       --       --     --      104,040  58.5% / --
+6, halo 1 um                      base      52.7      19.0     4.5      -12.5    50.4   33,939  0    52.9% / 55.7%
+6, halo 1 um                      final     51.7      14.7     0.7      -17.4    54.4   39,785  0    58.5% / 61.9%
+7, banks one level up             base      40.3      21.2     10.0     -11.4    50.8   33,973  0    52.9% / 55.9%
+7, banks one level up             final     62.8      15.3     6.5      -5.4     58.2   39,962  0    58.5% / 62.2%
+8, banks two levels up            base      56.1      16.3     7.3      -3.6     50.2   33,675  0    52.9% / 55.4%
+8, banks two levels up            final     54.7      14.9     4.2      -9.3     53.4   40,031  0    58.5% / 62.4%
+================================  ========  ========  =======  =======  =======  =====  ======  ===  ===========
+
+Figures are the flow's own reports on extracted wires, one corner per
+session. Run 8's FF misses are 5 (base) and 16 (final) scan shift paths.
+Detailed routing took 94 s (base) and 193 s (final) on four threads, at
+1.6 and 1.7 GB. The base revision's 52.9% stays short of the 54% that the
+specification names for it, since the two revisions share the outline that
+the final revision fills to 58%.

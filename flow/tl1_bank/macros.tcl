@@ -2,7 +2,7 @@
 set pin_channel 6.0
 # the read registers and the texel select south of the row hold about 70% of the cells
 set row_bottom 35.1
-set macro_halo {3.0 2.0}
+set macro_halo {1.0 2.0}
 
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
