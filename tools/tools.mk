@@ -121,7 +121,7 @@ cts: place
 		flow/tree_constraints.tcl flow/$(LEVEL)/cts.tcl flow/cts_repair.tcl flow/report_layout.tcl,$(DIR)/4_cts.odb)
 
 # levels whose hold is also repaired at FF on extracted wires, ahead of the last repair at SS
-FAST_HOLD_LEVELS := tl1_tag
+FAST_HOLD_LEVELS := tl1_tag tl1_bank
 FAST_HOLD = $(filter $(LEVEL),$(FAST_HOLD_LEVELS))
 
 route: cts
