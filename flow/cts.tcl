@@ -93,7 +93,7 @@ foreach entry $macro_clock_pins {
   if {![info exists clock_macro_lift]} {
     set clock_macro_lift 0
   }
-  for {set level 0} {$level < $clock_macro_lift} {incr level} {
+  for {set step 0} {$step < $clock_macro_lift} {incr step} {
     set driver [$parent getFirstOutput]
     if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
       break

@@ -2,5 +2,10 @@ if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $build_dir/$level.lef
 }
 
-estimate_parasitics -placement
+# a routed partition is timed on its extracted wires, a placed one on estimates
+if {[file tail $stage_in] eq "6_final.odb"} {
+  read_spef $build_dir/6_final.spef
+} else {
+  estimate_parasitics -placement
+}
 write_timing_model -library_name ${level}_$corner $build_dir/${level}_$corner.lib
