@@ -28,33 +28,48 @@ capacity (25% off each layer). DRC is the router's violation count. Routed
 runs give slack and hold at the slow corner on extracted wires, with the
 tree's port budgets, and utilization after routing.
 
-==============================  ========  =========  ========  ========  ====  ========  ===  ===========
-Run                             Revision  Stage      WNS (ps)  TNS (ps)  Hold  Overflow  DRC  Utilization
-==============================  ========  =========  ========  ========  ====  ========  ===  ===========
-``tl1_bank`` 160 x 128.8        final     placement  -20.9     -20.9     --    55,306    --   64.6%
-``tl1_bank`` 160 x 165.2        final     placement  29.4      0         --    25,061    --   41.5%
-``tl1_bank`` 160 x 145.3        final     placement  77.5      0         --    8,479     --   50.7%
-``tl1_bank`` 160 x 135.0        final     placement  43.0      0         --    14,497    --   58.1%
-``tl1_tag`` 92.3 x 275.4        both      placement  53.1      0         --    --        --   62.1%
-``tl1`` first placement         base      placement  -993.4    -276,756  --    --        --   21.1%
-``tl1`` bands, M6/M7 wires      base      placement  -68.4     -152.3    --    --        --   23.9%
-``tl1_bank`` 160.4 x 135.0      base      placement  54.5      0         --    --        --   50.2%
-``tl1_bank`` 160.4 x 135.0      final     placement  76.2      0         --    --        --   58.6%
-``tl1_tag`` 92.3 x 264.6        both      placement  45.7      0         --    --        --   64.1%
-``tl1`` 434.2 x 361.3           base      placement  16.4      0         --    --        --   22.2%
-``tl1`` 434.2 x 361.3           final     placement  -43.7     -98.5     --    --        --   22.8%
-``tl1`` own scan ports fixed    base      placement  -79.4     -965.1    --    --        --   22.8%
-``tl1`` own scan ports fixed    final     placement  4.1       0         --    --        --   22.8%
-``tl1_bank`` scan ports lower   base      placement  121.9     0         --    --        --   50.4%
-``tl1_bank`` scan ports lower   final     placement  83.7      0         --    --        --   58.8%
-``tl1`` bank scan ports lower   base      placement  -11.8     -41.1     --    --        --   22.4%
-``tl1`` bank scan ports lower   final     placement  -19.3     -84.9     --    --        --   22.7%
-``tl1_bank`` route 1            base      GDS        38.6      0         16.1  6,231     0    53.8%
-``tl1_bank`` route 2            base      GDS        58.6      0         8.6   8,511     0    53.9%
-``tl1_bank`` route 3, FF hold   base      GDS        -32.6     -108.1    0.1   9,858     0    55.2%
-``tl1_bank`` route 4, as 2      base      GDS        58.6      0         8.6   8,511     0    53.9%
-``tl1_bank`` route 1            final     global     -463.4    -126,096  -161  42,067    --   60.2%
-==============================  ========  =========  ========  ========  ====  ========  ===  ===========
+===============================  ========  =========  ========  ========  ====  ========  =======  ===========
+Run                              Revision  Stage      WNS (ps)  TNS (ps)  Hold  Overflow  DRC      Utilization
+===============================  ========  =========  ========  ========  ====  ========  =======  ===========
+``tl1_bank`` 160 x 128.8         final     placement  -20.9     -20.9     --    55,306    --       64.6%
+``tl1_bank`` 160 x 165.2         final     placement  29.4      0         --    25,061    --       41.5%
+``tl1_bank`` 160 x 145.3         final     placement  77.5      0         --    8,479     --       50.7%
+``tl1_bank`` 160 x 135.0         final     placement  43.0      0         --    14,497    --       58.1%
+``tl1_tag`` 92.3 x 275.4         both      placement  53.1      0         --    --        --       62.1%
+``tl1`` first placement          base      placement  -993.4    -276,756  --    --        --       21.1%
+``tl1`` bands, M6/M7 wires       base      placement  -68.4     -152.3    --    --        --       23.9%
+``tl1_bank`` 160.4 x 135.0       base      placement  54.5      0         --    --        --       50.2%
+``tl1_bank`` 160.4 x 135.0       final     placement  76.2      0         --    --        --       58.6%
+``tl1_tag`` 92.3 x 264.6         both      placement  45.7      0         --    --        --       64.1%
+``tl1`` 434.2 x 361.3            base      placement  16.4      0         --    --        --       22.2%
+``tl1`` 434.2 x 361.3            final     placement  -43.7     -98.5     --    --        --       22.8%
+``tl1`` own scan ports fixed     base      placement  -79.4     -965.1    --    --        --       22.8%
+``tl1`` own scan ports fixed     final     placement  4.1       0         --    --        --       22.8%
+``tl1_bank`` scan ports lower    base      placement  121.9     0         --    --        --       50.4%
+``tl1_bank`` scan ports lower    final     placement  83.7      0         --    --        --       58.8%
+``tl1`` bank scan ports lower    base      placement  -11.8     -41.1     --    --        --       22.4%
+``tl1`` bank scan ports lower    final     placement  -19.3     -84.9     --    --        --       22.7%
+``tl1_bank`` route 1             base      GDS        38.6      0         16.1  6,231     0        53.8%
+``tl1_bank`` route 2             base      GDS        58.6      0         8.6   8,511     0        53.9%
+``tl1_bank`` route 3, FF hold    base      GDS        -32.6     -108.1    0.1   9,858     0        55.2%
+``tl1_bank`` route 4, as 2       base      GDS        58.6      0         8.6   8,511     0        53.9%
+``tl1_bank`` route 1             final     global     -463.4    -126,096  -161  42,067    --       60.2%
+``tl1_bank`` 131 um, halo 3      final     detailed   --        --        --    47,910    104,040  --
+``tl1_bank`` 131 um, halo 1      base      GDS        52.7      0         19.0  8,598     0        55.7%
+``tl1_bank`` 131 um, halo 1      final     GDS        51.7      0         14.7  21,039    0        61.9%
+``tl1_bank`` banks 1 level up    base      GDS        40.3      0         21.2  --        0        55.9%
+``tl1_bank`` banks 1 level up    final     GDS        62.8      0         15.3  --        0        62.2%
+``tl1_bank`` banks 2 levels up   base      GDS        56.1      0         16.3  9,448     0        55.4%
+``tl1_bank`` banks 2 levels up   final     GDS        54.7      0         14.9  21,057    0        62.4%
+``tl1_bank`` FF hold repair      final     GDS        55.4      0         14.8  21,057    0        62.5%
+``tl1_tag`` route 1              both      GDS        22.0      0         25.8  73        14       65.3%
+``tl1_tag`` route 2, RAMs apart  both      GDS        30.1      0         16.4  42        0        65.1%
+``tl1_tag`` route 3, wclk +70    both      GDS        38.6      0         16.7  42        0        65.3%
+``tl1_tag`` route 4, r/wclk +70  both      GDS        50.2      0         24.9  42        0        65.3%
+``tl1_tag`` route 5, hold 45     both      GDS        21.6      0         45.3  42        3        66.3%
+``tl1_tag`` route 6, FF padded   both      GDS        30.1      0         24.5  42        0        65.8%
+``tl1_tag`` route 7, FF repair   both      GDS        30.1      0         22.6  42        0        65.1%
+===============================  ========  =========  ========  ========  ====  ========  =======  ===========
 
 The rows with fixed scan ports and with the bank's scan ports gathered at
 the lower end of its macro row are recorded in :doc:`tl1_scan_ports` and
@@ -74,4 +89,4 @@ reports 5 s, GDS merge 7 s. Peak memory was 1.7 GB (3.1 GB in route 3).
 Cell areas and the other corners are in :doc:`tl1_bank_route`.
 
 Records: :doc:`tl1_bank_outline`, :doc:`tl1_tag_outline`,
-:doc:`tl1_top_placement`, :doc:`tl1_bank_route`.
+:doc:`tl1_top_placement`, :doc:`tl1_bank_route`, :doc:`tl1_tag_route`.
