@@ -134,7 +134,7 @@ route: cts
 	$(if $(FAST_HOLD),$(call router_stage,5_3_hold_FF,$(DIR)/5_2_detail_route.odb,\
 		flow/route_check.tcl flow/report_layout.tcl,$(DIR)/5_3_hold_FF.odb,STAGE_CORNER=FF))
 	$(call router_stage,5_route,$(DIR)/$(if $(FAST_HOLD),5_3_hold_FF,5_2_detail_route).odb,flow/route_check.tcl \
-		flow/report_layout.tcl,$(DIR)/5_route.odb)
+		flow/route_clean.tcl flow/report_layout.tcl,$(DIR)/5_route.odb)
 
 # the DEF is the stage's first output, since the database is written ahead of extraction
 GDS_SETTING = $(shell echo 'source flow/gds.tcl; puts [concat $(1)]' | tclsh)
