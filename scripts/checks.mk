@@ -18,3 +18,46 @@ check-scan: $(SCAN_DIR)/cells/cells.json
 	python3 scripts/scan_shift.py --cells $(SCAN_DIR)/cells --macros $(sort $(wildcard tb/macros/*.sv)) \
 		--bench tests/scan_shift_tb.sv --work $(SCAN_DIR) --period-ns $(SCAN_PERIOD_NS) --seed $(SCAN_SEED) \
 		--simulate '$(SCAN_SIMULATE)' $(SCAN_DESIGNS)
+
+# setup and hold of the top with its partitions' netlists and parasitics, flat, and the clock skew between the
+# registers on both sides of each partition pin; both revisions run even where the first fails
+FLAT_REVS ?= base final
+
+.PHONY: check-flat-timing check-port-skew
+check-flat-timing:
+	status=0; for rev in $(FLAT_REVS); do \
+		python3 scripts/flat_timing.py --rev $$rev --threads $(THREADS) || status=1; \
+	done; exit $$status
+
+check-port-skew:
+	status=0; for rev in $(FLAT_REVS); do \
+		python3 scripts/port_skew.py --rev $$rev --threads $(THREADS) || status=1; \
+	done; exit $$status
+
+# planted faults: each passes only where the check fails and says why
+FLAT_FAULT_LEVEL ?= tl1_bank
+FLAT_FAULT_REV ?= base
+FLAT_FAULT_DIR := build/flat/faults
+
+# $(1) fault, $(2) checker and its options, $(3) what the checker must say
+define flat_fault
+python3 tests/faults/break_flat_inputs.py $(1) $(FLAT_FAULT_LEVEL) $(FLAT_FAULT_REV) $(FLAT_FAULT_DIR)/$(1)
+status=0; python3 $(2) --rev $(FLAT_FAULT_REV) --build $(FLAT_FAULT_DIR)/$(1)/build --out $(FLAT_FAULT_DIR)/$(1)/out \
+	--threads $(THREADS) > $(FLAT_FAULT_DIR)/$(1).log 2>&1 || status=$$?; \
+	cat $(FLAT_FAULT_DIR)/$(1).log; \
+	if [ $$status -ne 1 ]; then echo "FAIL  fault $(1): the check exited $$status, not 1"; exit 1; fi; \
+	grep -q -e '$(3)' $(FLAT_FAULT_DIR)/$(1).log || { echo "FAIL  fault $(1): the check did not say '$(3)'"; exit 1; }; \
+	echo "PASS  fault $(1): the check fails with '$(3)'"
+endef
+
+FLAT_FAULT_RUN = scripts/flat_timing.py --level $(FLAT_FAULT_LEVEL) --modes func --corners SS \
+	--constraints $(FLAT_FAULT_DIR)/$(1)/constraints
+
+.PHONY: check-flat-timing-fault check-port-skew-fault
+check-flat-timing-fault:
+	$(call flat_fault,no-spef,$(call FLAT_FAULT_RUN,no-spef),missing .*6_final.spef)
+	$(call flat_fault,short-period,$(call FLAT_FAULT_RUN,short-period),FAIL  func SS: setup -[0-9])
+	$(call flat_fault,no-output-delay,$(call FLAT_FAULT_RUN,no-output-delay),FAIL  func SS: check_setup: .*unconstrained)
+
+check-port-skew-fault:
+	$(call flat_fault,unbuilt-tree,scripts/port_skew.py --trial --corners SS,partition pins over)
