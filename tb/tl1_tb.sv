@@ -3,6 +3,7 @@ module tl1_tb;
   import tl1_tb_pkg::*;
 
   localparam int SCAN_WIDTH = 60;
+  localparam int WAYS = tl1_pkg::WAYS;
 
   logic clk = 1'b0;
   logic drive_clk = 1'b0;
@@ -899,20 +900,20 @@ module tl1_tb;
         logic [38:0] p_line;
         logic [38:0] q_line;
         set = 4 * (distance * 3 + variant) + variant;
-        make_resident(set, 5, base);
+        make_resident(set, WAYS - 3, base);
         earlier = misses_seen;
-        p_line = line_of(set, tag_of(5, base));
-        q_line = line_of(set, tag_of(6, base));
+        p_line = line_of(set, tag_of(WAYS - 3, base));
+        q_line = line_of(set, tag_of(WAYS - 2, base));
         push(one_sector(p_line, 1, 0));
         case (variant)
-          0: push(one_sector(line_of(set, tag_of(2, base)), 2, distance - 1));
+          0: push(one_sector(line_of(set, tag_of(2 % (WAYS - 3), base)), 2, distance - 1));
           1: push(one_sector(p_line, 1, distance - 1));
           default: push(one_sector(q_line, 0, distance - 1));
         endcase
         wait_drained(4000);
         expect_misses(earlier, (variant == 2) ? 2 : 1, $sformatf("lookup %0d behind an allocation", distance));
         earlier = misses_seen;
-        for (int t = 0; t < 5; t++) begin
+        for (int t = 0; t < WAYS - 3; t++) begin
           push(whole_line(line_of(set, tag_of(t, base)), 0));
         end
         push(one_sector(p_line, 1, 0));
@@ -924,13 +925,16 @@ module tl1_tb;
       end
     end
 
-    // four misses of one request in one set, and a request behind it that looked up first
+    // four misses of one request in one set, and a request behind it that looked up first; with
+    // fewer than eight ways the set holds only the four
     for (int variant = 0; variant < 4; variant++) begin
       int set;
       request_t r;
       request_t b;
       set = 64 + 4 * variant + variant;
-      make_resident(set, 2, base);
+      if (WAYS >= 8) begin
+        make_resident(set, 2, base);
+      end
       earlier = misses_seen;
       new_draft();
       for (int line = 0; line < 4; line++) begin
@@ -944,9 +948,9 @@ module tl1_tb;
       if (variant > 0) begin
         new_draft();
         draft_line(0, line_of(set, tag_of(3, base)));
-        draft_line(1, line_of(set, tag_of(6, base)));
+        draft_line(1, line_of(set, tag_of((WAYS >= 8) ? 6 : 4, base)));
         draft_line(2, line_of(set, tag_of(5, base)));
-        draft_line(3, line_of(set, tag_of(0, base)));
+        draft_line(3, line_of(set, tag_of((WAYS >= 8) ? 0 : 2, base)));
         for (int k = 0; k < 8; k++) begin
           draft_lane(k, 0, 8 + k);
           draft_lane(8 + k, 1, 16 + k);
@@ -958,7 +962,7 @@ module tl1_tb;
         push(b);
       end
       wait_drained(4000);
-      expect_misses(earlier, (variant > 0) ? 5 : 4, "four misses in one set");
+      expect_misses(earlier, (variant > 0 && WAYS >= 8) ? 5 : 4, "four misses in one set");
       earlier = misses_seen;
       push(r);
       if (variant > 0) begin
@@ -970,7 +974,7 @@ module tl1_tb;
     end
 
     // two victims in one tag RAM word: allocations in consecutive cycles after k resident lines
-    for (int present = 0; present < 7; present++) begin
+    for (int present = 0; present < WAYS - 1; present++) begin
       int set;
       set = 96 + present;
       if (present > 0) begin
@@ -1208,7 +1212,7 @@ module tl1_tb;
 
     // one request missing two lines of a set after `present` resident lines, so that its two
     // victims can share a tag RAM word
-    for (int present = 0; present < 7; present++) begin
+    for (int present = 0; present < WAYS - 1; present++) begin
       int set;
       request_t r;
       set = partner_sets[present];
@@ -1241,7 +1245,7 @@ module tl1_tb;
       int set;
       int resident;
       set = (variant == 0) ? 107 : 111;
-      resident = 7 + variant;
+      resident = WAYS - 1 + variant;
       make_resident(set, resident, base);
       new_draft();
       draft_line(0, line_of(set, tag_of(20, base)));
@@ -1368,26 +1372,26 @@ module tl1_tb;
     wait_drained(6000);
     expect_misses(earlier, 6, "misses held by miss_ready");
 
-    // every way of a set referenced by requests in flight, then a ninth line
-    for (int t = 0; t < 8; t++) begin
+    // every way of a set referenced by requests in flight, then one line more
+    for (int t = 0; t < WAYS; t++) begin
       push(whole_line(line_of(121, tag_of(300 + t, base)), 0));
     end
     wait_drained(6000);
     spend_credits(pool_lines[0], 0);
-    for (int t = 0; t < 8; t++) begin
+    for (int t = 0; t < WAYS; t++) begin
       push(one_sector(line_of(121, tag_of(300 + t, base)), t % 4, 0));
     end
-    push(one_sector(line_of(121, tag_of(308, base)), 1, 0));
-    for (int t = 0; t < 8; t++) begin
+    push(one_sector(line_of(121, tag_of(300 + WAYS, base)), 1, 0));
+    for (int t = 0; t < WAYS; t++) begin
       push(one_sector(line_of(121, tag_of(300 + t, base)), (t + 1) % 4, 0));
     end
     wait_cycles(300);
     filter_stop = 1'b0;
     wait_drained(6000);
 
-    // every way of a set waiting for a fill, then a ninth line
+    // every way of a set waiting for a fill, then one line more
     l2_fill_hold = 1'b1;
-    for (int t = 0; t < 9; t++) begin
+    for (int t = 0; t <= WAYS; t++) begin
       push(one_sector(line_of(125, tag_of(400 + t, base)), t % 4, 0));
     end
     wait_cycles(300);
@@ -1416,6 +1420,7 @@ module tl1_tb;
 
     write_buffers_full(base);
     victims_waiting_for_writes(base);
+    victim_choices();
 
     // the filter withholding credits, then granting fewer
     make_pool(8, 4, 0, base);
@@ -1445,9 +1450,14 @@ module tl1_tb;
   endfunction
 
   // fills that land while reads hold one bank of their pair, for every bank, so that one write
-  // buffer fills while its partner drains and the landing queue holds the rest
+  // buffer fills while its partner drains and the landing queue holds the rest. Each bank takes
+  // two fills, three and two again, so that one of the rounds of two starts at either entry;
+  // every round reads its sectors back at once, so that a write left in the buffer is seen
+  // before a later fill pushes it out.
   task automatic write_buffers_full(logic [31:0] base);
     int earlier;
+    int fills [3];
+    fills = '{2, 3, 2};
     l2_delay_min = 0;
     l2_delay_max = 4;
     for (int partition = 0; partition < 4; partition++) begin
@@ -1458,25 +1468,41 @@ module tl1_tb;
       push(whole_line(first, 0));
       push(whole_line(second, 0));
       wait_drained(4000);
-      for (int bank = 0; bank < 8; bank++) begin
-        earlier = misses_seen;
-        for (int k = 0; k < 30; k++) begin
-          push(bank_hog(first, second, bank));
+      for (int bank = 0; bank < tl1_pkg::BANKS; bank++) begin
+        for (int round = 0; round < 3; round++) begin
+          logic [38:0] lines [$];
+          lines.delete();
+          for (int k = 0; k < fills[round]; k++) begin
+            lines.push_back(line_of(partition + 4 * (k + 4 * (bank % 2)), tag_of(900 + 16 * bank + 4 * round + k, base)));
+          end
+          earlier = misses_seen;
+          for (int k = 0; k < 30; k++) begin
+            push(bank_hog(first, second, bank));
+          end
+          foreach (lines[k]) begin
+            push(one_sector(lines[k], bank / 2, 0));
+          end
+          for (int k = 0; k < 8; k++) begin
+            push(bank_hog(first, second, bank));
+          end
+          wait_drained(4000);
+          expect_misses(earlier, fills[round], $sformatf("fills for a bank held by reads, partition %0d bank %0d round %0d",
+                                                         partition, bank, round));
+          earlier = misses_seen;
+          foreach (lines[k]) begin
+            push(one_sector(lines[k], bank / 2, 0));
+          end
+          wait_drained(4000);
+          expect_no_new_misses(earlier, $sformatf("sectors read back after their writes waited, partition %0d bank %0d round %0d",
+                                                  partition, bank, round));
         end
-        for (int k = 0; k < 4; k++) begin
-          push(one_sector(line_of(partition + 4 * (k + 4 * (bank % 2)), tag_of(900 + 4 * bank + k, base)), bank / 2, 0));
-        end
-        for (int k = 0; k < 8; k++) begin
-          push(bank_hog(first, second, bank));
-        end
-        wait_drained(4000);
-        expect_misses(earlier, 4, $sformatf("fills for a bank held by reads, partition %0d bank %0d", partition, bank));
       end
     end
   endtask
 
-  // a set whose ways hold four present lines, referenced by a request in flight, and four lines of
-  // a request that is done while reads behind it keep its sectors' bank writes waiting; a request
+  // a set whose ways hold, in one half, present lines referenced by a request in flight and, in
+  // the other, lines of a request that is done while reads behind it keep its sectors' bank writes
+  // waiting; a request
   // that needs a victim there must wait until those writes retire, so that a later read of that
   // sector of the new line misses instead of finding the old line's data. Every line position
   // runs twice, the second time after three more tag writes, so that the waiting lines take the
@@ -1501,11 +1527,11 @@ module tl1_tb;
       for (int k = 0; k < 3 * (variant % 2); k++) begin
         push(one_sector(line_of(partition + 4 * (20 + k), tag_of(930 + 4 * variant + k, base)), k, 0));
       end
-      for (int line = 0; line < 4; line++) begin
+      for (int line = 0; line < WAYS / 2; line++) begin
         push(whole_line(line_of(set, tag_of(910 + 8 * variant + line, base)), 0));
       end
       new_draft();
-      for (int line = 0; line < 4; line++) begin
+      for (int line = 0; line < WAYS / 2; line++) begin
         draft_line(line, line_of(set, tag_of(910 + 8 * variant + line, base)));
         for (int k = 0; k < 8; k++) begin
           draft_lane(8 * line + k, line, 8 * line + k);
@@ -1514,7 +1540,7 @@ module tl1_tb;
       holder = draft;
       wait_drained(4000);
       new_draft();
-      for (int line = 0; line < 4; line++) begin
+      for (int line = 0; line < WAYS / 2; line++) begin
         draft_line(line, line_of(set, tag_of(914 + 8 * variant + line, base)));
         for (int k = 0; k < 8; k++) begin
           draft_lane(8 * line + k, line, 8 * sector + k);
@@ -1546,6 +1572,244 @@ module tl1_tb;
       wait_drained(6000);
       push(one_sector(newcomer, sector, 0));
       wait_drained(4000);
+    end
+  endtask
+
+  // victim choice and held tags, from a reset: every set empty and the rotating start at its
+  // reset value, so that allocations made one after another take known ways
+  task automatic victim_choices();
+    logic [31:0] base;
+    base = 32'h71C7_0000;
+    core_reset(16, 1'b0, 1'b0);
+    req_block = 1'b0;
+    req_mode = MODE_IDLE;
+    l2_delay_min = 2;
+    l2_delay_max = 12;
+    partner_words(base);
+    held_tags_by_position(base);
+    pending_victims(base);
+  endtask
+
+  // one line at `position`, the eight words of one sector
+  function automatic request_t sector_at(int position, logic [38:0] address, int sector, int gap);
+    new_draft();
+    draft_line(position, address);
+    for (int word = 0; word < 8; word++) begin
+      draft_lane(word * 4 + below(4), position, sector * 8 + word);
+    end
+    draft.gap = gap;
+    return draft;
+  endfunction
+
+  task automatic wait_misses(int count, int limit);
+    int start;
+    start = cycle;
+    while (misses_seen < count && cycle - start < limit) begin
+      @(negedge clk);
+    end
+  endtask
+
+  task automatic wait_until_inflight(int count, int limit, string what);
+    int start;
+    start = cycle;
+    while (inflight > count) begin
+      if (cycle - start > limit) begin
+        fail($sformatf("%s: %0d requests in flight after %0d cycles, expected %0d", what, inflight, limit, count));
+        return;
+      end
+      @(negedge clk);
+    end
+  endtask
+
+  // one request missing a line in each of four sets that hold all but one way each. The sets
+  // are filled one after another, so their invalid ways are neighbours, and each tag write of
+  // the request after the first can share its tag RAM word with the way that the line before it
+  // took in another set. The other way of that word must keep its tag. One more allocation per
+  // round moves the invalid ways on by one, so that the rounds, with the sets filled in both
+  // orders, put the pair of ways on every word and on both halves of it.
+  task automatic partner_words(logic [31:0] base);
+    int earlier;
+    for (int round = 0; round < 2 * WAYS; round++) begin
+      int sets [4];
+      request_t r;
+      for (int line = 0; line < 4; line++) begin
+        sets[line] = 4 * round + line;
+      end
+      earlier = misses_seen;
+      for (int k = 0; k < 4; k++) begin
+        int line;
+        line = (round < WAYS) ? k : 3 - k;
+        for (int t = 0; t < WAYS - 1; t++) begin
+          push(one_sector(line_of(sets[line], tag_of(t, base)), t % 4, 0));
+        end
+      end
+      new_draft();
+      for (int line = 0; line < 4; line++) begin
+        draft_line(line, line_of(sets[line], tag_of(WAYS - 1, base)));
+        for (int k = 0; k < 8; k++) begin
+          draft_lane(8 * line + k, line, 8 * line + k);
+        end
+      end
+      r = draft;
+      push(r);
+      push(one_sector(line_of(64 + round, tag_of(WAYS - 1, base)), 0, 0));
+      wait_drained(6000);
+      expect_misses(earlier, 4 * WAYS + 1, $sformatf("four nearly full sets and a request missing one line in each, round %0d",
+                                                     round));
+      earlier = misses_seen;
+      for (int t = 0; t < WAYS - 1; t++) begin
+        new_draft();
+        for (int line = 0; line < 4; line++) begin
+          draft_line(line, line_of(sets[line], tag_of(t, base)));
+          for (int k = 0; k < 8; k++) begin
+            draft_lane(8 * line + k, line, 8 * (t % 4) + k);
+          end
+        end
+        push(draft);
+      end
+      push(r);
+      wait_drained(4000);
+      expect_no_new_misses(earlier, $sformatf("reading back four sets after one request took their invalid ways, round %0d",
+                                              round));
+    end
+  endtask
+
+  // the held tags of a lookup one to three cycles behind an allocation, with the allocated line
+  // at each line position. The set is full and idle, so each allocation takes the way at the
+  // rotating start, and as many allocations in a row as there are ways take every way. The
+  // lookup needs the sector that the allocation missed, so it must find it pending and send no
+  // miss.
+  task automatic held_tags_by_position(logic [31:0] base);
+    int set;
+    int count;
+    int earlier;
+    set = 88;
+    for (int t = 0; t < WAYS; t++) begin
+      push(one_sector(line_of(set, tag_of(t, base)), t % 4, 0));
+    end
+    wait_drained(4000);
+    count = WAYS;
+    for (int position = 0; position < 4; position++) begin
+      for (int distance = 1; distance <= 3; distance++) begin
+        for (int way = 0; way < WAYS; way++) begin
+          logic [38:0] line;
+          int sector;
+          line = line_of(set, tag_of(count, base));
+          count++;
+          sector = (way + distance) % 4;
+          earlier = misses_seen;
+          push(one_sector(line, sector, 0));
+          push(sector_at(position, line, sector, distance - 1));
+          wait_drained(4000);
+          expect_misses(earlier, 1, $sformatf("a lookup %0d cycles behind an allocation, carrying its line at position %0d",
+                                              distance, position));
+        end
+      end
+    end
+  endtask
+
+  // a way whose line has a sector waiting for its bank writes is never a victim, even when no
+  // request uses it. The line is the first of a set's worth of lines allocated one after
+  // another, so it lies at the rotating start when the set is full again. Its sector misses
+  // behind `entry` misses that L2 holds, so that it takes that fill entry; its fill is forwarded,
+  // and reads of the sector's two banks by the requests behind keep both writes in the write
+  // buffers while a line at one position of a later request needs a way in the same set, after
+  // one more fill-table allocation. Each round moves the start on by one way, so every position
+  // meets every way, twice, with fill entries 24 apart.
+  task automatic pending_victims(logic [31:0] base);
+    int earlier;
+    for (int partition = 0; partition < 4; partition++) begin
+      push(whole_line(line_of(112 + partition, tag_of(0, base)), 0));
+      push(whole_line(line_of(116 + partition, tag_of(0, base)), 0));
+    end
+    wait_drained(4000);
+    l2_delay_min = 0;
+    l2_delay_max = 4;
+    for (int round = 0; round < 8 * WAYS; round++) begin
+      int position;
+      int entry;
+      int set;
+      int partition;
+      int sector;
+      logic [38:0] spares [16];
+      logic [38:0] line;
+      logic [38:0] newcomer;
+      request_t hog;
+      position = (round / WAYS) % 4;
+      entry = (round % (4 * WAYS) + 24 * (round / (4 * WAYS))) % FILL_IDS;
+      set = 96 + 5 * position;
+      partition = set % 4;
+      sector = round % 4;
+      line = line_of(set, tag_of(1000 + 8 * round, base));
+      newcomer = line_of(set, tag_of(5000 + round, base));
+
+      // sixteen spare lines with three absent sectors each, then a set's worth of lines
+      for (int k = 0; k < 16; k++) begin
+        spares[k] = line_of(89 + k / WAYS, tag_of(2000 + 16 * round + k, base));
+        push(one_sector(spares[k], 0, 0));
+      end
+      push(one_sector(line, (sector + 2) % 4, 0));
+      for (int t = 1; t < WAYS; t++) begin
+        push(one_sector(line_of(set, tag_of(1000 + 8 * round + t, base)), t % 4, 0));
+      end
+      wait_drained(4000);
+      wait_cycles(20);
+
+      // held misses take the lower fill entries
+      earlier = misses_seen;
+      l2_fill_hold = 1'b1;
+      for (int first = 0; first < entry; first += 12) begin
+        new_draft();
+        for (int miss = first; miss < entry && miss < first + 12; miss++) begin
+          int busy_position;
+          busy_position = (miss / 3) % 4;
+          draft_line(busy_position, spares[miss / 3]);
+          draft_lane(miss - first, busy_position, 8 * (1 + miss % 3) + below(8));
+        end
+        push(draft);
+      end
+      l2_held_sectors.delete();
+      l2_held_sectors.push_back({line, 2'(sector)});
+      push(one_sector(line, sector, 0));
+      wait_misses(earlier + entry + 1, 400);
+      expect_misses(earlier, entry + 1, $sformatf("misses held ahead of fill entry %0d", entry));
+      l2_fill_hold = 1'b0;
+      wait_until_inflight(1, 4000, "held misses ahead of a forward");
+
+      // reads of both banks queue behind the waiting request, then its fill arrives
+      new_draft();
+      draft_line(0, line_of(112 + partition, tag_of(0, base)));
+      draft_line(1, line_of(116 + partition, tag_of(0, base)));
+      for (int lane = 0; lane < LANES; lane++) begin
+        draft_lane(lane, lane / 16, 8 * sector + lane % 8);
+      end
+      hog = draft;
+      for (int k = 0; k < 40; k++) begin
+        push(hog);
+      end
+      wait_cycles(60);
+      l2_held_sectors.delete();
+      wait_until_inflight(40, 400, "a forward ahead of bank reads");
+
+      earlier = misses_seen;
+      push(sector_at(0, spares[15], 3, 0));
+      push(sector_at(position, newcomer, (sector + 1) % 4, 0));
+      for (int k = 0; k < 8; k++) begin
+        push(hog);
+      end
+      wait_drained(4000);
+      expect_misses(earlier, 2, $sformatf("a line at position %0d needing a way while a sector of its set waits for its writes",
+                                          position));
+      earlier = misses_seen;
+      new_draft();
+      draft_line(0, line);
+      for (int k = 0; k < 16; k++) begin
+        draft_lane(2 * k, 0, 8 * ((k < 8) ? sector : (sector + 2) % 4) + k % 8);
+      end
+      push(draft);
+      wait_drained(4000);
+      expect_no_new_misses(earlier, $sformatf("a line whose sector waited in fill entry %0d, read after a line at position %0d took a way of its set",
+                                              entry, position));
     end
   endtask
 

@@ -55,6 +55,15 @@ module tl1_tb_l2
     return data;
   endfunction
 
+  function automatic bit sector_held(logic [40:0] sector);
+    foreach (l2_held_sectors[i]) begin
+      if (l2_held_sectors[i] == sector) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
   function automatic bit id_pending(logic [4:0] id);
     foreach (pending[i]) begin
       if (pending[i].id == id) begin
@@ -114,7 +123,8 @@ module tl1_tb_l2
       chosen = -1;
       if (!l2_fill_hold) begin
         for (int i = 0; i < pending.size(); i++) begin
-          if (pending[i].due <= now && (chosen < 0 || (!l2_in_order && below(3) == 0))) begin
+          if (pending[i].due <= now && !sector_held(pending[i].sector)
+              && (chosen < 0 || (!l2_in_order && below(3) == 0))) begin
             chosen = i;
           end
         end

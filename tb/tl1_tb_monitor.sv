@@ -172,26 +172,32 @@ module tl1_tb_monitor
     return sector_fill[sector] <= cycle - age;
   endfunction
 
-  // two different lines of one partition that need one bank
+  // each bank of a partition reads one row a beat; a row is a line and, with fewer than eight
+  // banks, the half of the line that the bank word lies in
   function automatic bit conflict_free(request_t r, logic [31:0] requested);
-    logic [7:0] banks [4];
-    for (int line = 0; line < LINES; line++) begin
-      banks[line] = '0;
+    logic [39:0] row [4][tl1_pkg::BANKS];
+    bit used [4][tl1_pkg::BANKS];
+    foreach (used[partition, bank]) begin
+      used[partition][bank] = 1'b0;
+      row[partition][bank] = '0;
     end
     for (int lane = 0; lane < LANES; lane++) begin
       if (requested[lane]) begin
-        banks[r.lane_line[2 * lane +: 2]][r.lane_word[5 * lane + 2 +: 3]] = 1'b1;
-      end
-    end
-    for (int a = 0; a < LINES; a++) begin
-      for (int b = a + 1; b < LINES; b++) begin
-        logic [38:0] line_a;
-        logic [38:0] line_b;
-        line_a = r.line_addr[39 * a +: 39];
-        line_b = r.line_addr[39 * b +: 39];
-        if (line_a != line_b && line_a[1:0] == line_b[1:0] && (banks[a] & banks[b]) != 0) begin
+        logic [38:0] address;
+        logic [2:0] word;
+        logic [39:0] lane_row;
+        int partition;
+        int bank;
+        address = r.line_addr[39 * r.lane_line[2 * lane +: 2] +: 39];
+        word = r.lane_word[5 * lane + 2 +: 3];
+        partition = int'(address[1:0]);
+        bank = int'(word) % tl1_pkg::BANKS;
+        lane_row = {address, 1'(int'(word) / tl1_pkg::BANKS)};
+        if (used[partition][bank] && row[partition][bank] != lane_row) begin
           return 1'b0;
         end
+        used[partition][bank] = 1'b1;
+        row[partition][bank] = lane_row;
       end
     end
     return 1'b1;

@@ -86,6 +86,7 @@ package tl1_tb_pkg;
   int l2_delay_min = 4;
   int l2_delay_max = 40;
   bit l2_fill_hold = 1'b0;
+  logic [40:0] l2_held_sectors[$];
   int l2_fill_gap_percent = 0;
   int l2_stale_percent = 0;
   int l2_beside_miss_percent = 0;

@@ -66,14 +66,21 @@ module tl1_tb_requester
     return 5'(below(32));
   endfunction
 
-  // all four partitions, every lane valid
+  // all four partitions, every lane valid; with fewer than eight banks a bank holds two words
+  // of a line, so each line keeps to one half of its words
   function automatic request_t make_spread();
     request_t r;
     logic [1:0] focus [4];
+    logic half [4];
     r = '{default: '0};
     for (int line = 0; line < LINES; line++) begin
       r.line_addr[39 * line +: 39] = pick_line(line);
       focus[line] = 2'(below(4));
+      half[line] = 1'b0;
+      if (tl1_pkg::BANKS < 8) begin
+        half[line] = 1'(below(2));
+        focus[line][1] = half[line];
+      end
     end
     r.line_valid = 4'hF;
     r.lane_valid = 32'hFFFF_FFFF;
@@ -82,6 +89,9 @@ module tl1_tb_requester
       line = 2'(below(4));
       r.lane_line[2 * lane +: 2] = line;
       r.lane_word[5 * lane +: 5] = pick_word(focus[line]);
+      if (tl1_pkg::BANKS < 8) begin
+        r.lane_word[5 * lane + 4] = half[line];
+      end
     end
     r.policy = 2'(below(4));
     return r;
