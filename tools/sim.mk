@@ -72,3 +72,37 @@ sim-poppy: $(BENCH_FILES) $(BENCH_MODELS)
 
 cases:
 	python3 model/gen_cases.py tests/cases
+
+# the size parameter at its lower bound: the bench on a copy of the package with BANKS = 4. The
+# reference model's cases are written for eight ways, where no line is evicted, so that run is
+# left out here.
+BANKS4_DIR ?= build/bench-banks4
+banks4_runs = $(filter-out +test=cases+%,$(call bench_runs,base))
+
+.PHONY: bench-banks4
+
+$(BANKS4_DIR)/tl1_pkg.sv: rtl/tl1_pkg.sv
+	mkdir -p $(BANKS4_DIR)
+	sed 's/localparam int BANKS = 8;/localparam int BANKS = 4;/' $< > $@
+	grep -q 'localparam int BANKS = 4;' $@
+
+$(BANKS4_DIR)/Vtl1_tb: $(BANKS4_DIR)/tl1_pkg.sv $(BENCH_FILES) $(BENCH_MODELS) $(wildcard rtl/*.sv rtl/rev/*/*.sv)
+	$(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+	  --top-module tl1_tb -j $(BENCH_THREADS) --Mdir $(BANKS4_DIR)/obj -o ../Vtl1_tb \
+	  $(BANKS4_DIR)/tl1_pkg.sv $(filter-out rtl/tl1_pkg.sv,$(call bench_rtl,base)) $(BENCH_MODELS) $(BENCH_FILES) \
+	  > $(BANKS4_DIR)/build.log 2>&1 || (tail -40 $(BANKS4_DIR)/build.log; exit 1)
+
+bench-banks4: $(BANKS4_DIR)/Vtl1_tb
+	@status=0; \
+	for run in $(banks4_runs); do \
+	  args=$$(echo $$run | sed 's/+/ +/g'); \
+	  name=$$(echo $$run | sed 's/^+//; s/+/,/g'); \
+	  log=$(BANKS4_DIR)/$$name.log; \
+	  $(BANKS4_DIR)/Vtl1_tb $$args +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
+	  last=$$(grep -v '^- ' $$log | tail -1); \
+	  if [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL\|%Error\|Assertion failed' $$log; then verdict=pass; \
+	  else verdict=FAIL; status=1; fi; \
+	  printf '%-7s %-24s %s\n' banks4 $$name $$verdict; \
+	  grep -m1 'Error\|BENCH FAIL' $$log | sed 's/^/        /'; \
+	done; \
+	exit $$status
