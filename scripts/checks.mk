@@ -20,18 +20,20 @@ check-scan: $(SCAN_DIR)/cells/cells.json
 		--simulate '$(SCAN_SIMULATE)' $(SCAN_DESIGNS)
 
 # setup and hold of the top with its partitions' netlists and parasitics, flat, and the clock skew between the
-# registers on both sides of each partition pin; both revisions run even where the first fails
+# registers on both sides of each partition pin; both revisions run even where the first fails, and each
+# session at the top takes about 7 GB
 FLAT_REVS ?= base final
+FLAT_JOBS ?= 1
 
 .PHONY: check-flat-timing check-port-skew
 check-flat-timing:
 	status=0; for rev in $(FLAT_REVS); do \
-		python3 scripts/flat_timing.py --rev $$rev --threads $(THREADS) || status=1; \
+		python3 scripts/flat_timing.py --rev $$rev --threads $(THREADS) --jobs $(FLAT_JOBS) || status=1; \
 	done; exit $$status
 
 check-port-skew:
 	status=0; for rev in $(FLAT_REVS); do \
-		python3 scripts/port_skew.py --rev $$rev --threads $(THREADS) || status=1; \
+		python3 scripts/port_skew.py --rev $$rev --threads $(THREADS) --jobs $(FLAT_JOBS) || status=1; \
 	done; exit $$status
 
 # planted faults: each passes only where the check fails and says why
