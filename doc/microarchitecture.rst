@@ -196,8 +196,10 @@ otherwise retires the oldest write-buffer entry. A retired write is
 reported on ``rt_valid`` and ``rt_id`` two edges after the macro write.
 
 In the final revision a read whose row matches a write-buffer entry takes
-its data from the entry, aligned with the macro's read data. In the base
-revision the scheduler never reads a buffered sector.
+its data from the entry. An entry can neither retire nor reload in the
+cycle of such a read, so the bank registers only which entry matched and
+reads that entry again in the next cycle, in step with the macro's read
+data. In the base revision the scheduler never reads a buffered sector.
 
 Partition interfaces
 --------------------

@@ -35,6 +35,19 @@ output_ns = [0.0, 2.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
+# the grant's third bit of each bank picks the upper half of a line's words, which only the four-bank
+# size has; at eight banks the bank number already names the word
+[[allow]]
+what = "unread_input"
+names = ["gr_line[2]", "gr_line[5]", "gr_line[8]", "gr_line[11]", "gr_line[14]", "gr_line[17]", "gr_line[20]", "gr_line[23]"]
+reason = "the half-line bit of each bank's grant is used only at BANKS = 4"
+
+# the partition has no clock mux, and its clock gates take their test enable from scan_en
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "test_mode is distributed to every level, but only the top's clock wrapper reads it"
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["tb/macros/fakeram_256x128.sv"]
