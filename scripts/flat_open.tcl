@@ -22,10 +22,34 @@ foreach entry $flat_parasitics {
     read_spef -path $path $spef
   }
 }
-sta::with_output_to_variable annotation {report_parasitic_annotation}
-regexp {Found (\d+) unannotated drivers} $annotation -> unannotated
+
+# drivers without parasitics, leaving out those with no load, such as a memory's unused outputs
+sta::with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+set unannotated 0
+set unloaded 0
+set section ""
+foreach line [split $annotation \n] {
+  if {[regexp {^Found \d+ (partially )?unannotated} $line -> partly]} {
+    set section [expr {$partly eq "" ? "whole" : "partial"}]
+  } elseif {$section eq "whole" && [regexp {^ (\S+)$} $line -> name]} {
+    set loads 0
+    set connected [[sta::find_pin $name] connected_pin_iterator]
+    while {[$connected has_next]} {
+      set pin [$connected next]
+      if {[$pin is_load] || [$pin is_top_level_port]} {
+        incr loads
+      }
+    }
+    $connected finish
+    if {$loads} {
+      incr unannotated
+    } else {
+      incr unloaded
+    }
+  }
+}
 regexp {Found (\d+) partially unannotated drivers} $annotation -> partial
-puts "flat: annotation [llength $flat_parasitics] $unannotated $partial [expr {[clock seconds] - $flat_start}]"
+puts "flat: annotation [llength $flat_parasitics] $unannotated $partial $unloaded [expr {[clock seconds] - $flat_start}]"
 
 # the level's constraints as sign-off reads them, once the tree is built
 set level $flat_top
