@@ -1,6 +1,8 @@
 include = "signoff/tl1.limits.toml"
 name = "tl1-$rev"
 design = "designs/tl1-$rev.json"
+# the top's tools read four bank partitions and the tag partition flat
+patience = 4
 
 [vars]
 rev = "base"

@@ -36,6 +36,12 @@ output_ns = [0.0, 2.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
+# the partition has no clock mux, and its clock gates take their test enable from scan_en
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "test_mode is distributed to every level, but only the top's clock wrapper reads it"
+
 [[macro]]
 name = "fakeram7_128x64"
 model = ["tb/macros/fakeram7_128x64.sv"]
