@@ -1575,6 +1575,18 @@ module tl1_tb;
     end
   endtask
 
+  // the write-buffer and victim cases of the limits run alone, for the planted RTL faults
+  task automatic test_victims();
+    normal_knobs();
+    power_up();
+    req_block = 1'b0;
+    req_mode = MODE_IDLE;
+    write_buffers_full(32'h5EED_0000);
+    victim_choices();
+    quiesce();
+    check_registers();
+  endtask
+
   // victim choice and held tags, from a reset: every set empty and the rotating start at its
   // reset value, so that allocations made one after another take known ways
   task automatic victim_choices();
@@ -2305,7 +2317,7 @@ module tl1_tb;
     random_state = seed;
     $display("test %s seed %0d", test_name, seed_value);
     if (!(test_name inside {"workload", "random", "stress", "review", "limits", "resets", "registers", "cases",
-                            "xcheck"})) begin
+                            "xcheck", "victims"})) begin
       fail($sformatf("unknown test %s", test_name));
       finish_run();
     end
@@ -2365,6 +2377,14 @@ module tl1_tb;
     wait (test_started);
     if (test_name == "cases") begin
       test_cases();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "victims") begin
+      test_victims();
       finish_run();
     end
   end

@@ -106,3 +106,33 @@ bench-banks4: $(BANKS4_DIR)/Vtl1_tb
 	  grep -m1 'Error\|BENCH FAIL' $$log | sed 's/^/        /'; \
 	done; \
 	exit $$status
+
+# planted RTL faults that the limits run's victim and write-buffer cases must catch, each run
+# alone as +test=victims on a copy of rtl/ with one statement changed. The RTL's own assertions
+# may fire first, so each run goes on past its errors and the bench's named check must be among
+# them.
+BENCH_FAULTS ?= write_buffer_retire pending_row held_tag partner_word
+FAULTS_DIR ?= build/bench-faults
+
+.PHONY: bench-faults
+
+bench-faults: $(BENCH_FILES) $(BENCH_MODELS)
+	@status=0; \
+	for fault in $(BENCH_FAULTS); do \
+	  dir=$(FAULTS_DIR)/$$fault; \
+	  python3 tests/faults/plant_rtl_fault.py $$fault $$dir || { status=1; continue; }; \
+	  $(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+	    --top-module tl1_tb -j $(BENCH_THREADS) --Mdir $$dir/obj -o ../Vtl1_tb \
+	    $$dir/rtl/tl1_pkg.sv $$dir/rtl/rev/base/tl1_rev_pkg.sv \
+	    $$(ls $$dir/rtl/*.sv | grep -v '/tl1_pkg.sv$$') $(BENCH_MODELS) $(BENCH_FILES) \
+	    > $$dir/build.log 2>&1 || { tail -20 $$dir/build.log; status=1; continue; }; \
+	  $$dir/Vtl1_tb +test=victims +seed=7 +period_ns=$(BENCH_PERIOD_NS) +verilator+error+limit+1000 \
+	    > $$dir/run.log 2>&1; \
+	  grep 'Assertion failed in tl1_tb\.\(fail\|u_monitor\)' $$dir/run.log | grep -m1 -f $$dir/says.txt > $$dir/caught.log; \
+	  if grep -q 'BENCH PASS' $$dir/run.log; then verdict='FAIL, not caught'; status=1; \
+	  elif [ -s $$dir/caught.log ]; then verdict=caught; \
+	  else verdict='FAIL, not caught by its check'; status=1; fi; \
+	  printf '%-20s %s\n' $$fault "$$verdict"; \
+	  sed 's/.*fail: /      /' $$dir/caught.log; \
+	done; \
+	exit $$status
