@@ -62,12 +62,15 @@ Run            Content
                repeated lines
 ``review``     the directed cases of the design review
 ``limits``     zero credits, a full FIFO, every fill entry out, a set with no
-               free way
+               free way, write buffers held full, victim choice and held
+               tags (below)
 ``resets``     each reset alone, together, in mid-traffic and against AXI
                transfers
 ``registers``  register map, counters, strobes, invalidation, dropped fills
 ``cases``      directed streams written by the reference model
 ``xcheck``     four-state run, no control output unknown after reset
+``victims``    the write-buffer and victim cases of ``limits`` alone, for the
+               planted RTL faults
 =============  ===============================================================
 
 The bank partition and the top's scheduler and fill path also have unit
@@ -160,13 +163,77 @@ R11   bank partition routing across the macro row           placement and global
                                                             route of ``tl1_bank``
 ====  ====================================================  ======================
 
+Victim choice and write buffers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ``limits`` run ends with directed cases of the replacement rules and
+the write buffers. They start from a reset, so that every set is empty and
+lines allocated one after another into one set take its ways in turn. Their
+checks rest only on the rules of the interface specification (an invalid
+way first, and never a way that a request uses or that has a sector waiting
+for a fill) and on the bank arbiter, which gives a bank to a pass before a
+buffered write.
+
+======================================================  ===================================
+Case                                                    Check
+======================================================  ===================================
+each bank of each partition held by reads while two,    every sector of the round, read
+then three, then two fills for its pair land, so that   back at once, hits and returns its
+a round of two starts at either write-buffer entry      texels
+one request missing a line in each of four sets that    every line of the four sets still
+hold all but one way, the invalid ways neighbours, in   hits
+both fill orders and at every rotation, so that a tag
+write shares its tag RAM word with the way that the
+line before took
+a lookup one to three cycles behind an allocation,      the pending sector is found and no
+carrying the allocated line at each line position,      second miss is sent
+the allocation taking every way in turn
+a line at the rotating start of a full set whose        the line still hits after the
+sector waits in the write buffer behind bank reads,     later request took a way of its
+with its fill entry 0 to 31, then one more fill-table   set
+allocation and a line at each position of a later
+request needing a way in that set
+======================================================  ===================================
+
+``make bench-faults`` plants four RTL faults in copies of ``rtl/`` under
+``build/bench-faults`` (``tests/faults/plant_rtl_fault.py``) and runs
+``test=victims`` on each. A fault passes only when the run fails with the
+check named for it.
+
+==================================================  =====================================
+Planted fault                                       Failing check
+==================================================  =====================================
+every retirement also clears the first write-       a round's read-back never drains
+buffer entry
+line 2 of a request sees no pending way             the line whose sector waited misses
+line 1 of the read stage misses a tag write in      a second miss for a pending sector
+the cycle its tags are captured
+line 2's held tags take every tag write of their    a line of the four sets misses on
+way, whatever its set                               read-back
+==================================================  =====================================
+
+Four banks
+~~~~~~~~~~
+
+``make bench-banks4`` builds the testbench on a copy of the RTL package
+with ``BANKS`` = 4 (four ways, bank word w in bank w mod 4) under
+``build/bench-banks4`` and runs the base revision's list of runs except
+``cases``. The reference model computes those cases for eight ways, where
+no line is evicted, and with four ways they evict. The directed cases and
+the monitor's bank-conflict rule take the number of ways and banks from the
+package, and a conflict-free request with four banks keeps each line to one
+half of its words. All nine runs pass (commit 2e744f0), with 32 texels a
+cycle on conflict-free hits, one fill sector a cycle, a hit latency of 13
+cycles and a forwarded texel latency of 8.
+
 Figures
 ~~~~~~~
 
 Every figure below comes from the sign-off command's front checks on the
 base revision (``signoff run signoff/tl1.toml --only design,bench,mutants,coverage``),
-with the bench at commit f8853ad. The final revision gives the same bench
-figures.
+with the bench at commit f8853ad, except the mutant counts, which come from
+``--only lock,design,bench,mutants`` on each level's configuration at commit
+2e744f0. The final revision gives the same bench figures.
 
 ==========================================  ===========  ==================  =================
 Figure                                      Limit        Run                 Measured
@@ -176,17 +243,40 @@ fill sectors per cycle                      at least 1   ``test=workload``   1.0
 hit latency, empty FIFO, no conflict        14 cycles    ``test=workload``   13
 forwarded texel latency                     8 cycles     ``test=workload``   8
 RTL line and branch coverage, ``tl1``       90%          all runs            100%, 100%
-mutants caught, all modules                 26 of 30     all runs            28 (``tl1``),
-                                                                             29 (``tl1_bank``),
-                                                                             28 (``tl1_tag``)
-mutants caught, control logic               14 of 20     all runs            19, 19, 17
+mutants caught, all modules                 26 of 30     all runs            29 (``tl1``),
+                                                                             30 (``tl1_bank``),
+                                                                             30 (``tl1_tag``)
+mutants caught, control logic               14 of 20     all runs            19, 19, 19
 ==========================================  ===========  ==================  =================
 
-The surviving mutants are listed with their analysis in the runs record.
-Those in the tag fill table's pending rows change nothing at the ports,
-since a later request misses again and the writes retire in order, and an
-RTL assertion catches them in ordinary runs. One is a high bit of a
-32-bit counter that no short run reaches.
+The victim and write-buffer cases raised the counts from 28, 29 and 28 of
+all modules and 19, 19 and 17 of control logic (bench at commit fee1d97).
+They catch the faults in the tag fill table's pending rows, which show as a
+line evicted while its sector waits for its bank writes, and the write
+buffer that clears its newer entry when the older one retires, which shows
+as a read that never drains. Four mutants survive, and none of them can be
+seen at the block's ports.
+
+- ``tl1`` 20, the status block's ``!table_empty`` term. The top's fill
+  table holds an entry only from two cycles after the tag partition
+  allocates it until two cycles before the tag partition frees it, and the
+  tag partition's idle flag, which the status block reads, is low through
+  that whole time, so the term never changes ``STATUS`` idle or the start
+  of an invalidation.
+- ``tl1`` 107, bit 29 of the ``PASSES`` counter, which needs 2^29 extra
+  beats.
+- ``tl1_bank`` 99, the texel select's ``select_valid`` without its reset.
+  It follows ``read_valid``, which is reset, so it differs only in the
+  partition's first reset cycle. The lane merge, one reset register ahead,
+  is in reset from the cycle before and for at least 16 cycles, with
+  ``tex_mask`` held at zero and ``tex_data`` not loaded. Only a bench of the
+  partition alone would see it.
+- ``tl1_tag`` 100, the skid buffer's hold term. The hold is high for one
+  cycle, after the status block sends the invalidation, and it is only sent
+  after four quiet cycles with ``req_ready`` low since the ``CONTROL``
+  write. ``req_ready`` stays low four cycles more, so ``lk_valid`` is low
+  while ``lk_ready`` differs, and ``lk_ready`` counts only with
+  ``lk_valid``.
 
 Protocol models
 ---------------
