@@ -1,6 +1,7 @@
 # the south band holds the lane merge and the last stage of the forward path: their registers and the logic
 # that feeds them or the texel port; every other cell of the top goes to the north band
 set south_registers {u_merge.* u_forward.south_* u_forward.u_south_gate.*}
+set south_wiring 25.0
 
 set block [ord::get_db_block]
 set core [$block getCoreArea]
@@ -68,7 +69,17 @@ while {[llength $pending]} {
   }
 }
 
-set north_group [band $block north_band [$core xMin] $array_top [$core xMax] [$core yMax]]
+# the partitions' lane buses come down into the south band and turn east or west to the lane merge; they do so
+# in a strip above the band's cells, which a soft placement blockage keeps free of all but repair buffers
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set south_strip [expr {round($south_wiring * $dbu)}]
+set strip [odb::dbBlockage_create $block [$core xMin] [expr {$array_bottom - $south_strip}] [$core xMax] $array_bottom]
+$strip setSoft
+
+# cells that timing-driven placement adds belong to no region and need rows outside both, so the north
+# region stops ten rows short of the core's edge
+set spare [expr {10 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
+set north_group [band $block north_band [$core xMin] $array_top [$core xMax] [expr {[$core yMax] - $spare}]]
 set south_group [band $block south_band [$core xMin] [$core yMin] [$core xMax] $array_bottom]
 set counts {north 0 south 0}
 foreach inst [$block getInsts] {

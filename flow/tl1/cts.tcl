@@ -1,0 +1,401 @@
+# clock cells in the low threshold, as in the partitions; each partition's clock pin gets a buffer of its
+# own, strong enough for the wire into the channels between the partitions
+set clock_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_macro_buffer BUFx12f_ASAP7_75t_L
+set divider_load_buffer BUFx2_ASAP7_75t_R
+set clock_max_slew 50
+set clock_max_skew 30
+set setup_margin 10
+set hold_margin 10
+# partitions clocked within this many ps of the top's registers, at the cost of at most so many buffers
+# that delay the register tree
+set partition_tolerance 10
+set partition_delays 4
+
+# long signal wires run on M6 and M7, as in placement
+set_wire_rc -signal -layers {M6 M7}
+
+# the internal clock latency of a partition, midway between the early and late clock tree paths of its view,
+# at the given slew; zero where the view has none
+proc internal_latency {pin slew} {
+  global view_texts
+  set port [get_property $pin liberty_port]
+  set file [get_property [get_property $port lib_cell] filename]
+  if {![info exists view_texts($file)]} {
+    set view [open $file]
+    set view_texts($file) [read $view]
+    close $view
+  }
+  set text $view_texts($file)
+  set start [string first "pin(\"[get_property $port name]\")" $text]
+  set end [string first "pin(" $text [expr {$start + 4}]]
+  set body [string range $text $start $end]
+  set total 0.0
+  foreach kind {min max} {
+    set pattern [format {timing_type : %s_clock_tree_path;\s*cell_rise\((\w+)\)\s*\{\s*values\("([^"]*)"} $kind]
+    if {![regexp $pattern $body -> template values]} {
+      return 0.0
+    }
+    set values [split $values ,]
+    set slews {0}
+    if {$template ne "scalar"} {
+      regexp [format {lu_table_template\(%s\)\s*\{[^\}]*index_1\("([^"]*)"} $template] $text -> slews
+      set slews [split $slews ,]
+    }
+    set value [lindex $values end]
+    for {set i 1} {$i < [llength $values]} {incr i} {
+      set low [lindex $slews [expr {$i - 1}]]
+      set high [lindex $slews $i]
+      if {$slew <= $high} {
+        set share [expr {($slew - $low) / ($high - $low)}]
+        set value [expr {[lindex $values [expr {$i - 1}]] * (1 - $share) + [lindex $values $i] * $share}]
+        break
+      }
+    }
+    set total [expr {$total + $value}]
+  }
+  expr {$total / 2}
+}
+
+proc clock_arrival {pin} {
+  expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2}
+}
+
+# when the registers behind a partition's clock pin are clocked, by its view
+proc partition_arrival {pin} {
+  expr {[clock_arrival $pin] + [internal_latency $pin [get_property $pin slew_max_rise]]}
+}
+
+# the nets of the register tree from a net up to the clock port
+proc tree_nodes {net} {
+  set nodes [list $net]
+  while {![llength [$net getBTerms]]} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![get_property [get_lib_cells [[[$driver getInst] getMaster] getName]] is_buffer]} {
+      break
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+    lappend nodes $net
+  }
+  return $nodes
+}
+
+proc node_location {net} {
+  if {[llength [$net getBTerms]]} {
+    set box [[lindex [$net getBTerms] 0] getBBox]
+    return [list [$box xCenter] [$box yCenter]]
+  }
+  [[$net getFirstOutput] getInst] getLocation
+}
+
+# whether a net clocks a register directly, rather than a clock gate, a partition or further buffers
+proc clocks_register {net} {
+  foreach iterm [$net getITerms] {
+    set cell [get_lib_cells -quiet [[[$iterm getInst] getMaster] getName]]
+    if {[$iterm isInputSignal] && [llength $cell] && [get_property $cell is_sequential]
+        && ![get_property $cell is_clock_gate] && ![get_property $cell is_macro]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# the leaf net of the register tree nearest a point, under the same clock port
+proc nearest_tree_net {x y port skip} {
+  set best ""
+  set buffers {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![dict exists $buffers $master]} {
+      set cell [get_lib_cells -quiet $master]
+      dict set buffers $master [expr {[llength $cell] && [get_property $cell is_buffer]}]
+    }
+    if {![dict get $buffers $master] || [$inst getName] in $skip} {
+      continue
+    }
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || ![clocks_register $net]} {
+      continue
+    }
+    lassign [$inst getLocation] inst_x inst_y
+    set distance [expr {abs($inst_x - $x) + abs($inst_y - $y)}]
+    if {($best eq "" || $distance < $best_distance) && [lindex [tree_nodes $net] end] eq $port} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+# the start of the row nearest a point on the given side of it, or within 10 um on either side
+proc row_toward {x y side_y} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set best ""
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    if {$x < [$box xMin] || $x > [$box xMax]} {
+      continue
+    }
+    set gap [expr {[$box yMin] - $y}]
+    if {abs($gap) > 10 * $dbu && $gap * ($side_y - $y) < 0} {
+      continue
+    }
+    if {$best eq "" || abs($gap) < $best_gap} {
+      set best [list $x [$box yMin]]
+      set best_gap [expr {abs($gap)}]
+    }
+  }
+  return $best
+}
+
+# moves a buffer up the tree from a net, beside the driver of each net in turn, and leaves it where the measure
+# comes nearest the target; the buffer then drives the long wire, and the tree's nets carry one more input alone
+proc hang {buffer start measure target} {
+  set input [$buffer findITerm A]
+  set best ""
+  foreach node [tree_nodes $start] {
+    $input disconnect
+    $input connect $node
+    $buffer setLocation {*}[node_location $node]
+    estimate_parasitics -placement
+    set error [expr {abs([uplevel #0 $measure] - $target)}]
+    if {$best eq "" || $error < $best_error} {
+      set best $node
+      set best_error $error
+    }
+  }
+  if {$best eq ""} {
+    error "clock tree: [$buffer getName] hangs on no tree"
+  }
+  $input disconnect
+  $input connect $best
+  $buffer setLocation {*}[node_location $best]
+  estimate_parasitics -placement
+  return $best
+}
+
+# the band, north or south of the partition array, that a cell stands in
+proc band_of {y} {
+  global array_bottom array_top
+  expr {$y >= $array_top ? "north" : ($y <= $array_bottom ? "south" : "")}
+}
+
+# the heights of the loads that a buffer or inverter serves, through further buffers and inverters
+proc served_heights {inst} {
+  global served repeaters
+  if {[dict exists $served $inst]} {
+    return [dict get $served $inst]
+  }
+  dict set served $inst {}
+  set heights {}
+  foreach output [$inst getITerms] {
+    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+      continue
+    }
+    foreach load [[$output getNet] getITerms] {
+      set cell [$load getInst]
+      if {$cell eq $inst || ![$load isInputSignal]} {
+        continue
+      }
+      if {[dict exists $repeaters [[$cell getMaster] getName]]} {
+        set heights [concat $heights [served_heights $cell]]
+      } else {
+        lappend heights [[$load getBBox] yCenter]
+      }
+    }
+    foreach bterm [[$output getNet] getBTerms] {
+      lappend heights [[$bterm getBBox] yCenter]
+    }
+  }
+  dict set served $inst $heights
+  return $heights
+}
+
+# repair on the placement puts the buffers of a partition's edge pin in the nearest rows, which for the
+# pins between the partition rows can be the band across the array from every load; such buffers and
+# inverters move to the other band, at the same x and the mean height of their loads, ahead of the tree
+if {$stage eq "4_1_cts"} {
+  set block [ord::get_db_block]
+  set array_bottom [[$block getCoreArea] yMax]
+  set array_top [[$block getCoreArea] yMin]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set array_bottom [expr {min($array_bottom, [[$inst getBBox] yMin])}]
+      set array_top [expr {max($array_top, [[$inst getBBox] yMax])}]
+    }
+  }
+  set repeaters {}
+  foreach cell [get_lib_cells *] {
+    if {[get_property $cell is_buffer] || [get_property $cell is_inverter]} {
+      dict set repeaters [get_property $cell name] 1
+    }
+  }
+  set served {}
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![dict exists $repeaters [[$inst getMaster] getName]] || [$inst isFixed]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set band [band_of $y]
+    set heights [served_heights $inst]
+    set bands [lsort -unique [lmap height $heights {band_of $height}]]
+    if {$band eq "" || [llength $bands] != 1 || [lindex $bands 0] in [list $band ""]} {
+      continue
+    }
+    set height [expr {round([tcl::mathop::+ {*}$heights] / [llength $heights])}]
+    $inst setLocation {*}[row_toward $x $height $height]
+    incr moved
+  }
+  puts "clock tree: $moved buffers and inverters moved to the band of their loads"
+  detailed_placement
+}
+
+if {$stage eq "4_cts"} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  estimate_parasitics -placement
+
+  # the register that makes a generated clock is clocked early, on a buffer of its own, so that the generated
+  # clock's registers come out with those of its master despite the divider's clock-to-output and gates
+  set index 0
+  set held {}
+  foreach clock [all_clocks] {
+    if {![get_property $clock is_generated]} {
+      continue
+    }
+    foreach start [get_fanin -to [get_property $clock sources] -startpoints_only] {
+      if {![get_property $start is_register_clock]} {
+        continue
+      }
+      set master [get_property [lindex [get_property $start clocks] 0] name]
+      set target [mean_clock_arrival $master]
+      set before [mean_clock_arrival [get_property $clock name]]
+      set iterm [$block findITerm [get_full_name $start]]
+      set buffer [odb::dbInst_create $block [$db findMaster $clock_macro_buffer] clkbuf_branch_$index]
+      set net [odb::dbNet_create $block clknet_branch_$index]
+      $net setSigType CLOCK
+      set leaf [$iterm getNet]
+      [$buffer findITerm A] connect $leaf
+      [$buffer findITerm Y] connect $net
+      $iterm disconnect
+      $iterm connect $net
+      $buffer setPlacementStatus PLACED
+      set node [hang $buffer $leaf [list mean_clock_arrival [get_property $clock name]] $target]
+      lappend held [$buffer getName]
+
+      # the divider's data loads, its scan successor among them, go behind a buffer of their own, so that
+      # hold repair can pad them without delaying the generated clock
+      set clock_path [lmap pin [get_fanin -to [get_property $clock sources]] {get_full_name $pin}]
+      foreach output [get_pins -of_objects [get_cells [[$iterm getInst] getName]] -filter "direction == output"] {
+        set loads {}
+        foreach load [get_pins -quiet -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
+          if {[get_full_name $load] ni $clock_path} {
+            lappend loads $load
+          }
+        }
+        if {[llength $loads]} {
+          insert_buffer -buffer_cell $divider_load_buffer -load_pins $loads \
+            -buffer_name divider_load_$index -net_name divider_load_$index
+        }
+      }
+      puts [format "clock tree: %s from %.1f to %.1f ps, %s at %.1f ps, divider %s on %s" [get_property $clock name] \
+        $before [mean_clock_arrival [get_property $clock name]] $master $target [get_full_name $start] [$node getName]]
+      incr index
+    }
+  }
+
+  # a partition's registers are clocked later than its pin by its own tree; the tree stage left a buffer beside
+  # each partition's pin, and a second one, moved up the register tree, drives it early by that much
+  set branches {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
+      if {![get_property [get_property $pin liberty_port] is_clock] || [get_property $pin net] eq ""} {
+        continue
+      }
+      set last [[[$block findITerm [get_full_name $pin]] getNet] getFirstOutput]
+      set port [lindex [tree_nodes [[[$last getInst] findITerm A] getNet]] end]
+
+      # the pin's own buffer stands in the row nearest the pin on the side of the clock port, and the branch
+      # starts from the register tree's leaf nearest that buffer
+      set box [[$block findITerm [get_full_name $pin]] getBBox]
+      set place [row_toward [$box xCenter] [$box yCenter] [lindex [node_location $port] 1]]
+      if {$place eq ""} {
+        error "clock tree: no row for the buffer of [get_full_name $pin]"
+      }
+      [$last getInst] setLocation {*}$place
+      set source [nearest_tree_net {*}$place $port [concat $held [[$last getInst] getName]]]
+
+      set buffer [odb::dbInst_create $block [$db findMaster $clock_macro_buffer] clkbuf_branch_$index]
+      set net [odb::dbNet_create $block clknet_branch_$index]
+      $net setSigType CLOCK
+      [$buffer findITerm A] connect $source
+      [$buffer findITerm Y] connect $net
+      [[$last getInst] findITerm A] disconnect
+      [[$last getInst] findITerm A] connect $net
+      $buffer setPlacementStatus PLACED
+      lappend branches [list $pin $buffer $source]
+      lappend held [[$last getInst] getName] [$buffer getName]
+      incr index
+    }
+  }
+
+  # where a partition is still late at the top of the tree, next to the clock port, the rest of that net's loads move behind a buffer
+  # of their own, which delays the registers, and the branches are hung again
+  set delays 0
+  while 1 {
+    set means {}
+    set late 0.0
+    set late_node ""
+    foreach branch $branches {
+      lassign $branch pin buffer source
+      set clock [get_property [lindex [get_property $pin clocks] 0] name]
+      if {![dict exists $means $clock]} {
+        dict set means $clock [mean_clock_arrival $clock]
+      }
+      set node [hang $buffer $source [list partition_arrival $pin] [dict get $means $clock]]
+      set gap [expr {[partition_arrival $pin] - [dict get $means $clock]}]
+      puts [format "clock tree: %s internal %.1f ps, its registers %.1f ps after the top's (%.1f ps), on %s" \
+        [get_full_name $pin] [internal_latency $pin [get_property $pin slew_max_rise]] $gap \
+        [dict get $means $clock] [$node getName]]
+      if {$gap > $late} {
+        set late $gap
+        set late_node $node
+      }
+    }
+    if {$late < $partition_tolerance || $delays == $partition_delays || [llength [tree_nodes $late_node]] > 2} {
+      break
+    }
+    set delay [odb::dbInst_create $block [$db findMaster $clock_root_buffer] clkbuf_delay_$delays]
+    set net [odb::dbNet_create $block clknet_delay_$delays]
+    $net setSigType CLOCK
+    foreach iterm [$late_node getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getInst] ni [lmap branch $branches {lindex $branch 1}]} {
+        $iterm disconnect
+        $iterm connect $net
+      }
+    }
+    [$delay findITerm A] connect $late_node
+    [$delay findITerm Y] connect $net
+    $delay setLocation {*}[node_location $late_node]
+    $delay setPlacementStatus PLACED
+    lappend held [$delay getName]
+    puts [format "clock tree: %.1f ps late on %s, the rest of its loads behind %s" $late [$late_node getName] \
+      [$delay getName]]
+    incr delays
+  }
+  foreach clock [all_clocks] {
+    puts [format "clock tree: %s registers at %.1f ps" [get_property $clock name] \
+      [mean_clock_arrival [get_property $clock name]]]
+  }
+
+  # repair leaves the branches as they are
+  set_dont_touch [get_cells $held]
+  detailed_placement
+  check_placement -verbose
+  estimate_parasitics -placement
+}
