@@ -136,7 +136,9 @@ route: cts
 	$(call router_stage,5_route,$(DIR)/$(if $(FAST_HOLD),5_3_hold_FF,5_2_detail_route).odb,flow/route_check.tcl \
 		flow/route_clean.tcl flow/report_layout.tcl,$(DIR)/5_route.odb)
 
-# the DEF is the stage's first output, since the database is written ahead of extraction
+# the DEF is the stage's first output, since the database is written ahead of extraction; the top's GDS takes in
+# its partitions' routed layouts
+PARTITION_LAYOUTS := $(foreach view,$(PARTITION_VIEWS),$(dir $(view))6_final.gds)
 GDS_SETTING = $(shell echo 'source flow/gds.tcl; puts [concat $(1)]' | tclsh)
 
 final: route
@@ -148,10 +150,11 @@ final: route
 	$(call router_stage,6_report_FF,$(DIR)/6_final.odb,flow/final_report.tcl flow/report_layout.tcl,\
 		$(DIR)/6_final_FF.sdc,STAGE_CORNER=FF)
 	$(STAGE) --name 6_gds --inputs $(DIR)/6_final.def flow/gds_merge.py flow/gds.tcl flow/platform.tcl \
+		$(PARTITION_LAYOUTS) \
 		--settings "$(shell python3 -c 'import klayout.db; print(klayout.db.__version__)')" \
 		--outputs $(DIR)/6_final.gds -- \
 		python3 flow/gds_merge.py --def $(DIR)/6_final.def --top $(LEVEL) \
 		--tech $(call GDS_SETTING,$$gds_tech) \
-		--lef $(call GDS_SETTING,$$tech_lef $$cell_lefs $$macro_lefs) \
-		--gds $(call GDS_SETTING,$$cell_gds $$macro_gds) \
+		--lef $(call GDS_SETTING,$$tech_lef $$cell_lefs $$macro_lefs) $(addsuffix .lef,$(PARTITION_VIEWS)) \
+		--gds $(call GDS_SETTING,$$cell_gds $$macro_gds) $(PARTITION_LAYOUTS) \
 		--allow-empty '$(call GDS_SETTING,$$gds_allow_empty)' --out $(DIR)/6_final.gds
