@@ -2,8 +2,8 @@ SIGNOFF ?= signoff
 THREADS ?= 4
 SIGNOFF_DESIGNS := tl1_bank-base tl1_bank-final tl1_tag-base tl1-base tl1-final
 
-# coverage joins at RTL freeze
-FRONT_CHECKS ?= lock,design,bench,mutants
+# coverage runs from RTL freeze on
+FRONT_CHECKS ?= lock,design,bench,mutants,coverage
 
 # the flow to GDS, the partitions and their views first, then the top; each level's last netlist against its RTL
 CI_FLOW_GOALS ?= views-tl1_bank-base+views-tl1_bank-final+views-tl1_tag-base final-tl1-base+final-tl1-final

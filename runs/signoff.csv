@@ -1,0 +1,49 @@
+name,figure,value
+tl1_bank-base,bench_fill_sectors_per_cycle,1
+tl1_bank-base,bench_forward_latency_cycles,8
+tl1_bank-base,bench_hit_latency_cycles,13
+tl1_bank-base,bench_hit_texels_per_cycle,32
+tl1_bank-base,cell_area_um2,5241.67
+tl1_bank-base,core_area_um2,20688.3
+tl1_bank-base,die_area_um2,21009.8
+tl1_bank-base,excepted_endpoints,0
+tl1_bank-base,exceptions,3
+tl1_bank-base,hold_slack_ns,0.000627
+tl1_bank-base,period_ns,0.847
+tl1_bank-base,power_mw,68.4982
+tl1_bank-base,setup_slack_ns,0.070527
+tl1_bank-base,synth_cells,25624
+tl1_bank-base,timed_endpoints,30301
+tl1_bank-base,wire_length_um,544777
+tl1_bank-final,bench_fill_sectors_per_cycle,1
+tl1_bank-final,bench_forward_latency_cycles,8
+tl1_bank-final,bench_hit_latency_cycles,13
+tl1_bank-final,bench_hit_texels_per_cycle,32
+tl1_bank-final,cell_area_um2,5905.67
+tl1_bank-final,core_area_um2,20688.3
+tl1_bank-final,die_area_um2,21009.8
+tl1_bank-final,excepted_endpoints,0
+tl1_bank-final,exceptions,3
+tl1_bank-final,hold_slack_ns,0.000466
+tl1_bank-final,period_ns,0.847
+tl1_bank-final,power_mw,70.46
+tl1_bank-final,setup_slack_ns,0.056564
+tl1_bank-final,synth_cells,30321
+tl1_bank-final,timed_endpoints,30421
+tl1_bank-final,wire_length_um,722350
+tl1_tag,bench_fill_sectors_per_cycle,1
+tl1_tag,bench_forward_latency_cycles,8
+tl1_tag,bench_hit_latency_cycles,13
+tl1_tag,bench_hit_texels_per_cycle,32
+tl1_tag,cell_area_um2,10984.8
+tl1_tag,core_area_um2,24048.8
+tl1_tag,die_area_um2,24433.2
+tl1_tag,excepted_endpoints,0
+tl1_tag,exceptions,3
+tl1_tag,hold_slack_ns,0.002588
+tl1_tag,period_ns,0.847
+tl1_tag,power_mw,146.797
+tl1_tag,setup_slack_ns,0.050877
+tl1_tag,synth_cells,65859
+tl1_tag,timed_endpoints,68495
+tl1_tag,wire_length_um,658626
