@@ -23,6 +23,46 @@ sdc = ["constraints/tl1.func.sdc"]
 name = "shift"
 sdc = ["constraints/tl1.shift.sdc"]
 
+# the control register holds two bits, both in the lowest byte, and the other registers are read-only
+[[allow]]
+what = "unread_input"
+names = [
+  "s_axi_wdata[2]",
+  "s_axi_wdata[3]",
+  "s_axi_wdata[4]",
+  "s_axi_wdata[5]",
+  "s_axi_wdata[6]",
+  "s_axi_wdata[7]",
+  "s_axi_wdata[8]",
+  "s_axi_wdata[9]",
+  "s_axi_wdata[10]",
+  "s_axi_wdata[11]",
+  "s_axi_wdata[12]",
+  "s_axi_wdata[13]",
+  "s_axi_wdata[14]",
+  "s_axi_wdata[15]",
+  "s_axi_wdata[16]",
+  "s_axi_wdata[17]",
+  "s_axi_wdata[18]",
+  "s_axi_wdata[19]",
+  "s_axi_wdata[20]",
+  "s_axi_wdata[21]",
+  "s_axi_wdata[22]",
+  "s_axi_wdata[23]",
+  "s_axi_wdata[24]",
+  "s_axi_wdata[25]",
+  "s_axi_wdata[26]",
+  "s_axi_wdata[27]",
+  "s_axi_wdata[28]",
+  "s_axi_wdata[29]",
+  "s_axi_wdata[30]",
+  "s_axi_wdata[31]",
+  "s_axi_wstrb[1]",
+  "s_axi_wstrb[2]",
+  "s_axi_wstrb[3]",
+]
+reason = "only bits 0 and 1 of the control register are writable; the other write data bits and their strobes are ignored"
+
 [[macro]]
 name = "tl1_tag"
 lef = "build/common/tl1_tag/tl1_tag.lef"
