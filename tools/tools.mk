@@ -97,6 +97,13 @@ $(addprefix final-,$(LEVEL_REVS)): final-%:
 final-tl1-base: views-tl1_tag-base views-tl1_bank-base
 final-tl1-final: views-tl1_tag-base views-tl1_bank-final
 
+# a level as far as its routed database, for a level whose final stage cannot run yet
+.PHONY: $(addprefix route-,$(LEVEL_REVS))
+$(addprefix route-,$(LEVEL_REVS)): route-%:
+	$(MAKE) route LEVEL=$(call level_of,$*) REV=$(call rev_of,$*)
+route-tl1-base: views-tl1_tag-base views-tl1_bank-base
+route-tl1-final: views-tl1_tag-base views-tl1_bank-final
+
 # equivalence of the last netlist of the flow with the RTL, capped shorter at the top
 EQUIVALENCE_WALL ?= $(if $(filter tl1,$(LEVEL)),900,3600)
 
