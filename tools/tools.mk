@@ -141,7 +141,9 @@ route: cts
 	$(if $(FAST_HOLD),$(call router_stage,5_3_hold_FF,$(DIR)/5_2_detail_route.odb,\
 		flow/route_check.tcl flow/report_layout.tcl,$(DIR)/5_3_hold_FF.odb,STAGE_CORNER=FF))
 	$(call router_stage,5_route,$(DIR)/$(if $(FAST_HOLD),5_3_hold_FF,5_2_detail_route).odb,flow/route_check.tcl \
-		flow/route_clean.tcl flow/report_layout.tcl,$(DIR)/5_route.odb)
+		flow/report_layout.tcl,$(DIR)/5_route.odb)
+	$(call router_stage,5_4_reroute,$(DIR)/5_route.odb,flow/reroute.tcl flow/route_check.tcl flow/route_clean.tcl \
+		flow/report_layout.tcl,$(DIR)/5_4_reroute.odb)
 
 # the DEF is the stage's first output, since the database is written ahead of extraction; the top's GDS takes in
 # its partitions' routed layouts
@@ -149,7 +151,7 @@ PARTITION_LAYOUTS := $(foreach view,$(PARTITION_VIEWS),$(dir $(view))6_final.gds
 GDS_SETTING = $(shell echo 'source flow/gds.tcl; puts [concat $(1)]' | tclsh)
 
 final: route
-	$(call router_stage,6_final,$(DIR)/5_route.odb,\
+	$(call router_stage,6_final,$(DIR)/5_4_reroute.odb,\
 		flow/tree_constraints.tcl flow/$(LEVEL)/route.tcl flow/final.tcl flow/report_layout.tcl,\
 		$(DIR)/6_final.def $(DIR)/6_final.odb $(DIR)/6_final.v)
 	$(call router_stage,6_report_TT,$(DIR)/6_final.odb,flow/final_report.tcl flow/report_layout.tcl,\
