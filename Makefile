@@ -21,9 +21,9 @@ include tools/tools.mk
 -include signoff/signoff.mk
 -include scripts/checks.mk
 
-# placement picture of the top with its partitions, for the documents
+# picture of the routed top with its partitions, for the documents
 .PHONY: picture
 picture:
-	$(PYTHON_EXE) scripts/layout_picture.py build/$(REV)/tl1/3_place.def doc/images/tl1_$(REV)_place.png \
+	$(PYTHON_EXE) scripts/layout_picture.py build/$(REV)/tl1/6_final.def doc/images/tl1_$(REV)_route.png \
 		--lef build/$(REV)/tl1_bank/tl1_bank.lef --lef build/common/tl1_tag/tl1_tag.lef \
-		--block tl1_bank=build/$(REV)/tl1_bank/3_place.def --block tl1_tag=build/common/tl1_tag/3_place.def
+		--block tl1_bank=build/$(REV)/tl1_bank/6_final.def --block tl1_tag=build/common/tl1_tag/6_final.def

@@ -58,10 +58,10 @@ therefore estimates.
 Outline and pins
 ----------------
 
-The outline is a rectangle whose aspect is at most 1.3, about 405 x 430 um
-in the first estimate of the design plan (:doc:`plan`). It is fixed at RTL
-freeze from the final revision and is then the same for both revisions.
-It has not been fixed yet.
+The outline is a rectangle of 434.16 x 387.18 um (168,097 um2, aspect
+1.12), fixed at RTL freeze for the final revision's content. Both
+revisions have this outline, the same pins and the same partition
+placement (:doc:`plan`).
 
 =====  ==========================  ===============================  ===========
 Edge   Ports                       Neighbour                        Clock

@@ -155,9 +155,27 @@ band.
 Sizes
 -----
 
-The partition outlines are set from synthesis so that standard cells fill
-58% of each bank partition's free area in the final revision (54% in the
-base revision, in the same outline) and 64% of the tag partition's. Free
-area is the core area less the macros. The block outline is then fixed for
-the final revision as a rectangle whose aspect is at most 1.3, with
-channels of at most 10 um between partitions.
+The partition outlines are set from placement so that standard cells fill
+58% of each bank partition's free area in the final revision and 54% in the
+base revision, in one outline, and 64% of the tag partition's. Free area is
+the core area less the macros, and the bank partition's four pin channels
+between facing macros hold rows of their own. The block outline was fixed
+at RTL freeze for the final revision's content, and both revisions share
+it, its pins and the partition outlines.
+
+==============  ==================  ===================================
+Level           Outline (um)        Standard cells in the free area
+==============  ==================  ===================================
+``tl1_bank``    160.38 x 131.00     54.6% (base), 59.7% (final)
+``tl1_tag``     92.34 x 264.60      64.5%
+``tl1``         434.16 x 387.18     aspect 1.12, channels of 5 um
+==============  ==================  ===================================
+
+The block's die area is 168,097 um2. The north band is 49 um tall and the
+south band 70 um, each set from the top's global-route congestion.
+
+RTL freeze
+----------
+
+The RTL was frozen with the commit that added this section. Any later RTL
+change needs a reason from a report, a review or a failing test.
