@@ -69,6 +69,9 @@ Run                              Revision  Stage      WNS (ps)  TNS (ps)  Hold  
 ``tl1_tag`` route 5, hold 45     both      GDS        21.6      0         45.3  42        3        66.3%
 ``tl1_tag`` route 6, FF padded   both      GDS        30.1      0         24.5  42        0        65.8%
 ``tl1_tag`` route 7, FF repair   both      GDS        30.1      0         22.6  42        0        65.1%
+``tl1`` route, first             base      GDS        -264.0    -40,654   11.3  --        0        --
+``tl1`` route, first             final     detailed   --        --        --    --        35       --
+``tl1`` nets rerouted            final     GDS        -477.8    -69,024   10.4  --        0        --
 ===============================  ========  =========  ========  ========  ====  ========  =======  ===========
 
 The rows with fixed scan ports and with the bank's scan ports gathered at
@@ -87,6 +90,9 @@ The routed runs of the bank partition took, on four threads: clock tree
 wires 3 to 7 s (1,369 s in route 3, both corners), final database and
 reports 5 s, GDS merge 7 s. Peak memory was 1.7 GB (3.1 GB in route 3).
 Cell areas and the other corners are in :doc:`tl1_bank_route`.
+
+The top's rows are recorded in :doc:`tl1_top_route`, and the whole sign-off
+runs in :doc:`signoff_runs`.
 
 Records: :doc:`tl1_bank_outline`, :doc:`tl1_tag_outline`,
 :doc:`tl1_top_placement`, :doc:`tl1_bank_route`, :doc:`tl1_tag_route`.
