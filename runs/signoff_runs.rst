@@ -59,8 +59,34 @@ The tag partition's run failed only on an unread ``test_mode`` input:
 With the input listed, ``signoff run signoff/tl1_tag.toml --only structure``
 passes (7 of 7 items). The whole tag run has not been repeated since.
 
+Top
+---
+
+The first whole run of the base revision's top (``patience = 4``, at
+177c46f) was stopped by the kernel after 35 minutes at 27.5 GB, while CI
+ran beside it on the same machine. It had passed lock, size, design,
+equivalence, coverage, the bench, placement, gate-level simulation, the
+RTL checks and the mutants, and failed only structure, on the 33 AXI write
+data bits and strobes that no register reads, which are now listed. A
+second whole run was started alone and is not recorded here.
+
+The slack check alone (``--only slack``) on the same database gives:
+
+.. code-block:: text
+
+   FAIL  slack        29 of 36 items passed, 2007 s
+   fail setup/func/SS: -0.25727 ns, u_bank0/tx_data[823] to u_merge.tex_data[823]$_DFF_P_/D; 760 of 26274 endpoints miss
+   fail hold/func/FF: -0.001365 ns, u_scheduler.gr_line[50]$_DFF_P_/QN to u_forward.sector_data[26]$_DFF_P_/SI; 2 of 26274 endpoints miss
+   fail setup/shift/SS: -2.1942 ns, scan_en to u_regs.s_axi_rdata[12]$_DFFE_PP_/SE; 327 of 38162 endpoints miss
+   fail hold/shift/FF: -0.015507 ns, s_axi_aresetn to u_regs.aresetn_q$_DFF_P_/D; 19 of 38162 endpoints miss
+
+The func-mode setup misses lie on the texel wires from the upper bank
+partitions across the lower ones to the lane merge, and the shift-mode
+misses on scan_en's tree into the register block. Both stand in
+``signoff/pending``. The final revision's top has no sign-off run.
+
 The kit has no antenna rules, so the antenna check does not apply at any
 level, and the DRC check uses the kit's deck as installed. Every figure
 through a macro rests on its typical-only timing view with a 10% derate and
-is an estimate. The top's runs are recorded in :doc:`tl1_top_route`.
+is an estimate.
 
