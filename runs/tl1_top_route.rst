@@ -164,3 +164,21 @@ Not run: the sign-off command's timing, electrical, DRC, LVS, antenna
 and IR checks, and flat timing across the partitions. Slacks rest on
 the partitions' ideal-clock views and the macros' typical-only timing,
 and are estimates.
+
+Final revision, violating nets routed again
+-------------------------------------------
+
+A new stage, ``5_4_reroute``, takes up the nets that the router's
+violations name after the repair on extracted wires and routes them
+again on their own. On the final revision's top it took up 42 nets and
+left no violation, in about one minute on four threads (the same with
+six). The final revision then reached its final database and GDS:
+
+.. code-block:: text
+
+   5_4_reroute   router_violations 0
+   6_final       worst_slack_ps -477.8  total_negative_slack_ps -69023.8  worst_hold_slack_ps 10.4
+
+Its setup misses lie on the same lane merge paths as the base revision's.
+CI still takes the final top only as far as its routed database, and the
+sign-off command has not been run on it.
