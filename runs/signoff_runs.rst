@@ -68,7 +68,11 @@ ran beside it on the same machine. It had passed lock, size, design,
 equivalence, coverage, the bench, placement, gate-level simulation, the
 RTL checks and the mutants, and failed only structure, on the 33 AXI write
 data bits and strobes that no register reads, which are now listed. A
-second whole run was started alone and is not recorded here.
+second whole run, started alone with the inputs listed, had passed
+structure (7 of 7 items), equivalence, the bench, coverage, crossings,
+placement, gate-level simulation, the mutants, the RTL checks and the
+grid after 25 minutes, and was still running when this record was
+written.
 
 The slack check alone (``--only slack``) on the same database gives:
 
