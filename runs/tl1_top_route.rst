@@ -5,8 +5,7 @@ The top was taken from its placement through the clock tree, global and
 detailed routing, the repair on extracted wires, fill and the GDS merge,
 on four threads at the slow corner. The partitions' views were those of
 their routed databases as they stood (``tl1_bank`` 160.4 x 131.0 um).
-The base revision routes with no router violations. The final revision
-ended at 35.
+Both revisions route with no router violations.
 
 Clock tree
 ----------
@@ -87,7 +86,7 @@ two 32-bit words of each lane cross the midline. The plan's band heights
 hold only if the merge combines ``u_bank0`` with ``u_bank2`` and
 ``u_bank1`` with ``u_bank3`` first.
 
-Two further tries were stopped. Clock wires estimated on M6 and M7 left
+Three further tries were stopped. Clock wires estimated on M6 and M7 left
 the detailed route at 532 violations, shorts of whole M7 tracks over
 ``u_bank1``. A global route adjustment of 0.35 raised the final
 revision's overflow from 4,615 to 68,174. A 35 um wiring strip held the
@@ -116,10 +115,19 @@ slew is 62.7 ps at ``u_bank2/clk`` and 58.5 ps at TT.
 
 The final revision, with the flow of row 7, placed at +10.7 ps, had
 -50.3 ps and +2.3 ps of hold after the tree and 4,615 tracks of
-overflow. The detailed route took 2,212 s and left 85 violations. The
+overflow. The detailed route took 1,991 s and left 85 violations. The
 repair on extracted wires left 35 (shorts and spacing, all near
-(270, 37) um, the south band's midline), so the last routing stage
-fails and the final revision has no GDS.
+(270, 37) um, the south band's midline), and the reroute of the
+violating nets cleared them:
+
+.. code-block:: text
+
+   6_final (SS)  worst_slack_ps -290.6  total_negative_slack_ps -56268.8  worst_hold_slack_ps 4.5
+                 clock_slew_ps 83.9 at u_bank2/clk  cells 75733  slvt_share_pct 15.2
+   router_violations: 5_2_detail_route 85, 5_route 35, 5_4_reroute 0
+
+Its failing ends are the scheduler's ``gr_lanes`` (86 of the first 200),
+the lane merge (74) and the head register (30).
 
 The failing ends of row 7 are 161 of the lane merge's ``tex_data``
 registers, then the scheduler's ``gr_lanes`` (20) and the bank write
@@ -154,7 +162,9 @@ The sign-off command's layout checks on row 7:
            fail pending/*: nothing fails under the pending row tl1:macros: remove the row
    PASS  routing      6 of 6 items passed, 1098 s
 
-Run times and peak memory of row 7 (``log/times.tsv``): global placement
+Run times and peak memory of row 7 (``log/times.tsv``; the final
+revision's detailed route took 1,991 s at 3.7 GB, its repair 682 s and
+the reroute 116 s): global placement
 27 s (0.9 GB), detailed placement 57 s (0.9 GB), clock tree 10 s and
 81 s (1.2 GB), global route with repair 115 s (1.5 GB), detailed route
 230 s (3.3 GB), repair on extracted wires 112 s (2.9 GB), final database
