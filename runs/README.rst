@@ -71,7 +71,7 @@ Run                              Revision  Stage      WNS (ps)  TNS (ps)  Hold  
 ``tl1_tag`` route 7, FF repair   both      GDS        30.1      0         22.6  42        0        65.1%
 ``tl1`` route, first             base      GDS        -264.0    -40,654   11.3  --        0        --
 ``tl1`` route, first             final     detailed   --        --        --    --        35       --
-``tl1`` nets rerouted            final     GDS        -477.8    -69,024   10.4  --        0        --
+``tl1`` nets rerouted            final     GDS        -290.6    -56,269   4.5   --        0        --
 ===============================  ========  =========  ========  ========  ====  ========  =======  ===========
 
 The rows with fixed scan ports and with the bank's scan ports gathered at

@@ -182,12 +182,15 @@ A new stage, ``5_4_reroute``, takes up the nets that the router's
 violations name after the repair on extracted wires and routes them
 again on their own. On the final revision's top it took up 42 nets and
 left no violation, in about one minute on four threads (the same with
-six). The final revision then reached its final database and GDS:
+six). The final revision then reached its final database and GDS. A
+first final database at -477.8 ps came from a stopped experiment's routed
+database (the 35 um wiring strip) and is not a result of the committed
+flow; rebuilt with the committed flow:
 
 .. code-block:: text
 
    5_4_reroute   router_violations 0
-   6_final       worst_slack_ps -477.8  total_negative_slack_ps -69023.8  worst_hold_slack_ps 10.4
+   6_final       worst_slack_ps -290.6  total_negative_slack_ps -56268.8  worst_hold_slack_ps 4.5
 
 Its setup misses lie on the same lane merge paths as the base revision's.
 CI still takes the final top only as far as its routed database, and the
