@@ -17,7 +17,7 @@ VIEW_FILES := $(foreach view,$(PARTITION_VIEWS),$(view).lef $(view)_SS.lib)
 SYNTH_VERSION = $(shell $(SYNTHESIS) --version)
 ROUTER_VERSION = $(shell $(ROUTER) -version)
 ROUTER_INPUTS = tools/stage.tcl flow/platform.tcl flow/open.tcl constraints/$(LEVEL).func.sdc \
-	/opt/signoff/sdc.tcl $(VIEW_FILES)
+	/opt/signoff/sdc.tcl $(VIEW_FILES) $(wildcard flow/$(LEVEL)/timing.tcl)
 
 # $(1) stage, $(2) input, $(3) scripts, $(4) outputs (the first is the database or view that the stage writes)
 define router_stage
@@ -127,8 +127,11 @@ cts: place
 	$(call router_stage,4_cts,$(DIR)/4_1_cts.odb,\
 		flow/tree_constraints.tcl flow/$(LEVEL)/cts.tcl flow/cts_repair.tcl flow/report_layout.tcl,$(DIR)/4_cts.odb)
 
+# a level's own timing settings, read again after the final stage reads its constraints
+LEVEL_TIMING = $(if $(wildcard flow/$(LEVEL)/timing.tcl),flow/$(LEVEL)/timing.tcl )
+
 # levels whose hold is also repaired at FF on extracted wires, ahead of the last repair at SS
-FAST_HOLD_LEVELS := tl1_tag tl1_bank
+FAST_HOLD_LEVELS := tl1_tag tl1_bank tl1
 FAST_HOLD = $(filter $(LEVEL),$(FAST_HOLD_LEVELS))
 
 route: cts
@@ -152,11 +155,11 @@ GDS_SETTING = $(shell echo 'source flow/gds.tcl; puts [concat $(1)]' | tclsh)
 
 final: route
 	$(call router_stage,6_final,$(DIR)/5_4_reroute.odb,\
-		flow/tree_constraints.tcl flow/$(LEVEL)/route.tcl flow/final.tcl flow/report_layout.tcl,\
+		flow/tree_constraints.tcl flow/$(LEVEL)/route.tcl flow/final.tcl $(LEVEL_TIMING)flow/report_layout.tcl,\
 		$(DIR)/6_final.def $(DIR)/6_final.odb $(DIR)/6_final.v)
-	$(call router_stage,6_report_TT,$(DIR)/6_final.odb,flow/final_report.tcl flow/report_layout.tcl,\
+	$(call router_stage,6_report_TT,$(DIR)/6_final.odb,flow/final_report.tcl $(LEVEL_TIMING)flow/report_layout.tcl,\
 		$(DIR)/6_final_TT.sdc,STAGE_CORNER=TT)
-	$(call router_stage,6_report_FF,$(DIR)/6_final.odb,flow/final_report.tcl flow/report_layout.tcl,\
+	$(call router_stage,6_report_FF,$(DIR)/6_final.odb,flow/final_report.tcl $(LEVEL_TIMING)flow/report_layout.tcl,\
 		$(DIR)/6_final_FF.sdc,STAGE_CORNER=FF)
 	$(STAGE) --name 6_gds --inputs $(DIR)/6_final.def flow/gds_merge.py flow/gds.tcl flow/platform.tcl \
 		$(PARTITION_LAYOUTS) \
