@@ -95,3 +95,135 @@ foreach inst [$block getInsts] {
   }
 }
 puts "bands: [dict get $counts north] cells north, [dict get $counts south] south"
+
+# a partition pin between the bank rows drives or takes a wire across a partition, and a repair buffer at it
+# would land in the nearer band, across the array from the net's other cells for half the pins. Each such pin
+# instead gets a repeater in the band of those cells, at the pin's x in the rows nearest the array, and repair
+# leaves the wire between them alone.
+set repeater_in BUFx4_ASAP7_75t_R
+set repeater_out BUFx12f_ASAP7_75t_R
+set db [ord::get_db]
+set rows(south) {}
+set rows(north) {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set entry [list [$box yMin] [$box xMin] [$box xMax] [[$row getSite] getWidth] [$row getOrient]]
+  if {[$box yMax] <= $array_bottom} {
+    lappend rows(south) $entry
+  } elseif {[$box yMin] >= $array_top} {
+    lappend rows(north) $entry
+  }
+}
+set rows(south) [lsort -integer -decreasing -index 0 $rows(south)]
+set rows(north) [lsort -integer -increasing -index 0 $rows(north)]
+
+# tap cells and port buffers already stand in those rows
+set taken {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} {
+    continue
+  }
+  set box [$inst getBBox]
+  dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
+}
+
+# the free site nearest x, within 40 sites, in the first of the rows that has one
+proc repeater_spot {candidates x master} {
+  global taken
+  set width [$master getWidth]
+  foreach row $candidates {
+    lassign $row row_y row_left row_right site orient
+    set start [expr {$row_left + ((min(max($x - $width / 2, $row_left), $row_right - $width) - $row_left) / $site) * $site}]
+    foreach step {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6 8 -8 10 -10 12 -12 15 -15 20 -20 25 -25 30 -30 40 -40} {
+      set left [expr {$start + $step * $site}]
+      if {$left < $row_left || $left + $width > $row_right} {
+        continue
+      }
+      set free 1
+      if {[dict exists $taken $row_y]} {
+        foreach span [dict get $taken $row_y] {
+          if {[lindex $span 0] < $left + $width && [lindex $span 1] > $left} {
+            set free 0
+            break
+          }
+        }
+      }
+      if {$free} {
+        dict lappend taken $row_y [list $left [expr {$left + $width}]]
+        return [list $left $row_y $orient]
+      }
+    }
+  }
+  return ""
+}
+
+proc add_repeater {master spot name} {
+  global block
+  if {$spot eq ""} {
+    error "bands: no row for the repeater $name"
+  }
+  set repeater [odb::dbInst_create $block $master $name]
+  $repeater setOrient [lindex $spot 2]
+  $repeater setLocation {*}[lrange $spot 0 1]
+  $repeater setPlacementStatus FIRM
+  return $repeater
+}
+
+# a fixed wire from a driver's pin to a load's pin
+proc fixed_wire {name driver load} {
+  global block
+  set wire [odb::dbNet_create $block $name]
+  $driver connect $wire
+  $load connect $wire
+  $wire setDoNotTouch 1
+}
+
+set wanted {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "tl1_bank"} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} {
+      continue
+    }
+    set y [[$iterm getBBox] yCenter]
+    if {$y <= $array_bottom + $dbu || $y >= $array_top - $dbu} {
+      continue
+    }
+    set sides {}
+    foreach other [$net getITerms] {
+      set cell [$other getInst]
+      if {$cell ne $inst} {
+        lappend sides [expr {[[$cell getMaster] isBlock] ? "partition" : ([dict exists $south $cell] ? "south" : "north")}]
+      }
+    }
+    set sides [lsort -unique $sides]
+    if {[llength $sides] != 1 || $sides eq "partition"} {
+      continue
+    }
+    lappend wanted [list [[$iterm getBBox] xCenter] $y $iterm $sides]
+  }
+}
+
+set placed {north 0 south 0}
+foreach entry [lsort -integer -index 0 $wanted] {
+  lassign $entry x y iterm side
+  set net [$iterm getNet]
+  set name [string map {[ _ ] _} [[$iterm getInst] getName]_[[$iterm getMTerm] getName]]
+  $iterm disconnect
+  if {[$iterm isOutputSignal]} {
+    set master [$db findMaster $repeater_in]
+    set repeater [add_repeater $master [repeater_spot $rows($side) $x $master] pin_repeater_$name]
+    fixed_wire pin_wire_$name $iterm [$repeater findITerm A]
+    [$repeater findITerm Y] connect $net
+  } else {
+    set master [$db findMaster $repeater_out]
+    set repeater [add_repeater $master [repeater_spot $rows($side) $x $master] pin_repeater_$name]
+    fixed_wire pin_wire_$name [$repeater findITerm Y] $iterm
+    [$repeater findITerm A] connect $net
+  }
+  dict incr placed $side
+}
+puts "bands: repeaters of the pins between the bank rows, [dict get $placed north] north, [dict get $placed south] south"

@@ -1,3 +1,5 @@
+source flow/tl1/timing.tcl
+
 # clock cells in the low threshold, as in the partitions; each partition's clock pin gets a buffer of its
 # own, strong enough for the wire into the channels between the partitions
 set clock_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
@@ -15,48 +17,6 @@ set partition_delays 4
 
 # long signal wires run on M6 and M7, as in placement
 set_wire_rc -signal -layers {M6 M7}
-
-# the internal clock latency of a partition, midway between the early and late clock tree paths of its view,
-# at the given slew; zero where the view has none
-proc internal_latency {pin slew} {
-  global view_texts
-  set port [get_property $pin liberty_port]
-  set file [get_property [get_property $port lib_cell] filename]
-  if {![info exists view_texts($file)]} {
-    set view [open $file]
-    set view_texts($file) [read $view]
-    close $view
-  }
-  set text $view_texts($file)
-  set start [string first "pin(\"[get_property $port name]\")" $text]
-  set end [string first "pin(" $text [expr {$start + 4}]]
-  set body [string range $text $start $end]
-  set total 0.0
-  foreach kind {min max} {
-    set pattern [format {timing_type : %s_clock_tree_path;\s*cell_rise\((\w+)\)\s*\{\s*values\("([^"]*)"} $kind]
-    if {![regexp $pattern $body -> template values]} {
-      return 0.0
-    }
-    set values [split $values ,]
-    set slews {0}
-    if {$template ne "scalar"} {
-      regexp [format {lu_table_template\(%s\)\s*\{[^\}]*index_1\("([^"]*)"} $template] $text -> slews
-      set slews [split $slews ,]
-    }
-    set value [lindex $values end]
-    for {set i 1} {$i < [llength $values]} {incr i} {
-      set low [lindex $slews [expr {$i - 1}]]
-      set high [lindex $slews $i]
-      if {$slew <= $high} {
-        set share [expr {($slew - $low) / ($high - $low)}]
-        set value [expr {[lindex $values [expr {$i - 1}]] * (1 - $share) + [lindex $values $i] * $share}]
-        break
-      }
-    }
-    set total [expr {$total + $value}]
-  }
-  expr {$total / 2}
-}
 
 proc clock_arrival {pin} {
   expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2}

@@ -1,3 +1,5 @@
+source flow/tl1/timing.tcl
+
 set place_density 0.45
 set place_seed 1
 set port_buffer BUFx2_ASAP7_75t_R
@@ -5,3 +7,12 @@ set setup_margin 10
 
 # the top's nets are long: they run on M6 along the bands and on M7 over the partitions
 set_wire_rc -signal -layers {M6 M7}
+
+# the clock is ideal until the tree stands, while the views count each partition's own tree; the tree will
+# clock a partition's pin that much early, and placement times it so
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock] && [[$inst getMaster] getName] in {tl1_bank tl1_tag}} {
+    set pin [get_pins [$inst getName]/clk]
+    set_clock_latency [expr {-[internal_latency $pin 40.0]}] $pin
+  }
+}

@@ -1,9 +1,12 @@
+source flow/tl1/timing.tcl
+
 # the top routes M2 to M7 and crosses the partitions on M7 alone
 set signal_layers M2-M7
 set clock_layers M4-M7
 set layer_adjustment 0.25
 set setup_margin 10
 set hold_margin 10
+set fast_hold_margin 5
 
 # tracks of the given direction's layers inside a span, less those under the supply straps that cross a cut
 proc cut_tracks {horizontal low high cut} {

@@ -1,0 +1,54 @@
+# the scan enable also reaches the clk_axi registers; counted in clk periods at the launch, its multicycle
+# leaves every register two periods less the input delay, inside the test clock's capture cycle, and checks
+# hold at the launch edge for both clocks
+unset_path_exceptions -from [get_ports scan_en]
+set_multicycle_path -setup -start 3 -from [get_ports scan_en]
+set_multicycle_path -hold -start 2 -from [get_ports scan_en]
+
+# in shift, clk launches the AXI inputs and clk_axi is clk behind the test multiplexer, so repair also meets
+# their hold from clk's mean arrival
+set axi_inputs [get_ports {s_axi_aresetn s_axi_awvalid s_axi_awaddr* s_axi_wvalid s_axi_wdata* s_axi_wstrb*
+                           s_axi_bready s_axi_arvalid s_axi_araddr* s_axi_rready}]
+set_input_delay {*}[at_mean_arrival clk] -min 0 -add_delay $axi_inputs
+
+# the internal clock latency of a partition, midway between the early and late clock tree paths of its view,
+# at the given slew; zero where the view has none
+proc internal_latency {pin slew} {
+  global view_texts
+  set port [get_property $pin liberty_port]
+  set file [get_property [get_property $port lib_cell] filename]
+  if {![info exists view_texts($file)]} {
+    set view [open $file]
+    set view_texts($file) [read $view]
+    close $view
+  }
+  set text $view_texts($file)
+  set start [string first "pin(\"[get_property $port name]\")" $text]
+  set end [string first "pin(" $text [expr {$start + 4}]]
+  set body [string range $text $start $end]
+  set total 0.0
+  foreach kind {min max} {
+    set pattern [format {timing_type : %s_clock_tree_path;\s*cell_rise\((\w+)\)\s*\{\s*values\("([^"]*)"} $kind]
+    if {![regexp $pattern $body -> template values]} {
+      return 0.0
+    }
+    set values [split $values ,]
+    set slews {0}
+    if {$template ne "scalar"} {
+      regexp [format {lu_table_template\(%s\)\s*\{[^\}]*index_1\("([^"]*)"} $template] $text -> slews
+      set slews [split $slews ,]
+    }
+    set value [lindex $values end]
+    for {set i 1} {$i < [llength $values]} {incr i} {
+      set low [lindex $slews [expr {$i - 1}]]
+      set high [lindex $slews $i]
+      if {$slew <= $high} {
+        set share [expr {($slew - $low) / ($high - $low)}]
+        set value [expr {[lindex $values [expr {$i - 1}]] * (1 - $share) + [lindex $values $i] * $share}]
+        break
+      }
+    }
+    set total [expr {$total + $value}]
+  }
+  expr {$total / 2}
+}
