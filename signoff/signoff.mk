@@ -5,10 +5,8 @@ SIGNOFF_DESIGNS := tl1_bank-base tl1_bank-final tl1_tag-base tl1-base tl1-final
 # coverage runs from RTL freeze on
 FRONT_CHECKS ?= lock,design,bench,mutants,coverage
 
-# the flow to GDS, the partitions and their views first, then the top; each level's last netlist against its RTL.
-# The final revision's top stops at its routed database, whose final stage and layout checks have not yet
-# been seen to pass
-CI_FLOW_GOALS ?= views-tl1_bank-base+views-tl1_bank-final+views-tl1_tag-base final-tl1-base+route-tl1-final
+# the flow to GDS, the partitions and their views first, then both tops; each level's last netlist against its RTL
+CI_FLOW_GOALS ?= views-tl1_bank-base+views-tl1_bank-final+views-tl1_tag-base final-tl1-base+final-tl1-final
 CI_EQUIVALENCE_GOALS ?= $(call joined,$(addprefix equivalence-,$(SIGNOFF_DESIGNS)))
 SIGNOFF_FLOW_GOALS ?= $(CI_FLOW_GOALS)
 
