@@ -86,10 +86,9 @@ operation and at 5 ns in scan shift.
 
 ``clk_axi_phase`` is the cluster's divide-by-two phase. The cluster drives
 it high and low in alternate ``clk`` cycles, and it is timed as a ``clk``
-input with the 340 ps budget. The block samples it on every rising edge
-of ``clk`` and drives ``clk_axi`` from the inverse of the previous sample,
-so ``clk_axi`` rises at the ``clk`` edge that ends a cycle in which
-``clk_axi_phase`` was high. The AXI master must derive its own clock
+input with the 340 ps budget. The block registers it on every rising edge
+of ``clk``, so ``clk_axi`` rises at the ``clk`` edge that ends a cycle in
+which ``clk_axi_phase`` was high. The AXI master must derive its own clock
 from the same phase. The phase must keep toggling while either reset is
 low, because ``clk_axi`` runs from it and the AXI side's reset is
 synchronous.

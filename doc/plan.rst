@@ -17,21 +17,21 @@ the signals between the levels in :doc:`microarchitecture`.
 Levels
 ------
 
-================  ==========  ===================================================
-Level             Instances   Contents
-================  ==========  ===================================================
-``tl1``           1           request register, bank scheduler, fill port, fill
-                              table, landing queue, miss queue, forward path,
-                              lane merge, register block, clock wrapper, reset
-                              tree
-``tl1_tag``       ``u_tag``   tag RAMs (16 ``fakeram7_128x64``), lookup and
-                              allocation pipeline, sector state, slot
-                              references, fill-table allocation, request FIFO
-                              (5 ``fakeregfile_128x64``)
+================  ===========  ===================================================
+Level             Instances    Contents
+================  ===========  ===================================================
+``tl1``           1            request register, bank scheduler, fill port, fill
+                               table, landing queue, miss queue, forward path,
+                               lane merge, register block, clock wrapper, reset
+                               tree
+``tl1_tag``       ``u_tag``    tag RAMs (16 ``fakeram7_128x64``), lookup and
+                               allocation pipeline, sector state, slot
+                               references, fill-table allocation, request FIFO
+                               (5 ``fakeregfile_128x64``)
 ``tl1_bank``      ``u_bank0``  data banks (8 ``fakeram_256x128`` each), write
                   to           buffers, bank arbiter, texel select
                   ``u_bank3``
-================  ==========  ===================================================
+================  ===========  ===================================================
 
 Both revisions are built from one tree. The final revision differs only in
 ``tl1_bank`` and in the scheduler, which may read a sector that still sits
@@ -43,22 +43,18 @@ Clocking
 --------
 
 ``clk`` is the only clock input. ``clk_axi`` is made inside the top's clock
-wrapper. A port register samples ``clk_axi_phase`` on ``clk``, and the
-divider, a flip-flop without reset, takes the inverted sample, which for
-the alternating phase is the phase one cycle back. A test multiplexer and
-a clock buffer follow. The divider is clocked about 300 ps before the
-other registers so that ``clk_axi`` arrives with ``clk``, which is why it
-is not the port register. The generated
+wrapper by a flip-flop without reset that samples ``clk_axi_phase`` on
+``clk``, followed by a test multiplexer and a clock buffer. The generated
 clock is defined at the buffer's output, with ``clk`` as its master and a
 division of two. Paths between ``clk`` and ``clk_axi`` are synchronous and
 timed. No crossing needs a synchronizer.
 
-======  =========  ==========  =================================  ==========
+======  =========  ===========  =================================  ==========
 Mode    ``clk``    ``clk_axi``  Case analysis                      Corners
-======  =========  ==========  =================================  ==========
-func    847 ps     1,694 ps    ``test_mode`` 0, ``scan_en`` 0      SS, FF
-shift   5 ns       ``clk``     ``test_mode`` 1                    SS, FF
-======  =========  ==========  =================================  ==========
+======  =========  ===========  =================================  ==========
+func    847 ps     1,694 ps     ``test_mode`` 0, ``scan_en`` 0     SS, FF
+shift   5 ns       ``clk``      ``test_mode`` 1                    SS, FF
+======  =========  ===========  =================================  ==========
 
 The shift mode leaves ``scan_en`` free, so that it times the capture
 cycles between shifts as well as the chains. In capture the functional
@@ -183,14 +179,3 @@ RTL freeze
 
 The RTL was frozen with the commit that added this section. Any later RTL
 change needs a reason from a report, a review or a failing test.
-
-Changes after the freeze:
-
-=================================  =====================================================
-Change                             Reason
-=================================  =====================================================
-``clk_axi_phase`` sampled in a     The sign-off command's port register skew on the
-port register ahead of the         routed base top: the divider, then the port register
-divider                            of ``clk_axi_phase``, was clocked 297 ps before the
-                                   mean at SS against at most 42.4 ps
-=================================  =====================================================
