@@ -190,18 +190,18 @@ paths into the banks were not among the 200 worst setup endpoints. What is
 left at FF are scan shift paths between registers under different clock
 gates, a few ps each.
 
-================================  ========  ========  =======  =======  =======  =====  ======  ===  ===========
-Run (160.4 x 131.0 um)            Revision  WNS (ps)  Hold SS  Hold TT  Hold FF  Clock   Cells  DRC  Utilization
-                                                      (ps)     (ps)     (ps)     slew                placed/routed
-================================  ========  ========  =======  =======  =======  =====  ======  ===  ===========
+================================  ========  ========  =======  =======  =======  =====  ======  =======  =============
+Run (160.4 x 131.0 um)            Revision  WNS (ps)  Hold SS  Hold TT  Hold FF  Clock  Cells   DRC      Utilization
+                                                      (ps)     (ps)     (ps)     slew                    placed/routed
+================================  ========  ========  =======  =======  =======  =====  ======  =======  =============
 5, halo 3 um                      final     --        --       --       --       --     --      104,040  58.5% / --
-6, halo 1 um                      base      52.7      19.0     4.5      -12.5    50.4   33,939  0    52.9% / 55.7%
-6, halo 1 um                      final     51.7      14.7     0.7      -17.4    54.4   39,785  0    58.5% / 61.9%
-7, banks one level up             base      40.3      21.2     10.0     -11.4    50.8   33,973  0    52.9% / 55.9%
-7, banks one level up             final     62.8      15.3     6.5      -5.4     58.2   39,962  0    58.5% / 62.2%
-8, banks two levels up            base      56.1      16.3     7.3      -3.6     50.2   33,675  0    52.9% / 55.4%
-8, banks two levels up            final     54.7      14.9     4.2      -9.3     53.4   40,031  0    58.5% / 62.4%
-================================  ========  ========  =======  =======  =======  =====  ======  ===  ===========
+6, halo 1 um                      base      52.7      19.0     4.5      -12.5    50.4   33,939  0        52.9% / 55.7%
+6, halo 1 um                      final     51.7      14.7     0.7      -17.4    54.4   39,785  0        58.5% / 61.9%
+7, banks one level up             base      40.3      21.2     10.0     -11.4    50.8   33,973  0        52.9% / 55.9%
+7, banks one level up             final     62.8      15.3     6.5      -5.4     58.2   39,962  0        58.5% / 62.2%
+8, banks two levels up            base      56.1      16.3     7.3      -3.6     50.2   33,675  0        52.9% / 55.4%
+8, banks two levels up            final     54.7      14.9     4.2      -9.3     53.4   40,031  0        58.5% / 62.4%
+================================  ========  ========  =======  =======  =======  =====  ======  =======  =============
 
 Figures are the flow's own reports on extracted wires, one corner per
 session. Run 8's FF misses are 5 (base) and 16 (final) scan shift paths.

@@ -18,15 +18,15 @@ die edge in ``u_bank0`` and from the south die edge in ``u_bank2``; in
 ``u_bank1`` and ``u_bank3`` they face the east die edge 5 um away. The
 partition buffers its own short run from each chain end to the port.
 
-==========  ==========================  ========  ========  ===========
-Level       Revision                    WNS (ps)  TNS (ps)  Utilization
-==========  ==========================  ========  ========  ===========
-``tl1``     base, ports over the edge   -79.4     -965.1    22.8%
-``tl1``     base, ports gathered        -11.8     -41.1     22.4%
-``tl1``     final, ports gathered       -19.3     -84.9     22.7%
-``tl1_bank`` base, ports gathered       121.9     0         50.4%
-``tl1_bank`` final, ports gathered      83.7      0         58.8%
-==========  ==========================  ========  ========  ===========
+============  ==========================  ========  ========  ===========
+Level         Revision                    WNS (ps)  TNS (ps)  Utilization
+============  ==========================  ========  ========  ===========
+``tl1``       base, ports over the edge   -79.4     -965.1    22.8%
+``tl1``       base, ports gathered        -11.8     -41.1     22.4%
+``tl1``       final, ports gathered       -19.3     -84.9     22.7%
+``tl1_bank``  base, ports gathered        121.9     0         50.4%
+``tl1_bank``  final, ports gathered       83.7      0         58.8%
+============  ==========================  ========  ========  ===========
 
 The remaining worst ends at the top are the scheduler's lane grants
 (``u_scheduler.gr_lanes``) and the head queue, 21 cells deep from the
