@@ -6,15 +6,15 @@ under its RTL name and adders built from plain gates. Cell counts include
 the macros and the clock gates that the RTL instantiates, and the top
 counts each partition as one cell. Logic area leaves out the macros.
 
-===========  ========  ======  =========  ===========  ================
-Level        Revision  Cells   Registers  Clock gates  Logic area (um2)
-===========  ========  ======  =========  ===========  ================
-``tl1_bank`` base      25,632  5,157      28           4,088.0
-``tl1_bank`` final     31,311  6,189      36           4,864.3
-``tl1_tag``  both      65,880  12,919     6            9,259.6
-``tl1``      base      44,293  11,857     24           6,738.5
-``tl1``      final     44,214  11,857     24           6,727.8
-===========  ========  ======  =========  ===========  ================
+============  ========  ======  =========  ===========  ================
+Level         Revision  Cells   Registers  Clock gates  Logic area (um2)
+============  ========  ======  =========  ===========  ================
+``tl1_bank``  base      25,632  5,157      28           4,088.0
+``tl1_bank``  final     31,311  6,189      36           4,864.3
+``tl1_tag``   both      65,880  12,919     6            9,259.6
+``tl1``       base      44,293  11,857     24           6,738.5
+``tl1``       final     44,214  11,857     24           6,727.8
+============  ========  ======  =========  ===========  ================
 
 With four bank partitions the block holds 212,701 cells in the base
 revision and 235,338 in the final one.
@@ -72,6 +72,7 @@ Run                              Revision  Stage      WNS (ps)  TNS (ps)  Hold  
 ``tl1`` route, first             base      GDS        -264.0    -40,654   11.3  --        0        --
 ``tl1`` route, first             final     detailed   --        --        --    --        35       --
 ``tl1`` nets rerouted            final     GDS        -290.6    -56,269   4.5   --        0        --
+``tl1`` latency views            final     GDS        -335.2    -55,637   18.5  --        0        17.7%
 ===============================  ========  =========  ========  ========  ====  ========  =======  ===========
 
 The rows with fixed scan ports and with the bank's scan ports gathered at
@@ -91,8 +92,10 @@ wires 3 to 7 s (1,369 s in route 3, both corners), final database and
 reports 5 s, GDS merge 7 s. Peak memory was 1.7 GB (3.1 GB in route 3).
 Cell areas and the other corners are in :doc:`tl1_bank_route`.
 
-The top's rows are recorded in :doc:`tl1_top_route`, and the whole sign-off
-runs in :doc:`signoff_runs`.
+The top's rows are recorded in :doc:`tl1_top_route` and
+:doc:`tl1_top_views`; the last row counts the partitions' internal clock
+latency, which the rows above it leave out. The whole sign-off runs are in
+:doc:`signoff_runs`.
 
 Records: :doc:`tl1_bank_outline`, :doc:`tl1_tag_outline`,
 :doc:`tl1_top_placement`, :doc:`tl1_bank_route`, :doc:`tl1_tag_route`.
