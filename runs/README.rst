@@ -72,7 +72,9 @@ Run                              Revision  Stage      WNS (ps)  TNS (ps)  Hold  
 ``tl1`` route, first             base      GDS        -264.0    -40,654   11.3  --        0        --
 ``tl1`` route, first             final     detailed   --        --        --    --        35       --
 ``tl1`` nets rerouted            final     GDS        -290.6    -56,269   4.5   --        0        --
-``tl1`` latency views            final     GDS        -335.2    -55,637   18.5  --        0        17.7%
+``tl1`` latency views, trial     final     GDS        -335.2    -55,637   18.5  --        0        17.7%
+``tl1`` latency views            base      GDS        -307.3    -43,893   18.5  --        0        17.8%
+``tl1`` latency views            final     GDS        -364.5    -49,020   11.7  --        0        17.7%
 ===============================  ========  =========  ========  ========  ====  ========  =======  ===========
 
 The rows with fixed scan ports and with the bank's scan ports gathered at
@@ -93,8 +95,10 @@ reports 5 s, GDS merge 7 s. Peak memory was 1.7 GB (3.1 GB in route 3).
 Cell areas and the other corners are in :doc:`tl1_bank_route`.
 
 The top's rows are recorded in :doc:`tl1_top_route` and
-:doc:`tl1_top_views`; the last row counts the partitions' internal clock
-latency, which the rows above it leave out. The whole sign-off runs are in
+:doc:`tl1_top_views`; the "latency views" rows count the partitions'
+internal clock latency, which the rows above them leave out, and the trial
+row carries the port register ahead of the ``clk_axi`` divider that was
+taken back. The whole sign-off runs are in
 :doc:`signoff_runs`.
 
 Records: :doc:`tl1_bank_outline`, :doc:`tl1_tag_outline`,

@@ -193,5 +193,8 @@ flow; rebuilt with the committed flow:
    6_final       worst_slack_ps -290.6  total_negative_slack_ps -56268.8  worst_hold_slack_ps 4.5
 
 Its setup misses lie on the same lane merge paths as the base revision's.
-CI still takes the final top only as far as its routed database, and the
-sign-off command has not been run on it.
+At this stage CI took the final top only as far as its routed database,
+and the sign-off command was not run on it. The flow that followed, with
+partition views that carry their clock latency and repeaters at the pins
+between the bank rows, is recorded in :doc:`tl1_top_views`; CI now takes
+both tops to GDS.

@@ -76,12 +76,15 @@ Top                         WNS (ps)  TNS (ns)  Hold (ps)  Router viol.  Detail 
 base, d650d4a               -264.0    -40.7     +11.3      0             230 s
 final, d650d4a              -290.6    -56.3     +4.5       0, rerouted   1,991 s
 base, this change           -307.3    -43.9     +18.5      0             159 s
+final, this change          -364.5    -49.0     +11.7      0             1,167 s
 final, with port register   -335.2    -55.6     +18.5      0             159 s
 ==========================  ========  ========  =========  ============  ============
 
-The base top's setup and hold at FF are +5.2 and +3.9 ps. The final row
-was built with the port register that was taken back and is kept as a
-trial. After the tree the partitions' registers are within 23 ps of the
+The base top's setup and hold at FF are +5.2 and +3.9 ps, the final
+top's -32.7 ps (a lower partition's scan output) and +5.1 ps. The final
+top's detailed route held about 415 violations from its 10th to its 23rd
+iteration before it cleared them. The last row was built with the port
+register that was taken back and is kept as a trial. After the tree the partitions' registers are within 23 ps of the
 top's (453.4 ps, final trial):
 
 .. code-block:: text
