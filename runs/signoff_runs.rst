@@ -17,6 +17,8 @@ Level         Revision  Commit   Verdict           Setup SS  Hold SS  Hold TT  H
 ``tl1_bank``  final     373d4d9  FAIL (record)     --        --       --       --       --       0    about 35 m  --
 ``tl1_bank``  final     373d4d9  PASS              56.6      14.7     10.0     0.5      0.57%    0    36 m        5.6 GB
 ``tl1_tag``   both      5384d66  FAIL (structure)  50.9      22.1     14.8     2.6      0.65%    0    51 m        10.6 GB
+``tl1_tag``   both      d650d4a  PASS              50.9      22.1     14.8     2.6      0.65%    0    39 m        --
+``tl1``       base      d650d4a  FAIL (7 checks)   -257.3    11.9     7.9      -1.4     1.52%    0    115 m       --
 ============  ========  =======  ================  ========  =======  =======  =======  =======  ===  ==========  =======
 
 The first base run of the bank partition failed three checks:
@@ -56,38 +58,85 @@ The tag partition's run failed only on an unread ``test_mode`` input:
            fail unread_input: 1 unread inputs not listed under [[allow]] what = "unread_input": test_mode
    SIGNOFF FAIL tl1_tag (not signed off): 26 passed; failed: structure; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
 
-With the input listed, ``signoff run signoff/tl1_tag.toml --only structure``
-passes (7 of 7 items). The whole tag run has not been repeated since.
+With the input listed, the whole tag run was repeated on the same layout
+and passes every check:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 1059 s
+   PASS  ir           2 of 2 items passed, 2055 s
+   PASS  drc          3 of 3 items passed, 2189 s
+   SIGNOFF PASS tl1_tag: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
 
 Top
 ---
 
 The first whole run of the base revision's top (``patience = 4``, at
 177c46f) was stopped by the kernel after 35 minutes at 27.5 GB, while CI
-ran beside it on the same machine. It had passed lock, size, design,
-equivalence, coverage, the bench, placement, gate-level simulation, the
-RTL checks and the mutants, and failed only structure, on the 33 AXI write
-data bits and strobes that no register reads, which are now listed. A
-second whole run, started alone with the inputs listed, had passed
-structure (7 of 7 items), equivalence, the bench, coverage, crossings,
-placement, gate-level simulation, the mutants, the RTL checks and the
-grid after 25 minutes, and was still running when this record was
-written.
-
-The slack check alone (``--only slack``) on the same database gives:
+ran beside it on the same machine. The second, run alone, was cut off by
+the end of a working session after 62 minutes, having passed every check
+it reached. The third, at d650d4a with six jobs and the tag's run beside
+it, ran to its end in 115 minutes:
 
 .. code-block:: text
 
-   FAIL  slack        29 of 36 items passed, 2007 s
-   fail setup/func/SS: -0.25727 ns, u_bank0/tx_data[823] to u_merge.tex_data[823]$_DFF_P_/D; 760 of 26274 endpoints miss
-   fail hold/func/FF: -0.001365 ns, u_scheduler.gr_line[50]$_DFF_P_/QN to u_forward.sector_data[26]$_DFF_P_/SI; 2 of 26274 endpoints miss
-   fail setup/shift/SS: -2.1942 ns, scan_en to u_regs.s_axi_rdata[12]$_DFFE_PP_/SE; 327 of 38162 endpoints miss
-   fail hold/shift/FF: -0.015507 ns, s_axi_aresetn to u_regs.aresetn_q$_DFF_P_/D; 19 of 38162 endpoints miss
+   FAIL  electrical   7 of 13 items passed, 3461 s
+           fail slew/func/SS: 878 pins over; worst rebuffer49013/A 0.5415 ns (at most 0.32)
+   OPEN  slack        29 of 36 items passed, 3462 s
+           fail setup/func/SS: -0.25727 ns, u_bank0/tx_data[823] to u_merge.tex_data[823]$_DFF_P_/D; 760 of 26274 endpoints miss
+           fail hold/func/FF: -0.001365 ns, u_scheduler.gr_line[50]$_DFF_P_/QN to u_forward.sector_data[26]$_DFF_P_/SI
+           fail setup/shift/SS: -2.1942 ns, scan_en to u_regs.s_axi_rdata[12]$_DFFE_PP_/SE; 327 of 38162 endpoints miss
+           fail hold/shift/FF: -0.015507 ns, s_axi_aresetn to u_regs.aresetn_q$_DFF_P_/D; 19 of 38162 endpoints miss
+   FAIL  clocks       9 of 13 items passed, 5628 s
+           fail port_skew/func/SS/clk: 0.29721 ns (at most 0.04235), u_clock.phase_q$_DFF_P_/CLK at 0.09106, mean 0.3883
+   FAIL  ir           0 of 2 items passed, 6870 s
+           fail drop/VDD: 1.516 % (at most 1), 10.6 mV at u_tag (51.537, 190.559)
+   FAIL  levels       2 of 3 items passed, 0 s
+           fail pending/*: nothing fails under the pending row tl1:levels: remove the row
+   ERROR goals        4 of 6 items passed, 0 s
+           error aspect_width_height: this run measured no figure width_um
+   ERROR faults       3 of 4 items passed, 37 s
+           error floorplan_all_slvt: the command prints 'are SLVT' without the fault too
+   ERROR record       0 of 1 items passed, 0 s
+   SIGNOFF FAIL tl1-base (not signed off): 23 passed; failed: ir, clocks, electrical, levels, goals, faults, record; open: slack
 
-The func-mode setup misses lie on the texel wires from the upper bank
-partitions across the lower ones to the lane merge, and the shift-mode
-misses on scan_en's tree into the register block. Both stand in
-``signoff/pending``. The final revision's top has no sign-off run.
+Lock, design, bench, coverage, mutants, gate-level simulation, equivalence,
+the RTL checks, structure, crossings, placement, macros, grid, routing,
+power (453.6 mW), DRC, LVS, corners, parasitics and the SDC checks pass.
+Three of the failures were the project's configuration and are mended: the
+pending row for the levels check is gone, the planted SLVT fault now
+expects the floorplan script's failing line, and the outline's goals get
+``width_um`` and ``height_um`` from the die's sides, which the command
+measures as ``die_width_um`` and ``die_height_um``. The record is written
+by a run with ``--record``, which this one was not. The rest are design
+misses and stand in ``signoff/pending``:
+
+- Setup in func mode, on the texel wires from the upper bank partitions,
+  and the shift-mode scan enable tree into the register block (see
+  runs/tl1_top_views.rst for both causes).
+- Slew. Repair buffers of the upper partitions' texel pins stand in the
+  north band, across the array from their loads, and drive wires of
+  several hundred um.
+- Port register skew. The divider of ``clk_axi`` samples the
+  ``clk_axi_phase`` port, and is clocked about 300 ps early so that
+  ``clk_axi`` lines up with ``clk``.
+- IR drop, 1.52% against the top's 1.0% share, at the tag partition,
+  which draws 146.8 mW through the top's M7 straps.
+
+A whole run of the final revision's top on the same flow was started and
+stopped after 16 minutes, when the flow changed (runs/tl1_top_views.rst).
+A second, on the new flow with the port register ahead of the ``clk_axi``
+divider, was stopped when its gate-level simulation failed (gatesim 10 of
+20 items, every run from random start state seed 3) and that RTL change
+was taken back. The final revision's top has no complete whole run.
+
+A whole run of the base revision's top on the present flow (with
+``--record``) passed lock, design, equivalence, the bench, coverage,
+placement, gate-level simulation (20 of 20 items), crossings, grid (7 of
+7), mutants and the RTL checks in its first 33 minutes, and was then
+stopped, with the flat timing runs beside it, when the shell that had
+started them was restarted. Its slack, electrical, clock,
+IR, DRC and LVS checks were not reached.
 
 The kit has no antenna rules, so the antenna check does not apply at any
 level, and the DRC check uses the kit's deck as installed. Every figure
