@@ -148,6 +148,12 @@ pins, and the read registers and texel select south of it beside the read
 data pins. Pass and write pins are on the partition's north edge and lane
 pins on its south edge.
 
+The upper partitions' lane pins and the lower partitions' pass, retire and
+scan pins face the 5 um channel between the bank rows, which holds no
+cells. Each of these pins gets a repeater in the band of the cells on its
+net, at the pin's x, and the wire across the partition between them runs
+on M7 with no buffer.
+
 The tag partition holds two columns of eight tag RAMs facing a central
 logic column, and the five FIFO RAMs at its north end next to the north
 band.
