@@ -108,6 +108,42 @@ pushed 120 um away (639 ps of slew). With the rest of the channel blocked,
 the detailed route stalled at about 800 violations. Both trials were
 stopped.
 
-Not run on these databases: the sign-off command, flat timing and port
-skew. The figures rest on the macros' typical-only timing and are
-estimates.
+Flat timing and port register skew at the present flow
+------------------------------------------------------
+
+The same scripts on the routed tops of the present flow:
+
+.. code-block:: text
+
+   final  mode   corner    setup     hold  setup_tns   hold_tns  misses  result
+          func   SS       -302.1     14.2   -45423.1        0.0     800  fail
+          func   TT        -95.5     11.9     -496.6        0.0      11  fail
+          func   FF         -2.2      1.3       -2.2        0.0       1  fail
+          shift  SS       1020.7      5.9        0.0        0.0       0  pass
+          shift  TT       1622.2      3.5        0.0        0.0       0  pass
+          shift  FF       1969.0     -0.4        0.0       -0.4       1  fail
+
+   base   mode   corner    setup     hold  setup_tns   hold_tns  misses  result
+          func   SS       -251.8     18.6   -41136.0        0.0     710  fail
+          func   TT        -65.9     10.6     -289.4        0.0       8  fail
+          func   FF         31.7      4.8        0.0        0.0       0  pass
+          shift  SS        958.7     -5.8        0.0      -14.7       4  fail
+          shift  TT       1564.7     -5.5        0.0      -20.4      10  fail
+          shift  FF       1889.1     -9.9        0.0     -124.1      23  fail
+
+   base   mode   corner clock       bar   worst   pins  over  worst pin
+          func   SS     clk        42.4  -103.0   7313  4230  u_bank0/tx_data[236]
+          func   FF     clk        42.4   -63.3   7313  2916  u_bank2/tx_mask[24]
+   final  func   SS     clk        42.4   -98.6   7313  5312  u_bank2/tx_data[136]
+          func   FF     clk        42.4   -52.3   7313  1218  u_bank2/tx_data[83]
+
+Hold across the levels now passes in func mode at every corner, and the
+shift mode's setup has about 1 ns to spare. In shift mode a few register
+block inputs miss hold by up to 9.9 ps (base) and 0.4 ps (final). The worst setup ends are the lower partitions'
+scan outputs in func mode. Port skew is now a question of the south band:
+the lane merge's registers are clocked up to 103 ps before the texel
+registers inside the partitions.
+
+Not run on these databases: the sign-off command's whole run (a base run
+was stopped after 33 minutes with every check it had reached passed). The figures rest on the macros'
+typical-only timing and are estimates.
