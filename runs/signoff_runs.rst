@@ -103,13 +103,16 @@ it, ran to its end in 115 minutes:
 Lock, design, bench, coverage, mutants, gate-level simulation, equivalence,
 the RTL checks, structure, crossings, placement, macros, grid, routing,
 power (453.6 mW), DRC, LVS, corners, parasitics and the SDC checks pass.
-Three of the failures were the project's configuration and are mended: the
-pending row for the levels check is gone, the planted SLVT fault now
-expects the floorplan script's failing line, and the outline's goals get
-``width_um`` and ``height_um`` from the die's sides, which the command
-measures as ``die_width_um`` and ``die_height_um``. The record is written
-by a run with ``--record``, which this one was not. The rest are design
-misses and stand in ``signoff/pending``:
+Two of the failures were the project's configuration and are mended: the
+pending row for the levels check is gone, and the planted SLVT fault now
+expects the floorplan script's failing line. The outline's aspect goals
+name the figures ``width_um`` and ``height_um``, which the command does not
+measure (it gives ``die_width_um`` and ``die_height_um``). A goal of the
+project's own that computes ``width_um`` was tried and is not read by the
+locked goal (``--only placement,goals`` still errs), so both goals stand in
+``signoff/pending`` and ``make check-floorplan`` measures the aspect (1.12).
+The record is written by a run with ``--record``, which this one was not.
+The rest are design misses and stand in ``signoff/pending``:
 
 - Setup in func mode, on the texel wires from the upper bank partitions,
   and the shift-mode scan enable tree into the register block (see

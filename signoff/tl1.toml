@@ -122,12 +122,3 @@ build = "python3 tests/faults/break_placed_def.py all-slvt build/base/tl1_bank/3
 command = "python3 scripts/check_floorplan.py tl1_bank-base"
 says = "FAIL  floorplan/tl1_bank-base/slvt"
 needs = ["build/base/tl1_bank/3_place.def"]
-
-# the outline's goals name the die's sides as width_um and height_um
-[[goal]]
-figure = "width_um"
-value = "die_width_um"
-
-[[goal]]
-figure = "height_um"
-value = "die_height_um"
