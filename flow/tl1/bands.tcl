@@ -99,7 +99,8 @@ puts "bands: [dict get $counts north] cells north, [dict get $counts south] sout
 # a partition pin between the bank rows drives or takes a wire across a partition, and a repair buffer at it
 # would land in the nearer band, across the array from the net's other cells for half the pins. Each such pin
 # instead gets a repeater in the band of those cells, at the pin's x in the rows nearest the array, and repair
-# leaves the wire between them alone.
+# leaves the wire between them alone. A port buffer already stands at its port, so its own place decides
+# the band; the lower partitions' scan pins reach the south edge that way.
 set repeater_in BUFx4_ASAP7_75t_R
 set repeater_out BUFx12f_ASAP7_75t_R
 set db [ord::get_db]
@@ -195,8 +196,15 @@ foreach inst [$block getInsts] {
     set sides {}
     foreach other [$net getITerms] {
       set cell [$other getInst]
-      if {$cell ne $inst} {
-        lappend sides [expr {[[$cell getMaster] isBlock] ? "partition" : ([dict exists $south $cell] ? "south" : "north")}]
+      if {$cell eq $inst} {
+        continue
+      }
+      if {[[$cell getMaster] isBlock]} {
+        lappend sides partition
+      } elseif {[$cell isPlaced]} {
+        lappend sides [expr {[[$cell getBBox] yCenter] < ($array_bottom + $array_top) / 2 ? "south" : "north"}]
+      } else {
+        lappend sides [expr {[dict exists $south $cell] ? "south" : "north"}]
       }
     }
     set sides [lsort -unique $sides]

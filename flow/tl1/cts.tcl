@@ -14,6 +14,10 @@ set hold_margin 10
 # that delay the register tree
 set partition_tolerance 10
 set partition_delays 4
+# clock gates' registers within this many ps of the mean, by at most so many buffers ahead of the gate
+set gate_tolerance 10
+set gate_delay_buffer BUFx4f_ASAP7_75t_L
+set gate_delays 4
 
 # long signal wires run on M6 and M7, as in placement
 set_wire_rc -signal -layers {M6 M7}
@@ -25,6 +29,31 @@ proc clock_arrival {pin} {
 # when the registers behind a partition's clock pin are clocked, by its view
 proc partition_arrival {pin} {
   expr {[clock_arrival $pin] + [internal_latency $pin [get_property $pin slew_max_rise]]}
+}
+
+# the clock pins of the registers behind a net, through buffers and inverters
+proc gate_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    set cell [get_lib_cells -quiet [[[$iterm getInst] getMaster] getName]]
+    if {![$iterm isInputSignal] || ![llength $cell]} {
+      continue
+    }
+    if {[get_property $cell is_buffer] || [get_property $cell is_inverter]} {
+      set sinks [concat $sinks [gate_sinks [[[$iterm getInst] findITerm Y] getNet]]]
+    } elseif {[get_property $cell is_sequential]} {
+      lappend sinks [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+  return $sinks
+}
+
+proc sinks_mean {sinks} {
+  set total 0.0
+  foreach pin $sinks {
+    set total [expr {$total + [clock_arrival $pin]}]
+  }
+  expr {$total / [llength $sinks]}
 }
 
 # the nets of the register tree from a net up to the clock port
@@ -215,6 +244,10 @@ if {$stage eq "4_1_cts"} {
 if {$stage eq "4_cts"} {
   set block [ord::get_db_block]
   set db [ord::get_db]
+
+  # the trunks cross the array on M5 to M7 with double spacing, and routed they measured about 16 ohm and
+  # 0.13 fF a micron; on M5's figures the south band's registers were estimated 30 ps late and came out 37 ps early
+  set_wire_rc -clock -resistance 0.016 -capacitance 0.13
   estimate_parasitics -placement
 
   # the register that makes a generated clock is clocked early, on a buffer of its own, so that the generated
@@ -263,6 +296,43 @@ if {$stage eq "4_cts"} {
       puts [format "clock tree: %s from %.1f to %.1f ps, %s at %.1f ps, divider %s on %s" [get_property $clock name] \
         $before [mean_clock_arrival [get_property $clock name]] $master $target [get_full_name $start] [$node getName]]
       incr index
+    }
+  }
+
+  # the tree builder balances a clock gate's registers against the others only coarsely; a gate whose
+  # registers are early gets buffers ahead of its clock pin, one at a time, until they are within tolerance
+  foreach inst [$block getInsts] {
+    set cell [get_lib_cells -quiet [[$inst getMaster] getName]]
+    if {![llength $cell] || ![get_property $cell is_clock_gate]} {
+      continue
+    }
+    set sinks [gate_sinks [[$inst findITerm GCLK] getNet]]
+    if {![llength $sinks]} {
+      continue
+    }
+    set clock_pin [get_pins [$inst getName]/CLK]
+    set clock [get_property [lindex [get_property $clock_pin clocks] 0] name]
+    set before [expr {[sinks_mean $sinks] - [mean_clock_arrival $clock]}]
+    set added 0
+    while {[sinks_mean $sinks] - [mean_clock_arrival $clock] < -$gate_tolerance && $added < $gate_delays} {
+      set iterm [$inst findITerm CLK]
+      set buffer [odb::dbInst_create $block [$db findMaster $gate_delay_buffer] clkbuf_gate_$index]
+      set net [odb::dbNet_create $block clknet_gate_$index]
+      $net setSigType CLOCK
+      [$buffer findITerm A] connect [$iterm getNet]
+      [$buffer findITerm Y] connect $net
+      $iterm disconnect
+      $iterm connect $net
+      $buffer setLocation {*}[$inst getLocation]
+      $buffer setPlacementStatus PLACED
+      lappend held [$buffer getName]
+      estimate_parasitics -placement
+      incr added
+      incr index
+    }
+    if {$added} {
+      puts [format "clock tree: %s registers %.1f ps from the mean, %.1f ps after %d buffers" [$inst getName] \
+        $before [expr {[sinks_mean $sinks] - [mean_clock_arrival $clock]}] $added]
     }
   }
 

@@ -24,7 +24,8 @@ proc lane_x {lane} {
   expr {($west + $east) / 2}
 }
 
-# texel port, south edge under the bank array
+# texel port, south edge under the bank array, each lane below its merge, so the port spans a partition's
+# width centred between the columns
 set south {}
 foreach bus {tex_valid tex_last tex_credit} {
   lappend south [list $bus [lane_x 0]]
@@ -36,7 +37,7 @@ foreach port [bus_bits tex_data] {
   regexp {\[(\d+)\]} $port -> bit
   lappend south [list $port [lane_x [expr {$bit / 32}]]]
 }
-place_edge_pins south M5 $south $array_left $array_right
+place_edge_pins south M5 $south [expr {($west_left + $east_left) / 2}] [expr {($west_right + $east_right) / 2}]
 
 # request port, north edge above the tag column, whose lookup bus it feeds
 set north {}
@@ -82,7 +83,8 @@ set midline [expr {($west_right + $east_left) / 2}]
 place_edge_pins north M5 $common [expr {$midline - 5.0}] [expr {$midline + 5.0}]
 
 # scan ports of the partitions' chains on the die edge nearest the partition's pin; the top's own
-# chains take fixed places south of the tag column, the same in both revisions
+# chains take fixed places south of the tag column, the same in both revisions. A bank partition's scan
+# pins face a channel, and the repeaters at them stand in a band, so their ports go on a band's edge.
 set die [$block getDieArea]
 set die_box [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {expr {double($value) / $dbu}}]
 lassign $die_box die_left die_bottom die_right die_top
@@ -104,8 +106,10 @@ foreach bterm [$block getBTerms] {
   set box [$partition_pin getBBox]
   set x [expr {double([$box xCenter]) / $dbu}]
   set y [expr {double([$box yCenter]) / $dbu}]
-  set gaps [list [list west [expr {$x - $die_left}]] [list east [expr {$die_right - $x}]] \
-                 [list south [expr {$y - $die_bottom}]] [list north [expr {$die_top - $y}]]]
+  set gaps [list [list south [expr {$y - $die_bottom}]] [list north [expr {$die_top - $y}]]]
+  if {[[[$partition_pin getInst] getMaster] getName] ne "tl1_bank"} {
+    lappend gaps [list west [expr {$x - $die_left}]] [list east [expr {$die_right - $x}]]
+  }
   switch [lindex [lsort -real -index 1 $gaps] 0 0] {
     west { place_pin -pin_name [$bterm getName] -layer M4 -location [list $die_left $y] -force_to_die_boundary }
     east { place_pin -pin_name [$bterm getName] -layer M4 -location [list $die_right $y] -force_to_die_boundary }
