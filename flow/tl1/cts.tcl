@@ -246,7 +246,7 @@ if {$stage eq "4_cts"} {
   set db [ord::get_db]
 
   # the trunks cross the array on M5 to M7 with double spacing, and routed they measured about 16 ohm and
-  # 0.13 fF a micron; on M5's figures the south band's registers were estimated 30 ps late and came out 37 ps early
+  # 0.13 fF a micron; on M5's figures the lane merge's registers were estimated 6 ps early and came out 37 ps early
   set_wire_rc -clock -resistance 0.016 -capacitance 0.13
   estimate_parasitics -placement
 
