@@ -46,9 +46,12 @@ floorplan: synth
 	$(call router_stage,2_4_grid,$(DIR)/2_3_pins.odb,flow/$(LEVEL)/grid.tcl flow/grid.tcl,$(DIR)/2_4_grid.odb)
 	$(call router_stage,2_floorplan,$(DIR)/2_4_grid.odb,flow/scan_swap.tcl,$(DIR)/2_floorplan.odb)
 
+# settings of the router's repair for one level alone
+LEVEL_REPAIR = $(if $(wildcard tools/$(LEVEL)_repair.tcl),tools/$(LEVEL)_repair.tcl )
+
 place: floorplan
 	$(call router_stage,3_1_global_place,$(DIR)/2_floorplan.odb,\
-		flow/$(LEVEL)/place.tcl flow/port_buffers.tcl $(wildcard flow/$(LEVEL)/bands.tcl) flow/global_place.tcl \
+		flow/$(LEVEL)/place.tcl flow/port_buffers.tcl $(wildcard flow/$(LEVEL)/bands.tcl) $(LEVEL_REPAIR)flow/global_place.tcl \
 		flow/report_timing.tcl,\
 		$(DIR)/3_1_global_place.odb)
 	$(call router_stage,3_2_scan_chains,$(DIR)/3_1_global_place.odb,\
