@@ -86,9 +86,10 @@ operation and at 5 ns in scan shift.
 
 ``clk_axi_phase`` is the cluster's divide-by-two phase. The cluster drives
 it high and low in alternate ``clk`` cycles, and it is timed as a ``clk``
-input with the 340 ps budget. The block registers it on every rising edge
-of ``clk``, so ``clk_axi`` rises at the ``clk`` edge that ends a cycle in
-which ``clk_axi_phase`` was high. The AXI master must derive its own clock
+input with the 340 ps budget. The block samples it on every rising edge
+of ``clk`` and drives ``clk_axi`` from the inverse of the previous sample,
+so ``clk_axi`` rises at the ``clk`` edge that ends a cycle in which
+``clk_axi_phase`` was high. The AXI master must derive its own clock
 from the same phase. The phase must keep toggling while either reset is
 low, because ``clk_axi`` runs from it and the AXI side's reset is
 synchronous.
@@ -127,9 +128,11 @@ Reset               Clock         Minimum length      Clears
 ==================  ============  ==================  ==================================
 
 At power-up ``clk`` is started, ``clk_axi_phase`` toggles, and both resets
-are held low for at least their minimum lengths. They can be released in
-either order. While either reset is low the AXI port accepts no address or
-data. A reset of ``s_axi_aresetn`` alone leaves the cache and the counters
+are held low for at least their minimum lengths. ``clk_axi`` follows the
+phase from the second rising edge of ``clk``, and the length of
+``s_axi_aresetn`` counts from the first ``clk_axi`` edge after it. The
+resets can be released in either order. While either reset is low the AXI
+port accepts no address or data. A reset of ``s_axi_aresetn`` alone leaves the cache and the counters
 as they are.
 
 Cycle 1 below is the first cycle in which ``rst_n`` is sampled high.

@@ -217,13 +217,19 @@ effect whole. One that was not is lost.
 The AXI clock
 -------------
 
-``clk_axi`` is ``clk`` divided by two. TL1 registers ``clk_axi_phase`` on
-every rising edge of ``clk`` and uses the register's output as
-``clk_axi``, so ``clk_axi`` rises at the ``clk`` edge that ends a cycle in
-which ``clk_axi_phase`` was high. The cluster drives ``clk_axi_phase`` high
+``clk_axi`` is ``clk`` divided by two. TL1 samples ``clk_axi_phase`` on
+every rising edge of ``clk`` and drives ``clk_axi`` from the inverse of
+the previous sample. While ``clk_axi_phase`` alternates, ``clk_axi``
+therefore rises at the ``clk`` edge that ends a cycle in which
+``clk_axi_phase`` was high. The cluster drives ``clk_axi_phase`` high
 and low in alternate cycles, and the AXI master outside derives its clock
 from the same phase. In scan shift (``test_mode`` high) ``clk_axi`` is
 ``clk``.
+
+After power-up the two registers hold unknown values, so ``clk_axi``
+follows the phase only from the second rising edge of ``clk``. The first
+rising edge of ``clk_axi`` that counts towards the minimum length of
+``s_axi_aresetn`` is the first one after that edge.
 
 Registers
 ---------

@@ -43,8 +43,12 @@ Clocking
 --------
 
 ``clk`` is the only clock input. ``clk_axi`` is made inside the top's clock
-wrapper by a flip-flop without reset that samples ``clk_axi_phase`` on
-``clk``, followed by a test multiplexer and a clock buffer. The generated
+wrapper. A port register samples ``clk_axi_phase`` on ``clk``, and the
+divider, a flip-flop without reset, takes the inverted sample, which for
+the alternating phase is the phase one cycle back. A test multiplexer and
+a clock buffer follow. The divider is clocked about 300 ps before the
+other registers so that ``clk_axi`` arrives with ``clk``, which is why it
+is not the port register. The generated
 clock is defined at the buffer's output, with ``clk`` as its master and a
 division of two. Paths between ``clk`` and ``clk_axi`` are synchronous and
 timed. No crossing needs a synchronizer.
@@ -185,3 +189,14 @@ RTL freeze
 
 The RTL was frozen with the commit that added this section. Any later RTL
 change needs a reason from a report, a review or a failing test.
+
+Changes after the freeze:
+
+=================================  =====================================================
+Change                             Reason
+=================================  =====================================================
+``clk_axi_phase`` sampled in a     The sign-off command's port register skew on the
+port register ahead of the         routed base top: the divider, then the port register
+divider                            of ``clk_axi_phase``, was clocked 297 ps before the
+                                   mean at SS against at most 42.4 ps
+=================================  =====================================================

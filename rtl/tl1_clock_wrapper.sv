@@ -5,13 +5,18 @@ module tl1_clock_wrapper (
   output logic clk_axi
 );
 
+  logic phase_sample;
   logic phase_q;
   logic test_mode_n;
   logic clk_axi_muxed;
 
+  // The divider is clocked early so that clk_axi lines up with clk, which no port register may be. The
+  // phase is therefore sampled at the port first, and the divider takes the inverted sample, which for the
+  // alternating phase equals the phase one cycle back.
   // no reset, so clk_axi runs through every reset
   always_ff @(posedge clk) begin
-    phase_q <= clk_axi_phase;
+    phase_sample <= clk_axi_phase;
+    phase_q <= ~phase_sample;
   end
 
   assign test_mode_n = ~test_mode;
