@@ -10,6 +10,7 @@ module tl1_tb;
   logic sample_clk = 1'b0;
   logic clk_axi = 1'b0;
   logic clk_axi_phase = 1'b0;
+  logic phase_sample = 1'b0;
   logic rst_n = 1'b0;
   logic test_mode = 1'b0;
   logic scan_en = 1'b0;
@@ -243,13 +244,16 @@ module tl1_tb;
     sample_clk <= 1'b0;
   end
 
-  // the cluster's phase, and the master's own clk_axi made from it as the DUT makes its own
+  // the cluster's phase, and the master's own clk_axi made from it as the DUT makes its own.
+  // The sample starts low, so the master's clock is high until it follows the phase at the
+  // second clk edge, and the monitor counts no AXI cycle before that.
   always @(posedge drive_clk) begin
     clk_axi_phase <= ~clk_axi_phase;
   end
 
   always @(posedge clk) begin
-    clk_axi <= clk_axi_phase;
+    phase_sample <= clk_axi_phase;
+    clk_axi <= ~phase_sample;
   end
 
   function automatic int unsigned below(int unsigned bound);
@@ -554,9 +558,10 @@ module tl1_tb;
     wait_cycles(2 * length + 2);
   endtask
 
-  // both resets from power-up, each at its minimum length
+  // both resets from power-up, each at its minimum length. The AXI reset counts from the first
+  // clk_axi edge after the second clk edge, so the master's first clk_axi cycle comes on top.
   task automatic power_up();
-    axi_reset_request = 4;
+    axi_reset_request = 5;
     core_reset(16, 1'b0, 1'b0);
     wait_cycles(20);
   endtask
@@ -1837,9 +1842,10 @@ module tl1_tb;
     make_pool(8, 4, 0, base);
 
     // power-up: both resets at minimum length, requests and a read offered from the first cycle after,
-    // fills and credits offered in the ignored cycles
+    // fills and credits offered in the ignored cycles. The AXI reset takes one more master cycle,
+    // as in power_up.
     req_mode = MODE_RANDOM;
-    axi_reset_request = 4;
+    axi_reset_request = 5;
     fork
       core_reset(16, 1'b1, 1'b1);
       begin
