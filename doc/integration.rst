@@ -94,9 +94,9 @@ from the same phase. The phase must keep toggling while either reset is
 low, because ``clk_axi`` runs from it and the AXI side's reset is
 synchronous.
 
-``clk_axi`` is generated inside the block and is not a pin. A flip-flop
-without reset samples the phase, and a test multiplexer and a clock buffer
-follow it. The SDC defines ``clk_axi`` at the buffer's output as ``clk``
+``clk_axi`` is generated inside the block and is not a pin. A port
+register samples the phase, a flip-flop without reset takes its inverse,
+and a test multiplexer and a clock buffer follow. The SDC defines ``clk_axi`` at the buffer's output as ``clk``
 divided by two. Paths between ``clk`` and ``clk_axi`` are synchronous and
 timed, and no crossing has a synchronizer.
 
