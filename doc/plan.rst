@@ -48,10 +48,18 @@ divider, a flip-flop without reset, takes the inverted sample, which for
 the alternating phase is the phase one cycle back. A test multiplexer and
 a clock buffer follow. The divider is clocked about 300 ps before the
 other registers so that ``clk_axi`` arrives with ``clk``, which is why it
-is not the port register. The generated
-clock is defined at the buffer's output, with ``clk`` as its master and a
-division of two. Paths between ``clk`` and ``clk_axi`` are synchronous and
-timed. No crossing needs a synchronizer.
+is not the port register. The generated clock is defined at the buffer's
+output, with ``clk`` as its master and a division of two. Paths between
+``clk`` and ``clk_axi`` are synchronous and timed. No crossing needs a
+synchronizer.
+
+The top's clock tree hangs each partition's clock pin early by the
+partition's own insertion delay, so that the partition's registers are
+clocked with the top's. A clock gate whose registers come out more than
+10 ps before the mean gets buffers ahead of its clock pin. The lane merge's
+and the forward path's south gates need them, because their branch crosses
+the array on double-spaced trunk wires, which are faster than the
+placement estimate assumes.
 
 ======  =========  ===========  =================================  ==========
 Mode    ``clk``    ``clk_axi``  Case analysis                      Corners
@@ -157,6 +165,12 @@ scan pins face the 5 um channel between the bank rows, which holds no
 cells. Each of these pins gets a repeater in the band of the cells on its
 net, at the pin's x, and the wire across the partition between them runs
 on M7 with no buffer.
+
+The texel port spans one partition's width, centred between the bank
+columns, so that each lane's pins stand below its merge, midway between the
+lane's pins in the two columns. A bank partition's scan pins face the
+channel between the columns, and their ports stand on the north or south
+edge nearest the pin, above or below the band that holds their repeaters.
 
 The tag partition holds two columns of eight tag RAMs facing a central
 logic column, and the five FIFO RAMs at its north end next to the north

@@ -18,6 +18,9 @@ set partition_delays 4
 set gate_tolerance 10
 set gate_delay_buffer BUFx4f_ASAP7_75t_L
 set gate_delays 4
+# the lane merge takes the partitions' texel outputs, whose wires cross a partition; its registers are
+# clocked 20 ps after the mean, inside the 42.4 ps that port registers may stand from it
+set gate_offsets {u_merge.u_output_gate.u_icg 20}
 
 # long signal wires run on M6 and M7, as in placement
 set_wire_rc -signal -layers {M6 M7}
@@ -300,7 +303,8 @@ if {$stage eq "4_cts"} {
   }
 
   # the tree builder balances a clock gate's registers against the others only coarsely; a gate whose
-  # registers are early gets buffers ahead of its clock pin, one at a time, until they are within tolerance
+  # registers are early against the mean, or its own offset, gets buffers ahead of its clock pin, one at a
+  # time, until they are within tolerance
   foreach inst [$block getInsts] {
     set cell [get_lib_cells -quiet [[$inst getMaster] getName]]
     if {![llength $cell] || ![get_property $cell is_clock_gate]} {
@@ -312,9 +316,13 @@ if {$stage eq "4_cts"} {
     }
     set clock_pin [get_pins [$inst getName]/CLK]
     set clock [get_property [lindex [get_property $clock_pin clocks] 0] name]
+    set offset 0.0
+    if {[dict exists $gate_offsets [$inst getName]]} {
+      set offset [dict get $gate_offsets [$inst getName]]
+    }
     set before [expr {[sinks_mean $sinks] - [mean_clock_arrival $clock]}]
     set added 0
-    while {[sinks_mean $sinks] - [mean_clock_arrival $clock] < -$gate_tolerance && $added < $gate_delays} {
+    while {[sinks_mean $sinks] - [mean_clock_arrival $clock] < $offset - $gate_tolerance && $added < $gate_delays} {
       set iterm [$inst findITerm CLK]
       set buffer [odb::dbInst_create $block [$db findMaster $gate_delay_buffer] clkbuf_gate_$index]
       set net [odb::dbNet_create $block clknet_gate_$index]

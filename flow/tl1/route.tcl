@@ -6,7 +6,9 @@ set clock_layers M4-M7
 set layer_adjustment 0.25
 set setup_margin 10
 set hold_margin 10
-set fast_hold_margin 5
+# the setup repair at SS that follows the hold repair at FF took up to 12.5 ps of FF hold from the lane
+# merge's scan paths, so the FF repair keeps more in hand
+set fast_hold_margin 15
 
 # tracks of the given direction's layers inside a span, less those under the supply straps that cross a cut
 proc cut_tracks {horizontal low high cut} {
