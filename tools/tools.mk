@@ -19,9 +19,13 @@ ROUTER_VERSION = $(shell $(ROUTER) -version)
 ROUTER_INPUTS = tools/stage.tcl flow/platform.tcl flow/open.tcl constraints/$(LEVEL).func.sdc \
 	/opt/signoff/sdc.tcl $(VIEW_FILES) $(wildcard flow/$(LEVEL)/timing.tcl)
 
+# the repair hooks on the routed database read the level's routing settings
+HOOK_SETTINGS_5_3_hold_FF = flow/$(LEVEL)/route.tcl
+HOOK_SETTINGS_5_route = flow/$(LEVEL)/route.tcl
+
 # $(1) stage, $(2) input, $(3) scripts, $(4) outputs (the first is the database or view that the stage writes)
 define router_stage
-$(STAGE) --name $(1) --inputs $(2) $(3) $(ROUTER_INPUTS) $(wildcard tools/hooks/$(1).tcl) \
+$(STAGE) --name $(1) --inputs $(2) $(3) $(ROUTER_INPUTS) $(wildcard tools/hooks/$(1).tcl) $(HOOK_SETTINGS_$(1)) \
 	--settings "$(ROUTER_VERSION)" --outputs $(4) -- \
 	env LEVEL=$(LEVEL) REV=$(REV) STAGE_IN=$(2) STAGE_OUT=$(firstword $(4)) STAGE_SCRIPTS="$(3)" \
 	PARTITION_VIEWS="$(PARTITION_VIEWS)" $(5) \
