@@ -24,6 +24,10 @@ if {![info exists ::env(TIMING_VIEWS)]} {
 }
 set_load 5 [all_outputs]
 
+# the texel, retire and scan outputs of the upper and lower partitions cross the other partition of their
+# column at the top, on up to 60 fF of wire
+set_load 60 [get_ports {tx_* rt_* scan_out*}]
+
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
