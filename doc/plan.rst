@@ -164,7 +164,9 @@ The upper partitions' lane pins and the lower partitions' pass, retire and
 scan pins face the 5 um channel between the bank rows, which holds no
 cells. Each of these pins gets a repeater in the band of the cells on its
 net, at the pin's x, and the wire across the partition between them runs
-on M7 with no buffer.
+on M7 with no buffer. That wire is 30 to 60 fF, so the bank partition
+times its texel, retire and scan outputs into 60 fF, and its output
+buffers are sized for it.
 
 The texel port spans one partition's width, centred between the bank
 columns, so that each lane's pins stand below its merge, midway between the
