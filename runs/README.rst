@@ -87,6 +87,10 @@ Run                              Revision  Stage      WNS (ps)  TNS (ps)  Hold  
 ``tl1`` FF hold margin 15         final     GDS        -33.2     -59       19.6  --        0        17.9%
 ``tl1`` AXI shift hold            base      GDS        -28.6     -160      14.3  --        0        18.1%
 ``tl1`` AXI shift hold            final     GDS        -111.8    -1,493    29.7  --        0        18.4%
+``tl1_bank`` outputs 60 fF       base      GDS        45.0      0         18.0  --        0        56.8%
+``tl1_bank`` outputs 60 fF       final     GDS        47.1      0         13.3  --        0        64.0%
+``tl1`` bank outputs 60 fF       base      GDS        11.4      0         26.5  --        0        18.0%
+``tl1`` bank outputs 60 fF       final     GDS        -0.1      -0.1      16.9  --        0        18.1%
 ===============================  ========  =========  ========  ========  ====  ========  =======  ===========
 
 The rows with fixed scan ports and with the bank's scan ports gathered at
@@ -111,7 +115,7 @@ The top's rows are recorded in :doc:`tl1_top_route` and
 internal clock latency, which the rows above them leave out, and the trial
 row carries the port register ahead of the ``clk_axi`` divider that was
 taken back. The rows from "port span, gate balance" on are recorded in
-:doc:`tl1_top_closure`; the last two are the present flow. The whole
+:doc:`tl1_top_closure`; the last four are the present flow (58aac55). The whole
 sign-off runs are in :doc:`signoff_runs`.
 
 Records: :doc:`tl1_bank_outline`, :doc:`tl1_tag_outline`,

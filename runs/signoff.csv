@@ -3,34 +3,34 @@ tl1_bank-base,bench_fill_sectors_per_cycle,1
 tl1_bank-base,bench_forward_latency_cycles,8
 tl1_bank-base,bench_hit_latency_cycles,13
 tl1_bank-base,bench_hit_texels_per_cycle,32
-tl1_bank-base,cell_area_um2,5241.67
+tl1_bank-base,cell_area_um2,5365.25
 tl1_bank-base,core_area_um2,20688.3
 tl1_bank-base,die_area_um2,21009.8
 tl1_bank-base,excepted_endpoints,0
 tl1_bank-base,exceptions,3
-tl1_bank-base,hold_slack_ns,0.000627
+tl1_bank-base,hold_slack_ns,0.003331
 tl1_bank-base,period_ns,0.847
-tl1_bank-base,power_mw,68.4982
-tl1_bank-base,setup_slack_ns,0.070527
-tl1_bank-base,synth_cells,25624
+tl1_bank-base,power_mw,70.402
+tl1_bank-base,setup_slack_ns,0.058547
+tl1_bank-base,synth_cells,25642
 tl1_bank-base,timed_endpoints,30301
-tl1_bank-base,wire_length_um,544777
+tl1_bank-base,wire_length_um,579515
 tl1_bank-final,bench_fill_sectors_per_cycle,1
 tl1_bank-final,bench_forward_latency_cycles,8
 tl1_bank-final,bench_hit_latency_cycles,13
 tl1_bank-final,bench_hit_texels_per_cycle,32
-tl1_bank-final,cell_area_um2,5905.67
+tl1_bank-final,cell_area_um2,6045.16
 tl1_bank-final,core_area_um2,20688.3
 tl1_bank-final,die_area_um2,21009.8
 tl1_bank-final,excepted_endpoints,0
 tl1_bank-final,exceptions,3
-tl1_bank-final,hold_slack_ns,0.000466
+tl1_bank-final,hold_slack_ns,0.003239
 tl1_bank-final,period_ns,0.847
-tl1_bank-final,power_mw,70.46
-tl1_bank-final,setup_slack_ns,0.056564
-tl1_bank-final,synth_cells,30321
+tl1_bank-final,power_mw,72.1003
+tl1_bank-final,setup_slack_ns,0.053082
+tl1_bank-final,synth_cells,30298
 tl1_bank-final,timed_endpoints,30421
-tl1_bank-final,wire_length_um,722350
+tl1_bank-final,wire_length_um,714919
 tl1_tag,bench_fill_sectors_per_cycle,1
 tl1_tag,bench_forward_latency_cycles,8
 tl1_tag,bench_hit_latency_cycles,13

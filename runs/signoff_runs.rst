@@ -19,6 +19,9 @@ Level         Revision  Commit   Verdict           Setup SS  Hold SS  Hold TT  H
 ``tl1_tag``   both      5384d66  FAIL (structure)  50.9      22.1     14.8     2.6      0.65%    0    51 m        10.6 GB
 ``tl1_tag``   both      d650d4a  PASS              50.9      22.1     14.8     2.6      0.65%    0    39 m        --
 ``tl1``       base      d650d4a  FAIL (7 checks)   -257.3    11.9     7.9      -1.4     1.52%    0    115 m       --
+``tl1``       final     238d166  stopped (OOM)     -124.1    --       --       -4.6     --       --   137 m       --
+``tl1_bank``  base      58aac55  PASS              58.5      18.5     12.4     3.3      0.46%    0    30 m        --
+``tl1_bank``  final     58aac55  PASS              53.1      14.7     8.1      3.2      0.53%    0    31 m        --
 ============  ========  =======  ================  ========  =======  =======  =======  =======  ===  ==========  =======
 
 The first base run of the bank partition failed three checks:
@@ -140,6 +143,65 @@ placement, gate-level simulation (20 of 20 items), crossings, grid (7 of
 stopped, with the flat timing runs beside it, when the shell that had
 started them was restarted. Its slack, electrical, clock,
 IR, DRC and LVS checks were not reached.
+
+Top, closure runs
+-----------------
+
+A whole run of the final revision's top at 238d166 (``-j 6``,
+``--record``) reached 25 checks in 137 minutes and was then stopped by the
+kernel for memory, in its DRC check (230 of 344 windows), when two partial
+runs of the newer tops started beside it; the run's own process held
+35 GB. Its routing, IR, DRC, LVS, levels, goals and record checks have no
+result. Lock, size, structure, design, equivalence, coverage, the bench,
+crossings, placement, gate-level simulation (20 of 20), the RTL checks,
+mutants, power, parasitics, corners, exceptions, constraints, the SDC
+checks and the grid passed. The rest:
+
+.. code-block:: text
+
+   OPEN  electrical   7 of 13 items passed, 2857 s
+           fail slew/func/SS: 850 pins over; worst pin_repeater_u_bank0_tx_data_924_/A 0.6449 ns (at most 0.32), u_bank0/tx_data[924] 0.6154 ns (at most 0.32)
+   OPEN  slack        30 of 36 items passed, 2859 s
+           fail setup/func/SS: -0.12411 ns (at least 0), u_bank1/tx_data[450] to u_merge.tex_data[450]$_DFF_P_/D; 516 of 26274 endpoints miss, by 13.18 ns in all
+           fail output_setup/func/SS: -0.069984 ns (at least 0), u_fill.fill_credit$_SDFF_PP0_/QN to fill_credit; 4 of 1210 endpoints miss, by 0.1304 ns in all
+           fail hold/func/FF: -0.004646 ns (at least 0), scan_in[25] to u_tag/scan_in[13]; 3 of 26274 endpoints miss, by 0.009333 ns in all
+           fail hold/shift/SS: -0.033761 ns (at least 0), s_axi_rready to u_regs.s_axi_rvalid$_DFF_P_/D; 17 of 38162 endpoints miss, by 0.2663 ns in all
+   OPEN  clocks       8 of 13 items passed, 7838 s
+           fail port_skew/func/SS/clk: 0.38484 ns (at most 0.04235), u_clock.phase_q$_DFF_P_/CLK at 0.04989, mean 0.4347; 35 of 2241 port registers over
+
+The slew and setup misses are the bank partitions' outputs driving the
+wire across a partition, the shift hold misses are the AXI inputs, and
+the port skew is the ``clk_axi`` divider (runs/tl1_top_closure.rst). Each
+is changed at a later commit: the bank partition now times those outputs
+into 60 fF, the flow meets the AXI inputs' hold for shift, and a port
+register samples ``clk_axi_phase`` ahead of the divider.
+
+Both bank revisions were built and signed off again at 58aac55, with their
+outputs timed into 60 fF, and both pass (rows above). The tops of 58aac55
+have no whole run. Their slack, electrical and clock checks were run alone
+(``signoff run signoff/tl1.toml -D rev=REV --only slack,electrical,clocks``):
+
+.. code-block:: text
+
+   tl1-final at 58aac55
+   OPEN  electrical   7 of 13 items passed, 1667 s
+           fail slew/func/SS: 122 pins over; worst load_slew110609/A 0.4671 ns (at most 0.32)
+   OPEN  slack        34 of 36 items passed, 1669 s
+           fail setup/func/SS: -0.00016 ns (at least 0), u_bank1/tx_data[811] to u_merge.tex_data[811]$_DFF_P_/D; 1 of 26276 endpoints miss
+           fail hold/shift/FF: -0.001298 ns (at least 0), u_regs.read_data[1]$_DFFE_PP_/QN to u_regs.s_axi_rdata[5]$_DFFE_PP_/SI; 4 of 38165 endpoints miss
+
+   tl1-base at 58aac55
+   OPEN  electrical   7 of 13 items passed, 1723 s
+           fail slew/func/SS: 139 pins over; worst wire135579/A 0.4666 ns (at most 0.32)
+   OPEN  slack        32 of 36 items passed, 1724 s
+           fail hold/func/FF: -0.00685 ns (at least 0), scan_in[12] to u_tag/scan_in[0]; 2 of 26276 endpoints miss
+           fail hold/shift/SS: -0.005846 ns (at least 0), s_axi_awaddr[5] to u_regs.invalidate_request$_DFF_P_/D; 3 of 38165 endpoints miss
+           fail hold/shift/TT: -0.010264 ns (at least 0), s_axi_awaddr[5] to u_regs.invalidate_request$_DFF_P_/D; 15 of 38165 endpoints miss
+           fail hold/shift/FF: -0.013111 ns (at least 0), s_axi_awaddr[5] to u_regs.aw_control$_DFF_P_/D; 37 of 38165 endpoints miss
+
+The base top's setup passes at every corner and mode. The bank outputs'
+change took the slew misses from 850 to 122 and 139 pins; the rest sit on
+repair buffers of long wires and wait for their own analysis. PARTIAL_CLOCKS
 
 The kit has no antenna rules, so the antenna check does not apply at any
 level, and the DRC check uses the kit's deck as installed. Every figure

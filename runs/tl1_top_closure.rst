@@ -96,11 +96,18 @@ Run (58aac55)              Revision  Setup (ps)   TNS (ps)  Hold SS   Hold FF   
 =========================  ========  ===========  ========  ========  ========  =================
 ``tl1_bank``, 5 fF         final     +55.4        0         +14.8     +1.3      62.5%
 ``tl1_bank``, 60 fF        final     +47.1        0         +13.3     +3.5      64.0%
+``tl1_bank``, 5 fF         base      +56.1        0         +15.0     +1.0      55.5%
+``tl1_bank``, 60 fF        base      +45.0        0         +18.0     +5.1      56.8%
 ``tl1``, bank views 60 fF  final     -0.1         -0.1      +16.9     +3.7      --
+``tl1``, bank views 60 fF  base      +11.4        0         +26.5     +12.4     --
 =========================  ========  ===========  ========  ========  ========  =================
 
-Both routed with no router violations. One end of the final top still
-misses, by 0.1 ps, at ``u_merge.tex_data[811]``.
+All routed with no router violations. One end of the final top still
+misses, by 0.1 ps, at ``u_merge.tex_data[811]``. Both bank revisions pass
+every check of the sign-off command at 58aac55, and the command's slack
+check alone on the two tops gives the base top's setup met and the final
+top -0.2 ps at that end, with hold misses of a few ps at FF
+(runs/signoff_runs.rst).
 
 The scheduler's paths met once the repair could spend area. The base
 revision's worst grant path varied by about 30 ps from one placement to
