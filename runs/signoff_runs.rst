@@ -201,7 +201,11 @@ have no whole run. Their slack, electrical and clock checks were run alone
 
 The base top's setup passes at every corner and mode. The bank outputs'
 change took the slew misses from 850 to 122 and 139 pins; the rest sit on
-repair buffers of long wires and wait for their own analysis. PARTIAL_CLOCKS
+repair buffers of long wires and wait for their own analysis. The clock
+checks of both runs were still in their constraint audit after an hour and
+were stopped unfinished, so the port register skew of 58aac55, where a
+port register now samples ``clk_axi_phase`` ahead of the divider, is not
+measured.
 
 The kit has no antenna rules, so the antenna check does not apply at any
 level, and the DRC check uses the kit's deck as installed. Every figure
