@@ -75,18 +75,18 @@ Run                              Revision  Stage      WNS (ps)  TNS (ps)  Hold  
 ``tl1`` latency views, trial     final     GDS        -335.2    -55,637   18.5  --        0        17.7%
 ``tl1`` latency views            base      GDS        -307.3    -43,893   18.5  --        0        17.8%
 ``tl1`` latency views            final     GDS        -364.5    -49,020   11.7  --        0        17.7%
-``tl1`` port span, gate balance   base      GDS        -135.6    -28,820   18.6  --        0        17.6%
-``tl1`` port span, gate balance   final     GDS        -150.1    -19,735   18.3  --        0        17.6%
-``tl1`` scan ports on band edges  base      GDS        -163.7    -32,003   20.2  --        0        17.7%
-``tl1`` scan ports on band edges  final     GDS        -114.0    -17,905   19.4  --        0        17.6%
-``tl1`` repair settings           base      GDS        -53.7     -851      16.7  --        0        17.7%
-``tl1`` repair settings           final     GDS        -59.2     -1,039    16.8  --        0        17.7%
-``tl1`` lane merge 20 ps late     base      GDS        -75.0     -412      12.5  --        0        17.9%
-``tl1`` lane merge 20 ps late     final     GDS        -32.3     -57       19.6  --        0        17.8%
-``tl1`` FF hold margin 15         base      GDS        -75.0     -429      17.3  --        0        18.0%
-``tl1`` FF hold margin 15         final     GDS        -33.2     -59       19.6  --        0        17.9%
-``tl1`` AXI shift hold            base      GDS        -28.6     -160      14.3  --        0        18.1%
-``tl1`` AXI shift hold            final     GDS        -111.8    -1,493    29.7  --        0        18.4%
+``tl1`` port span, gate balance  base      GDS        -135.6    -28,820   18.6  --        0        17.6%
+``tl1`` port span, gate balance  final     GDS        -150.1    -19,735   18.3  --        0        17.6%
+``tl1`` scan ports at bands      base      GDS        -163.7    -32,003   20.2  --        0        17.7%
+``tl1`` scan ports at bands      final     GDS        -114.0    -17,905   19.4  --        0        17.6%
+``tl1`` repair settings          base      GDS        -53.7     -851      16.7  --        0        17.7%
+``tl1`` repair settings          final     GDS        -59.2     -1,039    16.8  --        0        17.7%
+``tl1`` lane merge 20 ps late    base      GDS        -75.0     -412      12.5  --        0        17.9%
+``tl1`` lane merge 20 ps late    final     GDS        -32.3     -57       19.6  --        0        17.8%
+``tl1`` FF hold margin 15        base      GDS        -75.0     -429      17.3  --        0        18.0%
+``tl1`` FF hold margin 15        final     GDS        -33.2     -59       19.6  --        0        17.9%
+``tl1`` AXI shift hold           base      GDS        -28.6     -160      14.3  --        0        18.1%
+``tl1`` AXI shift hold           final     GDS        -111.8    -1,493    29.7  --        0        18.4%
 ``tl1_bank`` outputs 60 fF       base      GDS        45.0      0         18.0  --        0        56.8%
 ``tl1_bank`` outputs 60 fF       final     GDS        47.1      0         13.3  --        0        64.0%
 ``tl1`` bank outputs 60 fF       base      GDS        11.4      0         26.5  --        0        18.0%

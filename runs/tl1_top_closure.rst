@@ -1,5 +1,5 @@
 Top, setup closure at the texel port and the scheduler
-=====================================================
+======================================================
 
 The top of the last flow missed setup by 307.3 ps (base) and 364.5 ps
 (final) in its own report at SS. Its worst paths fell in three groups,
@@ -60,11 +60,11 @@ Flow                                        Base WNS  Base TNS  Final WNS  Final
 ==========================================  ========  ========  =========  =========  ===========  ===========
 last flow (b39c018)                         -307.3    -43.9     -364.5     -49.0      18.5 / 11.7  3.9 / 5.1
 port span, repeater band, gate balance      -135.6    -28.8     -150.1     -19.7      18.6 / 18.3  -1.8 / 5.1
-and bank scan ports on band edges (238d166) -163.7    -32.0     -114.0     -17.9      20.2 / 19.4  3.9 / 5.1
+and scan ports on band edges (238d166)      -163.7    -32.0     -114.0     -17.9      20.2 / 19.4  3.9 / 5.1
 and repair settings, divider register       -53.7     -0.85     -59.2      -1.04      16.7 / 16.8  2.1 / 5.2
 and the lane merge 20 ps late               -75.0     -0.41     -32.3      -0.06      12.5 / 19.6  -7.4 / 5.2
 and 15 ps of FF hold margin                 -75.0     -0.43     -33.2      -0.06      17.3 / 19.6  -3.2 / 3.7
-and AXI shift hold (2c0e4ab)               -28.6     -0.16     -111.8     -1.49      14.3 / 29.7  4.0 / 13.0
+and AXI shift hold (2c0e4ab)                -28.6     -0.16     -111.8     -1.49      14.3 / 29.7  4.0 / 13.0
 ==========================================  ========  ========  =========  =========  ===========  ===========
 
 Every run routed with no router violations, and the whole flow of a top
