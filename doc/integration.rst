@@ -175,7 +175,8 @@ Power
 -----
 
 The supply nets are ``VDD`` and ``VSS``. The block's supply pins are its
-M7 straps, to which the chip connects its grid from above. The partitions
+M7 straps (0.288 um wide, a VDD and VSS pair every 5.4 um), to which the
+chip connects its grid from above. The partitions
 carry their supply on M6 straps that the M7 straps join, and each macro
 has M5 straps across its M4 supply pins.
 

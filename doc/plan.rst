@@ -120,7 +120,10 @@ Power and layers
 ----------------
 
 Partitions route on M1 to M6 and carry their supply pins as M6 straps. The
-top routes on M1 to M7 and joins the partitions with M7 straps. Each macro
+top routes on M1 to M7 and joins the partitions with M7 straps, 0.288 um
+wide in pairs every 5.4 um, the pitch of the partitions' own M6 straps, so
+that no point of a partition's supply pin is more than 2.7 um from a pair.
+Each macro
 gets M5 straps across its M4 supply pins. The static IR-drop limit of 2.5%
 of the supply per rail is shared as 1.5% inside each partition and 1.0% at
 the top, counting 4 mW for each ``fakeram_256x128`` and 1.5 mW for each
