@@ -61,6 +61,14 @@ and the forward path's south gates need them, because their branch crosses
 the array on double-spaced trunk wires, which are faster than the
 placement estimate assumes.
 
+A partition's branch that runs more than 150 um along the north band from
+the clock port gets a repeater for each 150 um. Only the tag partition's
+branch is that long (293 um). As one wire, its delay depended on how the
+extraction divided it: the flow clocked the tag partition 23 ps earlier at
+FF than the sign-off command did. With the repeater the branch is faster,
+and the register tree no longer waits for the tag partition, which took the
+tree's insertion delay from 438 to 398 ps.
+
 ======  =========  ===========  =================================  ==========
 Mode    ``clk``    ``clk_axi``  Case analysis                      Corners
 ======  =========  ===========  =================================  ==========

@@ -13,6 +13,8 @@ set hold_margin 10
 # partitions clocked within this many ps of the top's registers, at the cost of at most so many buffers
 # that delay the register tree
 set partition_tolerance 10
+# longest piece of a partition's clock branch, in um
+set branch_span 150
 set partition_delays 4
 # clock gates' registers within this many ps of the mean, by at most so many buffers ahead of the gate
 set gate_tolerance 10
@@ -246,6 +248,7 @@ if {$stage eq "4_1_cts"} {
 
 if {$stage eq "4_cts"} {
   set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set db [ord::get_db]
 
   # the trunks cross the array on M5 to M7 with double spacing, and routed they measured about 16 ohm and
@@ -376,6 +379,36 @@ if {$stage eq "4_cts"} {
       [[$last getInst] findITerm A] disconnect
       [[$last getInst] findITerm A] connect $net
       $buffer setPlacementStatus PLACED
+
+      # a branch that runs far along a band gets repeaters on the way from the clock port, so that no piece of
+      # it is long enough for its delay to hang on how finely extraction divides it
+      lassign [node_location $port] port_x port_y
+      lassign $place pin_x pin_y
+      set pieces [expr {int((abs($pin_x - $port_x) + abs($pin_y - $port_y)) / ($branch_span * $dbu)) + 1}]
+      for {set piece [expr {$pieces - 1}]} {$piece > 0} {incr piece -1} {
+        set share [expr {double($piece) / $pieces}]
+        set spot [row_toward [expr {round($port_x + ($pin_x - $port_x) * $share)}] \
+          [expr {round($port_y + ($pin_y - $port_y) * $share)}] $port_y]
+        if {$spot eq ""} {
+          error "clock tree: no row for a repeater of [get_full_name $pin]"
+        }
+        set repeater [odb::dbInst_create $block [$db findMaster $clock_macro_buffer] clkbuf_span_${index}_$piece]
+        set span [odb::dbNet_create $block clknet_span_${index}_$piece]
+        $span setSigType CLOCK
+        foreach iterm [$net getITerms] {
+          if {[$iterm isInputSignal]} {
+            $iterm disconnect
+            $iterm connect $span
+          }
+        }
+        [$repeater findITerm A] connect $net
+        [$repeater findITerm Y] connect $span
+        $repeater setLocation {*}$spot
+        $repeater setPlacementStatus PLACED
+        lappend held [$repeater getName]
+        puts [format "clock tree: repeater %s for %s at %.1f %.1f um" [$repeater getName] [get_full_name $pin] \
+          [expr {double([lindex $spot 0]) / $dbu}] [expr {double([lindex $spot 1]) / $dbu}]]
+      }
       lappend branches [list $pin $buffer $source]
       lappend held [[$last getInst] getName] [$buffer getName]
       incr index
