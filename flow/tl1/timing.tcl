@@ -6,11 +6,12 @@ set_multicycle_path -setup -start 3 -from [get_ports scan_en]
 set_multicycle_path -hold -start 2 -from [get_ports scan_en]
 
 # in shift, clk launches the AXI inputs and clk_axi is clk behind the test multiplexer, which the flow does
-# not time; the register block then clocks about 35 ps after clk's mean arrival, so repair meets the inputs'
-# hold from 50 ps before that mean
+# not time; the register block then clocks up to 55 ps after clk's mean arrival at FF (sign-off at 58aac55,
+# where the inputs missed hold by 13 ps against 50), so repair meets the inputs' hold from 80 ps before that
+# mean, which the inputs' 850 ps budget affords
 set axi_inputs [get_ports {s_axi_aresetn s_axi_awvalid s_axi_awaddr* s_axi_wvalid s_axi_wdata* s_axi_wstrb*
                            s_axi_bready s_axi_arvalid s_axi_araddr* s_axi_rready}]
-set_input_delay {*}[at_mean_arrival clk] -min -50 -add_delay $axi_inputs
+set_input_delay {*}[at_mean_arrival clk] -min -80 -add_delay $axi_inputs
 
 # the internal clock latency of a partition, midway between the early and late clock tree paths of its view,
 # at the given slew; zero where the view has none
