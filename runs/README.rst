@@ -91,6 +91,12 @@ Run                              Revision  Stage      WNS (ps)  TNS (ps)  Hold  
 ``tl1_bank`` outputs 60 fF       final     GDS        47.1      0         13.3  --        0        64.0%
 ``tl1`` bank outputs 60 fF       base      GDS        11.4      0         26.5  --        0        18.0%
 ``tl1`` bank outputs 60 fF       final     GDS        -0.1      -0.1      16.9  --        0        18.1%
+``tl1`` M7 pairs every 5.4 um    base      GDS        19.1      0         12.3  --        0        --
+``tl1`` M7 pairs every 5.4 um    final     GDS        12.7      0         29.7  --        0        --
+``tl1`` tag branch, AXI hold 80  base      GDS        11.0      0         17.0  --        0        17.9%
+``tl1`` tag branch, AXI hold 80  final     GDS        3.1       0         17.6  --        0        18.0%
+``tl1`` channel rows, trial      base      GDS        -65.6     -773      17.2  --        0        18.2%
+``tl1`` spaced M7 nets, trial    base      global     -217.5    --        --    --        --       17.8%
 ===============================  ========  =========  ========  ========  ====  ========  =======  ===========
 
 The rows with fixed scan ports and with the bank's scan ports gathered at
@@ -114,8 +120,10 @@ The top's rows are recorded in :doc:`tl1_top_route` and
 :doc:`tl1_top_views`; the "latency views" rows count the partitions'
 internal clock latency, which the rows above them leave out, and the trial
 row carries the port register ahead of the ``clk_axi`` divider that was
-taken back. The rows from "port span, gate balance" on are recorded in
-:doc:`tl1_top_closure`; the last four are the present flow (58aac55). The whole
+taken back. The rows from "port span, gate balance" to "bank outputs 60 fF" are
+recorded in :doc:`tl1_top_closure`, and the rest in
+:doc:`tl1_top_grid_and_extraction`; the "tag branch, AXI hold 80" rows are
+the present flow (9bbb324), and the trials did not land. The whole
 sign-off runs are in :doc:`signoff_runs`.
 
 Records: :doc:`tl1_bank_outline`, :doc:`tl1_tag_outline`,
