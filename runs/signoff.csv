@@ -1,4 +1,20 @@
 name,figure,value
+tl1-base,bench_fill_sectors_per_cycle,1
+tl1-base,bench_forward_latency_cycles,8
+tl1-base,bench_hit_latency_cycles,13
+tl1-base,bench_hit_texels_per_cycle,32
+tl1-base,cell_area_um2,10567.7
+tl1-base,core_area_um2,167212
+tl1-base,die_area_um2,168098
+tl1-base,excepted_endpoints,0
+tl1-base,exceptions,3
+tl1-base,hold_slack_ns,-0.013111
+tl1-base,period_ns,0.847
+tl1-base,power_mw,459.875
+tl1-base,setup_slack_ns,0.003626
+tl1-base,synth_cells,44464
+tl1-base,timed_endpoints,66861
+tl1-base,wire_length_um,1.98887e+06
 tl1_bank-base,bench_fill_sectors_per_cycle,1
 tl1_bank-base,bench_forward_latency_cycles,8
 tl1_bank-base,bench_hit_latency_cycles,13

@@ -22,6 +22,7 @@ Level         Revision  Commit   Verdict           Setup SS  Hold SS  Hold TT  H
 ``tl1``       final     238d166  stopped (OOM)     -124.1    --       --       -4.6     --       --   137 m       --
 ``tl1_bank``  base      58aac55  PASS              58.5      18.5     12.4     3.3      0.46%    0    30 m        --
 ``tl1_bank``  final     58aac55  PASS              53.1      14.7     8.1      3.2      0.53%    0    31 m        --
+``tl1``       base      b7843a3  FAIL (levels)     3.6       27.1     18.8     -6.9     1.52%    0    240 m       37.2 GB
 ============  ========  =======  ================  ========  =======  =======  =======  =======  ===  ==========  =======
 
 The first base run of the bank partition failed three checks:
@@ -206,6 +207,48 @@ checks of both runs were still in their constraint audit after an hour and
 were stopped unfinished, so the port register skew of 58aac55, where a
 port register now samples ``clk_axi_phase`` ahead of the divider, is not
 measured.
+
+Whole run of the base top at b7843a3
+------------------------------------
+
+The base top of 58aac55 (unchanged at b7843a3) had its whole run with
+``--record``, six jobs, in 4 h 0 min at a peak of 37.2 GB. Flows and
+partial runs shared the machine for most of it.
+
+.. code-block:: text
+
+   OPEN  electrical   7 of 13 items passed, 3709 s
+           fail slew/func/SS: 139 pins over; worst wire135579/A 0.4666 ns (at most 0.32), load_slew113609/A 0.4528 ns (at most 0.32)
+   OPEN  slack        32 of 36 items passed, 3744 s
+           fail hold/func/FF: -0.00685 ns (at least 0), scan_in[12] to u_tag/scan_in[0]; 2 of 26276 endpoints miss
+           fail hold/shift/FF: -0.013111 ns (at least 0), s_axi_awaddr[5] to u_regs.aw_control$_DFF_P_/D; 37 of 38165 endpoints miss
+   PASS  drc          3 of 3 items passed, 13052 s
+   OPEN  clocks       11 of 13 items passed, 13196 s
+           fail port_skew/shift/SS/clk: 0.38903 ns (at most 0.25), u_clock.phase_q$_DFF_P_/CLK at 0.05255, mean 0.4416; 1 of 11860 port registers over
+           fail port_skew/shift/TT/clk: 0.29179 ns (at most 0.25), u_clock.phase_q$_DFF_P_/CLK at 0.03591, mean 0.3277; 1 of 11860 port registers over
+   OPEN  ir           0 of 2 items passed, 14020 s
+           fail drop/VDD: 1.516 % (at most 1), 10.6 mV at u_tag (51.537, 190.559)
+   FAIL  levels       1 of 2 items passed, 0 s
+           fail tl1_tag: build/signoff/tl1_tag/report.json says PASS, but changed since: rtl/tl1_clock_wrapper.sv
+   SIGNOFF FAIL tl1-base (not signed off): 24 passed; failed: levels; open: ir, slack, clocks, electrical, goals; not applicable: frozen, antenna, rebuilt, record
+
+Setup passes at every corner and mode (+3.6 ps at SS in func), and so do
+DRC, LVS, routing, the grid, the macros, the constraint checks, the bench,
+gate-level simulation, equivalence, mutants and coverage. Hold misses by
+6.9 ps at FF in func into the tag partition and by up to 13.1 ps at FF in
+shift on the AXI inputs; slew misses at 139 pins; the IR drop is 1.52% at
+the tag partition. The flow of 9bbb324 addresses the hold and IR misses
+(runs/tl1_top_grid_and_extraction.rst).
+
+The port register skew in func mode passes: the port register ahead of
+the ``clk_axi`` divider took the divider out of that count. In shift mode
+``scan_en`` reaches every scan flip-flop, so every register is a port
+register, the divider among them, and it is clocked 389.0 ps before the
+mean at SS against 250 ps, as it must be for ``clk_axi`` to arrive with
+``clk`` in func mode. The levels check failed because the tag partition's
+whole run (d650d4a) predates the change of ``rtl/tl1_clock_wrapper.sv``,
+which the tag's design file lists; the tag partition was run again at
+5f8e6fc. The record check wrote the run's figures to ``runs/signoff.csv``.
 
 The kit has no antenna rules, so the antenna check does not apply at any
 level, and the DRC check uses the kit's deck as installed. Every figure
