@@ -22,7 +22,7 @@ Level         Revision  Commit   Verdict           Setup SS  Hold SS  Hold TT  H
 ``tl1``       final     238d166  stopped (OOM)     -124.1    --       --       -4.6     --       --   137 m       --
 ``tl1_bank``  base      58aac55  PASS              58.5      18.5     12.4     3.3      0.46%    0    30 m        --
 ``tl1_bank``  final     58aac55  PASS              53.1      14.7     8.1      3.2      0.53%    0    31 m        --
-``tl1``       base      b7843a3  FAIL (levels)     3.6       27.1     18.8     -6.9     1.52%    0    240 m       37.2 GB
+``tl1``       base      b7843a3  FAIL (levels)     3.6       -5.8     -10.3    -13.1    1.52%    0    240 m       37.2 GB
 ============  ========  =======  ================  ========  =======  =======  =======  =======  ===  ==========  =======
 
 The first base run of the bank partition failed three checks:
