@@ -58,7 +58,7 @@ tl1_tag,excepted_endpoints,0
 tl1_tag,exceptions,3
 tl1_tag,hold_slack_ns,0.002588
 tl1_tag,period_ns,0.847
-tl1_tag,power_mw,146.797
+tl1_tag,power_mw,146.781
 tl1_tag,setup_slack_ns,0.050877
 tl1_tag,synth_cells,65859
 tl1_tag,timed_endpoints,68495

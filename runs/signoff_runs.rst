@@ -23,6 +23,7 @@ Level         Revision  Commit   Verdict           Setup SS  Hold SS  Hold TT  H
 ``tl1_bank``  base      58aac55  PASS              58.5      18.5     12.4     3.3      0.46%    0    30 m        --
 ``tl1_bank``  final     58aac55  PASS              53.1      14.7     8.1      3.2      0.53%    0    31 m        --
 ``tl1``       base      b7843a3  FAIL (levels)     3.6       -5.8     -10.3    -13.1    1.52%    0    240 m       37.2 GB
+``tl1_tag``   both      5f8e6fc  PASS              50.9      22.1     14.8     2.6      0.65%    0    49 m        10.6 GB
 ============  ========  =======  ================  ========  =======  =======  =======  =======  ===  ==========  =======
 
 The first base run of the bank partition failed three checks:
@@ -247,8 +248,8 @@ register, the divider among them, and it is clocked 389.0 ps before the
 mean at SS against 250 ps, as it must be for ``clk_axi`` to arrive with
 ``clk`` in func mode. The levels check failed because the tag partition's
 whole run (d650d4a) predates the change of ``rtl/tl1_clock_wrapper.sv``,
-which the tag's design file lists; the tag partition was run again at
-5f8e6fc. The record check wrote the run's figures to ``runs/signoff.csv``.
+which the tag's design file lists. The tag partition was run again at
+5f8e6fc and passes with the same figures (row above). The record check wrote the run's figures to ``runs/signoff.csv``.
 
 The kit has no antenna rules, so the antenna check does not apply at any
 level, and the DRC check uses the kit's deck as installed. Every figure
