@@ -13,6 +13,11 @@ set axi_inputs [get_ports {s_axi_aresetn s_axi_awvalid s_axi_awaddr* s_axi_wvali
                            s_axi_bready s_axi_arvalid s_axi_araddr* s_axi_rready}]
 set_input_delay {*}[at_mean_arrival clk] -min -80 -add_delay $axi_inputs
 
+# the register block is clocked about 20 ps before clk's mean in func and up to 55 ps after it in shift,
+# behind the test multiplexer, so paths from clk's registers into clk_axi's, its scan path among them, keep
+# 80 ps more hold in hand than func mode shows
+set_clock_uncertainty -hold [expr {8 + 80}] -from [get_clocks clk] -to [get_clocks clk_axi]
+
 # the internal clock latency of a partition, midway between the early and late clock tree paths of its view,
 # at the given slew; zero where the view has none
 proc internal_latency {pin slew} {
