@@ -87,6 +87,37 @@ FF in shift. The port skew script fails: 303 of 7,313 partition pins are
 over 42.4 ps at SS (worst -100.7 ps, from ``u_bank0``'s texel select to
 the lane merge's ``tex_mask[30]``) and 124 at FF (worst -61.9 ps).
 
+Hold from clk into clk_axi in shift mode
+----------------------------------------
+
+The final top's whole run at 3ec2f07 missed hold at FF in shift by 4.5 ps
+at 13 ends, the register block's scan path from ``u_regs.read_data`` on
+``clk`` into the ``u_regs.s_axi_rdata`` scan inputs on ``clk_axi``. The
+flat timing script on that top finds the same 13 ends, 3.7 ps short. In
+func mode the register block is clocked about 20 ps before ``clk``'s mean,
+and in shift, behind the test multiplexer, up to 55 ps after it, so func
+mode, which the flow repairs, shows these paths about 75 ps more hold than
+shift has. From db43fb8 the flow keeps 80 ps more hold in hand from
+``clk`` into ``clk_axi`` (``flow/tl1/timing.tcl``).
+
+On the final top the flow then gives +13.8 ps of setup and +14.3 ps of
+hold at SS. Its FF report shows -6.3 ps on two paths into the register
+block's control requests. That figure counts the 80 ps margin, so in func
+mode these paths have 73.7 ps to spare. The sign-off command's slack check alone
+(``--only slack``) on this top:
+
+=========  ===========  ===========  ===========  ===========
+Mode       Setup SS     Hold SS      Hold TT      Hold FF
+=========  ===========  ===========  ===========  ===========
+func       +14.3        +16.4        +7.5         -2.2
+shift      +964.6       +16.4        +7.5         -2.2
+=========  ===========  ===========  ===========  ===========
+
+Setup is met at every corner and mode. The one hold miss is a scan path
+in the forward path and FIFO head, ``u_forward.sector_lanes[22]`` into
+``u_head.g_entry[3].stored[140]``, 2.2 ps short at FF. The base top with
+this change was built but had no sign-off run in this record.
+
 The sign-off extraction on long wires
 -------------------------------------
 
