@@ -80,7 +80,11 @@ The shift mode leaves ``scan_en`` free, so that it times the capture
 cycles between shifts as well as the chains. In capture the functional
 paths run on the test clock, and ``clk_axi`` is ``clk`` itself, so paths
 between the register block and the core have a skew in capture that the
-functional mode does not show.
+functional mode does not show. The register block is clocked about 20 ps
+before ``clk``'s mean in func mode and up to 55 ps after it in shift, so
+the flow, which repairs func mode, keeps 80 ps more hold on paths from
+``clk`` into ``clk_axi``, and meets the AXI inputs' hold from 80 ps before
+the mean.
 
 Setup uncertainty is 25 ps and hold uncertainty 8 ps in both modes. Every
 cell and net carries a 5% early and late derate, and the SRAM macros, which
