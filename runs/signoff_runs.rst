@@ -24,6 +24,7 @@ Level         Revision  Commit   Verdict           Setup SS  Hold SS  Hold TT  H
 ``tl1_bank``  final     58aac55  PASS              53.1      14.7     8.1      3.2      0.53%    0    31 m        --
 ``tl1``       base      b7843a3  FAIL (levels)     3.6       -5.8     -10.3    -13.1    1.52%    0    240 m       37.2 GB
 ``tl1_tag``   both      5f8e6fc  PASS              50.9      22.1     14.8     2.6      0.65%    0    49 m        10.6 GB
+``tl1``       final     3ec2f07  FAIL (levels)     -8.1      16.0     3.9      -4.5     0.52%    0    188 m       31.2 GB
 ============  ========  =======  ================  ========  =======  =======  =======  =======  ===  ==========  =======
 
 The first base run of the bank partition failed three checks:
@@ -250,6 +251,39 @@ mean at SS against 250 ps, as it must be for ``clk_axi`` to arrive with
 whole run (d650d4a) predates the change of ``rtl/tl1_clock_wrapper.sv``,
 which the tag's design file lists. The tag partition was run again at
 5f8e6fc and passes with the same figures (row above). The record check wrote the run's figures to ``runs/signoff.csv``.
+
+Whole run of the final top at 3ec2f07
+-------------------------------------
+
+The final top on the flow of 9bbb324 (the M7 pairs every 5.4 um, the tag
+partition's branch repeater and the AXI inputs' hold from 80 ps) had its
+whole run with ``--record``, six jobs, in 3 h 8 min at a peak of 31.2 GB,
+with the tag partition's run and the base top's flow beside it.
+
+.. code-block:: text
+
+   OPEN  electrical   7 of 13 items passed, 4860 s
+           fail slew/func/SS: 168 pins over; worst rebuffer40390/A 0.5314 ns (at most 0.32), rebuffer40798/A 0.5141 ns (at most 0.32)
+   OPEN  slack        34 of 36 items passed, 4870 s
+           fail setup/func/SS: -0.008093 ns (at least 0), u_bank1/tx_data[837] to u_merge.tex_data[837]$_DFF_P_/D; 1 of 26276 endpoints miss
+           fail hold/shift/FF: -0.004498 ns (at least 0), u_regs.read_data[5]$_DFFE_PP_/QN to u_regs.s_axi_rdata[6]$_DFFE_PP_/SI; 13 of 38165 endpoints miss
+   OPEN  clocks       11 of 13 items passed, 10627 s
+           fail port_skew/shift/SS/clk: 0.33634 ns (at most 0.25), u_clock.phase_q$_DFF_P_/CLK at 0.05888, mean 0.3952; 1 of 11860 port registers over
+           fail port_skew/shift/TT/clk: 0.25224 ns (at most 0.25), u_clock.phase_q$_DFF_P_/CLK at 0.04272, mean 0.295; 1 of 11860 port registers over
+   PASS  ir           2 of 2 items passed, 10988 s
+   FAIL  levels       1 of 2 items passed, 0 s
+           fail tl1_tag: no run of its own has judged this GDS; see 'signoff help levels'
+   SIGNOFF FAIL tl1-final (not signed off): 25 passed; failed: levels; open: slack, clocks, electrical, goals; not applicable: frozen, antenna, rebuilt, record
+
+IR drop passes at 0.52% (3.6 mV), and DRC, LVS, routing, the grid, the
+macros, the constraint checks, the bench, gate-level simulation,
+equivalence, mutants and coverage pass. Func mode's hold is met at every
+corner (+0.8 ps at FF). The levels check ran while the tag partition's
+own run was rewriting its folder, so it found no report there. Run alone
+afterwards (``--only levels``), the levels check passes on both tops. The
+record check wrote the run's figures to ``runs/signoff.csv``. The shift
+hold misses are the register block's scan path, which the flow of db43fb8
+pads (runs/tl1_top_grid_and_extraction.rst).
 
 The kit has no antenna rules, so the antenna check does not apply at any
 level, and the DRC check uses the kit's deck as installed. Every figure
