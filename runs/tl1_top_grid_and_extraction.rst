@@ -115,8 +115,11 @@ shift      +964.6       +16.4        +7.5         -2.2
 
 Setup is met at every corner and mode. The one hold miss is a scan path
 in the forward path and FIFO head, ``u_forward.sector_lanes[22]`` into
-``u_head.g_entry[3].stored[140]``, 2.2 ps short at FF. The base top with
-this change was built but had no sign-off run in this record.
+``u_head.g_entry[3].stored[140]``, 2.2 ps short at FF. On the base top the
+flow gives +19.4 ps and +10.6 ps, and the slack check alone gives setup
++22.2 ps at SS, met at every corner and mode (the ``ps_valid`` end of
+9bbb324 included), and one hold miss of 2.3 ps at FF, from ``scan_in[0]``
+into the lane merge's ``tex_data[8]`` scan input.
 
 The sign-off extraction on long wires
 -------------------------------------
