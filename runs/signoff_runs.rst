@@ -112,12 +112,9 @@ power (453.6 mW), DRC, LVS, corners, parasitics and the SDC checks pass.
 Two of the failures were the project's configuration and are mended: the
 pending row for the levels check is gone, and the planted SLVT fault now
 expects the floorplan script's failing line. The outline's aspect goals
-name the figures ``width_um`` and ``height_um``, which the command does not
-measure (it gives ``die_width_um`` and ``die_height_um``). A goal of the
-project's own that computes ``width_um`` was tried and is not read by the
-locked goal (``--only placement,goals`` still errs), so both goals stand in
-``signoff/pending`` and ``make check-floorplan`` measures the aspect (1.12).
-The record is written by a run with ``--record``, which this one was not.
+named the figures ``width_um`` and ``height_um``, which the command does not
+measure. That was an error of the limits, which now name ``die_width_um``
+and ``die_height_um``. The record is written by a run with ``--record``, which this one was not.
 The rest are design misses and stand in ``signoff/pending``:
 
 - Setup in func mode, on the texel wires from the upper bank partitions,
