@@ -308,6 +308,7 @@ module tl1_periph_tb;
   longint axi_edges = 0;
   longint axi_edges_in_reset = 0;
   logic probe_phase_at_edge = 1'b0;
+  logic probe_phase_before = 1'b0;
   logic phase_at_edge = 1'b0;
 
   function automatic logic [31:0] model_register(input logic [11:0] address);
@@ -620,6 +621,7 @@ module tl1_periph_tb;
     rst_seen2 = rst_seen1;
     rst_seen1 = rst_n;
     probe_phase_at_edge <= probe_phase;
+    probe_phase_before <= probe_phase_at_edge;
     phase_at_edge <= clk_axi_phase;
 
     // request stimulus
@@ -706,8 +708,8 @@ module tl1_periph_tb;
       if (probe_test_mode && probe_clk_axi !== 1'b0) begin
         fail("test mode: clk_axi high while clk low");
       end
-      if (!probe_test_mode && probe_clk_axi !== probe_phase_at_edge) begin
-        fail("probe clk_axi differs from its sampled phase");
+      if (!probe_test_mode && probe_clk_axi !== !probe_phase_before) begin
+        fail("probe clk_axi differs from the inverse of the phase sampled one edge earlier");
       end
     end
   end
@@ -718,8 +720,8 @@ module tl1_periph_tb;
       if (probe_test_mode && probe_clk_axi !== 1'b1) begin
         fail("test mode: clk_axi low while clk high");
       end
-      if (!probe_test_mode && probe_clk_axi !== probe_phase_at_edge) begin
-        fail("probe clk_axi differs from its sampled phase");
+      if (!probe_test_mode && probe_clk_axi !== !probe_phase_before) begin
+        fail("probe clk_axi differs from the inverse of the phase sampled one edge earlier");
       end
     end
   end
@@ -959,7 +961,7 @@ module tl1_periph_tb;
       @(negedge clk);
       probe_phase = ~probe_phase;
     end
-    clocks(1);
+    clocks(2);
     if (probe_edges - start != 50) begin
       fail($sformatf("probe clk_axi gave %0d edges in 100 clk cycles", probe_edges - start));
     end
