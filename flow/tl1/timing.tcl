@@ -19,7 +19,8 @@ set_input_delay {*}[at_mean_arrival clk] -min -80 -add_delay $axi_inputs
 set_clock_uncertainty -hold [expr {8 + 80}] -from [get_clocks clk] -to [get_clocks clk_axi]
 
 # the internal clock latency of a partition, midway between the early and late clock tree paths of its view,
-# at the given slew; zero where the view has none
+# at the given slew. A view written from a placed partition has ideal clocks and no such path, so its latency
+# is zero; in a view that has them, a clock pin without both stops the stage.
 proc internal_latency {pin slew} {
   global view_texts
   set port [get_property $pin liberty_port]
@@ -30,19 +31,27 @@ proc internal_latency {pin slew} {
     close $view
   }
   set text $view_texts($file)
+  if {[string first "_clock_tree_path" $text] < 0} {
+    return 0.0
+  }
   set start [string first "pin(\"[get_property $port name]\")" $text]
+  if {$start < 0} {
+    error "clock latency: no pin [get_property $port name] in $file"
+  }
   set end [string first "pin(" $text [expr {$start + 4}]]
   set body [string range $text $start $end]
   set total 0.0
   foreach kind {min max} {
     set pattern [format {timing_type : %s_clock_tree_path;\s*cell_rise\((\w+)\)\s*\{\s*values\("([^"]*)"} $kind]
     if {![regexp $pattern $body -> template values]} {
-      return 0.0
+      error "clock latency: no ${kind}_clock_tree_path read for [get_property $port name] in $file"
     }
     set values [split $values ,]
     set slews {0}
     if {$template ne "scalar"} {
-      regexp [format {lu_table_template\(%s\)\s*\{[^\}]*index_1\("([^"]*)"} $template] $text -> slews
+      if {![regexp [format {lu_table_template\(%s\)\s*\{[^\}]*index_1\("([^"]*)"} $template] $text -> slews]} {
+        error "clock latency: no slew index for the table template $template in $file"
+      }
       set slews [split $slews ,]
     }
     set value [lindex $values end]
