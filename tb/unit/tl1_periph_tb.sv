@@ -1098,6 +1098,64 @@ module tl1_periph_tb;
     drain_axi();
   endtask
 
+  // counters across the carry into bit 31 and across the wrap; no run comes near 2^31 events, so
+  // each counter and its reference are loaded 16 events short of the carry while events are off
+  task automatic load_counters(input logic [31:0] value);
+    @(negedge clk);
+    force u_regs.count_requests = value;
+    force u_regs.count_hits = value;
+    force u_regs.count_misses = value;
+    force u_regs.count_fills = value;
+    force u_regs.count_forwards = value;
+    force u_regs.count_passes = value;
+    model_requests = value;
+    model_hits = value;
+    model_misses = value;
+    model_fills = value;
+    model_forwards = value;
+    model_passes = value;
+    @(negedge clk);
+    release u_regs.count_requests;
+    release u_regs.count_hits;
+    release u_regs.count_misses;
+    release u_regs.count_fills;
+    release u_regs.count_forwards;
+    release u_regs.count_passes;
+  endtask
+
+  task automatic test_counter_wrap();
+    logic [31:0] data;
+    logic [31:0] start;
+    @(negedge clk);
+    events_on = 1'b0;
+    clocks(4);
+    for (int round = 0; round < 2; round++) begin
+      start = round == 0 ? 32'h7FFF_FFF0 : 32'hFFFF_FFF0;
+      load_counters(start);
+      for (int i = 0; i < 6; i++) begin
+        read_value(12'h010 + 12'(4 * i), data);
+      end
+
+      // reads under traffic, then each counter once more after the carry
+      @(negedge clk);
+      events_on = 1'b1;
+      for (int i = 0; i < 40; i++) begin
+        read_value(12'h010 + 12'(4 * $urandom_range(5)), data);
+      end
+      @(negedge clk);
+      events_on = 1'b0;
+      clocks(4);
+      for (int i = 0; i < 6; i++) begin
+        read_value(12'h010 + 12'(4 * i), data);
+        if (data[31] != !start[31]) begin
+          fail($sformatf("counter %h at %h has not crossed bit 31 from %h", 12'h010 + 12'(4 * i), data, start));
+        end
+      end
+    end
+    write_expect(12'h004, 32'h2, 4'h1, 0, 0, 0, OKAY);
+    drain_axi();
+  endtask
+
   task automatic test_request_register();
     longint start;
     // full rate
@@ -1410,6 +1468,7 @@ module tl1_periph_tb;
 
     test_registers();
     test_counters();
+    test_counter_wrap();
     test_request_register();
     test_miss_queue();
     test_core_reset();
