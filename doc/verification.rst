@@ -73,8 +73,14 @@ Run            Content
                planted RTL faults
 =============  ===============================================================
 
-The bank partition and the top's scheduler and fill path also have unit
-testbenches under ``tb/unit/``.
+The bank partition, the tag partition, the top's scheduler and fill path, and
+the clock wrapper, reset tree, request register, miss queue and register
+block also have unit testbenches under ``tb/unit/``. No run of the top
+reaches 2^31 events, so the register block's unit testbench
+(``tb/unit/run_periph.sh``) loads each 32-bit event counter, and its
+reference, 16 events short of the carry into bit 31 and then 16 short of
+the wrap, and reads every counter before and after the carry under random
+events.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
@@ -255,28 +261,56 @@ They catch the faults in the tag fill table's pending rows, which show as a
 line evicted while its sector waits for its bank writes, and the write
 buffer that clears its newer entry when the older one retires, which shows
 as a read that never drains. Four mutants survive, and none of them can be
-seen at the block's ports.
+seen at the block's ports. The numbers are those of the fixed draw, the
+same in both revisions except where given, and the mutant runs of ``tl1``
+and ``tl1_bank`` (base) and ``tl1_tag`` with the bench of commit a5beb3c
+gave the same verdicts.
 
-- ``tl1`` 20, the status block's ``!table_empty`` term. The top's fill
+- ``tl1`` 21, the status block's ``!table_empty`` term. The top's fill
   table holds an entry only from two cycles after the tag partition
   allocates it until two cycles before the tag partition frees it, and the
   tag partition's idle flag, which the status block reads, is low through
   that whole time, so the term never changes ``STATUS`` idle or the start
   of an invalidation.
 - ``tl1`` 107, bit 29 of the ``PASSES`` counter, which needs 2^29 extra
-  beats.
+  beats, about six hours of simulation, where all runs together have 40 s.
+  The mutant netlist is flat and the bench may not reach inside it, so the
+  counter cannot be loaded either. The register block's unit testbench
+  loads it (above), and fails with bit 29 held low in a copy of the RTL.
 - ``tl1_bank`` 99, the texel select's ``select_valid`` without its reset.
   It follows ``read_valid``, which is reset, so it differs only in the
   partition's first reset cycle. The lane merge, one reset register ahead,
   is in reset from the cycle before and for at least 16 cycles, with
   ``tex_mask`` held at zero and ``tex_data`` not loaded. Only a bench of the
-  partition alone would see it.
+  partition alone would see it, and only through a rule that the
+  specification does not state, that a pass in flight is dropped by the
+  partition's reset.
 - ``tl1_tag`` 100, the skid buffer's hold term. The hold is high for one
   cycle, after the status block sends the invalidation, and it is only sent
   after four quiet cycles with ``req_ready`` low since the ``CONTROL``
   write. ``req_ready`` stays low four cycles more, so ``lk_valid`` is low
   while ``lk_ready`` differs, and ``lk_ready`` counts only with
   ``lk_valid``.
+
+The command sets two more aside, and neither changes a port.
+
+- ``tl1_bank`` 21 (25 in the final revision), the bank arbiter's macro
+  enable held high. It adds macro reads in idle cycles, and the slice
+  loads the macro's read data only in the cycle after a granted read.
+- ``tl1_tag`` 14, the held tag of line 0, way 3, taking the tag writes of
+  way 2 instead of its own. Line 0 is always allocated first, so its held
+  tags feed the partner half of a tag write only before any other tag
+  write of its request, and the wrong value reaches the tag RAM's data
+  pins only in cycles without a write.
+
+All ten runs of both revisions were also run on a copy of the RTL with
+monitors for these conditions. The status block never saw the partitions
+quiet with a fill-table entry in use, and a line 0 tag write never followed
+another tag write of its request. In the base revision ``lk_ready``
+differed from its value without the hold in 14 cycles, with ``lk_valid``
+low in each, and the texel select's ``select_valid`` differed from its
+reset value in 3 cycles, with the lane merge in reset and closed when the
+extra lanes reached it.
 
 Protocol models
 ---------------
