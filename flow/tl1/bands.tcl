@@ -119,44 +119,7 @@ set rows(south) [lsort -integer -decreasing -index 0 $rows(south)]
 set rows(north) [lsort -integer -increasing -index 0 $rows(north)]
 
 # tap cells and port buffers already stand in those rows
-set taken {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} {
-    continue
-  }
-  set box [$inst getBBox]
-  dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
-}
-
-# the free site nearest x, within 40 sites, in the first of the rows that has one
-proc repeater_spot {candidates x master} {
-  global taken
-  set width [$master getWidth]
-  foreach row $candidates {
-    lassign $row row_y row_left row_right site orient
-    set start [expr {$row_left + ((min(max($x - $width / 2, $row_left), $row_right - $width) - $row_left) / $site) * $site}]
-    foreach step {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6 8 -8 10 -10 12 -12 15 -15 20 -20 25 -25 30 -30 40 -40} {
-      set left [expr {$start + $step * $site}]
-      if {$left < $row_left || $left + $width > $row_right} {
-        continue
-      }
-      set free 1
-      if {[dict exists $taken $row_y]} {
-        foreach span [dict get $taken $row_y] {
-          if {[lindex $span 0] < $left + $width && [lindex $span 1] > $left} {
-            set free 0
-            break
-          }
-        }
-      }
-      if {$free} {
-        dict lappend taken $row_y [list $left [expr {$left + $width}]]
-        return [list $left $row_y $orient]
-      }
-    }
-  }
-  return ""
-}
+set taken [placed_spans $block]
 
 proc add_repeater {master spot name} {
   global block
@@ -223,15 +186,34 @@ foreach entry [lsort -integer -index 0 $wanted] {
   $iterm disconnect
   if {[$iterm isOutputSignal]} {
     set master [$db findMaster $repeater_in]
-    set repeater [add_repeater $master [repeater_spot $rows($side) $x $master] pin_repeater_$name]
+    set repeater [add_repeater $master [free_spot $rows($side) taken $x $master] pin_repeater_$name]
     fixed_wire pin_wire_$name $iterm [$repeater findITerm A]
     [$repeater findITerm Y] connect $net
   } else {
     set master [$db findMaster $repeater_out]
-    set repeater [add_repeater $master [repeater_spot $rows($side) $x $master] pin_repeater_$name]
+    set repeater [add_repeater $master [free_spot $rows($side) taken $x $master] pin_repeater_$name]
     fixed_wire pin_wire_$name [$repeater findITerm Y] $iterm
     [$repeater findITerm A] connect $net
   }
   dict incr placed $side
 }
 puts "bands: repeaters of the pins between the bank rows, [dict get $placed north] north, [dict get $placed south] south"
+
+# nets from band to band, each with a repeater in the channel fence, where global placement gives it its x
+set channel_region [odb::dbRegion_create $block channel]
+odb::dbBox_create $channel_region {*}[channel_box $block]
+$channel_region setRegionType EXCLUSIVE
+set channel_group [odb::dbGroup_create $channel_region channel]
+set crossing 0
+foreach entry [crossing_loads $block $array_bottom $array_top $south] {
+  lassign $entry net far
+  set repeater [channel_repeater $block [$db findMaster $channel_repeater] $net $far channel_repeater_$crossing]
+  $channel_group addInst $repeater
+  incr crossing
+}
+puts "bands: $crossing nets from band to band, each with a repeater in the channel"
+
+# the fence's cells, the buffers that timing-driven placement gave the repeaters among them
+proc after_global_placement {} {
+  fix_channel_repeaters [ord::get_db_block] [$::channel_group getInsts]
+}

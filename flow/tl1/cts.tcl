@@ -122,13 +122,18 @@ proc nearest_tree_net {x y port skip} {
   return $best
 }
 
-# the start of the row nearest a point on the given side of it, or within 10 um on either side
+# the start of the row nearest a point on the given side of it, or within 10 um on either side; the rows
+# between the bank rows do not count, since a branch into the array comes from a band
 proc row_toward {x y side_y} {
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set block [ord::get_db_block]
+  set blocks [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? [$inst getBBox] : [continue]}}]
+  set array_bottom [tcl::mathfunc::min {*}[lmap box $blocks {$box yMin}]]
+  set array_top [tcl::mathfunc::max {*}[lmap box $blocks {$box yMax}]]
   set best ""
-  foreach row [[ord::get_db_block] getRows] {
+  foreach row [$block getRows] {
     set box [$row getBBox]
-    if {$x < [$box xMin] || $x > [$box xMax]} {
+    if {$x < [$box xMin] || $x > [$box xMax] || ([$box yMin] > $array_bottom && [$box yMax] < $array_top)} {
       continue
     }
     set gap [expr {[$box yMin] - $y}]

@@ -1,7 +1,7 @@
 # tag partition in the west column, bank partitions in a 2 x 2 array, bands north and south
 set channel 5.0
 set south_band 70.12
-set macro_halo {5.5 2.5}
+set macro_halo {5.5 0.5}
 
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
