@@ -55,11 +55,12 @@ LEVEL_REPAIR = $(if $(wildcard tools/$(LEVEL)_repair.tcl),tools/$(LEVEL)_repair.
 
 place: floorplan
 	$(call router_stage,3_1_global_place,$(DIR)/2_floorplan.odb,\
-		flow/$(LEVEL)/place.tcl flow/port_buffers.tcl $(wildcard flow/$(LEVEL)/bands.tcl) $(LEVEL_REPAIR)flow/global_place.tcl \
+		flow/$(LEVEL)/place.tcl flow/port_buffers.tcl $(wildcard flow/$(LEVEL)/channel.tcl flow/$(LEVEL)/bands.tcl) \
+		$(LEVEL_REPAIR)flow/global_place.tcl \
 		flow/report_timing.tcl,\
 		$(DIR)/3_1_global_place.odb)
 	$(call router_stage,3_2_scan_chains,$(DIR)/3_1_global_place.odb,\
-		flow/scan_chains.tcl $(wildcard flow/$(LEVEL)/scan.tcl),$(DIR)/3_2_scan_chains.odb)
+		flow/scan_chains.tcl $(wildcard flow/$(LEVEL)/channel.tcl flow/$(LEVEL)/scan.tcl),$(DIR)/3_2_scan_chains.odb)
 	$(call router_stage,3_place,$(DIR)/3_2_scan_chains.odb,\
 		flow/$(LEVEL)/place.tcl flow/detail_place.tcl flow/report_timing.tcl,\
 		$(DIR)/3_place.odb $(DIR)/3_place.def $(DIR)/3_place.v)
@@ -154,6 +155,38 @@ route: cts
 		flow/report_layout.tcl,$(DIR)/5_route.odb)
 	$(call router_stage,5_4_reroute,$(DIR)/5_route.odb,flow/reroute.tcl flow/route_check.tcl flow/route_clean.tcl \
 		flow/report_layout.tcl,$(DIR)/5_4_reroute.odb)
+	$(if $(ECO),$(call eco_hold))
+
+# the top's hold at FF in both modes, on the sign-off extraction, mended by buffers ahead of the ends that miss
+# the margin; the extraction runs in openroad, whose parasitics the sign-off command reads, since the router's
+# own extraction divides long wires differently
+ECO_LEVELS := tl1
+ECO = $(filter $(LEVEL),$(ECO_LEVELS))
+ECO_HOLD_MARGIN := 3
+ECO_MODES := func shift
+EXTRACTOR := openroad
+EXTRACTOR_VERSION = $(shell $(EXTRACTOR) -version)
+HOLD_ENDS = $(foreach mode,$(ECO_MODES),$(DIR)/report/5_5_hold_$(mode).txt)
+HOOK_SETTINGS_5_5_eco = flow/$(LEVEL)/route.tcl $(HOLD_ENDS)
+ROUTED = $(DIR)/$(if $(ECO),5_5_eco,5_4_reroute).odb
+
+define eco_hold
+$(call router_stage,5_5_def,$(DIR)/5_4_reroute.odb,flow/write_def.tcl,$(DIR)/5_4_reroute.def)
+$(STAGE) --name 5_5_extract --inputs $(DIR)/5_4_reroute.def flow/extract.tcl flow/platform.tcl \
+	$(addsuffix .lef,$(PARTITION_VIEWS)) --settings "$(EXTRACTOR_VERSION)" --outputs $(DIR)/5_4_reroute.spef -- \
+	env STAGE_IN=$(DIR)/5_4_reroute.def STAGE_OUT=$(DIR)/5_4_reroute.spef PARTITION_VIEWS="$(PARTITION_VIEWS)" \
+	$(EXTRACTOR) -exit -no_splash -threads $(THREADS) flow/extract.tcl
+$(foreach mode,$(ECO_MODES),$(STAGE) --name 5_5_hold_$(mode) --inputs $(DIR)/5_4_reroute.odb $(DIR)/5_4_reroute.spef \
+	flow/hold_ends.tcl flow/platform.tcl constraints/$(LEVEL).$(mode).sdc /opt/signoff/sdc.tcl \
+	$(addsuffix _FF.lib,$(PARTITION_VIEWS)) --settings "$(ROUTER_VERSION) $(ECO_HOLD_MARGIN)" \
+	--outputs $(DIR)/report/5_5_hold_$(mode).txt -- \
+	env LEVEL=$(LEVEL) STAGE_MODE=$(mode) STAGE_IN=$(DIR)/5_4_reroute.odb STAGE_SPEF=$(DIR)/5_4_reroute.spef \
+	STAGE_OUT=$(DIR)/report/5_5_hold_$(mode).txt HOLD_MARGIN=$(ECO_HOLD_MARGIN) PARTITION_VIEWS="$(PARTITION_VIEWS)" \
+	$(ROUTER) -exit -no_splash -threads $(THREADS) flow/hold_ends.tcl
+)
+$(call router_stage,5_5_eco,$(DIR)/5_4_reroute.odb,flow/eco_hold.tcl flow/route_check.tcl flow/report_layout.tcl,\
+	$(DIR)/5_5_eco.odb,STAGE_CORNER=FF HOLD_ENDS="$(HOLD_ENDS)" HOLD_MARGIN=$(ECO_HOLD_MARGIN))
+endef
 
 # the DEF is the stage's first output, since the database is written ahead of extraction; the top's GDS takes in
 # its partitions' routed layouts
@@ -161,7 +194,7 @@ PARTITION_LAYOUTS := $(foreach view,$(PARTITION_VIEWS),$(dir $(view))6_final.gds
 GDS_SETTING = $(shell echo 'source flow/gds.tcl; puts [concat $(1)]' | tclsh)
 
 final: route
-	$(call router_stage,6_final,$(DIR)/5_4_reroute.odb,\
+	$(call router_stage,6_final,$(ROUTED),\
 		flow/tree_constraints.tcl flow/$(LEVEL)/route.tcl flow/final.tcl $(LEVEL_TIMING)flow/report_layout.tcl,\
 		$(DIR)/6_final.def $(DIR)/6_final.odb $(DIR)/6_final.v)
 	$(call router_stage,6_report_TT,$(DIR)/6_final.odb,flow/final_report.tcl $(LEVEL_TIMING)flow/report_layout.tcl,\
