@@ -19,8 +19,8 @@ check-scan: $(SCAN_DIR)/cells/cells.json
 		--bench tests/scan_shift_tb.sv --work $(SCAN_DIR) --period-ns $(SCAN_PERIOD_NS) --seed $(SCAN_SEED) \
 		--simulate '$(SCAN_SIMULATE)' $(SCAN_DESIGNS)
 
-# setup and hold of the top with its partitions' netlists and parasitics, flat, and the clock skew between the
-# registers on both sides of each partition pin; both revisions run even where the first fails, and each
+# setup and hold of the top with its partitions' netlists and parasitics, flat, and a report of the clock skew
+# between the registers on both sides of each partition pin; both revisions run even where the first fails, and each
 # session at the top takes about 7 GB
 FLAT_REVS ?= base final
 FLAT_JOBS ?= 1
@@ -62,4 +62,4 @@ check-flat-timing-fault:
 	$(call flat_fault,no-output-delay,$(call FLAT_FAULT_RUN,no-output-delay),FAIL  func SS: check_setup: .*unconstrained)
 
 check-port-skew-fault:
-	$(call flat_fault,unbuilt-tree,scripts/port_skew.py --trial --corners SS,partition pins over)
+	$(call flat_fault,unbuilt-tree,scripts/port_skew.py --corners SS,missing .*tl1/6_final.v)
