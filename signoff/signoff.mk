@@ -10,8 +10,15 @@ CI_FLOW_GOALS ?= views-tl1_bank-base+views-tl1_bank-final+views-tl1_tag-base fin
 CI_EQUIVALENCE_GOALS ?= $(call joined,$(addprefix equivalence-,$(SIGNOFF_DESIGNS)))
 SIGNOFF_FLOW_GOALS ?= $(CI_FLOW_GOALS)
 
-# the project's own checks that a sign-off runs beside the command
-SIGNOFF_SCRIPT_GOALS ?= check-floorplan sim-four-state check-scan check-flat-timing check-port-skew
+# the project's own checks that a sign-off runs beside the command: the light ones beside the partitions' runs,
+# flat timing and port skew (about 7 GB a session) once the tops' runs are done
+SIGNOFF_LIGHT_GOALS ?= check-floorplan+sim-four-state+check-scan
+SIGNOFF_FLAT_GOALS ?= check-flat-timing+check-port-skew
+
+# threads of a whole run: the three partitions' runs share the machine, and each top's run has it alone, since
+# a top's run holds up to 37 GB and two do not fit in 48 GB together
+PARTITION_SIGNOFF_JOBS ?= 4
+TOP_SIGNOFF_JOBS ?= 14
 
 empty :=
 plus := +
@@ -20,7 +27,7 @@ joined = $(subst $(empty) $(empty),$(plus),$(strip $(1)))
 signoff_level = $(word 1,$(subst -, ,$(1)))
 signoff_rev = $(word 2,$(subst -, ,$(1)))
 signoff_dir = $(if $(filter tl1_tag,$(call signoff_level,$(1))),build/common/tl1_tag,build/$(call signoff_rev,$(1))/$(call signoff_level,$(1)))
-signoff_run = $(SIGNOFF) run signoff/$(call signoff_level,$(1)).toml -D rev=$(call signoff_rev,$(1)) -j $(THREADS)
+signoff_run = $(SIGNOFF) run signoff/$(call signoff_level,$(1)).toml -D rev=$(call signoff_rev,$(1)) -j $(or $(2),$(THREADS))
 
 # the placed DEF once the flow has placed the level, else its synthesized netlist
 early_input = $(firstword $(wildcard $(call signoff_dir,$(1))/3_place.def) $(call signoff_dir,$(1))/1_synth.v)
@@ -62,7 +69,7 @@ $(addprefix equivalence-,$(SIGNOFF_DESIGNS)): equivalence-%:
 # each whole run empties build/signoff/NAME, where the top's check of its levels finds the partitions' reports
 .PHONY: $(addprefix signoff-whole-,$(SIGNOFF_DESIGNS))
 $(addprefix signoff-whole-,$(SIGNOFF_DESIGNS)): signoff-whole-%:
-	$(call signoff_run,$*)
+	$(call signoff_run,$*,$(if $(filter tl1,$(call signoff_level,$*)),$(TOP_SIGNOFF_JOBS),$(PARTITION_SIGNOFF_JOBS)))
 
 # steps run in order, the goals of one step (joined by +) side by side; every goal runs even where one
 # before it failed, a goal@FILE only where FILE is built, and the last line is the tally
@@ -104,9 +111,12 @@ CI_STEPS = $(call joined,$(addprefix signoff-front-,$(SIGNOFF_DESIGNS))) \
 ci:
 	$(call run_steps,$(CI_STEPS),build/signoff/ci.txt)
 
+# the partitions' runs side by side, then each top's on the same layouts, so that the top's check of its levels
+# never meets a partition's folder that is being written
 SIGNOFF_STEPS = $(SIGNOFF_FLOW_GOALS) \
-	$(addprefix signoff-whole-,$(SIGNOFF_DESIGNS)) \
-	$(SIGNOFF_SCRIPT_GOALS)
+	$(call joined,$(addprefix signoff-whole-,$(filter-out tl1-%,$(SIGNOFF_DESIGNS)))+$(SIGNOFF_LIGHT_GOALS)) \
+	$(addprefix signoff-whole-,$(filter tl1-%,$(SIGNOFF_DESIGNS))) \
+	$(SIGNOFF_FLAT_GOALS)
 
 signoff:
 	$(call run_steps,$(SIGNOFF_STEPS),build/signoff/signoff.txt)
