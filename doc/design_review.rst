@@ -3,8 +3,9 @@ Design review
 
 This table records every fault that a review of the plan showed with a
 failing case, the fix adopted for it, and the test or run that covers it.
-Rows R1 to R11 concern the plan as first written, and rows S1 to S5 the
-ordering, reset and credit rules of the fixed plan.
+Rows R1 to R11 concern the plan as first written, rows S1 to S5 the
+ordering, reset and credit rules of the fixed plan, and row S6 the scan
+chains of the top as laid out.
 
 .. list-table::
    :header-rows: 1
@@ -187,3 +188,16 @@ ordering, reset and credit rules of the fixed plan.
        ``broken-lookup-references``; tag partition unit bench at four ways (a
        fully referenced set); bench run ``test=review`` at eight ways. The
        top-level bench is not built at four ways
+   * - S6
+     - In shift mode ``scan_en`` reaches every scan flip-flop, so each is a
+       port register, the ``clk_axi`` divider among them. The divider is
+       clocked early so that ``clk_axi`` arrives with ``clk`` in func mode,
+       and stood 336 to 389 ps before the mean at SS against 250 ps.
+     - medium
+     - The divider is left off the scan chains. In test mode ``clk_axi`` is
+       ``clk`` and the divider drives nothing, so the scan test loses only
+       the divider and the test multiplexer's divider input, which the
+       functional tests cover, since no AXI access completes without
+       ``clk_axi``.
+     - sign-off clocks check in shift mode; ``make check-scan`` and
+       ``make check-floorplan`` (every other flip-flop on a chain)

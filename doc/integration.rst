@@ -101,8 +101,8 @@ divided by two. Paths between ``clk`` and ``clk_axi`` are synchronous and
 timed, and no crossing has a synchronizer.
 
 The scan clock is ``clk``. In shift mode ``test_mode`` switches the
-multiplexer to pass ``clk`` as ``clk_axi``, so every flip-flop shifts on
-``clk``.
+multiplexer to pass ``clk`` as ``clk_axi``, so every flip-flop on the
+chains shifts on ``clk``.
 
 The port budgets are counted from the mean clock arrival at the block's
 port registers. The chip's clock tree must therefore deliver ``clk`` to
@@ -110,6 +110,17 @@ the neighbours' port registers at the same time as to the block's. The
 Liberty views give the insertion delay from the ``clk`` pin to the block's
 port registers. The same holds for the AXI master's clock against
 ``clk_axi``.
+
+Inside the block the registers on the two sides of a partition pin need
+not be clocked together. The texel select registers of a bank partition
+stand behind its clock gates, later than the partition's mean, and the
+lane merge's registers, which take their outputs over wires that cross a
+partition on M7, are clocked about 20 ps after the top's mean. The texel
+paths lose part of their cycle to the skew that is left, and the lane
+merge's later clock wins 20 ps of it back. These registers are not port
+registers of the block, so no skew bar applies to them, and flat timing of
+the top with its partitions at every corner and mode decides their paths.
+``make check-port-skew`` reports the skew across each partition pin.
 
 Resets
 ------
@@ -191,9 +202,11 @@ Scan
 ----
 
 The block has 60 scan chains, each of at most 2,000 flip-flops, which
-start at ``scan_in`` and end at ``scan_out``. The chains are stitched after
-placement, so the RTL ties ``scan_out`` low and only the netlist carries
-the chains. Their lengths are not known yet.
+start at ``scan_in`` and end at ``scan_out``. Every flip-flop is on a chain
+except the ``clk_axi`` divider (``u_clock.phase_q``), which in test mode
+drives nothing. The chains are stitched after placement, so the RTL ties
+``scan_out`` low and only the netlist carries the chains, whose lengths
+``make check-scan`` reports.
 
 ================  ==========  ===============
 Bits              Chains      Level

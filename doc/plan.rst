@@ -53,6 +53,15 @@ output, with ``clk`` as its master and a division of two. Paths between
 ``clk`` and ``clk_axi`` are synchronous and timed. No crossing needs a
 synchronizer.
 
+The divider is the one flip-flop of the block that is not on a scan chain.
+On a chain its scan enable would come from the ``scan_en`` port, which
+makes it a port register in shift mode, and a port register must be clocked
+within 250 ps of the mean at 5 ns, not 300 ps before it. In test mode
+``clk_axi`` is ``clk`` and the divider drives nothing, so leaving it off the
+chains costs the scan test only the divider and the multiplexer's divider
+input. These are tested functionally, since no AXI access completes
+without ``clk_axi``.
+
 The top's clock tree hangs each partition's clock pin early by the
 partition's own insertion delay, so that the partition's registers are
 clocked with the top's. A clock gate whose registers come out more than
@@ -176,12 +185,20 @@ data pins. Pass and write pins are on the partition's north edge and lane
 pins on its south edge.
 
 The upper partitions' lane pins and the lower partitions' pass, retire and
-scan pins face the 5 um channel between the bank rows, which holds no
-cells. Each of these pins gets a repeater in the band of the cells on its
-net, at the pin's x, and the wire across the partition between them runs
-on M7 with no buffer. That wire is 30 to 60 fF, so the bank partition
+scan pins face the 5 um channel between the bank rows. Each of these pins
+gets a repeater in the band of the cells on its net, at the pin's x, and
+the wire across the partition between them runs on M7 with no buffer. That wire is 30 to 60 fF, so the bank partition
 times its texel, retire and scan outputs into 60 fF, and its output
 buffers are sized for it.
+
+A net from one band to the other, such as the forward path's sector
+register into the forward select, would cross both bank rows on about
+280 um of M7, which at the sign-off extraction's 3.7 kohm and 64 fF gives
+500 ps of slew. Each such net gets a repeater in the channel between the
+bank rows, at the x that global placement gives it, so that neither half
+is longer than one bank partition. The channel has 14 rows, and it is a
+placement fence that holds these repeaters and the buffers that they
+drive, so no other net is routed through it.
 
 The texel port spans one partition's width, centred between the bank
 columns, so that each lane's pins stand below its merge, midway between the

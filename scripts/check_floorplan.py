@@ -17,6 +17,8 @@ ORIENTATIONS = {"N": "R0", "FN": "MY", "FS": "MX", "S": "R180"}
 SCAN_FLOP = re.compile(r"^SDF[HL]x")
 PLAIN_FLOP = re.compile(r"^DFF")
 LATCH = re.compile(r"^D[HL]Lx")
+# the clk_axi divider, left off the chains so that the scan enable does not make it a port register
+UNSCANNED = re.compile(r"^\\?u_clock\.phase_q\b")
 
 LEVELS = {
     "tl1_bank": {
@@ -615,11 +617,13 @@ def check_scan(report, layout, library, level, counts):
                     "each scan_out ends one chain" if len(set(paired)) == len(paired) == len(inputs)
                     else f"{len(paired)} chains end on {len(set(paired))} scan_out bits, of {len(inputs)}")
     flops = {name for name, component in layout.components.items()
-             if SCAN_FLOP.match(component.master) or PLAIN_FLOP.match(component.master)}
+             if (SCAN_FLOP.match(component.master) or PLAIN_FLOP.match(component.master)) and not UNSCANNED.match(name)}
     plain = sorted(name for name in flops if PLAIN_FLOP.match(layout.components[name].master))
     off = sorted(flops - on_chain)
+    unscanned = sorted(name for name in layout.components if UNSCANNED.match(name))
+    aside = f", the clk_axi divider {', '.join(unscanned)} aside" if unscanned else ""
     report.item("scan/coverage", not off,
-                f"all {len(flops)} flip-flops are scan flip-flops on a chain" if not off
+                f"all {len(flops)} flip-flops are scan flip-flops on a chain{aside}" if not off
                 else f"{len(off)} of {len(flops)} flip-flops on no chain ({len(plain)} not scan flip-flops): {', '.join(off[:4])}")
 
 

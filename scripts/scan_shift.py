@@ -13,6 +13,8 @@ ROOT = Path(__file__).resolve().parent.parent
 BUILD = ROOT / "build"
 NETLISTS = ("6_final.v", "3_place.v")
 CHAIN_REPORT = Path("log") / "3_2_scan_chains.log"
+# the clk_axi divider, left off the chains so that the scan enable does not make it a port register
+UNSCANNED = re.compile(r"^\\?u_clock\.phase_q\b")
 REPORT_LINE = re.compile(r"^scan chains: chain (\d+) has (\d+) flip-flops$")
 TOKEN = re.compile(r"""
     (?P<space>\s+|//[^\n]*|/\*.*?\*/)
@@ -375,7 +377,7 @@ class Level:
             kind = self.cells.get(master, {}).get("kind")
             if kind == "scan flip-flop" and name not in chained:
                 loose.append(name)
-            elif kind in ("flip-flop", "latch"):
+            elif kind in ("flip-flop", "latch") and not UNSCANNED.match(name):
                 self.failures.append(f"{name} ({master}) has no scan")
         if loose:
             self.failures.append(f"{len(loose)} scan flip-flops are on no complete chain, such as {loose[0]}")

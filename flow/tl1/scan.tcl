@@ -15,5 +15,5 @@ foreach entry [crossing_loads $block $array_bottom $array_top {}] {
   $repeater setPlacementStatus PLACED
   lappend added $repeater
 }
-puts "scan chains: [llength $added] nets from band to band"
+puts "channel: [llength $added] nets of the chains from band to band"
 fix_channel_repeaters $block $added
