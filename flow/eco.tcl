@@ -1,13 +1,17 @@
-# hold ends that miss the margin at FF in some mode, on the sign-off extraction, each with delay buffers ahead
-# of it; the routed nets that change are routed again
+# setup at SS and hold at FF on the sign-off command's parasitics of the routed database: cells sized or
+# buffered on the late paths, delay buffers ahead of each hold end under the margin in some mode, and the nets
+# that change routed again
 source flow/$level/route.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
+source flow/tree_constraints.tcl
+read_spef $::env(ECO_SPEF)
 set margin $::env(HOLD_MARGIN)
+set setup_margin_eco $::env(SETUP_MARGIN)
 set hold_buffer BUFx2_ASAP7_75t_R
 set buffer_delay 6.0
 set most_buffers 4
 
-# the worst slack of each end over the modes
+# the worst slack of each hold end over the modes
 set worst {}
 foreach list $::env(HOLD_ENDS) {
   set file [open $list]
@@ -23,48 +27,114 @@ foreach list $::env(HOLD_ENDS) {
   close $file
 }
 
-# with no end to mend, the routed database passes unchanged
+# pins over their slew limit at SS, where a wire across a partition found its way on the lower layers
+set slow_pins {}
+sta::with_output_to_variable violators {report_check_types -max_slew -violators}
+foreach line [split $violators \n] {
+  if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} {
+    lappend slow_pins $name
+  }
+}
+set slow_pins [lsort -unique $slow_pins]
+
+# with nothing to mend, the routed database passes unchanged
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-if {![dict size $worst]} {
+set late [sta::worst_slack -max]
+puts [format "ECO: setup %.1f ps at SS, %d pins over their slew limit, %d hold ends under %s ps at FF" $late \
+  [llength $slow_pins] [dict size $worst] $margin]
+if {$late >= $setup_margin_eco && ![dict size $worst] && ![llength $slow_pins]} {
   close [open $report_dir/$stage.drc.rpt w]
-  puts "hold ECO: no end under $margin ps"
   return
 }
+
+# every net whose wires the changes touch is routed again
 global_route -start_incremental
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+if {$late < $setup_margin_eco} {
+  repair_timing -setup -setup_margin $setup_margin_eco -skip_pin_swap -skip_gate_cloning -skip_cell_moves
+}
+
+# a wire from a partition's output gets a strong buffer at the partition's pin, and a wire into a
+# partition's input one at that pin, so that the long wire has a strong driver or a load that takes its slew;
+# the buffers stand in the channel rows beside the pins
+set slew_buffer BUFx12f_ASAP7_75t_R
 set touched {}
+proc iterm_of {block name} {
+  if {![regexp {^(.*)/([^/]+)$} $name -> inst_name pin_name]} {
+    error "ECO: $name is not an instance's pin"
+  }
+  [$block findInst $inst_name] findITerm $pin_name
+}
+proc location_of {iterm} {
+  set box [$iterm getBBox]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  list [expr {double([$box xCenter]) / $dbu}] [expr {double([$box yCenter]) / $dbu}]
+}
+set eased 0
+foreach name $slow_pins {
+  set iterm [iterm_of $block $name]
+  set net [$iterm getNet]
+  set driver [$net getFirstOutput]
+  $net setDoNotTouch 0
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    insert_buffer -buffer_cell $slew_buffer -load_pins [sta::find_pin $name] -location [location_of $iterm] \
+      -buffer_name eco_slew -net_name eco_slew_net
+  } elseif {$driver ne "NULL" && [[[$driver getInst] getMaster] isBlock]} {
+    insert_buffer -buffer_cell $slew_buffer -net [sta::find_net [$net getName]] -location [location_of $driver] \
+      -buffer_name eco_slew -net_name eco_slew_net
+  } else {
+    puts "ECO: $name is over its slew limit, on a net that no partition drives or takes; left as it is"
+    continue
+  }
+  lappend touched [$net getName]
+  incr eased
+  puts "ECO: $name over its slew limit, buffered at the partition's pin"
+}
+
 set added 0
 dict for {name slack} $worst {
   set count [expr {max(1, int(ceil(($margin - $slack) / $buffer_delay)))}]
   if {$count > $most_buffers} {
-    error "hold ECO: $name misses by $slack ps, more than $most_buffers buffers mend"
+    error "ECO: $name misses hold by $slack ps, more than $most_buffers buffers mend"
   }
   if {![regexp {^(.*)/([^/]+)$} $name -> inst_name pin_name]} {
-    error "hold ECO: $name is not an instance's pin"
+    error "ECO: $name is not an instance's pin"
   }
   set pin [sta::find_pin $name]
   if {$pin eq ""} {
-    error "hold ECO: no pin $name"
+    error "ECO: no pin $name"
   }
   set box [[[$block findInst $inst_name] findITerm $pin_name] getBBox]
   set location [list [expr {double([$box xCenter]) / $dbu}] [expr {double([$box yCenter]) / $dbu}]]
-  lappend touched [get_full_name [get_nets -of_objects $pin]]
   for {set index 0} {$index < $count} {incr index} {
-    set buffer [insert_buffer -buffer_cell $hold_buffer -load_pins $pin -location $location \
-      -buffer_name eco_hold -net_name eco_hold_net]
-    lappend touched [get_full_name [get_nets -of_objects $pin]]
+    insert_buffer -buffer_cell $hold_buffer -load_pins $pin -location $location -buffer_name eco_hold -net_name eco_hold_net
     incr added
   }
-  puts "hold ECO: $name at $slack ps, $count buffers"
+  puts "ECO: $name at $slack ps, $count buffers"
 }
 detailed_placement
 
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+      lappend touched [[$iterm getNet] getName]
+    }
+  }
+}
 foreach name [lsort -unique $touched] {
   set net [$block findNet $name]
-  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+  if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
 global_route -end_incremental
 detailed_route -output_drc $report_dir/$stage.drc.rpt -droute_end_iter 64 -verbose 1
-puts "hold ECO: [dict size $worst] ends, $added buffers"
+puts "ECO: [llength [lsort -unique $touched]] nets routed again, $eased slew buffers, [dict size $worst] hold ends, $added hold buffers"

@@ -9,10 +9,12 @@ rev = "base"
 # corners of the partitions' typical and fast timing views; an early run before they exist reads the slow ones
 typical_view = "TT"
 fast_view = "FF"
+# the routed layout that is judged; the hold ECO takes the parasitics of the layout ahead of it
+layout = "6_final"
 
 [files]
 synth = "build/$rev/tl1/1_synth.v"
-def = "build/$rev/tl1/6_final.def"
+def = "build/$rev/tl1/$layout.def"
 gds = "build/$rev/tl1/6_final.gds"
 
 [[mode]]
