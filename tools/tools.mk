@@ -157,35 +157,37 @@ route: cts
 		flow/report_layout.tcl,$(DIR)/5_4_reroute.odb)
 	$(if $(ECO),$(call eco_hold))
 
-# the top's hold at FF in both modes, on the sign-off extraction, mended by buffers ahead of the ends that miss
-# the margin; the extraction runs in openroad, whose parasitics the sign-off command reads, since the router's
-# own extraction divides long wires differently
+# the top's setup at SS and hold at FF in both modes on the sign-off command's own parasitics of the routed
+# database, which the router's extraction does not reproduce on long wires: late paths sized or buffered, and
+# buffers ahead of each hold end under the margin
 ECO_LEVELS := tl1
 ECO = $(filter $(LEVEL),$(ECO_LEVELS))
 ECO_HOLD_MARGIN := 3
+ECO_SETUP_MARGIN := 6
 ECO_MODES := func shift
-EXTRACTOR := openroad
-EXTRACTOR_VERSION = $(shell $(EXTRACTOR) -version)
+ECO_SIGNOFF = $(DIR)/eco/signoff
 HOLD_ENDS = $(foreach mode,$(ECO_MODES),$(DIR)/report/5_5_hold_$(mode).txt)
-HOOK_SETTINGS_5_5_eco = flow/$(LEVEL)/route.tcl $(HOLD_ENDS)
+HOOK_SETTINGS_5_5_eco = flow/$(LEVEL)/route.tcl flow/tree_constraints.tcl $(ECO_SIGNOFF)/parasitics/SS.spef $(HOLD_ENDS)
 ROUTED = $(DIR)/$(if $(ECO),5_5_eco,5_4_reroute).odb
 
 define eco_hold
 $(call router_stage,5_5_def,$(DIR)/5_4_reroute.odb,flow/write_def.tcl,$(DIR)/5_4_reroute.def)
-$(STAGE) --name 5_5_extract --inputs $(DIR)/5_4_reroute.def flow/extract.tcl flow/platform.tcl \
-	$(addsuffix .lef,$(PARTITION_VIEWS)) --settings "$(EXTRACTOR_VERSION)" --outputs $(DIR)/5_4_reroute.spef -- \
-	env STAGE_IN=$(DIR)/5_4_reroute.def STAGE_OUT=$(DIR)/5_4_reroute.spef PARTITION_VIEWS="$(PARTITION_VIEWS)" \
-	$(EXTRACTOR) -exit -no_splash -threads $(THREADS) flow/extract.tcl
-$(foreach mode,$(ECO_MODES),$(STAGE) --name 5_5_hold_$(mode) --inputs $(DIR)/5_4_reroute.odb $(DIR)/5_4_reroute.spef \
-	flow/hold_ends.tcl flow/platform.tcl constraints/$(LEVEL).$(mode).sdc /opt/signoff/sdc.tcl \
-	$(addsuffix _FF.lib,$(PARTITION_VIEWS)) --settings "$(ROUTER_VERSION) $(ECO_HOLD_MARGIN)" \
+$(STAGE) --name 5_5_parasitics --inputs $(DIR)/5_4_reroute.def signoff/$(LEVEL).toml signoff/$(LEVEL).limits.toml \
+	$(addsuffix .lef,$(PARTITION_VIEWS)) --settings "$(shell $(SIGNOFF) --version)" \
+	--outputs $(ECO_SIGNOFF)/parasitics/SS.spef $(ECO_SIGNOFF)/parasitics/FF.spef -- \
+	$(SIGNOFF) run signoff/$(LEVEL).toml -D rev=$(REV) -D layout=5_4_reroute -j $(THREADS) --only parasitics \
+	--out $(ECO_SIGNOFF)
+$(foreach mode,$(ECO_MODES),$(STAGE) --name 5_5_hold_$(mode) --inputs $(DIR)/5_4_reroute.odb \
+	$(ECO_SIGNOFF)/parasitics/FF.spef flow/hold_ends.tcl flow/platform.tcl constraints/$(LEVEL).$(mode).sdc \
+	/opt/signoff/sdc.tcl $(addsuffix _FF.lib,$(PARTITION_VIEWS)) --settings "$(ROUTER_VERSION) $(ECO_HOLD_MARGIN)" \
 	--outputs $(DIR)/report/5_5_hold_$(mode).txt -- \
-	env LEVEL=$(LEVEL) STAGE_MODE=$(mode) STAGE_IN=$(DIR)/5_4_reroute.odb STAGE_SPEF=$(DIR)/5_4_reroute.spef \
+	env LEVEL=$(LEVEL) STAGE_MODE=$(mode) STAGE_IN=$(DIR)/5_4_reroute.odb STAGE_SPEF=$(ECO_SIGNOFF)/parasitics/FF.spef \
 	STAGE_OUT=$(DIR)/report/5_5_hold_$(mode).txt HOLD_MARGIN=$(ECO_HOLD_MARGIN) PARTITION_VIEWS="$(PARTITION_VIEWS)" \
 	$(ROUTER) -exit -no_splash -threads $(THREADS) flow/hold_ends.tcl
 )
-$(call router_stage,5_5_eco,$(DIR)/5_4_reroute.odb,flow/eco_hold.tcl flow/route_check.tcl flow/report_layout.tcl,\
-	$(DIR)/5_5_eco.odb,STAGE_CORNER=FF HOLD_ENDS="$(HOLD_ENDS)" HOLD_MARGIN=$(ECO_HOLD_MARGIN))
+$(call router_stage,5_5_eco,$(DIR)/5_4_reroute.odb,flow/eco.tcl flow/route_check.tcl flow/report_layout.tcl,\
+	$(DIR)/5_5_eco.odb,ECO_SPEF=$(ECO_SIGNOFF)/parasitics/SS.spef HOLD_ENDS="$(HOLD_ENDS)" \
+	HOLD_MARGIN=$(ECO_HOLD_MARGIN) SETUP_MARGIN=$(ECO_SETUP_MARGIN))
 endef
 
 # the DEF is the stage's first output, since the database is written ahead of extraction; the top's GDS takes in
