@@ -31,9 +31,13 @@ foreach list $::env(HOLD_ENDS) {
 set slow_pins {}
 sta::with_output_to_variable violators {report_check_types -max_slew -violators}
 foreach line [split $violators \n] {
-  if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} {
-    lappend slow_pins $name
+  if {[string first VIOLATED $line] < 0} {
+    continue
   }
+  if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} {
+    error "ECO: unparsed slew report line: $line"
+  }
+  lappend slow_pins $name
 }
 set slow_pins [lsort -unique $slow_pins]
 
