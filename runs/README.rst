@@ -97,6 +97,10 @@ Run                              Revision  Stage      WNS (ps)  TNS (ps)  Hold  
 ``tl1`` tag branch, AXI hold 80  final     GDS        3.1       0         17.6  --        0        18.0%
 ``tl1`` channel rows, trial      base      GDS        -65.6     -773      17.2  --        0        18.2%
 ``tl1`` spaced M7 nets, trial    base      global     -217.5    --        --    --        --       17.8%
+``tl1`` channel repeaters        base      GDS        10.6      0         20.2  --        0        18.0%
+``tl1`` channel repeaters        final     GDS        10.4      0         15.3  --        0        18.0%
+``tl1`` sign-off ECO             base      GDS        3.5       0         20.2  --        0        18.0%
+``tl1`` sign-off ECO             final     GDS        10.5      0         15.3  --        0        18.2%
 ===============================  ========  =========  ========  ========  ====  ========  =======  ===========
 
 The rows with fixed scan ports and with the bank's scan ports gathered at
@@ -122,8 +126,10 @@ internal clock latency, which the rows above them leave out, and the trial
 row carries the port register ahead of the ``clk_axi`` divider that was
 taken back. The rows from "port span, gate balance" to "bank outputs 60 fF" are
 recorded in :doc:`tl1_top_closure`, and the rest in
-:doc:`tl1_top_grid_and_extraction`; the "tag branch, AXI hold 80" rows are
-the present flow (9bbb324), and the trials did not land. The whole
+:doc:`tl1_top_grid_and_extraction`, where the trials did not land. The
+"channel repeaters" and "sign-off ECO" rows are recorded in
+:doc:`tl1_top_channel_and_eco`; the ECO rows are the present flow, whose
+WNS in the flow's own extraction is no longer the one that the ECO aims at. The whole
 sign-off runs are in :doc:`signoff_runs`.
 
 Records: :doc:`tl1_bank_outline`, :doc:`tl1_tag_outline`,

@@ -1,36 +1,40 @@
 name,figure,value
+tl1-base,aspect_height_width,0.891791
+tl1-base,aspect_width_height,1.12134
 tl1-base,bench_fill_sectors_per_cycle,1
 tl1-base,bench_forward_latency_cycles,8
 tl1-base,bench_hit_latency_cycles,13
 tl1-base,bench_hit_texels_per_cycle,32
-tl1-base,cell_area_um2,10567.7
+tl1-base,cell_area_um2,10581.9
 tl1-base,core_area_um2,167212
 tl1-base,die_area_um2,168098
 tl1-base,excepted_endpoints,0
 tl1-base,exceptions,3
-tl1-base,hold_slack_ns,-0.013111
+tl1-base,hold_slack_ns,0.003042
 tl1-base,period_ns,0.847
-tl1-base,power_mw,459.875
-tl1-base,setup_slack_ns,0.003626
+tl1-base,power_mw,459.467
+tl1-base,setup_slack_ns,0.009408
 tl1-base,synth_cells,44464
-tl1-base,timed_endpoints,66861
-tl1-base,wire_length_um,1.98887e+06
+tl1-base,timed_endpoints,66858
+tl1-base,wire_length_um,1.97453e+06
+tl1-final,aspect_height_width,0.891791
+tl1-final,aspect_width_height,1.12134
 tl1-final,bench_fill_sectors_per_cycle,1
 tl1-final,bench_forward_latency_cycles,8
 tl1-final,bench_hit_latency_cycles,13
 tl1-final,bench_hit_texels_per_cycle,32
-tl1-final,cell_area_um2,10544.9
+tl1-final,cell_area_um2,10690
 tl1-final,core_area_um2,167212
 tl1-final,die_area_um2,168098
 tl1-final,excepted_endpoints,0
 tl1-final,exceptions,3
-tl1-final,hold_slack_ns,-0.004498
+tl1-final,hold_slack_ns,0.004059
 tl1-final,period_ns,0.847
-tl1-final,power_mw,320.579
-tl1-final,setup_slack_ns,-0.008093
+tl1-final,power_mw,467.479
+tl1-final,setup_slack_ns,0.006413
 tl1-final,synth_cells,44486
-tl1-final,timed_endpoints,66861
-tl1-final,wire_length_um,1.97621e+06
+tl1-final,timed_endpoints,66858
+tl1-final,wire_length_um,1.97919e+06
 tl1_bank-base,bench_fill_sectors_per_cycle,1
 tl1_bank-base,bench_forward_latency_cycles,8
 tl1_bank-base,bench_hit_latency_cycles,13

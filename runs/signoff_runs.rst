@@ -25,6 +25,8 @@ Level         Revision  Commit   Verdict           Setup SS  Hold SS  Hold TT  H
 ``tl1``       base      b7843a3  FAIL (levels)     3.6       -5.8     -10.3    -13.1    1.52%    0    240 m       37.2 GB
 ``tl1_tag``   both      5f8e6fc  PASS              50.9      22.1     14.8     2.6      0.65%    0    49 m        10.6 GB
 ``tl1``       final     3ec2f07  FAIL (levels)     -8.1      16.0     3.9      -4.5     0.52%    0    188 m       31.2 GB
+``tl1``       base      bafcf9f  FAIL (pending)    9.4       20.1     10.2     3.0      0.47%    0    188 m       --
+``tl1``       final     bafcf9f  FAIL (pending)    6.4       15.7     10.7     4.1      0.57%    0    171 m       --
 ============  ========  =======  ================  ========  =======  =======  =======  =======  ===  ==========  =======
 
 The first base run of the bank partition failed three checks:
@@ -287,3 +289,99 @@ level, and the DRC check uses the kit's deck as installed. Every figure
 through a macro rests on its typical-only timing view with a 10% derate and
 is an estimate.
 
+
+Whole runs of both tops on the flow of bafcf9f
+----------------------------------------------
+
+Both tops of bafcf9f (the repeaters between the bank rows, the divider off
+the chains and the ECO on the sign-off parasitics, runs/tl1_top_channel_and_eco.rst)
+had their whole runs side by side with ``--record``, seven jobs each,
+with 43 GB of swap beside the 47 GB of memory.
+
+The final top's run took 2 h 51 min. The two runs together held up to
+46 GB of memory and 24 GB of swap.
+
+.. code-block:: text
+
+   tl1-final, layout of bafcf9f
+   FAIL  electrical   13 of 14 items passed, 3972 s
+           fail pending/*: nothing fails under the pending row tl1:electrical: remove the row
+   FAIL  slack        36 of 37 items passed, 3978 s
+           fail pending/*: nothing fails under the pending row tl1:slack: remove the row
+   PASS  drc          3 of 3 items passed, 8424 s
+   OPEN  clocks       11 of 13 items passed, 9488 s
+           fail slew/func/TT: 65.359 ps (at most 60), u_clock.phase_q$_DFF_P_/CLK; 1 of 11860 pins over
+           fail slew/shift/TT: 65.359 ps (at most 60), u_clock.phase_q$_DFF_P_/CLK; 1 of 11860 pins over
+   PASS  ir           2 of 2 items passed, 9913 s
+   PASS  routing      6 of 6 items passed, 10218 s
+   PASS  levels       2 of 2 items passed, 0 s
+   PASS  goals        7 of 7 items passed, 0 s
+   SIGNOFF FAIL tl1-final (not signed off): 27 passed; failed: slack, electrical; open: clocks; not applicable: frozen, antenna, rebuilt, record
+
+Setup and hold are met at every corner and mode (+6.4 ps at SS, +4.1 ps
+at FF), and no pin is over its slew or capacitance limit. The two failures
+are pending rows that nothing fails under any more; they are removed. The
+port register skew passes in both modes (35.3 ps against 42.4 ps), now
+that the ``clk_axi`` divider is off the chains. IR drop is 0.57%, and DRC,
+LVS, routing, the levels, the goals (outline 434.16 x 387.18 um, aspect
+1.12, 168,098 um2), the bench, gate-level simulation, equivalence, mutants
+and coverage pass.
+
+The one miss left is the slew at the divider's clock pin at TT, 65.4 ps
+against the 60 ps that the command allows a register's clock pin. The
+divider's own clock buffer hangs where the tree reaches the arrival that
+the divider needs, 133 um from the divider, and drives that wire to its
+clock pin alone. The flow's own timer on the command's TT parasitics gives
+the same 65.4 ps. A second buffer beside the divider was tried: the tree
+around it changed, and after the ECO the flow's timer on the sign-off
+parasitics gave -20.9 ps of setup at ``scan_out[19]``, so it was taken
+back. The miss stands in ``signoff/pending`` for the final revision.
+
+The base top's run took 3 h 8 min.
+
+.. code-block:: text
+
+   tl1-base, layout of bafcf9f
+   FAIL  electrical   13 of 14 items passed, 5013 s
+           fail pending/*: nothing fails under the pending row tl1:electrical: remove the row
+   FAIL  slack        36 of 37 items passed, 5019 s
+           fail pending/*: nothing fails under the pending row tl1:slack: remove the row
+   PASS  drc          3 of 3 items passed, 8327 s
+   FAIL  clocks       13 of 14 items passed, 10588 s
+           fail pending/*: nothing fails under the pending row tl1:clocks: remove the row
+   PASS  ir           2 of 2 items passed, 11021 s
+   PASS  routing      6 of 6 items passed, 11277 s
+   PASS  levels       2 of 2 items passed, 0 s
+   SIGNOFF FAIL tl1-base (not signed off): 27 passed; failed: slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, record
+
+Every check of the base top passes on its own figures. Setup is +9.4 ps
+at SS and hold +3.0 ps at FF, no pin is over a limit, the clocks check
+passes in full, and IR drop, DRC, LVS, routing and the levels pass. The
+three failures are the pending rows that the run found nothing under;
+they are removed, and no run has yet been made with the list as it now
+stands, so the base top is not signed off until one is.
+
+Schedule of make signoff
+------------------------
+
+A whole run of a top holds up to 37 GB in the command's own process, and
+two took 41 GB of memory and 22 GB of swap side by side, so ``make signoff``
+no longer runs the five whole runs one after another:
+
+=====  ====================================================  =====================
+Step   Goals                                                 Time and memory
+=====  ====================================================  =====================
+1      the partitions' flows side by side, then both tops'   about 45 min
+2      the three partitions' whole runs, four jobs each,     about 50 min, 10.6 GB
+       beside the floorplan, four-state and scan checks      at most a run
+3      the base top's whole run, 14 jobs                     see below
+4      the final top's whole run, 14 jobs                    see below
+5      flat timing and port skew, both revisions             about 7 GB a session
+=====  ====================================================  =====================
+
+Each top's run follows the partitions' runs on the same GDS, so its levels
+check never meets a partition's folder that is being written. DRC is the
+longest check of a top (344 windows of one thread each), followed by the
+clock check's constraint audit; the seven-job runs above give the time
+that a top's run takes with half the machine. No check is left out to
+save time.
