@@ -119,8 +119,10 @@ slew misses, SS            0 (139 before)    0 (168 before)
 port register skew         passes            35.3 ps (42.4)
 =========================  ================  ================
 
-The flat timing script passes on the base top of bafcf9f at every corner
-and mode: setup +4.2 ps at SS, hold +3.9 ps at FF in both modes.
+The flat timing script passes on both tops of bafcf9f at every corner and
+mode: setup +4.2 ps (base) and +11.2 ps (final) at SS, hold +3.9 ps and
++5.3 ps at FF in both modes. The final top's run was made on a rebuild of
+the flow as landed, whose DEF is the one that the whole run judged.
 
 .. image:: ../doc/images/tl1_base_route.png
    :width: 320
