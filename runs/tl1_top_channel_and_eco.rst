@@ -124,6 +124,13 @@ mode: setup +4.2 ps (base) and +11.2 ps (final) at SS, hold +3.9 ps and
 +5.3 ps at FF in both modes. The final top's run was made on a rebuild of
 the flow as landed, whose DEF is the one that the whole run judged.
 
+The port skew report gives the clock skew across each partition pin, for
+which the specification sets no bar: base 45.1 ps at SS (14 of 7,313 pins
+over the 42.4 ps that the command allows a level's own port registers) and
+27.9 ps at FF; final 78.5 ps at SS (128 pins) and 60.0 ps at FF (88 pins),
+all between the texel select registers and the lane merge's mask
+registers (100.7 and 96.8 ps at SS on 9bbb324).
+
 .. image:: ../doc/images/tl1_base_route.png
    :width: 320
    :alt: routed base top of bafcf9f
