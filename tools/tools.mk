@@ -167,14 +167,18 @@ ECO_SETUP_MARGIN := 6
 ECO_MODES := func shift
 ECO_SIGNOFF = $(DIR)/eco/signoff
 HOLD_ENDS = $(foreach mode,$(ECO_MODES),$(DIR)/report/5_5_hold_$(mode).txt)
-HOOK_SETTINGS_5_5_eco = flow/$(LEVEL)/route.tcl flow/tree_constraints.tcl $(ECO_SIGNOFF)/parasitics/SS.spef $(HOLD_ENDS)
+# the sign-off command's limit on a clock pin's slew at TT on ASAP7
+ECO_CLOCK_SLEW_LIMIT := 60
+CLOCK_SLEW = $(foreach mode,$(ECO_MODES),$(DIR)/report/5_5_clock_slew_$(mode).txt)
+HOOK_SETTINGS_5_5_eco = flow/$(LEVEL)/route.tcl flow/tree_constraints.tcl $(ECO_SIGNOFF)/parasitics/SS.spef $(HOLD_ENDS) \
+	$(CLOCK_SLEW)
 ROUTED = $(DIR)/$(if $(ECO),5_5_eco,5_4_reroute).odb
 
 define eco_hold
 $(call router_stage,5_5_def,$(DIR)/5_4_reroute.odb,flow/write_def.tcl,$(DIR)/5_4_reroute.def)
 $(STAGE) --name 5_5_parasitics --inputs $(DIR)/5_4_reroute.def signoff/$(LEVEL).toml signoff/$(LEVEL).limits.toml \
 	$(addsuffix .lef,$(PARTITION_VIEWS)) --settings "$(shell $(SIGNOFF) --version)" \
-	--outputs $(ECO_SIGNOFF)/parasitics/SS.spef $(ECO_SIGNOFF)/parasitics/FF.spef -- \
+	--outputs $(ECO_SIGNOFF)/parasitics/SS.spef $(ECO_SIGNOFF)/parasitics/TT.spef $(ECO_SIGNOFF)/parasitics/FF.spef -- \
 	$(SIGNOFF) run signoff/$(LEVEL).toml -D rev=$(REV) -D layout=5_4_reroute -j $(THREADS) --only parasitics \
 	--out $(ECO_SIGNOFF)
 $(foreach mode,$(ECO_MODES),$(STAGE) --name 5_5_hold_$(mode) --inputs $(DIR)/5_4_reroute.odb \
@@ -185,8 +189,16 @@ $(foreach mode,$(ECO_MODES),$(STAGE) --name 5_5_hold_$(mode) --inputs $(DIR)/5_4
 	STAGE_OUT=$(DIR)/report/5_5_hold_$(mode).txt HOLD_MARGIN=$(ECO_HOLD_MARGIN) PARTITION_VIEWS="$(PARTITION_VIEWS)" \
 	$(ROUTER) -exit -no_splash -threads $(THREADS) flow/hold_ends.tcl
 )
+$(foreach mode,$(ECO_MODES),$(STAGE) --name 5_5_clock_slew_$(mode) --inputs $(DIR)/5_4_reroute.odb \
+	$(ECO_SIGNOFF)/parasitics/TT.spef flow/clock_slew.tcl flow/platform.tcl constraints/$(LEVEL).$(mode).sdc \
+	/opt/signoff/sdc.tcl $(addsuffix _TT.lib,$(PARTITION_VIEWS)) --settings "$(ROUTER_VERSION) $(ECO_CLOCK_SLEW_LIMIT)" \
+	--outputs $(DIR)/report/5_5_clock_slew_$(mode).txt -- \
+	env LEVEL=$(LEVEL) STAGE_MODE=$(mode) STAGE_IN=$(DIR)/5_4_reroute.odb STAGE_SPEF=$(ECO_SIGNOFF)/parasitics/TT.spef \
+	STAGE_OUT=$(DIR)/report/5_5_clock_slew_$(mode).txt CLOCK_SLEW_LIMIT=$(ECO_CLOCK_SLEW_LIMIT) \
+	PARTITION_VIEWS="$(PARTITION_VIEWS)" $(ROUTER) -exit -no_splash -threads $(THREADS) flow/clock_slew.tcl
+)
 $(call router_stage,5_5_eco,$(DIR)/5_4_reroute.odb,flow/eco.tcl flow/route_check.tcl flow/report_layout.tcl,\
-	$(DIR)/5_5_eco.odb,ECO_SPEF=$(ECO_SIGNOFF)/parasitics/SS.spef HOLD_ENDS="$(HOLD_ENDS)" \
+	$(DIR)/5_5_eco.odb,ECO_SPEF=$(ECO_SIGNOFF)/parasitics/SS.spef HOLD_ENDS="$(HOLD_ENDS)" CLOCK_SLEW="$(CLOCK_SLEW)" \
 	HOLD_MARGIN=$(ECO_HOLD_MARGIN) SETUP_MARGIN=$(ECO_SETUP_MARGIN))
 endef
 
