@@ -41,13 +41,29 @@ foreach line [split $violators \n] {
 }
 set slow_pins [lsort -unique $slow_pins]
 
+# clock pins over their slew limit at TT in some mode
+set slow_clock_pins {}
+foreach list $::env(CLOCK_SLEW) {
+  set file [open $list]
+  foreach line [split [read $file] \n] {
+    if {[llength $line] != 2} {
+      continue
+    }
+    lassign $line pin slew
+    if {![dict exists $slow_clock_pins $pin] || $slew > [dict get $slow_clock_pins $pin]} {
+      dict set slow_clock_pins $pin $slew
+    }
+  }
+  close $file
+}
+
 # with nothing to mend, the routed database passes unchanged
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set late [sta::worst_slack -max]
-puts [format "ECO: setup %.1f ps at SS, %d pins over their slew limit, %d hold ends under %s ps at FF" $late \
-  [llength $slow_pins] [dict size $worst] $margin]
-if {$late >= $setup_margin_eco && ![dict size $worst] && ![llength $slow_pins]} {
+puts [format "ECO: setup %.1f ps at SS, %d pins over their slew limit, %d clock pins over theirs at TT, %d hold ends under %s ps at FF" \
+  $late [llength $slow_pins] [dict size $slow_clock_pins] [dict size $worst] $margin]
+if {$late >= $setup_margin_eco && ![dict size $worst] && ![llength $slow_pins] && ![dict size $slow_clock_pins]} {
   close [open $report_dir/$stage.drc.rpt w]
   return
 }
@@ -58,6 +74,32 @@ set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
+
+# a slow clock pin hangs on a long wire from its buffer, which gets a repeater of the buffer's own size halfway.
+# the register is then clocked somewhat later, which setup repair below sees but the hold list, made before, does not
+set touched {}
+dict for {name slew} $slow_clock_pins {
+  if {![regexp {^(.*)/([^/]+)$} $name -> inst_name pin_name]} {
+    error "ECO: $name is not an instance's pin"
+  }
+  set iterm [[$block findInst $inst_name] findITerm $pin_name]
+  set net [$iterm getNet]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![get_property [get_lib_cells [[[$driver getInst] getMaster] getName]] is_buffer]} {
+    error "ECO: clock pin $name is not driven by a buffer"
+  }
+  set from [[$driver getInst] getBBox]
+  set to [$iterm getBBox]
+  set middle [list [expr {([$from xCenter] + [$to xCenter]) / 2.0 / $dbu}] [expr {([$from yCenter] + [$to yCenter]) / 2.0 / $dbu}]]
+  $net setDoNotTouch 0
+  insert_buffer -buffer_cell [[[$driver getInst] getMaster] getName] -load_pins [sta::find_pin $name] \
+    -location $middle -buffer_name eco_clock -net_name eco_clock_net
+  set repeated [$iterm getNet]
+  $repeated setSigType CLOCK
+  lappend touched [$net getName] [$repeated getName]
+  puts [format "ECO: clock pin %s at %.1f ps, a repeater at %.1f %.1f um" $name $slew {*}$middle]
+}
+
 if {$late < $setup_margin_eco} {
   repair_timing -setup -setup_margin $setup_margin_eco -skip_pin_swap -skip_gate_cloning -skip_cell_moves
 }
@@ -66,7 +108,6 @@ if {$late < $setup_margin_eco} {
 # partition's input one at that pin, so that the long wire has a strong driver or a load that takes its slew;
 # the buffers stand in the channel rows beside the pins
 set slew_buffer BUFx12f_ASAP7_75t_R
-set touched {}
 proc iterm_of {block name} {
   if {![regexp {^(.*)/([^/]+)$} $name -> inst_name pin_name]} {
     error "ECO: $name is not an instance's pin"
@@ -141,4 +182,5 @@ foreach name [lsort -unique $touched] {
 }
 global_route -end_incremental
 detailed_route -output_drc $report_dir/$stage.drc.rpt -droute_end_iter 64 -verbose 1
-puts "ECO: [llength [lsort -unique $touched]] nets routed again, $eased slew buffers, [dict size $worst] hold ends, $added hold buffers"
+puts "ECO: [llength [lsort -unique $touched]] nets routed again, [dict size $slow_clock_pins] clock repeaters, $eased slew buffers,\
+  [dict size $worst] hold ends, $added hold buffers"
