@@ -17,9 +17,10 @@ bench_runs = $(shell python3 -c "import json; print(' '.join(a.replace(' ', '') 
 
 .PHONY: bench bench-build sim-four-state sim-poppy cases $(addprefix bench-,$(BENCH_REVS))
 
-# every revision runs; the target fails after all of them if one failed
+# every revision runs, then the four-bank runs; the target fails after all of them if one failed
 bench:
-	@status=0; for rev in $(BENCH_REVS); do $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) bench-$$rev || status=1; done; exit $$status
+	@status=0; for rev in $(BENCH_REVS); do $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) bench-$$rev || status=1; done; \
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) bench-banks4 || status=1; exit $$status
 
 bench-build: $(foreach rev,$(BENCH_REVS),$(BENCH_DIR)/$(rev)/Vtl1_tb)
 
@@ -30,25 +31,29 @@ $(BENCH_DIR)/%/Vtl1_tb: $(BENCH_FILES) $(BENCH_MODELS) $(wildcard rtl/*.sv rtl/r
 	  $(call bench_rtl,$*) $(BENCH_MODELS) $(BENCH_FILES) > $(BENCH_DIR)/$*/build.log 2>&1 \
 	  || (tail -40 $(BENCH_DIR)/$*/build.log; exit 1)
 
-# one run per entry of the run list, each judged by its last line
+# one run per entry of $(2) on the bench in $(1), each judged by its last line; status is 1 if one failed
+define bench_list
+status=0; total_start=$$(date +%s.%N); \
+for run in $(2); do \
+  args=$$(echo $$run | sed 's/+/ +/g'); \
+  name=$$(echo $$run | sed 's/^+//; s/+/,/g'); \
+  log=$(1)/$$name.log; \
+  start=$$(date +%s.%N); \
+  $(1)/Vtl1_tb $$args +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
+  end=$$(date +%s.%N); \
+  last=$$(grep -v '^- ' $$log | tail -1); \
+  if [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL\|%Error\|Assertion failed' $$log; then verdict=pass; \
+  else verdict=FAIL; status=1; fi; \
+  printf '%-12s %-24s %6.2f s  %s\n' $(3) $$name $$(echo "$$end - $$start" | bc) $$verdict; \
+  grep '^FIGURE' $$log | sed 's/^/      /'; \
+  [ $$verdict = pass ] || grep -m1 'Error\|BENCH FAIL' $$log | sed 's/^/      /'; \
+done; \
+total_end=$$(date +%s.%N); \
+printf '%-12s %-24s %6.2f s\n' $(3) total $$(echo "$$total_end - $$total_start" | bc)
+endef
+
 $(addprefix bench-,$(BENCH_REVS)): bench-%: $(BENCH_DIR)/%/Vtl1_tb $(BENCH_DATA)
-	@status=0; total_start=$$(date +%s.%N); \
-	for run in $(call bench_runs,$*); do \
-	  args=$$(echo $$run | sed 's/+/ +/g'); \
-	  name=$$(echo $$run | sed 's/^+//; s/+/,/g'); \
-	  log=$(BENCH_DIR)/$*/$$name.log; \
-	  start=$$(date +%s.%N); \
-	  $(BENCH_DIR)/$*/Vtl1_tb $$args +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
-	  end=$$(date +%s.%N); \
-	  last=$$(grep -v '^- ' $$log | tail -1); \
-	  if [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL\|%Error\|Assertion failed' $$log; then verdict=pass; \
-	  else verdict=FAIL; status=1; fi; \
-	  printf '%-5s %-24s %6.2f s  %s\n' $* $$name $$(echo "$$end - $$start" | bc) $$verdict; \
-	  grep '^FIGURE' $$log | sed 's/^/      /'; \
-	done; \
-	total_end=$$(date +%s.%N); \
-	printf '%-5s %-24s %6.2f s\n' $* total $$(echo "$$total_end - $$total_start" | bc); \
-	exit $$status
+	@$(call bench_list,$(BENCH_DIR)/$*,$(call bench_runs,$*),$*); exit $$status
 
 # four states: no control output unknown after reset
 sim-four-state: $(BENCH_FILES) $(BENCH_MODELS)
@@ -73,38 +78,40 @@ sim-poppy: $(BENCH_FILES) $(BENCH_MODELS)
 cases:
 	python3 model/gen_cases.py tests/cases
 
-# the size parameter at its lower bound: the bench on a copy of the package with BANKS = 4. The
-# reference model's cases are written for eight ways, where no line is evicted, so that run is
-# left out here.
+# the size parameter at its lower bound: the bench on a copy of the package with BANKS = 4, for each revision.
+# The reference model's cases are written for eight ways, where no line is evicted, so that run is left out.
+# xcheck runs on poppy, as in sim-four-state.
 BANKS4_DIR ?= build/bench-banks4
-banks4_runs = $(filter-out +test=cases+%,$(call bench_runs,base))
+banks4_runs = $(filter-out +test=cases+%,$(call bench_runs,$(1)))
+banks4_rtl = $(BANKS4_DIR)/tl1_pkg.sv $(filter-out rtl/tl1_pkg.sv,$(call bench_rtl,$(1)))
 
-.PHONY: bench-banks4
+.PHONY: bench-banks4 $(addprefix bench-banks4-,$(BENCH_REVS))
+
+bench-banks4:
+	@status=0; for rev in $(BENCH_REVS); do $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) bench-banks4-$$rev || status=1; done; exit $$status
 
 $(BANKS4_DIR)/tl1_pkg.sv: rtl/tl1_pkg.sv
 	mkdir -p $(BANKS4_DIR)
 	sed 's/localparam int BANKS = 8;/localparam int BANKS = 4;/' $< > $@
 	grep -q 'localparam int BANKS = 4;' $@
 
-$(BANKS4_DIR)/Vtl1_tb: $(BANKS4_DIR)/tl1_pkg.sv $(BENCH_FILES) $(BENCH_MODELS) $(wildcard rtl/*.sv rtl/rev/*/*.sv)
+$(addprefix $(BANKS4_DIR)/,$(addsuffix /Vtl1_tb,$(BENCH_REVS))): $(BANKS4_DIR)/%/Vtl1_tb: $(BANKS4_DIR)/tl1_pkg.sv \
+  $(BENCH_FILES) $(BENCH_MODELS) $(wildcard rtl/*.sv rtl/rev/*/*.sv)
+	mkdir -p $(BANKS4_DIR)/$*
 	$(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
-	  --top-module tl1_tb -j $(BENCH_THREADS) --Mdir $(BANKS4_DIR)/obj -o ../Vtl1_tb \
-	  $(BANKS4_DIR)/tl1_pkg.sv $(filter-out rtl/tl1_pkg.sv,$(call bench_rtl,base)) $(BENCH_MODELS) $(BENCH_FILES) \
-	  > $(BANKS4_DIR)/build.log 2>&1 || (tail -40 $(BANKS4_DIR)/build.log; exit 1)
+	  --top-module tl1_tb -j $(BENCH_THREADS) --Mdir $(BANKS4_DIR)/$*/obj -o ../Vtl1_tb \
+	  $(call banks4_rtl,$*) $(BENCH_MODELS) $(BENCH_FILES) > $(BANKS4_DIR)/$*/build.log 2>&1 \
+	  || (tail -40 $(BANKS4_DIR)/$*/build.log; exit 1)
 
-bench-banks4: $(BANKS4_DIR)/Vtl1_tb
-	@status=0; \
-	for run in $(banks4_runs); do \
-	  args=$$(echo $$run | sed 's/+/ +/g'); \
-	  name=$$(echo $$run | sed 's/^+//; s/+/,/g'); \
-	  log=$(BANKS4_DIR)/$$name.log; \
-	  $(BANKS4_DIR)/Vtl1_tb $$args +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
-	  last=$$(grep -v '^- ' $$log | tail -1); \
-	  if [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL\|%Error\|Assertion failed' $$log; then verdict=pass; \
-	  else verdict=FAIL; status=1; fi; \
-	  printf '%-7s %-24s %s\n' banks4 $$name $$verdict; \
-	  grep -m1 'Error\|BENCH FAIL' $$log | sed 's/^/        /'; \
-	done; \
+$(addprefix bench-banks4-,$(BENCH_REVS)): bench-banks4-%: $(BANKS4_DIR)/%/Vtl1_tb
+	@$(call bench_list,$(BANKS4_DIR)/$*,$(call banks4_runs,$*),banks4-$*); \
+	printf '%s\n' $(call banks4_rtl,$*) $(BENCH_MODELS) $(BENCH_FILES) > $(BANKS4_DIR)/$*/files.f; \
+	log=$(BANKS4_DIR)/$*/four-state.log; \
+	$(POPPY) sim -f $(BANKS4_DIR)/$*/files.f --top tl1_tb --timescale 1ns/1ps --seed $(POPPY_SEED) \
+	  +test=xcheck +seed=$(POPPY_SEED) +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1 \
+	  && [ "$$(tail -1 $$log)" = "BENCH PASS" ] && verdict=pass || { verdict=FAIL; status=1; }; \
+	printf '%-12s %-24s %s\n' banks4-$* four-state,xcheck $$verdict; \
+	[ $$verdict = pass ] || tail -3 $$log | sed 's/^/      /'; \
 	exit $$status
 
 # planted RTL faults that the limits run's victim and write-buffer cases must catch, each run
