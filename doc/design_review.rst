@@ -186,8 +186,8 @@ chains of the top as laid out.
        the variant with references at lookup deadlocks in the model.
      - ``model/murphi/tl1_pipeline.m`` and its variant
        ``broken-lookup-references``; tag partition unit bench at four ways (a
-       fully referenced set); bench run ``test=review`` at eight ways. The
-       top-level bench is not built at four ways
+       fully referenced set); bench runs ``test=review`` and ``test=limits``
+       at eight and at four ways (``make bench-banks4``)
    * - S6
      - In shift mode ``scan_en`` reaches every scan flip-flop, so each is a
        port register, the ``clk_axi`` divider among them. The divider is

@@ -49,8 +49,9 @@ The monitor checks the following on every run.
   its fields until it completes.
 
 ``make bench`` builds the testbench for each revision and runs each entry
-below. A run passes when its last line is ``BENCH PASS`` and no check has
-failed. Figures are printed on lines that begin with ``FIGURE``.
+below, then the runs with four banks (below). A run passes when its last
+line is ``BENCH PASS`` and no check has failed. Figures are printed on lines
+that begin with ``FIGURE``.
 
 =============  ===============================================================
 Run            Content
@@ -221,16 +222,39 @@ way, whatever its set                               read-back
 Four banks
 ~~~~~~~~~~
 
-``make bench-banks4`` builds the testbench on a copy of the RTL package
-with ``BANKS`` = 4 (four ways, bank word w in bank w mod 4) under
-``build/bench-banks4`` and runs the base revision's list of runs except
-``cases``. The reference model computes those cases for eight ways, where
-no line is evicted, and with four ways they evict. The directed cases and
-the monitor's bank-conflict rule take the number of ways and banks from the
-package, and a conflict-free request with four banks keeps each line to one
-half of its words. All nine runs pass (commit 2e744f0), with 32 texels a
-cycle on conflict-free hits, one fill sector a cycle, a hit latency of 13
-cycles and a forwarded texel latency of 8.
+``make bench-banks4`` builds the testbench for each revision on a copy of
+the RTL package with ``BANKS`` = 4 (four ways, bank word w in bank w mod 4),
+each under ``build/bench-banks4/<rev>``. It runs the revision's list of
+runs except ``cases``, and ``xcheck`` in the four-state simulator. ``make
+bench`` runs it after the eight-bank runs, and ``make ci`` beside the front
+checks. The directed cases and the monitor's bank-conflict rule take the
+number of ways and banks from the package. With four banks a whole line
+takes two passes. A conflict-free request therefore keeps each line to one
+half of its words, and the hits that use up texel credits or probe the hit
+latency read one half of their line (with eight banks, the whole line).
+
+The design review's four-way case (S5) is run at four ways in ``review``,
+where a request missing lines of a set is followed by hits on every other
+way, with three and then four lines resident, and in ``limits``, where
+every way of a set is referenced by requests in flight and one line more
+needs a victim there.
+
+Two runs are left out. The reference model computes ``cases`` for eight
+ways, where no line is evicted. With four ways lines are evicted, so the
+model's counters no longer hold, although every texel still matches (the
+first case counts 72 misses against the model's 64). The cases of
+``victims`` are a part of ``limits``, run alone for the planted faults.
+
+Every run passes in both revisions (the working tree after 08b5b3a).
+
+=====================================  ==========  ==========  ==========
+Figure of ``test=workload``            Limit       Base        Final
+=====================================  ==========  ==========  ==========
+texels per cycle, conflict-free hits   32          32.00       32.00
+fill sectors per cycle                 1           1.000       1.000
+hit latency, empty FIFO, no conflict   14 cycles   13          13
+forwarded texel latency                8 cycles    8           8
+=====================================  ==========  ==========  ==========
 
 Figures
 ~~~~~~~

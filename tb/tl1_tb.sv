@@ -314,6 +314,18 @@ module tl1_tb;
     return draft;
   endfunction
 
+  // a hit of one beat: the whole line with eight banks, else the words in one row of the banks
+  function automatic request_t one_beat_line(logic [38:0] address);
+    request_t r;
+    r = whole_line(address, 0);
+    if (tl1_pkg::BANKS < 8) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        r.lane_word[5 * lane +: 5] = 5'(lane % (4 * tl1_pkg::BANKS));
+      end
+    end
+    return r;
+  endfunction
+
   // one line, the eight words of one sector
   function automatic request_t one_sector(logic [38:0] address, int sector, int gap);
     new_draft();
@@ -772,7 +784,7 @@ module tl1_tb;
       push(whole_line(line, 0));
       wait_drained(4000);
       wait_cycles(70);
-      push(whole_line(line, 0));
+      push(one_beat_line(line));
       wait_drained(4000);
     end
     req_mode = mode;
@@ -1290,7 +1302,7 @@ module tl1_tb;
     req_block = 1'b0;
     wait_cycles(8);
     for (int k = 0; k < tex_credits + waiting; k++) begin
-      push(whole_line(line, 0));
+      push(one_beat_line(line));
     end
     start = cycle;
     while ((tex_credits > 0 || inflight > waiting) && cycle - start < 2000) begin
