@@ -66,11 +66,11 @@ place: floorplan
 		$(DIR)/3_place.odb $(DIR)/3_place.def $(DIR)/3_place.v)
 
 # a partition's abstract and its timing views at each corner, one session a corner, for the top;
-# the views leave out the port drivers
+# the views leave out the port drivers; the stages keep the names under which their stamps lie
 VIEW_SOURCE = $(lastword $(wildcard $(DIR)/3_place.odb $(DIR)/6_final.odb))
 
-.PHONY: views
-views: place
+.PHONY: abstracts
+abstracts: place
 	$(call router_stage,views,$(VIEW_SOURCE),flow/views.tcl,$(DIR)/$(LEVEL).lef $(DIR)/$(LEVEL)_SS.lib,\
 		TIMING_VIEWS=1)
 	$(call router_stage,views_TT,$(VIEW_SOURCE),flow/views.tcl,$(DIR)/$(LEVEL)_TT.lib,TIMING_VIEWS=1 STAGE_CORNER=TT)
@@ -83,7 +83,7 @@ level_of = $(word 1,$(subst -, ,$(1)))
 rev_of = $(word 2,$(subst -, ,$(1)))
 
 .PHONY: all-synth all-place $(addprefix synth-,$(LEVEL_REVS)) $(addprefix place-,$(LEVEL_REVS)) \
-	$(addprefix views-,$(filter-out tl1-%,$(LEVEL_REVS)))
+	$(addprefix abstracts-,$(filter-out tl1-%,$(LEVEL_REVS)))
 all-synth:
 	$(MAKE) -j$(ALL_JOBS) $(addprefix synth-,$(LEVEL_REVS))
 all-place:
@@ -93,24 +93,24 @@ $(addprefix synth-,$(LEVEL_REVS)): synth-%:
 	$(MAKE) synth LEVEL=$(call level_of,$*) REV=$(call rev_of,$*)
 $(addprefix place-,$(LEVEL_REVS)): place-%:
 	$(MAKE) place LEVEL=$(call level_of,$*) REV=$(call rev_of,$*)
-$(addprefix views-,$(filter-out tl1-%,$(LEVEL_REVS))): views-%: final-%
-	$(MAKE) views LEVEL=$(call level_of,$*) REV=$(call rev_of,$*)
-place-tl1-base: views-tl1_tag-base views-tl1_bank-base
-place-tl1-final: views-tl1_tag-base views-tl1_bank-final
+$(addprefix abstracts-,$(filter-out tl1-%,$(LEVEL_REVS))): abstracts-%: final-%
+	$(MAKE) abstracts LEVEL=$(call level_of,$*) REV=$(call rev_of,$*)
+place-tl1-base: abstracts-tl1_tag-base abstracts-tl1_bank-base
+place-tl1-final: abstracts-tl1_tag-base abstracts-tl1_bank-final
 
-# a partition's views come from its routed database, so the top waits for its partitions' routing
+# a partition's abstracts come from its routed database, so the top waits for its partitions' routing
 .PHONY: $(addprefix final-,$(LEVEL_REVS))
 $(addprefix final-,$(LEVEL_REVS)): final-%:
 	$(MAKE) final LEVEL=$(call level_of,$*) REV=$(call rev_of,$*)
-final-tl1-base: views-tl1_tag-base views-tl1_bank-base
-final-tl1-final: views-tl1_tag-base views-tl1_bank-final
+final-tl1-base: abstracts-tl1_tag-base abstracts-tl1_bank-base
+final-tl1-final: abstracts-tl1_tag-base abstracts-tl1_bank-final
 
 # a level as far as its routed database, for a level whose final stage cannot run yet
 .PHONY: $(addprefix route-,$(LEVEL_REVS))
 $(addprefix route-,$(LEVEL_REVS)): route-%:
 	$(MAKE) route LEVEL=$(call level_of,$*) REV=$(call rev_of,$*)
-route-tl1-base: views-tl1_tag-base views-tl1_bank-base
-route-tl1-final: views-tl1_tag-base views-tl1_bank-final
+route-tl1-base: abstracts-tl1_tag-base abstracts-tl1_bank-base
+route-tl1-final: abstracts-tl1_tag-base abstracts-tl1_bank-final
 
 # equivalence of the last netlist of the flow with the RTL, capped shorter at the top
 EQUIVALENCE_WALL ?= $(if $(filter tl1,$(LEVEL)),900,3600)
