@@ -17,6 +17,7 @@ model:
 	$(MAKE) -C model/murphi
 
 include tools/tools.mk
+include tools/views.mk
 -include tools/sim.mk
 -include signoff/signoff.mk
 -include scripts/checks.mk

@@ -13,47 +13,102 @@ block.
 Views
 -----
 
-The hand-off views of each revision are produced by ``make handoff`` from
-a clean checkout and written under ``build/<rev>/tl1/``, where ``<rev>`` is
-``base`` or ``final``. That target does not exist yet, and no view of the
-top level has been built, so the file names below are those that the
-target is to write.
+The hand-off views of a revision are rebuilt by ``make views REV=base`` or
+``make views REV=final`` and gathered in ``build/<rev>/views/``. The goal
+first runs the flow of the top and its partitions, in which only stages
+whose inputs changed run again, so the views always come from the routed
+databases of the checkout. ``manifest.csv`` in the folder lists every file
+with its size, SHA-256, source, script, make goal and flow stage, and the
+commit of the run and whether its tree was clean.
 
-=========  ===================================  ==================================
-View       File                                 Content
-=========  ===================================  ==================================
-GDS        ``6_final.gds``                      the block's layout with the
-                                                partitions merged in
-LEF        ``tl1.lef``                          outline, pins and obstructions
-                                                on M1 to M7
-Liberty    ``tl1_SS.lib``, ``tl1_TT.lib``,      timing model, one for each
-           ``tl1_FF.lib``                       corner
-Netlist    ``6_final.v``                        the top's routed netlist, with
-                                                ``u_tag`` and ``u_bank0`` to
-                                                ``u_bank3`` as instances of the
-                                                partitions
-SPEF       ``6_final_SS.spef``,                 the top's extracted parasitics at
-           ``6_final_FF.spef``                  maximum and minimum RC
-SDC        ``tl1.func.sdc``,                    the block's constraints, one file
-           ``tl1.shift.sdc``                    for each mode
-=========  ===================================  ==================================
+====================================  =============================================
+File                                  Content
+====================================  =============================================
+``tl1.gds``                           the block's layout with the partitions merged
+                                      in
+``tl1.lef``                           outline, pins, supply straps on M7 and
+                                      obstructions on M1 to M7
+``tl1_SS.lib``, ``tl1_TT.lib``,       timing model in func mode, one for each
+``tl1_FF.lib``                        corner
+``tl1_shift_SS.lib``,                 timing model in shift mode, one for each
+``tl1_shift_TT.lib``,                 corner
+``tl1_shift_FF.lib``
+``tl1.v``                             the top's routed netlist, with ``u_tag`` and
+                                      ``u_bank0`` to ``u_bank3`` as instances of the
+                                      partitions
+``tl1_bank.v``, ``tl1_tag.v``         the partitions' routed netlists
+``tl1_SS.spef``, ``tl1_TT.spef``,     the top's parasitics from the sign-off
+``tl1_FF.spef``                       command's extraction
+``tl1.func.sdc``, ``tl1.shift.sdc``   the block's constraints, one file for each
+                                      mode
+``tl1_bank.lef``,                     the bank partition's abstract and timing
+``tl1_bank_SS.lib`` to ``_FF.lib``    views, as the top reads them
+``tl1_tag.lef``,                      the tag partition's abstract and timing
+``tl1_tag_SS.lib`` to ``_FF.lib``     views, the same in both revisions
+====================================  =============================================
 
-The partitions' own abstracts (LEF and Liberty) are written beside their
-databases, under ``build/<rev>/tl1_bank/`` for the bank partition and under
-``build/common/tl1_tag/`` for the tag partition, which is the same in both
-revisions.
+The block's timing views are written from the routed top, one session for
+each mode and corner, since with several corners loaded the fast view
+takes the slow delays. A partition's views are written the same way by
+``make abstracts LEVEL=tl1_bank REV=<rev>`` (or ``LEVEL=tl1_tag``) beside
+its database, where the top's flow and sign-off read them.
 
 ======  ===========================  ==========================================
 Corner  Conditions                   Use
 ======  ===========================  ==========================================
-SS      0.63 V, 100 C, maximum RC    setup and hold, both modes
+SS      0.63 V, 100 C                setup and hold, both modes
 TT      0.70 V, 25 C                 typical view, not signed off
-FF      0.77 V, 0 C, minimum RC      setup and hold, both modes
+FF      0.77 V, 0 C                  setup and hold, both modes
 ======  ===========================  ==========================================
 
-The SRAM macros have only a typical timing view and carry a 10% derate at
-SS and FF. Timing figures of the block that pass through a macro are
+The kit's extraction rules have one RC corner, so the three SPEF files are
+the same extraction. The constraint files source the sign-off command's
+``sdc.tcl``, which counts the port budgets from the mean clock arrival at
+the port registers (see "Clocks"), so a chip run must provide it or set
+the same budgets from its own clock arrivals.
+
+Each timing view models the block at its ports:
+
+- The clock tree is built and propagated. The ``clk`` pin carries the
+  tree's earliest and latest insertion delay, and every arc counts from the
+  ``clk`` pin through the tree.
+- The wires are the extracted ones: the sign-off command's extraction for
+  the block, the router's for each partition.
+- Each input has setup and hold checks and each output a clock-to-output
+  arc, as tables of input slew and output load, so that the chip's own
+  drivers and loads apply.
+- The scan enable is left free in both modes, so ``scan_en``, ``scan_in``
+  and ``scan_out`` have arcs in the func views too.
+- The input checks carry the constraints' derates (5% on every cell and
+  10% on the SRAMs). The clock-to-output arcs and the insertion delays are
+  nominal, so a chip run derates them once with its own setting.
+
+They leave out the following:
+
+- The port drivers. The views are written from the constraints without
+  their ``set_driving_cell`` line, which would otherwise be counted into
+  every arc.
+- Paths that begin and end inside the block. Their timing is signed off
+  with the block.
+- The divide-by-two of ``clk_axi``. The AXI ports' arcs refer to ``clk``,
+  so in func mode a chip run must give paths to and from them the two
+  ``clk`` periods of ``clk_axi`` (a multicycle path of two for setup and
+  one for hold).
+- ``test_mode``, which is held by case analysis in each mode and has no
+  arc, and the unread inputs ``s_axi_wdata[31:2]`` and
+  ``s_axi_wstrb[3:1]``.
+- Power, noise and crosstalk. The Liberty area is that of the cells, and
+  the LEF gives the outline.
+
+The SRAM macros have only a typical timing view, which the views use at
+every corner with the 10% derate. Figures that pass through a macro are
 therefore estimates.
+
+The partitions' views serve both modes at the top. A partition's
+``test_mode`` input drives nothing and its ``clk`` comes straight from the
+top's, so its ports see the same logic in shift as in func mode. Their
+wires come from the router's extraction, which leaves out the vias'
+resistance that the sign-off command's extraction adds.
 
 Outline and pins
 ----------------

@@ -245,7 +245,7 @@ model's counters no longer hold, although every texel still matches (the
 first case counts 72 misses against the model's 64). The cases of
 ``victims`` are a part of ``limits``, run alone for the planted faults.
 
-Every run passes in both revisions (the working tree after 08b5b3a).
+Every run passes in both revisions (856d279).
 
 =====================================  ==========  ==========  ==========
 Figure of ``test=workload``            Limit       Base        Final

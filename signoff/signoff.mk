@@ -5,8 +5,8 @@ SIGNOFF_DESIGNS := tl1_bank-base tl1_bank-final tl1_tag-base tl1-base tl1-final
 # coverage runs from RTL freeze on
 FRONT_CHECKS ?= lock,design,bench,mutants,coverage
 
-# the flow to GDS, the partitions and their views first, then both tops; each level's last netlist against its RTL
-CI_FLOW_GOALS ?= views-tl1_bank-base+views-tl1_bank-final+views-tl1_tag-base final-tl1-base+final-tl1-final
+# the flow to GDS, the partitions and their abstracts first, then both tops; each level's last netlist against its RTL
+CI_FLOW_GOALS ?= abstracts-tl1_bank-base+abstracts-tl1_bank-final+abstracts-tl1_tag-base final-tl1-base+final-tl1-final
 CI_EQUIVALENCE_GOALS ?= $(call joined,$(addprefix equivalence-,$(SIGNOFF_DESIGNS)))
 SIGNOFF_FLOW_GOALS ?= $(CI_FLOW_GOALS)
 
@@ -101,7 +101,7 @@ echo "$$passed passed, $$failed failed, $$skipped skipped" | tee -a $(2); \
 test $$failed -eq 0
 endef
 
-CI_STEPS = $(call joined,$(addprefix signoff-front-,$(SIGNOFF_DESIGNS))) \
+CI_STEPS = $(call joined,$(addprefix signoff-front-,$(SIGNOFF_DESIGNS)) bench-banks4) \
 	$(CI_FLOW_GOALS) \
 	$(CI_EQUIVALENCE_GOALS) \
 	$(call joined,$(addprefix signoff-early-,$(SIGNOFF_DESIGNS))) \
