@@ -101,6 +101,7 @@ Run                              Revision  Stage      WNS (ps)  TNS (ps)  Hold  
 ``tl1`` channel repeaters        final     GDS        10.4      0         15.3  --        0        18.0%
 ``tl1`` sign-off ECO             base      GDS        3.5       0         20.2  --        0        18.0%
 ``tl1`` sign-off ECO             final     GDS        10.5      0         15.3  --        0        18.2%
+``tl1`` ECO clock pin repeater   final     GDS        9.8       0         15.3  --        0        18.2%
 ===============================  ========  =========  ========  ========  ====  ========  =======  ===========
 
 The rows with fixed scan ports and with the bank's scan ports gathered at
@@ -129,8 +130,10 @@ recorded in :doc:`tl1_top_closure`, and the rest in
 :doc:`tl1_top_grid_and_extraction`, where the trials did not land. The
 "channel repeaters" and "sign-off ECO" rows are recorded in
 :doc:`tl1_top_channel_and_eco`; the ECO rows are the present flow, whose
-WNS in the flow's own extraction is no longer the one that the ECO aims at. The whole
-sign-off runs are in :doc:`signoff_runs`.
+WNS in the flow's own extraction is no longer the one that the ECO aims at. The
+"ECO clock pin repeater" row is recorded in :doc:`tl1_top_clock_pin_slew`;
+the base top's ECO lists no clock pin, so its row is the "sign-off ECO"
+one. The whole sign-off runs are in :doc:`signoff_runs`.
 
 Records: :doc:`tl1_bank_outline`, :doc:`tl1_tag_outline`,
 :doc:`tl1_top_placement`, :doc:`tl1_bank_route`, :doc:`tl1_tag_route`.

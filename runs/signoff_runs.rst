@@ -361,6 +361,72 @@ three failures are the pending rows that the run found nothing under;
 they are removed, and no run has yet been made with the list as it now
 stands, so the base top is not signed off until one is.
 
+Whole runs of both tops after the clock pin ECO
+-----------------------------------------------
+
+The base top was run again on its layout of bafcf9f with the pending list
+emptied of the three rows that nothing failed under, with ``--record`` and
+11 jobs. The flow at 8a159dc rebuilds the same DEF and GDS, since its ECO
+lists no clock pin there. The run passed every check, in 2 h 29 min at a
+peak of 37.1 GB:
+
+.. code-block:: text
+
+   tl1-base, layout of bafcf9f (rebuilt unchanged at 8a159dc)
+   PASS  slack        36 of 36 items passed, 3475 s
+   PASS  drc          3 of 3 items passed, 4224 s
+   PASS  clocks       13 of 13 items passed, 8230 s
+   PASS  ir           2 of 2 items passed, 8613 s
+   PASS  routing      6 of 6 items passed, 8854 s
+   PASS  levels       2 of 2 items passed, 0 s
+   SIGNOFF PASS tl1-base: 30 passed; not applicable: frozen, antenna, rebuilt, record
+
+Setup is +9.4 ps at SS and hold +3.0 ps at FF, the worst register clock
+pin is 38.8 ps at TT, port register skew 27.1 ps, and IR drop 0.47%.
+
+The final top was run on its layout of 8a159dc, which differs from that of
+bafcf9f by the ECO's repeater on the ``clk_axi`` divider's clock wire
+(runs/tl1_top_clock_pin_slew.rst), with the pending list empty,
+``--record`` and 6 jobs, beside the base top's run. It passed every check,
+in 2 h 21 min at a peak of 36.8 GB:
+
+.. code-block:: text
+
+   tl1-final, layout of 8a159dc
+   PASS  slack        36 of 36 items passed, 3762 s
+   PASS  ir           2 of 2 items passed, 6347 s
+   PASS  drc          3 of 3 items passed, 7087 s
+   PASS  clocks       13 of 13 items passed, 8110 s
+   PASS  routing      6 of 6 items passed, 8421 s
+   PASS  levels       2 of 2 items passed, 0 s
+   SIGNOFF PASS tl1-final: 30 passed; not applicable: frozen, antenna, rebuilt, record
+
+Setup is +6.4 ps at SS and hold +4.1 ps at FF, the worst register clock
+pin is 39.0 ps at TT (65.4 ps before), port register skew 35.3 ps, and IR
+drop 0.55%. The two top runs together held up to 41 GB of memory and
+24 GB of swap.
+
+The partitions were run again at 856d279 into folders of their own, on
+their unchanged layouts of 58aac55 and 5f8e6fc, with the bench as it now
+stands. Each passed every check and wrote the same figures as before:
+
+=================  ================  ========  ==========  =======
+Level              Result            Time      Peak        Jobs
+=================  ================  ========  ==========  =======
+``tl1_bank`` base  SIGNOFF PASS, 27  25 min    4.7 GB      4
+``tl1_bank`` final SIGNOFF PASS, 27  29 min    5.1 GB      4
+``tl1_tag``        SIGNOFF PASS, 27  26 min    11.2 GB     6
+=================  ================  ========  ==========  =======
+
+Flat timing and the port skew report on the final top of 8a159dc pass
+(setup +11.4 ps at SS, hold +5.3 ps at FF in both modes); the base top's
+layout is that of bafcf9f, on which both passed before. At 8a159dc the
+floorplan and scan target check (104 items), the four-state run and the
+scan shift through all 152 chains pass as well. Every level and
+revision has therefore passed the sign-off command at the present flow,
+but in separate runs on the build folder that the flow updates in place,
+not in one ``make signoff`` from a clean checkout.
+
 Schedule of make signoff
 ------------------------
 
