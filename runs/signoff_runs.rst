@@ -410,13 +410,13 @@ The partitions were run again at 856d279 into folders of their own, on
 their unchanged layouts of 58aac55 and 5f8e6fc, with the bench as it now
 stands. Each passed every check and wrote the same figures as before:
 
-=================  ================  ========  ==========  =======
-Level              Result            Time      Peak        Jobs
-=================  ================  ========  ==========  =======
-``tl1_bank`` base  SIGNOFF PASS, 27  25 min    4.7 GB      4
-``tl1_bank`` final SIGNOFF PASS, 27  29 min    5.1 GB      4
-``tl1_tag``        SIGNOFF PASS, 27  26 min    11.2 GB     6
-=================  ================  ========  ==========  =======
+====================  ================  ========  ==========  =======
+Level                 Result            Time      Peak        Jobs
+====================  ================  ========  ==========  =======
+``tl1_bank`` base     SIGNOFF PASS, 27  25 min    4.7 GB      4
+``tl1_bank`` final    SIGNOFF PASS, 27  29 min    5.1 GB      4
+``tl1_tag``           SIGNOFF PASS, 27  26 min    11.2 GB     6
+====================  ================  ========  ==========  =======
 
 Flat timing and the port skew report on the final top of 8a159dc pass
 (setup +11.4 ps at SS, hold +5.3 ps at FF in both modes); the base top's
