@@ -438,16 +438,22 @@ no longer runs the five whole runs one after another:
 Step   Goals                                                 Time and memory
 =====  ====================================================  =====================
 1      the partitions' flows side by side, then both tops'   about 45 min
-2      the three partitions' whole runs, four jobs each,     about 50 min, 10.6 GB
+2      the three partitions' whole runs, four jobs each,     25 to 30 min, 11.2 GB
        beside the floorplan, four-state and scan checks      at most a run
-3      the base top's whole run, 14 jobs                     see below
-4      the final top's whole run, 14 jobs                    see below
-5      flat timing and port skew, both revisions             about 7 GB a session
+3      the base top's whole run, 14 jobs                     under 2 h 30 min,
+                                                             37.1 GB
+4      the final top's whole run, 14 jobs                    under 2 h 30 min,
+                                                             36.8 GB
+5      flat timing and port skew, both revisions             about 45 min a
+                                                             revision, 7 GB
 =====  ====================================================  =====================
 
 Each top's run follows the partitions' runs on the same GDS, so its levels
 check never meets a partition's folder that is being written. DRC is the
 longest check of a top (344 windows of one thread each), followed by the
-clock check's constraint audit; the seven-job runs above give the time
-that a top's run takes with half the machine. No check is left out to
-save time.
+clock check's constraint audit. The times of steps 2 to 4 are those of
+the runs at 856d279 and 8a159dc above, where the two tops ran side by side
+at 11 and 6 jobs and needed swap; a top's run alone at 14 jobs has not been
+timed. With these figures the schedule adds up to about 7 h 45 min, over
+the six hours that a clean ``make signoff`` should take, and longer than a
+working session on this machine. No check is left out to save time.
