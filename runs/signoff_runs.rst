@@ -425,7 +425,11 @@ floorplan and scan target check (104 items), the four-state run and the
 scan shift through all 152 chains pass as well. Every level and
 revision has therefore passed the sign-off command at the present flow,
 but in separate runs on the build folder that the flow updates in place,
-not in one ``make signoff`` from a clean checkout.
+not in one ``make signoff`` from a clean checkout. A clean clone of
+70ad2b2 run through ``.ci/run`` rebuilt every level's DEF byte for byte the
+same as those that these runs judged. The GDS files differ in their
+bytes; the one of the bank partition's base revision was compared by
+content and is the same, and the others were not compared.
 
 Schedule of make signoff
 ------------------------
