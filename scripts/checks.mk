@@ -24,6 +24,7 @@ check-scan: $(SCAN_DIR)/cells/cells.json
 # session at the top takes about 7 GB
 FLAT_REVS ?= base final
 FLAT_JOBS ?= 1
+PORT_SKEW_JOBS ?= 1
 
 .PHONY: check-flat-timing check-port-skew
 check-flat-timing:
@@ -33,7 +34,7 @@ check-flat-timing:
 
 check-port-skew:
 	status=0; for rev in $(FLAT_REVS); do \
-		python3 scripts/port_skew.py --rev $$rev --threads $(THREADS) --jobs $(FLAT_JOBS) || status=1; \
+		python3 scripts/port_skew.py --rev $$rev --threads $(THREADS) --jobs $(PORT_SKEW_JOBS) || status=1; \
 	done; exit $$status
 
 # planted faults: each passes only where the check fails and says why

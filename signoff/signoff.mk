@@ -10,15 +10,17 @@ CI_FLOW_GOALS ?= abstracts-tl1_bank-base+abstracts-tl1_bank-final+abstracts-tl1_
 CI_EQUIVALENCE_GOALS ?= $(call joined,$(addprefix equivalence-,$(SIGNOFF_DESIGNS)))
 SIGNOFF_FLOW_GOALS ?= $(CI_FLOW_GOALS)
 
-# the project's own checks that a sign-off runs beside the command: the light ones beside the partitions' runs,
-# flat timing and port skew (about 7 GB a session) once the tops' runs are done
-SIGNOFF_LIGHT_GOALS ?= check-floorplan+sim-four-state+check-scan
-SIGNOFF_FLAT_GOALS ?= check-flat-timing+check-port-skew
+# the project's own checks that a sign-off runs beside the command: the light ones and the port skew report (one
+# session of about 7 GB at a time) beside the partitions' runs, flat timing (three sessions of about 7 GB at once)
+# once the tops' runs are done
+SIGNOFF_LIGHT_GOALS ?= check-floorplan+sim-four-state+check-scan+check-port-skew
+SIGNOFF_FLAT_GOALS ?= check-flat-timing
+SIGNOFF_FLAT_JOBS ?= 3
 
-# threads of a whole run: the three partitions' runs share the machine, and each top's run has it alone, since
-# a top's run holds up to 37 GB and two do not fit in 48 GB together
+# threads of a whole run: the three partitions' runs share the machine, and so do both tops' runs, which peak at
+# about 37 GB each and need 24 GB of swap beside 48 GB of memory; SIGNOFF_TOPS_APART=1 runs one top after the other
 PARTITION_SIGNOFF_JOBS ?= 4
-TOP_SIGNOFF_JOBS ?= 14
+TOP_SIGNOFF_JOBS ?= $(if $(SIGNOFF_TOPS_APART),14,7)
 
 empty :=
 plus := +
@@ -111,12 +113,14 @@ CI_STEPS = $(call joined,$(addprefix signoff-front-,$(SIGNOFF_DESIGNS)) bench-ba
 ci:
 	$(call run_steps,$(CI_STEPS),build/signoff/ci.txt)
 
-# the partitions' runs side by side, then each top's on the same layouts, so that the top's check of its levels
+# the partitions' runs side by side, then the tops' on the same layouts, so that a top's check of its levels
 # never meets a partition's folder that is being written
+SIGNOFF_TOP_GOALS = $(addprefix signoff-whole-,$(filter tl1-%,$(SIGNOFF_DESIGNS)))
 SIGNOFF_STEPS = $(SIGNOFF_FLOW_GOALS) \
 	$(call joined,$(addprefix signoff-whole-,$(filter-out tl1-%,$(SIGNOFF_DESIGNS)))+$(SIGNOFF_LIGHT_GOALS)) \
-	$(addprefix signoff-whole-,$(filter tl1-%,$(SIGNOFF_DESIGNS))) \
+	$(if $(SIGNOFF_TOPS_APART),$(SIGNOFF_TOP_GOALS),$(call joined,$(SIGNOFF_TOP_GOALS))) \
 	$(SIGNOFF_FLAT_GOALS)
 
+signoff: export FLAT_JOBS = $(SIGNOFF_FLAT_JOBS)
 signoff:
 	$(call run_steps,$(SIGNOFF_STEPS),build/signoff/signoff.txt)
