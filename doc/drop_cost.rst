@@ -8,8 +8,10 @@ scheduler's view of a buffered sector. It adds no pins, and both revisions
 are laid out in the same block outline, partition outlines and pin set.
 
 Figures come from synthesis (runs/README.rst) and from the whole sign-off
-runs named under each table. Every slack through a macro rests on its
-typical-only timing view with a 10% derate, so it is an estimate.
+runs named under each table. The ``make signoff`` from a clean checkout
+of 6a2cb1e gave the same sign-off figures at every level and revision.
+Every slack through a macro rests on its typical-only timing view with a
+10% derate, so it is an estimate.
 
 Area
 ----

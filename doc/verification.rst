@@ -409,8 +409,9 @@ coverage from RTL freeze. ``make signoff`` rebuilds every level from a clean
 checkout to GDS, runs the command on every configuration and runs the
 project's own checks below. The design is signed off when one such run
 gives ``SIGNOFF PASS`` at every level and the own checks pass. Until then
-each miss stands in ``signoff/pending`` with its figure. Neither has been
-run to the end yet.
+each miss stands in ``signoff/pending`` with its figure. One such run from
+a clean checkout of 6a2cb1e gave ``SIGNOFF PASS`` at every level of both
+revisions, and every own check passed (runs/signoff_runs.rst).
 
 =================================  ==========================================  =============
 Own check                          Covers                                      Status
@@ -419,12 +420,18 @@ scan shift simulation              a pattern through every chain of the        `
                                    placed netlists in shift mode               check-scan``
 four-state run                     no control output unknown after reset       ``xcheck``
                                    (``make sim-four-state``)
-flat timing                        the top with its partitions flat, across    not written
-                                   every partition boundary
+flat timing                        the top with its partitions flat, across    ``make
+                                   every partition boundary, at every corner   check-flat-timing``
+                                   and mode
+clock skew at partition pins       a report of the skew between the registers  ``make
+                                   on both sides of each partition pin         check-port-skew``
 floorplan and scan targets         utilization, channels, aspect, pin sides,   ``make
                                    macro orientation, chain length, routing    check-floorplan``
                                    layers
-SLVT share                         at most 28% of cells                        in the flow's
-                                                                               placement
-                                                                               summary
+SLVT share                         at most 28% of cells                        placed: ``make
+                                                                               check-floorplan``;
+                                                                               routed: the
+                                                                               flow's final
+                                                                               summary, not
+                                                                               judged
 =================================  ==========================================  =============

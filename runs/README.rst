@@ -133,7 +133,10 @@ recorded in :doc:`tl1_top_closure`, and the rest in
 WNS in the flow's own extraction is no longer the one that the ECO aims at. The
 "ECO clock pin repeater" row is recorded in :doc:`tl1_top_clock_pin_slew`;
 the base top's ECO lists no clock pin, so its row is the "sign-off ECO"
-one. The whole sign-off runs are in :doc:`signoff_runs`.
+one. The whole sign-off runs are in :doc:`signoff_runs`. The ``make signoff``
+from a clean checkout of 6a2cb1e rebuilt every level's DEF byte for byte
+the same as the one that the separate whole runs judged, and passed
+sign-off at every level.
 
 Records: :doc:`tl1_bank_outline`, :doc:`tl1_tag_outline`,
 :doc:`tl1_top_placement`, :doc:`tl1_bank_route`, :doc:`tl1_tag_route`.

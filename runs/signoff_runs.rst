@@ -434,30 +434,92 @@ content and is the same, and the others were not compared.
 Schedule of make signoff
 ------------------------
 
-A whole run of a top holds up to 37 GB in the command's own process, and
-two took 41 GB of memory and 22 GB of swap side by side, so ``make signoff``
-no longer runs the five whole runs one after another:
+A whole run of a top holds up to 37 GB in the command's own process, so
+two tops side by side exceed the machine's 48 GB of memory and lean on
+swap. The partitions' runs and the project's own checks need far less.
+``make signoff`` runs in four steps, the goals of each side by side:
 
-=====  ====================================================  =====================
-Step   Goals                                                 Time and memory
-=====  ====================================================  =====================
-1      the partitions' flows side by side, then both tops'   about 45 min
-2      the three partitions' whole runs, four jobs each,     25 to 30 min, 11.2 GB
-       beside the floorplan, four-state and scan checks      at most a run
-3      the base top's whole run, 14 jobs                     under 2 h 30 min,
-                                                             37.1 GB
-4      the final top's whole run, 14 jobs                    under 2 h 30 min,
-                                                             36.8 GB
-5      flat timing and port skew, both revisions             about 45 min a
-                                                             revision, 7 GB
-=====  ====================================================  =====================
+=====  ======================================================  ===========================
+Step   Goals                                                   Jobs and sessions
+=====  ======================================================  ===========================
+1      the partitions' flows and abstracts, then both tops'    4 threads a stage
+       flows
+2      the three partitions' whole runs, the floorplan and     4 jobs a run, one timing
+       scan target check, the four-state run, scan shift and   session at a time
+       the port skew report
+3      both tops' whole runs                                   7 jobs a run
+4      flat timing of both revisions                           three sessions at once
+=====  ======================================================  ===========================
 
 Each top's run follows the partitions' runs on the same GDS, so its levels
-check never meets a partition's folder that is being written. DRC is the
-longest check of a top (344 windows of one thread each), followed by the
-clock check's constraint audit. The times of steps 2 to 4 are those of
-the runs at 856d279 and 8a159dc above, where the two tops ran side by side
-at 11 and 6 jobs and needed swap; a top's run alone at 14 jobs has not been
-timed. With these figures the schedule adds up to about 7 h 45 min, over
-the six hours that a clean ``make signoff`` should take, and longer than a
-working session on this machine. No check is left out to save time.
+check never meets a partition's folder that is being written. No check is
+left out to save time. ``SIGNOFF_TOPS_APART=1`` runs the two tops one after
+the other at 14 jobs, for a machine without the swap that step 3 needs.
+
+make signoff from a clean checkout at 6a2cb1e
+---------------------------------------------
+
+A fresh clone of 6a2cb1e, with an empty build folder, ran ``make signoff``
+at four threads a stage. It rebuilt every level from the RTL to GDS, the
+top's ECO stages and the partitions' abstracts included, and passed every
+goal:
+
+.. code-block:: text
+
+   SIGNOFF PASS tl1_bank-base: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+   SIGNOFF PASS tl1_bank-final: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+   SIGNOFF PASS tl1_tag: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+   SIGNOFF PASS tl1-final: 31 passed; not applicable: frozen, antenna, rebuilt
+   SIGNOFF PASS tl1-base: 31 passed; not applicable: frozen, antenna, rebuilt
+   FLOORPLAN PASS: 104 passed, 0 open, 0 failed
+   scan shift: PASS, 152 of 152 chains in 5 designs pass (467 s)
+   PORT SKEW PASS: 0 failures; see build/flat/final/port_skew/summary.txt
+   FLAT TIMING PASS: 6 sessions, 0 failures; see build/flat/base/summary.txt
+   FLAT TIMING PASS: 6 sessions, 0 failures; see build/flat/final/summary.txt
+   15 passed, 0 failed, 0 skipped
+
+Every level's DEF is byte for byte the one that the separate runs above
+judged, and the figures of every level equal theirs to the last digit in
+the reports:
+
+============  ========  ========  =======  =======  =======  =======  ==========  =====
+Level         Revision  Setup SS  Hold SS  Hold TT  Hold FF  IR drop  Clock pin   Power
+                                                                      slew TT     (mW)
+============  ========  ========  =======  =======  =======  =======  ==========  =====
+``tl1_bank``  base      +58.5     +18.5    +12.4    +3.3     0.46%    38.5 ps     70.4
+``tl1_bank``  final     +53.1     +14.7    +8.1     +3.2     0.53%    37.3 ps     72.1
+``tl1_tag``   both      +50.9     +22.1    +14.8    +2.6     0.65%    37.0 ps     146.8
+``tl1``       base      +9.4      +20.1    +10.2    +3.0     0.47%    38.8 ps     459.5
+``tl1``       final     +6.4      +15.7    +10.7    +4.1     0.55%    39.0 ps     467.5
+============  ========  ========  =======  =======  =======  =======  ==========  =====
+
+Slack is in ps, setup in func mode and hold at each corner, which is the
+same in both modes. The top's power covers the whole block at the
+workload. Router and DRC violations are 0 at every level, and LVS passes
+at every level.
+
+The steps took these times, from the goals' logs:
+
+=====  ==============================================  ===========  =====================
+Step   Goals                                           Time         Peak memory and swap
+=====  ==============================================  ===========  =====================
+1      flows, partitions then tops                     28 min       16.7 GB
+2      partitions' runs (bank base 25 min, bank        39 min       44.3 GB
+       final 28 min, tag 39 min), port skew 28 min,
+       scan shift 8 min
+3      tops' runs (final 2 h 29 min, base 2 h 44 min)  2 h 44 min   48.2 GB and 40.3 GB
+                                                                    of swap
+4      flat timing, both revisions                     18 min       18.2 GB
+=====  ==============================================  ===========  =====================
+
+Flat timing gave setup +4.2 ps (base) and +11.4 ps (final) at SS and hold
++3.9 ps and +5.3 ps at FF, met at every corner in both modes, the same as
+before. The whole run took 4 h 9 min.
+
+Memory was sampled once a minute with ``free``. In step 3 the two tops'
+runs held 20.6 and 18.4 GB resident after twelve minutes, and memory and
+swap together reached 88.5 GB 53 minutes into the step. The machine's
+24 GB swap file would not have held that, and two more swap files (20 GB
+and 10 GB) were added while the step ran. A machine for ``make signoff``
+therefore needs about 90 GB of memory and swap together, or
+``SIGNOFF_TOPS_APART=1``, which adds about 2 h 30 min.

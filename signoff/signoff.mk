@@ -17,8 +17,8 @@ SIGNOFF_LIGHT_GOALS ?= check-floorplan+sim-four-state+check-scan+check-port-skew
 SIGNOFF_FLAT_GOALS ?= check-flat-timing
 SIGNOFF_FLAT_JOBS ?= 3
 
-# threads of a whole run: the three partitions' runs share the machine, and so do both tops' runs, which peak at
-# about 37 GB each and need 24 GB of swap beside 48 GB of memory; SIGNOFF_TOPS_APART=1 runs one top after the other
+# threads of a whole run: the three partitions' runs share the machine, and so do both tops' runs, which together
+# reached 88.5 GB of memory and swap; SIGNOFF_TOPS_APART=1 runs one top after the other on a smaller machine
 PARTITION_SIGNOFF_JOBS ?= 4
 TOP_SIGNOFF_JOBS ?= $(if $(SIGNOFF_TOPS_APART),14,7)
 

@@ -1,0 +1,105 @@
+Release notes
+=============
+
+Release 1.0
+-----------
+
+Release 1.0 of TL1 is the commit that adds these notes. Its design, flow
+and checks are those of commit 6a2cb1e, and the commits after that one
+change only documents and comments. It holds both revisions of the
+block, base and final, in one outline (434.16 x 387.18 um) and one set of
+pins, and everything that builds and judges them from a clean checkout:
+
+- the RTL of the top ``tl1``, the tag partition ``tl1_tag`` and the bank
+  partition ``tl1_bank``, with ``BANKS`` accepted from 4 to 8 and laid out
+  at 8;
+- the self-checking testbench with its reference model, the four-state and
+  scan shift benches, and the protocol models;
+- the constraints of each level in func and shift mode;
+- the synthesis, floorplan, power grid, placement, scan, clock tree,
+  routing and ECO scripts, driven by make;
+- the sign-off configuration of each level in ``signoff/``, with an empty
+  ``signoff/pending``;
+- the specification, microarchitecture, integration notes, design review,
+  verification plan and the note on the cost of the final drop, in
+  ``doc/``, and the run records in ``runs/``.
+
+The hand-off views (GDS, LEF, Liberty at SS, TT and FF in both modes,
+netlists, SPEF, SDC and the partitions' abstracts) are not committed.
+``make views REV=base`` and ``make views REV=final`` rebuild them from the
+checkout, as the integration notes describe.
+
+Sign-off
+--------
+
+Release 1.0 was signed off by one ``make signoff`` from a clean checkout of
+commit 6a2cb1e, with the sign-off command at version 1.6d and the tools
+that ``tools/README.rst`` names at the versions given there. The run
+rebuilt every level of both revisions from the RTL to GDS, the top's ECO
+stages included, ran the sign-off command on every check of each level and
+revision, and ran the project's own checks on the same layouts. Every run
+gave SIGNOFF PASS and every own check passed, in 4 h 9 min. The record of
+the run, with its times and memory, is in runs/signoff_runs.rst ("make
+signoff from a clean checkout at 6a2cb1e").
+
+============  ========  ============  ========  =======  =======  =======
+Level         Revision  Verdict       Setup SS  Hold FF  IR drop  Power
+============  ========  ============  ========  =======  =======  =======
+``tl1_bank``  base      SIGNOFF PASS  +58.5 ps  +3.3 ps  0.46%    70.4 mW
+``tl1_bank``  final     SIGNOFF PASS  +53.1 ps  +3.2 ps  0.53%    72.1 mW
+``tl1_tag``   both      SIGNOFF PASS  +50.9 ps  +2.6 ps  0.65%    146.8 mW
+``tl1``       base      SIGNOFF PASS  +9.4 ps   +3.0 ps  0.47%    459.5 mW
+``tl1``       final     SIGNOFF PASS  +6.4 ps   +4.1 ps  0.55%    467.5 mW
+============  ========  ============  ========  =======  =======  =======
+
+The top's power covers the whole block at the workload, at TT. Setup and
+hold are met at every corner in both modes, and DRC, LVS and the router
+show no violation at any level.
+
+============================================  ==============================
+Own check                                     Result
+============================================  ==============================
+floorplan and scan targets                    104 passed
+four-state run after reset                    pass
+scan shift through every chain                152 of 152 chains
+clock skew across the partitions' pins        report, base 45.1 ps, final
+                                              78.5 ps at SS
+flat timing of the top with its partitions    setup base +4.2 ps, final
+                                              +11.4 ps at SS; hold +3.9 ps
+                                              and +5.3 ps at FF
+============================================  ==============================
+
+The bench gives 32 texels a cycle on conflict-free hits, one fill sector a
+cycle, a hit latency of 13 cycles and a forwarded texel latency of 8 cycles
+in both revisions. ``make bench``, which CI runs, gives the same figures
+with ``BANKS`` at 4.
+
+Open items
+----------
+
+``signoff/pending`` is empty, so no check of the sign-off command is open
+at any level. The following limits of the release stand outside its
+checks:
+
+- Every slack through an SRAM macro rests on the macro's typical-only
+  timing view with a 10% derate, and is an estimate.
+- Four mutants survive, one bit each of a status term, a long counter, a
+  reset and a skid buffer's hold. None of them changes a port of the
+  block, and the verification plan gives the reason for each.
+- The base top's clock gates at the FIFO head have 59.1 ps of clock pin
+  slew at TT on the sign-off parasitics (the flow's ECO stage
+  ``5_5_clock_slew_func``), within 1 ps of the 60 ps that the sign-off
+  command allows a register's clock pin. The command judges register
+  clock pins only.
+- The clock skew across the partitions' pins is reported and not bounded
+  (78.5 ps at SS in the final revision, the lane merge clocked late on
+  purpose). Flat timing at every corner and mode judges those paths.
+- The four-bank size passes the bench on both revisions and is not laid
+  out.
+- ``make signoff`` runs both tops' whole runs side by side, which needed
+  88.5 GB of memory and swap together. ``SIGNOFF_TOPS_APART=1`` runs them
+  one after the other, which takes about 2 h 30 min longer.
+- The SLVT share of each routed level (5.6% to 18.8%, the final top the
+  highest) is read from the flow's reports, and no check fails on it. The
+  floorplan check judges the placed design (4.2% to 7.3%).
+- CI takes about 77 minutes, against the half hour aimed at.
