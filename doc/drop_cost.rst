@@ -16,25 +16,26 @@ Every slack through a macro rests on its typical-only timing view with a
 Area
 ----
 
-Synthesis at SS, cells including macros and clock gates, logic area
-without macros:
+Synthesis at SS in ``make signoff`` at 6a2cb1e, from the flow's synthesis
+reports. Cells include the macros and the clock gates, the top counts each
+partition as one cell, and logic area leaves out the macros:
 
 ============  ===============  =======  =======  ======
 Level         Figure           Base     Final    Change
 ============  ===============  =======  =======  ======
-``tl1_bank``  cells            25,632   31,311   +22.2%
-``tl1_bank``  registers        5,157    6,189    +20.0%
-``tl1_bank``  clock gates      28       36       +8
-``tl1_bank``  logic area, um2  4,088.0  4,864.3  +19.0%
+``tl1_bank``  cells            25,650   30,306   +18.2%
+``tl1_bank``  registers        5,157    5,181    +24
+``tl1_bank``  clock gates      28       28       none
+``tl1_bank``  logic area, um2  4,088.8  4,509.1  +10.3%
 ``tl1_tag``   cells            65,880   65,880   none
-``tl1``       cells            44,293   44,214   -0.2%
-block         cells            212,701  235,338  +10.6%
+``tl1``       cells            44,469   44,491   +22
+block         cells            212,949  231,595  +8.8%
 ============  ===============  =======  =======  ======
 
 The added logic selects a matched write-buffer entry's data into each
 bank's read register and registers which entry matched. The block grows by
-10.6% in cells against the specification's estimate of about 8%. The four
-bank partitions gain 22,716 cells and the top loses 79.
+8.8% in cells against the specification's estimate of about 8%, nearly all
+of it in the four bank partitions (18,624 cells).
 
 After layout, from the whole sign-off runs of the bank partition at
 58aac55:

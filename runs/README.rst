@@ -19,6 +19,22 @@ Level         Revision  Cells   Registers  Clock gates  Logic area (um2)
 With four bank partitions the block holds 212,701 cells in the base
 revision and 235,338 in the final one.
 
+These counts were recorded at ff96d05, before the RTL freeze. The frozen RTL,
+synthesized in ``make signoff`` at 6a2cb1e, gives:
+
+============  ========  ======  =========  ===========  ================
+Level         Revision  Cells   Registers  Clock gates  Logic area (um2)
+============  ========  ======  =========  ===========  ================
+``tl1_bank``  base      25,650  5,157      28           4,088.8
+``tl1_bank``  final     30,306  5,181      28           4,509.1
+``tl1_tag``   both      65,880  12,919     6            9,259.6
+``tl1``       base      44,469  11,860     24           6,738.3
+``tl1``       final     44,491  11,860     24           6,738.6
+============  ========  ======  =========  ===========  ================
+
+The block then holds 212,949 cells in the base revision and 231,595 in
+the final one.
+
 Layout runs. Slack is at the slow corner with ideal clocks, 5% derates, the
 specification's uncertainty and scan flip-flops in place. Utilization is
 the placed cell area (taps left out) over the core area less the macros.

@@ -522,4 +522,8 @@ swap together reached 88.5 GB 53 minutes into the step. The machine's
 24 GB swap file would not have held that, and two more swap files (20 GB
 and 10 GB) were added while the step ran. A machine for ``make signoff``
 therefore needs about 90 GB of memory and swap together, or
-``SIGNOFF_TOPS_APART=1``, which adds about 2 h 30 min.
+``SIGNOFF_TOPS_APART=1``, which adds about 2 h 30 min. This run sampled only
+the machine's totals. Its largest single process held 25.7 GB resident at
+most, with the rest in swap. Each run's own peak is the one measured in
+the separate runs above (bank 4.7 and 5.1 GB, tag 11.2 GB, tops 37.1 and
+36.8 GB).
