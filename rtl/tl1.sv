@@ -502,6 +502,7 @@ module tl1
     .land_id        (land_id),
     .write_valid    (write_valid),
     .write_id       (write_id),
+    .gr_read        (gr_read),
     .rt_valid       (rt_valid),
     .rt_id          (rt_id),
     .retire_valid   (retire_valid),

@@ -21,6 +21,7 @@ module tl1_fill_port
   output logic                                        write_valid,
   output logic [FILL_ID_BITS-1:0]                     write_id,
 
+  input  logic [PARTITIONS-1:0][7:0]                  gr_read,
   input  logic [PARTITIONS-1:0][7:0]                  rt_valid,
   input  logic [PARTITIONS-1:0][7:0][FILL_ID_BITS-1:0] rt_id,
   output logic [PARTITIONS*8-1:0]                     retire_valid,
@@ -68,6 +69,7 @@ module tl1_fill_port
   logic [LANDING_DEPTH-1:0]              landing_load;
 
   logic [PARTITIONS-1:0][BANKS-1:0][SPACE_BITS-1:0] space;
+  logic [PARTITIONS-1:0][BANKS-1:0]      retiring;
   logic [PARTITIONS-1:0][BANKS-1:0]      room;
   logic [LANDING_DEPTH-1:0][PARTITIONS-1:0] entry_partition;
   logic [LANDING_DEPTH-1:0][BANKS-1:0]   entry_banks;
@@ -189,7 +191,7 @@ module tl1_fill_port
 
   assign read_data = landing_data[read_entry];
 
-  // write-buffer space per bank, from writes sent and retirements seen
+  // retirement reports, for the fill table
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       retire_valid <= '0;
@@ -202,9 +204,14 @@ module tl1_fill_port
     retire_id <= rt_id;
   end
 
+  // write-buffer space per bank in the next cycle. A bank retires its oldest entry in every cycle
+  // in which it holds one and is not read, and it sees gr_read one cycle late, so the space counts
+  // the retirement of the next cycle and needs no report from the bank.
   for (genvar partition = 0; partition < PARTITIONS; partition++) begin : g_room
     for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
       assign room[partition][bank] = space[partition][bank] != '0;
+      assign retiring[partition][bank] = space[partition][bank] != SPACE_BITS'(WB_DEPTH)
+                                         && !gr_read[partition][bank];
     end
   end
 
@@ -230,7 +237,7 @@ module tl1_fill_port
     end else begin
       for (int partition = 0; partition < PARTITIONS; partition++) begin
         for (int bank = 0; bank < BANKS; bank++) begin
-          space[partition][bank] <= space[partition][bank] + SPACE_BITS'(retire_valid[partition * 8 + bank])
+          space[partition][bank] <= space[partition][bank] + SPACE_BITS'(retiring[partition][bank])
                                     - SPACE_BITS'(taken[partition][bank]);
         end
       end
@@ -351,6 +358,13 @@ module tl1_fill_port
     !accept || (|free_pick));
   space_bounded : assert property (@(posedge clk) disable iff (!rst_n || !checking)
     !space_overflow);
+  for (genvar partition = 0; partition < PARTITIONS; partition++) begin : g_retire_check
+    for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
+      retire_foreseen : assert property (@(posedge clk) disable iff (!rst_n || !checking)
+        rt_valid[partition][bank] == $past(retiring[partition][bank], 4));
+    end
+  end
+
   credits_bounded : assert property (@(posedge clk) disable iff (!rst_n || !checking)
     owed <= OWED_BITS'(LANDING_DEPTH));
 
