@@ -80,7 +80,8 @@
       "+test=limits +seed=7",
       "+test=resets +seed=8",
       "+test=registers +seed=9",
-      "+test=cases +seed=10"
+      "+test=cases +seed=10",
+      "+test=fill_rate +seed=11"
     ]
   },
   "spec": "doc/interface.rst",

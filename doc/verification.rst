@@ -72,6 +72,8 @@ Run            Content
 ``xcheck``     four-state run, no control output unknown after reset
 ``victims``    the write-buffer and victim cases of ``limits`` alone, for the
                planted RTL faults
+``fill_rate``  fill bursts and a stream of misses, with the fill rate and
+               each fill credit's return judged (below)
 =============  ===============================================================
 
 The bank partition, the tag partition, the top's scheduler and fill path, and
@@ -218,6 +220,36 @@ the cycle its tags are captured
 line 2's held tags take every tag write of their    a line of the four sets misses on
 way, whatever its set                               read-back
 ==================================================  =====================================
+
+Fill rate
+~~~~~~~~~
+
+The ``fill_rate`` run measures fills per cycle with an L2 model that sends
+a fill in every cycle in which it holds a credit and a fill is due, using a
+credit that arrives in cycle c in cycle c+1. Each request names four new
+lines, one in each partition, with all 32 lanes valid and lane l on line
+l/8 at a word of sector (l/2) mod 4, so that it misses 16 sectors.
+
+In each of 20 bursts two such requests are sent while L2 holds back its
+fills. When all 32 misses are outstanding and L2 holds its eight credits,
+the fills follow, in the order of the misses in the first ten bursts and in
+random order in the last ten. A burst passes when its 32 fills take exactly
+32 cycles, from the first fill to the last.
+
+A stream of 48 requests then follows back to back, and each fill is due
+six cycles after its miss. Every cycle in which a fill is due must carry a
+fill, from the first miss of the stream to its last fill. No cycle at the
+start or the end of the stream is excused. The ramp at the start is only
+the six cycles before the first fill is due, which carry no fill and are not
+counted.
+
+With eight credits, one fill a cycle needs every credit back within seven
+cycles of its fill. Credits carry no id, so after the first eight the n-th
+credit answers the n-th fill, and the run fails on the first credit that
+comes later than that. The run checks every texel returned, like every
+other run, and prints the burst lengths, the sectors per cycle of both
+parts, the fills in the cycles in which one was due, and the longest
+credit return.
 
 Four banks
 ~~~~~~~~~~

@@ -2322,6 +2322,130 @@ module tl1_tb;
     check_registers();
   endtask
 
+  // fill rate: 32 sectors in a burst after the misses, then a stream of misses answered after six cycles
+
+  int fill_line_count = 0;
+
+  // four lines in four partitions, each lane on a word of sector (lane / 2) mod 4 of line lane / 8
+  function automatic request_t sixteen_misses(int set_group);
+    new_draft();
+    for (int line = 0; line < 4; line++) begin
+      draft_line(line, line_of(line + 4 * (set_group % 32), tag_of(fill_line_count, 32'h5EC7_0000)));
+      fill_line_count++;
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      draft_lane(lane, lane / 8, 8 * ((lane / 2) % 4) + below(8));
+    end
+    return draft;
+  endfunction
+
+  task automatic fill_burst(int burst, bit in_order, output int span);
+    int start;
+    string order;
+    order = in_order ? "miss" : "random";
+    l2_fill_hold = 1'b1;
+    l2_in_order = in_order;
+    push(sixteen_misses(2 * burst));
+    push(sixteen_misses(2 * burst + 1));
+    start = cycle;
+    while (outstanding < 32 || l2_pending < 32 || l2_credits < FILL_CREDITS) begin
+      if (cycle - start > 2000) begin
+        fail($sformatf("burst %0d: %0d misses outstanding, L2 holds %0d and %0d fill credits after %0d cycles",
+                       burst, outstanding, l2_pending, l2_credits, cycle - start));
+        break;
+      end
+      @(negedge clk);
+    end
+    l2_fill_log.delete();
+    l2_logging = 1'b1;
+    l2_fill_hold = 1'b0;
+    wait_drained(4000);
+    l2_logging = 1'b0;
+    span = (l2_fill_log.size() == 0) ? 0 : l2_fill_log[$] - l2_fill_log[0] + 1;
+    if (l2_fill_log.size() != 32) begin
+      fail($sformatf("burst %0d: %0d fills, not 32", burst, l2_fill_log.size()));
+    end else if (span != 32) begin
+      fail($sformatf("burst %0d in %s order: 32 fills take %0d cycles, not 32", burst, order, span));
+    end
+    for (int k = 0; k < 200 && l2_credits < FILL_CREDITS; k++) begin
+      @(negedge clk);
+    end
+  endtask
+
+  task automatic test_fill_rate();
+    int span;
+    int order_cycles;
+    int order_worst;
+    int random_cycles;
+    int random_worst;
+    int stream_requests;
+    int due_cycles;
+    int filled_cycles;
+    int window;
+    normal_knobs();
+    power_up();
+    l2_credit_check = 1'b1;
+    req_block = 1'b0;
+    req_mode = MODE_IDLE;
+
+    // bursts: L2 holds all 32 misses and its eight credits, then sends a fill whenever it holds a credit
+    l2_delay_min = 0;
+    l2_delay_max = 0;
+    order_cycles = 0;
+    order_worst = 0;
+    random_cycles = 0;
+    random_worst = 0;
+    for (int burst = 0; burst < 20; burst++) begin
+      fill_burst(burst, burst < 10, span);
+      if (burst < 10) begin
+        order_cycles += span;
+        order_worst = (span > order_worst) ? span : order_worst;
+      end else begin
+        random_cycles += span;
+        random_worst = (span > random_worst) ? span : random_worst;
+      end
+    end
+    quiesce();
+
+    // stream: requests back to back, each fill due six cycles after its miss (L2 sends it in the
+    // cycle after the due time it sets). Every cycle from the first miss to the last fill is judged.
+    l2_delay_min = 5;
+    l2_delay_max = 5;
+    l2_in_order = 1'b1;
+    stream_requests = 48;
+    l2_ready_cycles = 0;
+    l2_measured_fills = 0;
+    l2_fill_log.delete();
+    l2_logging = 1'b1;
+    l2_measure = 1'b1;
+    for (int k = 0; k < stream_requests; k++) begin
+      push(sixteen_misses(40 + k));
+    end
+    wait_drained(20000);
+    l2_measure = 1'b0;
+    l2_logging = 1'b0;
+    due_cycles = l2_ready_cycles;
+    filled_cycles = l2_measured_fills;
+    window = (l2_fill_log.size() == 0) ? 1 : l2_fill_log[$] - l2_fill_log[0] + 1;
+    if (l2_fill_log.size() != 16 * stream_requests) begin
+      fail($sformatf("stream: %0d fills, not %0d", l2_fill_log.size(), 16 * stream_requests));
+    end
+    if (filled_cycles != due_cycles) begin
+      fail($sformatf("stream: a fill in %0d of the %0d cycles in which one was due", filled_cycles, due_cycles));
+    end
+    quiesce();
+    check_registers();
+
+    $display("FIGURE fill_burst_cycles_miss_order %0d", order_worst);
+    $display("FIGURE fill_burst_sectors_per_cycle_miss_order %0.3f", 320.0 / real'(order_cycles));
+    $display("FIGURE fill_burst_cycles_random_order %0d", random_worst);
+    $display("FIGURE fill_burst_sectors_per_cycle_random_order %0.3f", 320.0 / real'(random_cycles));
+    $display("FIGURE fill_stream_fills_per_due_cycle %0.3f",
+             (due_cycles == 0) ? 0.0 : real'(filled_cycles) / real'(due_cycles));
+    $display("FIGURE fill_stream_sectors_per_cycle %0.3f", real'(l2_fill_log.size()) / real'(window));
+    $display("FIGURE fill_credit_return_cycles %0d", l2_worst_credit_return);
+  endtask
+
   bit test_started = 1'b0;
 
   initial begin
@@ -2335,7 +2459,7 @@ module tl1_tb;
     random_state = seed;
     $display("test %s seed %0d", test_name, seed_value);
     if (!(test_name inside {"workload", "random", "stress", "review", "limits", "resets", "registers", "cases",
-                            "xcheck", "victims"})) begin
+                            "xcheck", "victims", "fill_rate"})) begin
       fail($sformatf("unknown test %s", test_name));
       finish_run();
     end
@@ -2411,6 +2535,14 @@ module tl1_tb;
     wait (test_started);
     if (test_name == "xcheck") begin
       test_xcheck();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "fill_rate") begin
+      test_fill_rate();
       finish_run();
     end
   end

@@ -31,6 +31,14 @@ module tl1_tb_l2
   logic [4:0] last_id = 5'd0;
   bit last_valid = 1'b0;
 
+  typedef struct {
+    int sent;
+    bit late;
+  } credit_wait_t;
+
+  credit_wait_t credit_waits[$];
+  int initial_credits = 0;
+
   initial begin
     miss_ready = 1'b0;
     fill_valid = 1'b0;
@@ -73,6 +81,37 @@ module tl1_tb_l2
     return 1'b0;
   endfunction
 
+  // credits are not tagged: after the first eight, the n-th credit answers the n-th fill
+  function automatic void track_credits();
+    foreach (credit_waits[i]) begin
+      if (l2_credit_check && !credit_waits[i].late && now - credit_waits[i].sent > l2_credit_limit) begin
+        credit_waits[i].late = 1'b1;
+        l2_late_credits++;
+        errors++;
+        $error("cycle %0d: no fill credit within %0d cycles of the fill sent in cycle %0d",
+               cycle, l2_credit_limit, cycle - (now - credit_waits[i].sent));
+      end
+    end
+    if (fill_credit && initial_credits < FILL_CREDITS) begin
+      initial_credits++;
+    end else if (fill_credit && credit_waits.size() > 0) begin
+      credit_wait_t answered;
+      answered = credit_waits.pop_front();
+      if (now - answered.sent > l2_worst_credit_return) begin
+        l2_worst_credit_return = now - answered.sent;
+      end
+    end
+    if (fill_valid) begin
+      credit_wait_t waiting;
+      waiting.sent = now;
+      waiting.late = 1'b0;
+      credit_waits.push_back(waiting);
+      if (l2_logging) begin
+        l2_fill_log.push_back(now);
+      end
+    end
+  endfunction
+
   // misses accepted before rst_n falls are cancelled
   always @(posedge sample_clk) begin
     now++;
@@ -81,6 +120,8 @@ module tl1_tb_l2
       since_rise = 0;
       credits = 0;
       pending.delete();
+      credit_waits.delete();
+      initial_credits = 0;
     end else begin
       low_cycles = 0;
       since_rise++;
@@ -94,6 +135,9 @@ module tl1_tb_l2
       end
       if (fill_credit && since_rise >= 16) begin
         credits++;
+      end
+      if (since_rise > CORE_QUIET_AFTER) begin
+        track_credits();
       end
     end
     l2_pending = pending.size();

@@ -102,6 +102,14 @@ package tl1_tb_pkg;
   int l2_ready_cycles = 0;
   int l2_measured_fills = 0;
 
+  // fill credit round trip and the cycles of the fills sent, for the fill rate run
+  bit l2_credit_check = 1'b0;
+  int l2_credit_limit = 7;
+  int l2_worst_credit_return = 0;
+  int l2_late_credits = 0;
+  bit l2_logging = 1'b0;
+  int l2_fill_log[$];
+
   axi_op_t axi_write_ops[$];
   axi_op_t axi_read_ops[$];
   axi_result_t axi_write_results[$];
