@@ -227,7 +227,7 @@ Fill rate
 The ``fill_rate`` run measures fills per cycle with an L2 model that sends
 a fill in every cycle in which it holds a credit and a fill is due, using a
 credit that arrives in cycle c in cycle c+1. Each request names four new
-lines, one in each partition, with all 32 lanes valid and lane l on line
+lines in four random sets, with all 32 lanes valid and lane l on line
 l/8 at a word of sector (l/2) mod 4, so that it misses 16 sectors.
 
 In each of 20 bursts two such requests are sent while L2 holds back its

@@ -2326,11 +2326,21 @@ module tl1_tb;
 
   int fill_line_count = 0;
 
-  // four lines in four partitions, each lane on a word of sector (lane / 2) mod 4 of line lane / 8
-  function automatic request_t sixteen_misses(int set_group);
+  // four new lines in four random sets, each lane on a word of sector (lane / 2) mod 4 of line lane / 8
+  function automatic request_t sixteen_misses();
+    int sets[4];
     new_draft();
     for (int line = 0; line < 4; line++) begin
-      draft_line(line, line_of(line + 4 * (set_group % 32), tag_of(fill_line_count, 32'h5EC7_0000)));
+      bit fresh;
+      fresh = 1'b0;
+      while (!fresh) begin
+        sets[line] = below(128);
+        fresh = 1'b1;
+        for (int other = 0; other < line; other++) begin
+          fresh &= sets[other] != sets[line];
+        end
+      end
+      draft_line(line, line_of(sets[line], tag_of(fill_line_count, 32'h5EC7_0000)));
       fill_line_count++;
     end
     for (int lane = 0; lane < LANES; lane++) begin
@@ -2345,8 +2355,8 @@ module tl1_tb;
     order = in_order ? "miss" : "random";
     l2_fill_hold = 1'b1;
     l2_in_order = in_order;
-    push(sixteen_misses(2 * burst));
-    push(sixteen_misses(2 * burst + 1));
+    push(sixteen_misses());
+    push(sixteen_misses());
     start = cycle;
     while (outstanding < 32 || l2_pending < 32 || l2_credits < FILL_CREDITS) begin
       if (cycle - start > 2000) begin
@@ -2419,7 +2429,7 @@ module tl1_tb;
     l2_logging = 1'b1;
     l2_measure = 1'b1;
     for (int k = 0; k < stream_requests; k++) begin
-      push(sixteen_misses(40 + k));
+      push(sixteen_misses());
     end
     wait_drained(20000);
     l2_measure = 1'b0;
