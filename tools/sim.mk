@@ -17,10 +17,11 @@ bench_runs = $(shell python3 -c "import json; print(' '.join(a.replace(' ', '') 
 
 .PHONY: bench bench-build sim-four-state sim-poppy cases $(addprefix bench-,$(BENCH_REVS))
 
-# every revision runs, then the four-bank runs; the target fails after all of them if one failed
+# every revision runs, then the four-bank and six-bank runs; the target fails after all of them if one failed
 bench:
 	@status=0; for rev in $(BENCH_REVS); do $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) bench-$$rev || status=1; done; \
-	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) bench-banks4 || status=1; exit $$status
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) bench-banks4 || status=1; \
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) bench-banks6 || status=1; exit $$status
 
 bench-build: $(foreach rev,$(BENCH_REVS),$(BENCH_DIR)/$(rev)/Vtl1_tb)
 
@@ -111,6 +112,39 @@ $(addprefix bench-banks4-,$(BENCH_REVS)): bench-banks4-%: $(BANKS4_DIR)/%/Vtl1_t
 	  +test=xcheck +seed=$(POPPY_SEED) +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1 \
 	  && [ "$$(tail -1 $$log)" = "BENCH PASS" ] && verdict=pass || { verdict=FAIL; status=1; }; \
 	printf '%-12s %-24s %s\n' banks4-$* four-state,xcheck $$verdict; \
+	[ $$verdict = pass ] || tail -3 $$log | sed 's/^/      /'; \
+	exit $$status
+
+# the size parameter inside its range: the same runs on a copy of the package with BANKS = 6
+BANKS6_DIR ?= build/bench-banks6
+banks6_rtl = $(BANKS6_DIR)/tl1_pkg.sv $(filter-out rtl/tl1_pkg.sv,$(call bench_rtl,$(1)))
+
+.PHONY: bench-banks6 $(addprefix bench-banks6-,$(BENCH_REVS))
+
+bench-banks6:
+	@status=0; for rev in $(BENCH_REVS); do $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) bench-banks6-$$rev || status=1; done; exit $$status
+
+$(BANKS6_DIR)/tl1_pkg.sv: rtl/tl1_pkg.sv
+	mkdir -p $(BANKS6_DIR)
+	sed 's/localparam int BANKS = 8;/localparam int BANKS = 6;/' $< > $@
+	grep -q 'localparam int BANKS = 6;' $@
+
+$(addprefix $(BANKS6_DIR)/,$(addsuffix /Vtl1_tb,$(BENCH_REVS))): $(BANKS6_DIR)/%/Vtl1_tb: $(BANKS6_DIR)/tl1_pkg.sv \
+  $(BENCH_FILES) $(BENCH_MODELS) $(wildcard rtl/*.sv rtl/rev/*/*.sv)
+	mkdir -p $(BANKS6_DIR)/$*
+	$(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+	  --top-module tl1_tb -j $(BENCH_THREADS) --Mdir $(BANKS6_DIR)/$*/obj -o ../Vtl1_tb \
+	  $(call banks6_rtl,$*) $(BENCH_MODELS) $(BENCH_FILES) > $(BANKS6_DIR)/$*/build.log 2>&1 \
+	  || (tail -40 $(BANKS6_DIR)/$*/build.log; exit 1)
+
+$(addprefix bench-banks6-,$(BENCH_REVS)): bench-banks6-%: $(BANKS6_DIR)/%/Vtl1_tb
+	@$(call bench_list,$(BANKS6_DIR)/$*,$(call banks4_runs,$*),banks6-$*); \
+	printf '%s\n' $(call banks6_rtl,$*) $(BENCH_MODELS) $(BENCH_FILES) > $(BANKS6_DIR)/$*/files.f; \
+	log=$(BANKS6_DIR)/$*/four-state.log; \
+	$(POPPY) sim -f $(BANKS6_DIR)/$*/files.f --top tl1_tb --timescale 1ns/1ps --seed $(POPPY_SEED) \
+	  +test=xcheck +seed=$(POPPY_SEED) +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1 \
+	  && [ "$$(tail -1 $$log)" = "BENCH PASS" ] && verdict=pass || { verdict=FAIL; status=1; }; \
+	printf '%-12s %-24s %s\n' banks6-$* four-state,xcheck $$verdict; \
 	[ $$verdict = pass ] || tail -3 $$log | sed 's/^/      /'; \
 	exit $$status
 
