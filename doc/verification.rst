@@ -49,7 +49,7 @@ The monitor checks the following on every run.
   its fields until it completes.
 
 ``make bench`` builds the testbench for each revision and runs each entry
-below, then the runs with four banks (below). A run passes when its last
+below, then the runs with four and with six banks (below). A run passes when its last
 line is ``BENCH PASS`` and no check has failed. Figures are printed on lines
 that begin with ``FIGURE``.
 
@@ -287,6 +287,17 @@ fill sectors per cycle                 1           1.000       1.000
 hit latency, empty FIFO, no conflict   14 cycles   13          13
 forwarded texel latency                8 cycles    8           8
 =====================================  ==========  ==========  ==========
+
+Six banks
+~~~~~~~~~
+
+``make bench-banks6`` builds and runs the testbench in the same way on a
+copy of the RTL package with ``BANKS`` = 6, under
+``build/bench-banks6/<rev>``, with the same runs as at four banks and
+``xcheck`` in the four-state simulator. It covers a size inside the
+parameter's range, where a partition has six ways and a line's eight bank
+words no longer fall evenly on its banks. ``make bench`` runs it after the
+four-bank runs.
 
 Figures
 ~~~~~~~
