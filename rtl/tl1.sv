@@ -104,6 +104,7 @@ module tl1
   // bank partition buses
   logic                                         ps_valid;
   logic [LANES-1:0][WORD_BITS-1:0]              ps_lane_word;
+  logic [LANES-1:0][WORD_BITS-1:0]              ps_lane_select;
   logic [LINES-1:0][ROW_BITS-1:0]               ps_row;
   logic [PARTITIONS-1:0][7:0]                   gr_read;
   logic [PARTITIONS-1:0][7:0][2:0]              gr_line;
@@ -280,7 +281,7 @@ module tl1
     .scan_in      (scan_in[BANK_SCAN_LOW + 0 * SCAN_CHAINS_BANK +: SCAN_CHAINS_BANK]),
     .scan_out     (scan_out[BANK_SCAN_LOW + 0 * SCAN_CHAINS_BANK +: SCAN_CHAINS_BANK]),
     .ps_valid     (ps_valid),
-    .ps_lane_word (ps_lane_word),
+    .ps_lane_word (ps_lane_select),
     .ps_row       (ps_row),
     .gr_read      (gr_read[0]),
     .gr_line      (gr_line[0]),
@@ -304,7 +305,7 @@ module tl1
     .scan_in      (scan_in[BANK_SCAN_LOW + 1 * SCAN_CHAINS_BANK +: SCAN_CHAINS_BANK]),
     .scan_out     (scan_out[BANK_SCAN_LOW + 1 * SCAN_CHAINS_BANK +: SCAN_CHAINS_BANK]),
     .ps_valid     (ps_valid),
-    .ps_lane_word (ps_lane_word),
+    .ps_lane_word (ps_lane_select),
     .ps_row       (ps_row),
     .gr_read      (gr_read[1]),
     .gr_line      (gr_line[1]),
@@ -328,7 +329,7 @@ module tl1
     .scan_in      (scan_in[BANK_SCAN_LOW + 2 * SCAN_CHAINS_BANK +: SCAN_CHAINS_BANK]),
     .scan_out     (scan_out[BANK_SCAN_LOW + 2 * SCAN_CHAINS_BANK +: SCAN_CHAINS_BANK]),
     .ps_valid     (ps_valid),
-    .ps_lane_word (ps_lane_word),
+    .ps_lane_word (ps_lane_select),
     .ps_row       (ps_row),
     .gr_read      (gr_read[2]),
     .gr_line      (gr_line[2]),
@@ -352,7 +353,7 @@ module tl1
     .scan_in      (scan_in[BANK_SCAN_LOW + 3 * SCAN_CHAINS_BANK +: SCAN_CHAINS_BANK]),
     .scan_out     (scan_out[BANK_SCAN_LOW + 3 * SCAN_CHAINS_BANK +: SCAN_CHAINS_BANK]),
     .ps_valid     (ps_valid),
-    .ps_lane_word (ps_lane_word),
+    .ps_lane_word (ps_lane_select),
     .ps_row       (ps_row),
     .gr_read      (gr_read[3]),
     .gr_line      (gr_line[3]),
@@ -420,6 +421,7 @@ module tl1
     .landing_claimed   (landing_claimed),
     .ps_valid          (ps_valid),
     .ps_lane_word      (ps_lane_word),
+    .ps_lane_select    (ps_lane_select),
     .ps_row            (ps_row),
     .gr_read           (gr_read),
     .gr_line           (gr_line),

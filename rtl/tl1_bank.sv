@@ -29,6 +29,14 @@ module tl1_bank
 
   localparam int SELECT_BITS = $clog2(BANKS) + 2;
 
+  // size check, also at time 0 for a simulator that builds past elaboration messages
+  if (BANKS < 4 || BANKS > 8) begin : g_size_check
+    $fatal(1, "BANKS is %0d, but the bank mapping takes 4 to 8 banks", BANKS);
+    initial begin
+      $fatal(1, "BANKS is %0d, but the bank mapping takes 4 to 8 banks", BANKS);
+    end
+  end
+
   logic                         reset_n;
   logic                         pass_valid;
   logic                         pass_clock;
@@ -81,6 +89,7 @@ module tl1_bank
     logic [ROW_BITS-1:0] read_row;
     logic                load;
     logic [ROW_BITS-1:0] load_row;
+    logic [127:0]        load_data;
 
     always_ff @(posedge pass_clock) begin
       line <= gr_line[3*bank +: 2];
@@ -92,7 +101,8 @@ module tl1_bank
       assign read_row = line_row;
       assign load = wr_valid && (wr_sector == 2'(bank / 2));
       assign load_row = wr_row;
-    end else begin : g_half
+      assign load_data = wr_data[128*(bank%2) +: 128];
+    end else if (BANKS == 4) begin : g_half
       logic half;
 
       always_ff @(posedge pass_clock) begin
@@ -102,6 +112,32 @@ module tl1_bank
       assign read_row = {line_row[ROW_BITS-1:1], half};
       assign load = wr_valid && (wr_sector[0] == 1'(bank / 2));
       assign load_row = {wr_row[ROW_BITS-1:1], wr_sector[1]};
+      assign load_data = wr_data[128*(bank%2) +: 128];
+    end else begin : g_mapped
+      logic       half;
+      logic [2:0] read_way;
+      logic [2:0] read_start;
+      logic [2:0] load_way;
+      logic [5:0] load_first;
+      logic       load_low;
+      logic       load_high;
+
+      always_ff @(posedge pass_clock) begin
+        half <= gr_line[3*bank+2];
+      end
+
+      // bank word b of the line in way v is number 8v+b of its set, in order across the banks
+      assign read_way = line_row[2:0];
+      assign read_start = 3'((8 * int'(read_way)) / BANKS + int'(bank < (8 * int'(read_way)) % BANKS));
+      assign read_row = {line_row[ROW_BITS-1:3], read_start + 3'(half)};
+
+      assign load_way = wr_row[2:0];
+      assign load_first = 6'(8 * int'(load_way) + 2 * int'(wr_sector));
+      assign load_low = int'(load_first) % BANKS == bank;
+      assign load_high = (int'(load_first) + 1) % BANKS == bank;
+      assign load = wr_valid && (load_low || load_high);
+      assign load_row = {wr_row[ROW_BITS-1:3], 3'((int'(load_first) + int'(load_high)) / BANKS)};
+      assign load_data = wr_data[128*int'(load_high) +: 128];
     end
 
     tl1_bank_slice u_slice (
@@ -111,7 +147,7 @@ module tl1_bank
       .load         (load),
       .load_row     (load_row),
       .load_id      (wr_id),
-      .load_data    (wr_data[128*(bank%2) +: 128]),
+      .load_data    (load_data),
       .read         (bank_read[bank]),
       .read_row     (read_row),
       .read_data    (read_data[128*bank +: 128]),

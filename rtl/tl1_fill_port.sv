@@ -93,6 +93,11 @@ module tl1_fill_port
     return (2 * sector + half) % BANKS;
   endfunction
 
+  // at five to seven banks a line's first bank word lies in bank 8 * way mod BANKS
+  function automatic int slot_sector_bank(int way, int sector, int half);
+    return (8 * way + 2 * sector + half) % BANKS;
+  endfunction
+
 
   // fill register on the west edge
   tl1_clock_gate u_fill_gate (
@@ -166,7 +171,12 @@ module tl1_fill_port
         partition_hot[partition] <= lookup_slot[PART_LOW +: 2] == 2'(partition);
       end
       for (int bank = 0; bank < BANKS; bank++) begin
-        banks[bank] <= bank == sector_bank(int'(lookup_sector), 0) || bank == sector_bank(int'(lookup_sector), 1);
+        if (BANKS == 8 || BANKS == 4) begin
+          banks[bank] <= bank == sector_bank(int'(lookup_sector), 0) || bank == sector_bank(int'(lookup_sector), 1);
+        end else begin
+          banks[bank] <= bank == slot_sector_bank(int'(lookup_slot[WAY_BITS-1:0]), int'(lookup_sector), 0)
+                         || bank == slot_sector_bank(int'(lookup_slot[WAY_BITS-1:0]), int'(lookup_sector), 1);
+        end
       end
     end
 
@@ -290,7 +300,7 @@ module tl1_fill_port
     wr_sector <= send_sector;
     wr_id <= send_id;
     wr_data <= send_data;
-    if (BANKS == 8) begin
+    if (BANKS > 4) begin
       wr_row <= {send_slot[SLOT_BITS-1 -: 5], send_slot[WAY_BITS-1:0]};
     end else begin
       wr_row <= {send_slot[SLOT_BITS-1 -: 5], send_slot[1:0], 1'b0};

@@ -81,12 +81,24 @@ module tl1_fill_table
     end
   end
 
-  // retirement reports, one bit per bank parity, decoded a cycle ahead
+  // which bank word of its entry's sector a bank retired, at an odd number of banks
+  function automatic int retired_word(int bank, int way, int sector);
+    return int'(bank == (8 * way + 2 * sector + 1) % BANKS);
+  endfunction
+
+  // retirement reports, one bit per bank parity, decoded a cycle ahead. At an odd number of
+  // banks a sector can lie in the last bank and bank 0, of the same parity, so there the bit is
+  // the bank word, found from the entry's way and sector.
   always_comb begin
     retire_decoded = '0;
     for (int report = 0; report < PARTITIONS * 8; report++) begin
       if (retire_valid[report]) begin
-        retire_decoded[retire_id[report]][report % 2] = 1'b1;
+        if (BANKS % 2 == 0) begin
+          retire_decoded[retire_id[report]][report % 2] = 1'b1;
+        end else begin
+          retire_decoded[retire_id[report]][retired_word(report % 8, int'(table_slot[retire_id[report]][WAY_BITS-1:0]),
+                                                         int'(table_sector[retire_id[report]]))] = 1'b1;
+        end
       end
     end
   end

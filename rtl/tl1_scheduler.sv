@@ -35,6 +35,7 @@ module tl1_scheduler
 
   output logic                                        ps_valid,
   output logic [LANES-1:0][WORD_BITS-1:0]             ps_lane_word,
+  output logic [LANES-1:0][WORD_BITS-1:0]             ps_lane_select,
   output logic [LINES-1:0][ROW_BITS-1:0]              ps_row,
   output logic [PARTITIONS-1:0][7:0]                  gr_read,
   output logic [PARTITIONS-1:0][7:0][2:0]             gr_line,
@@ -48,13 +49,21 @@ module tl1_scheduler
   output logic [5:0]                                  ev_forward_lanes
 );
 
-  // with four banks a line spans two rows, so a bank's candidates are (half, line) keys
-  localparam int HALVES = 8 / BANKS;
+  // below eight banks a line spans two rows of a bank, so a bank's candidates are (half, line) keys
+  localparam int HALVES = (BANKS == 8) ? 1 : 2;
   localparam int KEYS = LINES * HALVES;
   localparam int BANK_BITS = $clog2(BANKS);
   localparam int LANDING_BITS = $clog2(LANDING_DEPTH);
   localparam int PART_LOW = WAY_BITS;
   localparam int CREDIT_BITS = 6;
+
+  // size check, also at time 0 for a simulator that builds past elaboration messages
+  if (BANKS < 4 || BANKS > 8) begin : g_size_check
+    $fatal(1, "BANKS is %0d, but the bank mapping takes 4 to 8 banks", BANKS);
+    initial begin
+      $fatal(1, "BANKS is %0d, but the bank mapping takes 4 to 8 banks", BANKS);
+    end
+  end
 
   logic [KEYS-1:0][BANKS-1:0]                done_cell;
   logic [LINES-1:0][SECTORS-1:0]             done_sector;
@@ -114,6 +123,7 @@ module tl1_scheduler
   logic                                      row_conflict;
   logic [LANES-1:0]                          requested_lanes;
   logic [LANES-1:0]                          served_lanes;
+  logic [KEYS-1:0][BANKS-1:0][1:0]           sector_of;
 
   function automatic int key_line(int key);
     return key % LINES;
@@ -127,6 +137,26 @@ module tl1_scheduler
     return (key_half(key) * BANKS + bank) / 2;
   endfunction
 
+  // at five to seven banks the line in a way starts at bank 8 * way mod BANKS
+  function automatic int cell_word(int way, int half, int bank);
+    return (bank + BANKS - (8 * way) % BANKS) % BANKS + half * BANKS;
+  endfunction
+
+  function automatic logic [2:0] word_bank(logic [WAY_BITS-1:0] way, logic [2:0] word);
+    return 3'((8 * int'(way) + int'(word)) % BANKS);
+  endfunction
+
+  // sector of each cell
+  for (genvar key = 0; key < KEYS; key++) begin : g_sector_of
+    for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
+      if (BANKS == 8 || BANKS == 4) begin : g_fixed
+        assign sector_of[key][bank] = 2'(cell_sector(key, bank));
+      end else begin : g_mapped
+        assign sector_of[key][bank] = 2'(cell_word(int'(head_slot[key_line(key)][WAY_BITS-1:0]), key_half(key), bank) / 2);
+      end
+    end
+  end
+
   // lane decodes
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     for (genvar line = 0; line < LINES; line++) begin : g_line
@@ -138,13 +168,21 @@ module tl1_scheduler
     for (genvar key = 0; key < KEYS; key++) begin : g_key
       if (HALVES == 1) begin : g_whole
         assign key_lanes[key][lane] = line_lanes[key_line(key)][lane];
-      end else begin : g_half
+      end else if (BANKS == 4) begin : g_half
         assign key_lanes[key][lane] = line_lanes[key_line(key)][lane]
                                       && (head_lane_word[lane][4] == 1'(key_half(key)));
+      end else begin : g_mapped
+        assign key_lanes[key][lane] = line_lanes[key_line(key)][lane]
+                                      && ((head_lane_word[lane][4:2] >= 3'(BANKS)) == 1'(key_half(key)));
       end
     end
     for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
-      assign bank_lanes[bank][lane] = head_lane_word[lane][2 +: BANK_BITS] == BANK_BITS'(bank);
+      if (BANKS == 8 || BANKS == 4) begin : g_fixed
+        assign bank_lanes[bank][lane] = head_lane_word[lane][2 +: BANK_BITS] == BANK_BITS'(bank);
+      end else begin : g_mapped
+        assign bank_lanes[bank][lane] = word_bank(head_slot[head_lane_line[lane]][WAY_BITS-1:0],
+                                                  head_lane_word[lane][4:2]) == 3'(bank);
+      end
     end
     for (genvar partition = 0; partition < PARTITIONS; partition++) begin : g_partition
       assign partition_lanes[partition][lane] = line_partition[head_lane_line[lane]][partition];
@@ -183,7 +221,7 @@ module tl1_scheduler
       assign requested[key][bank] = line_live[key_line(key)]
                                     && (|(head_lane_valid & key_lanes[key] & bank_lanes[bank]));
       assign waiting[key][bank] = requested[key][bank] && !done_cell[key][bank]
-                                  && !done_sector[key_line(key)][cell_sector(key, bank)];
+                                  && !done_sector[key_line(key)][sector_of[key][bank]];
     end
   end
 
@@ -191,8 +229,8 @@ module tl1_scheduler
     waiting_sector = '0;
     for (int key = 0; key < KEYS; key++) begin
       for (int bank = 0; bank < BANKS; bank++) begin
-        waiting_sector[key_line(key)][cell_sector(key, bank)] =
-          waiting_sector[key_line(key)][cell_sector(key, bank)] || waiting[key][bank];
+        waiting_sector[key_line(key)][sector_of[key][bank]] =
+          waiting_sector[key_line(key)][sector_of[key][bank]] || waiting[key][bank];
       end
     end
   end
@@ -217,7 +255,7 @@ module tl1_scheduler
 
   for (genvar key = 0; key < KEYS; key++) begin : g_candidate
     for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
-      assign candidate[key][bank] = waiting[key][bank] && !blocked[key_line(key)][cell_sector(key, bank)];
+      assign candidate[key][bank] = waiting[key][bank] && !blocked[key_line(key)][sector_of[key][bank]];
     end
   end
 
@@ -289,9 +327,9 @@ module tl1_scheduler
         end
       end
       assign read_covered[key][bank] = !waiting[key][bank]
-                                       || (!blocked[key_line(key)][cell_sector(key, bank)] && !(|clash));
+                                       || (!blocked[key_line(key)][sector_of[key][bank]] && !(|clash));
       assign forward_covered[key][bank] = !waiting[key][bank]
-                                          || forward_cell[key_line(key)][cell_sector(key, bank)];
+                                          || forward_cell[key_line(key)][sector_of[key][bank]];
     end
   end
 
@@ -361,7 +399,7 @@ module tl1_scheduler
   for (genvar key = 0; key < KEYS; key++) begin : g_granted
     for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
       assign granted_covered[key][bank] = !waiting[key][bank] || read_cell[key][bank]
-                                          || forward_cell[key_line(key)][cell_sector(key, bank)];
+                                          || forward_cell[key_line(key)][sector_of[key][bank]];
     end
   end
 
@@ -435,10 +473,22 @@ module tl1_scheduler
   always_ff @(posedge pass_clock) begin
     ps_lane_word <= head_lane_word;
     for (int line = 0; line < LINES; line++) begin
-      if (BANKS == 8) begin
+      if (BANKS > 4) begin
         ps_row[line] <= {head_slot[line][SLOT_BITS-1 -: 5], head_slot[line][WAY_BITS-1:0]};
       end else begin
         ps_row[line] <= {head_slot[line][SLOT_BITS-1 -: 5], head_slot[line][1:0], 1'b0};
+      end
+    end
+  end
+
+  // lane select of the banks: bank and word in the bank word
+  if (BANKS == 8 || BANKS == 4) begin : g_select_fixed
+    assign ps_lane_select = ps_lane_word;
+  end else begin : g_select_mapped
+    always_ff @(posedge pass_clock) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        ps_lane_select[lane] <= {word_bank(head_slot[head_lane_line[lane]][WAY_BITS-1:0], head_lane_word[lane][4:2]),
+                                 head_lane_word[lane][1:0]};
       end
     end
   end
