@@ -316,8 +316,8 @@ module tl1_fill_port
     end
   end
 
-  // fill credits: eight after reset, then one per sector sent on and per drop
-  assign credit_pulse = credits_open && owed != '0;
+  // fill credits: eight after reset, then one in the cycle after each sector sent on and each drop
+  assign credit_pulse = credits_open && (owed != '0 || send || drop);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

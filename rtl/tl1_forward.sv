@@ -26,8 +26,8 @@ module tl1_forward
   logic [LANES-1:0][2:0]         delay_word;
   logic                          wait_valid;
   logic [LANES-1:0]              wait_lanes;
-  logic [LANDING_BITS-1:0]       wait_entry;
   logic [LANES-1:0][2:0]         wait_word;
+  logic [7:0][31:0]              wait_data;
   logic                          sector_valid;
   logic [LANES-1:0]              sector_lanes;
   logic [LANES-1:0][2:0]         sector_word;
@@ -41,7 +41,7 @@ module tl1_forward
   logic                          sector_clock;
   logic                          south_clock;
 
-  // the landing entry is read three cycles after the pass, and held until then
+  // the landing entry is read two cycles after the pass, and held until then
   tl1_clock_gate u_delay_gate (
     .clk         (clk),
     .enable      (pass_valid),
@@ -57,6 +57,8 @@ module tl1_forward
     end
   end
 
+  assign read_entry = delay_entry;
+
   tl1_clock_gate u_wait_gate (
     .clk         (clk),
     .enable      (delay_valid),
@@ -66,11 +68,9 @@ module tl1_forward
 
   always_ff @(posedge wait_clock) begin
     wait_lanes <= delay_lanes;
-    wait_entry <= delay_entry;
     wait_word <= delay_word;
+    wait_data <= read_data;
   end
-
-  assign read_entry = wait_entry;
 
   tl1_clock_gate u_sector_gate (
     .clk         (clk),
@@ -82,7 +82,7 @@ module tl1_forward
   always_ff @(posedge sector_clock) begin
     sector_lanes <= wait_lanes;
     sector_word <= wait_word;
-    sector_data <= read_data;
+    sector_data <= wait_data;
   end
 
   // south band copy, next to the lane merge
@@ -114,8 +114,7 @@ module tl1_forward
   end
 
   for (genvar entry = 0; entry < LANDING_DEPTH; entry++) begin : g_reading
-    assign reading[entry] = (pass_valid && pass_entry == LANDING_BITS'(entry))
-                            || (delay_valid && delay_entry == LANDING_BITS'(entry));
+    assign reading[entry] = pass_valid && pass_entry == LANDING_BITS'(entry);
   end
 
   // word select per lane
