@@ -130,10 +130,37 @@ least 12 credits to sustain one beat a cycle when it returns each credit
 within three cycles of the beat that freed it; the credit round trip inside
 TL1 is nine cycles.
 
-TL1 grants fill credits. After ``rst_n`` rises it sends exactly eight
-``fill_credit`` pulses, and then one for every sector that leaves the
-landing queue and for every dropped fill. L2 may send a fill only while it
-holds a credit.
+TL1 grants fill credits, one for each landing-queue entry. After ``rst_n``
+rises it sends exactly eight ``fill_credit`` pulses, and then one for every
+sector that leaves the landing queue and for every dropped fill. L2 may send
+a fill only while it holds a credit.
+
+Counting from the cycle in which a fill is on ``fill_valid`` (cycle 0), its
+id is checked in cycle 1, and a fill that is not dropped is in the landing
+queue from cycle 2. It leaves the queue for the write buffers of its two
+banks in the first cycle, from cycle 2 on, in which both of these hold:
+
+- Both banks will have a free write-buffer entry when the sector reaches
+  them. TL1 counts each bank's entries from the sectors it has sent and the
+  bank's macro writes, one in every cycle in which the bank holds an entry
+  and no pass reads it.
+- The sector is not held for forwarding. It is held in every cycle after
+  one in which the oldest request waited for it, and in the cycle after its
+  forward pass was issued.
+
+At most one sector leaves a cycle. When several may leave, the entries take
+turns in a fixed ring, starting from the entry after the one that left last.
+
+The fill's credit is on ``fill_credit`` in the cycle after its sector
+leaves, and in cycle 2 for a fill dropped in cycle 1. At most one credit is
+sent a cycle, and a credit that falls due while others wait follows them. A
+sector that no request waits for therefore leaves in cycle 2 at the earliest
+and returns its credit in cycle 3. A sector that the oldest request waits
+for when it arrives is forwarded by a pass issued in cycle 2 at the
+earliest, and then leaves in cycle 4 and returns its credit in cycle 5 at
+the earliest. Eight credits carry one fill a cycle when L2 uses each credit
+in the cycle after it arrives and every credit returns within seven cycles
+of its fill.
 
 After ``rst_n`` rises (cycle 1 is the first cycle in which ``rst_n`` is
 sampled high), every credit counter of TL1 counts from cycle 4 on. The

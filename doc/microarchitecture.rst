@@ -102,6 +102,55 @@ pass register by edge 2 at the latest. The forward path then takes the same
 six edges as a read pass from the pass register, so the texels are on the
 port in cycle 8 of the sector, against the limit of 8.
 
+Fill path
+---------
+
+======  ==================================================================
+Edge    Event
+======  ==================================================================
+0       fill captured in the fill register on the west edge
+1       id checked in the fill table; the sector is captured in the lowest
+        free landing-queue entry, and the scheduler's claim register marks
+        the entry if the head waits for its sector
+2       forward pass of a claimed entry captured in the pass register; an
+        entry that is not held may be sent on the write bus (``wr_*``)
+3       forward delay register
+4       landing entry read into the forward wait register; the entry may
+        be sent on the write bus, and its credit is captured in the
+        ``fill_credit`` register
+5       sector captured in both banks' write buffers
+======  ==================================================================
+
+The landing queue has ``LANDING_DEPTH`` entries, one for each fill credit,
+and each holds a sector with its slot, sector number, partition and the two
+banks it writes. The write bus takes one entry a cycle from those that are
+neither held nor blocked by a full write buffer, in a ring from the entry
+after the last one sent. An entry is held while the scheduler's claim
+register marks it and in the cycle after its forward pass. The forward path
+reads the entry in the next cycle, and the entry may leave in that same
+cycle, because a freed entry is loaded again at the following edge at the
+earliest. A forwarded sector therefore leaves at edge 4 at the earliest and
+one that no request waits for at edge 2.
+
+The fill port keeps, for each bank, the write-buffer space that the bank
+will have in the next cycle. A bank writes its oldest entry to its macro in
+every cycle in which it holds one and its read enable, captured from
+``gr_read`` one edge earlier, is low. So the space of a bank grows by one in
+every cycle in which the count shows an entry and ``gr_read`` is low for the
+bank, and it shrinks by one for every sector sent to the bank. The
+retirement reports would come too late for the count, since they would keep
+an entry in use for five cycles after its macro write. They reach the fill
+table, which frees its entries by them, and the assertion
+``retire_foreseen`` holds every predicted macro write against ``rt_valid``
+four cycles later.
+
+The fill port owes eight credits after reset, and one for every sector sent
+and every dropped fill. The ``fill_credit`` register is set at the edge that
+ends the cycle of the send or drop, or at a later edge while older credits
+wait, and at none before the first credit may leave in cycle 16. The
+interface specification gives the resulting timing in its section
+"Credits".
+
 Tag partition
 -------------
 
@@ -192,8 +241,9 @@ Each bank has a write buffer of two entries, each a row, 128 bits of data
 and the fill id. A write captured at edge N is in the write buffer from
 cycle N+1 and is visible to the row match of a pass captured at the same
 edge. The arbiter gives a bank to the pass when ``gr_read`` names it and
-otherwise retires the oldest write-buffer entry. A retired write is
-reported on ``rt_valid`` and ``rt_id`` two edges after the macro write.
+otherwise retires the oldest write-buffer entry. The top's count of
+write-buffer space relies on this rule. A retired write is reported on
+``rt_valid`` and ``rt_id`` two edges after the macro write.
 
 In the final revision a read whose row matches a write-buffer entry takes
 its data from the entry. An entry can neither retire nor reload in the
@@ -316,9 +366,10 @@ Signal                            Dir  Meaning
 ``wr_data[255:0]``                in   sector data, word 0 lowest (shared)
 ================================  ===  ===========================================
 
-The top sends a sector only when both of its banks have a free
-write-buffer entry, counted from the writes it sent and the retirements it
-saw.
+The top sends a sector only when both of its banks will have a free
+write-buffer entry, counted from the writes it sent and the macro writes
+that each bank makes in the cycles in which no pass reads it (see "Fill
+path").
 
 Retire and texel buses, every ``tl1_bank`` to top
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
