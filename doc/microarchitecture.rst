@@ -31,7 +31,7 @@ instantiated with a parameter override.
 ============================  =====  ==========================================
 Constant                      Value  Meaning
 ============================  =====  ==========================================
-``BANKS``                     8      banks per bank partition (4 supported)
+``BANKS``                     8      banks per bank partition (4 to 8 accepted)
 ``WAYS``                      8      equal to ``BANKS``
 ``SETS``                      128    sets
 ``FILL_ENTRIES``              32     fill-table entries, ``fill_id`` width 5
@@ -56,18 +56,42 @@ Addressing
 
 A line address is 39 bits (byte address bits [45:7]). The set is line
 address bits [6:0] and the tag is bits [38:7]. The bank partition of a line
-is ``set[1:0]``. A slot is ``{set[6:0], way[2:0]}`` (10 bits). The row of a
-line in its partition's banks is ``{set[6:2], way[2:0]}`` (8 bits).
+is ``set[1:0]``. A set has ``WAYS`` ways, as many as there are banks, and a
+slot is ``{set[6:0], way[2:0]}`` (10 bits).
 
 A lane names a line of the request (``lane_line``, 2 bits) and a 32-bit
-word of that line (``lane_word``, 5 bits). Word ``w`` lies in bank
-``w[4:2]`` at byte offset ``4 * w[1:0]`` of the 128-bit bank word, and in
-sector ``w[4:3]``. Sector ``s`` therefore occupies banks ``2s`` and
+word of that line (``lane_word``, 5 bits). Word ``w`` lies in bank word
+``b = w[4:2]`` of the line, at byte offset ``4 * w[1:0]`` of the 128-bit
+bank word, and in sector ``w[4:3]``. Sector ``s`` is bank words ``2s`` and
 ``2s+1``.
 
-With ``BANKS = 4`` there are four ways, bank word ``w[4:2]`` goes to bank
-``w[3:2]`` and the row is ``{set[6:2], way[1:0], w[4]}``. Sector ``s``
-occupies banks ``2*s[0]`` and ``2*s[0]+1`` at row low bit ``s[1]``.
+A set owns rows ``{set[6:2], r}`` (``r`` from 0 to 7) of every bank of its
+partition, which hold the ``8 * BANKS`` bank words of its lines in order
+across the banks. Bank word ``b`` of the line in way ``v`` is number
+``i = 8v + b`` of the set, and lies in bank ``i mod BANKS`` at row
+``{set[6:2], i div BANKS}``:
+
+=========  ==============================  ========================================
+``BANKS``  Bank of bank word ``b``         Row
+=========  ==============================  ========================================
+8          ``b``                           ``{set[6:2], way[2:0]}``
+5 to 7     ``(8 * way + b) mod BANKS``     ``{set[6:2], (8 * way + b) div BANKS}``
+4          ``b[1:0]``                      ``{set[6:2], way[1:0], b[2]}``
+=========  ==============================  ========================================
+
+With eight banks a line is one row of every bank. With fewer, bank word
+``b`` is the line's first word in its bank when ``b < BANKS`` and its
+second, one row further on, otherwise, so two lanes of one line conflict
+when they need both words of one bank.
+
+With eight and with four banks every line starts at bank 0, and sector
+``s`` occupies banks ``2s`` and ``2s+1`` (eight banks) or ``2*s[0]`` and
+``2*s[0]+1`` at row low bit ``s[1]`` (four banks) in every way. With five
+to seven banks the line in way ``v`` starts at bank ``8v mod BANKS``, so a
+sector's banks depend on the way, and its two bank words can lie in
+different rows. The top then sends each bank partition the lane's bank in
+place of ``w[4:2]`` (``ps_lane_word``), and each bank works out its own row
+of a read or a sector write from the way in ``ps_row`` or ``wr_row``.
 
 Pipeline of a hit
 -----------------
@@ -110,9 +134,10 @@ Lookup and allocation
 
 The four copies of the tags each serve one line of the request. Each copy is
 four ``fakeram7_128x64`` macros addressed by the set, word ``i`` of the set
-holding ways ``2i`` and ``2i+1`` (low half way ``2i``). The macros are
-single-port, so a tag write occupies all sixteen and the lookup stages stall
-for that cycle.
+holding ways ``2i`` and ``2i+1`` (low half way ``2i``). With fewer ways a
+copy has one macro for every two ways, and with an odd count the last macro
+holds one way in its low half. The macros are single-port, so a tag write
+occupies all sixteen and the lookup stages stall for that cycle.
 
 The held-tag registers of every request that has read the tag RAMs and not
 yet left the allocation stage are updated by each tag write to the same set.
@@ -294,12 +319,19 @@ part has its own wires for each partition.
 Signal                            Dir  Meaning
 ================================  ===  ===========================================
 ``ps_valid``                      in   a pass is issued this cycle (shared)
-``ps_lane_word[159:0]``           in   the head's word index per lane (shared)
+``ps_lane_word[159:0]``           in   per lane, the word in the bank word in
+                                       bits [1:0] and the bank above them
+                                       (shared); the head's word index with
+                                       eight and four banks and
+                                       ``{bank, w[1:0]}`` with five to seven
 ``ps_row[31:0]``                  in   the row of each of the four lines
-                                       (shared)
+                                       (shared), ``{set[6:2], way[2:0]}``;
+                                       ``{set[6:2], way[1:0], 0}`` with
+                                       ``BANKS = 4``
 ``gr_read[7:0]``                  in   bank ``b`` is read in this pass
-``gr_line[23:0]``                 in   per bank ``{half, line[1:0]}``; half is 0
-                                       with ``BANKS = 8``
+``gr_line[23:0]``                 in   per bank ``{half, line[1:0]}``; half is 1
+                                       for the line's second bank word in
+                                       the bank, and 0 with ``BANKS = 8``
 ``gr_lanes[31:0]``                in   lanes served by this partition
 ================================  ===  ===========================================
 
@@ -311,7 +343,8 @@ Signal                            Dir  Meaning
 ================================  ===  ===========================================
 ``wr_valid``                      in   a sector for this partition (own wire)
 ``wr_sector[1:0]``                in   sector of the line (shared)
-``wr_row[7:0]``                   in   row of the line (shared)
+``wr_row[7:0]``                   in   row of the line (shared), as in
+                                       ``ps_row``
 ``wr_id[4:0]``                    in   fill-table entry (shared)
 ``wr_data[255:0]``                in   sector data, word 0 lowest (shared)
 ================================  ===  ===========================================
