@@ -1805,12 +1805,18 @@ module tl1_tb;
       l2_fill_hold = 1'b0;
       wait_until_inflight(1, 4000, "held misses ahead of a forward");
 
-      // reads of both banks queue behind the waiting request, then its fill arrives
+      // reads of both banks queue behind the waiting request, then its fill arrives. With five
+      // to seven banks the sector's banks follow the way of its line, so each line's reads take
+      // every bank in every pass.
       new_draft();
       draft_line(0, line_of(112 + partition, tag_of(0, base)));
       draft_line(1, line_of(116 + partition, tag_of(0, base)));
       for (int lane = 0; lane < LANES; lane++) begin
-        draft_lane(lane, lane / 16, 8 * sector + lane % 8);
+        if (8 % tl1_pkg::BANKS == 0) begin
+          draft_lane(lane, lane / 16, 8 * sector + lane % 8);
+        end else begin
+          draft_lane(lane, lane / 16, 4 * ((lane % 16) % tl1_pkg::BANKS));
+        end
       end
       hog = draft;
       for (int k = 0; k < 40; k++) begin

@@ -173,13 +173,21 @@ module tl1_tb_monitor
   endfunction
 
   // each bank of a partition reads one row a beat; a row is a line and, with fewer than eight
-  // banks, the half of the line that the bank word lies in
+  // banks, the half of the line that the bank word lies in. With five to seven banks a word's
+  // bank also depends on the way of its line, which the ports do not show, so two lines in one
+  // partition are taken to conflict.
   function automatic bit conflict_free(request_t r, logic [31:0] requested);
     logic [39:0] row [4][tl1_pkg::BANKS];
     bit used [4][tl1_pkg::BANKS];
+    logic [38:0] partition_line [4];
+    bit partition_used [4];
     foreach (used[partition, bank]) begin
       used[partition][bank] = 1'b0;
       row[partition][bank] = '0;
+    end
+    foreach (partition_used[partition]) begin
+      partition_used[partition] = 1'b0;
+      partition_line[partition] = '0;
     end
     for (int lane = 0; lane < LANES; lane++) begin
       if (requested[lane]) begin
@@ -196,6 +204,11 @@ module tl1_tb_monitor
         if (used[partition][bank] && row[partition][bank] != lane_row) begin
           return 1'b0;
         end
+        if (8 % tl1_pkg::BANKS != 0 && partition_used[partition] && partition_line[partition] != address) begin
+          return 1'b0;
+        end
+        partition_used[partition] = 1'b1;
+        partition_line[partition] = address;
         used[partition][bank] = 1'b1;
         row[partition][bank] = lane_row;
       end
