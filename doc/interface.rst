@@ -250,9 +250,10 @@ Offset   Name         Access  Contents
 0x004    ``CONTROL``  WO      bit 0: invalidate all; bit 1: clear the event
                               counters. Reads zero.
 0x008    ``STATUS``   RO      bit 0: idle; bit 1: invalidation pending;
-                              bits [15:8]: FIFO occupancy; bits [21:16]:
-                              fill-table entries in use; bits [31:24]:
-                              dropped fills, saturating at 255
+                              bits [15:8]: requests in the request FIFO
+                              and its output register, 0 to 129; bits
+                              [21:16]: fill-table entries in use; bits
+                              [31:24]: dropped fills, saturating at 255
 0x010    ``REQS``     RO      requests accepted
 0x014    ``HITS``     RO      requested sectors found present or pending
 0x018    ``MISSES``   RO      misses sent
