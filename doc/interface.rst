@@ -113,8 +113,9 @@ hit, empty FIFO, no bank conflict                      13 cycles   14 cycles
 forwarded texel, the FIFO head waiting for the sector  8 cycles    8 cycles
 =====================================================  ==========  =========
 
-The hit latency applies to a request whose lanes all hit sectors filled
-at least 64 cycles earlier and that finds no older request in TL1. The
+The hit latency applies to a request whose valid lines are all present and
+whose lanes all hit sectors filled at least 64 cycles earlier, and that
+finds no older request in TL1. The
 forward latency applies to the oldest request in TL1 while every other lane
 it still has to return waits for a sector, and while the filter has granted
 at least seven credits that TL1 has not spent. A sector that arrives before
