@@ -95,7 +95,8 @@ every beat of one request leaves before any beat of the next.
 A request whose lanes all hit, whose lines lie in different bank partitions
 (line address bits [1:0] differ) or need different banks, returns in one
 beat. Lanes of one line that fall in the same 16-byte bank word never
-conflict.
+conflict. With ``BANKS = 4``, words ``w`` and ``w + 16`` of a line lie in
+one bank at two rows and need separate beats.
 
 Throughput and latency
 ----------------------
