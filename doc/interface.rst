@@ -87,14 +87,16 @@ requested lane are fetched.
 Each request returns one or more beats. Every requested lane is carried by
 exactly one beat of its request, and no other lane is. The last beat has
 ``tex_last`` set. A request with no requested lane returns a single beat
-with ``tex_mask`` zero. Data bits of lanes outside ``tex_mask`` are zero.
-How the lanes are split over beats, and the order of the beats within a
+with ``tex_mask`` zero. Every beat of a request with requested lanes
+carries at least one of them. Data bits of lanes outside ``tex_mask`` are
+zero. How the lanes are split over beats, and the order of the beats within a
 request, are free. Requests return in the order they were accepted, and
 every beat of one request leaves before any beat of the next.
 
-A request whose lanes all hit, whose lines lie in different bank partitions
-(line address bits [1:0] differ) or need different banks, returns in one
-beat. Lanes of one line that fall in the same 16-byte bank word never
+A request whose lanes all hit sectors filled at least 64 cycles earlier,
+and whose lines lie in different bank partitions (line address bits [1:0]
+differ) or need different banks, returns in one beat. Lanes of one line, or
+of lines with one address, that fall in the same 16-byte bank word never
 conflict. With ``BANKS = 4``, words ``w`` and ``w + 16`` of a line lie in
 one bank at two rows and need separate beats.
 
