@@ -109,21 +109,21 @@ and returns 32 texels every cycle. Fills are accepted at one sector a cycle.
 Latency counts from the cycle in which a request or a sector is accepted
 (cycle 0) to the cycle in which its beat is on ``tex_*``.
 
-=====================================================  ==========  =========
-Case                                                   Design      Limit
-=====================================================  ==========  =========
-hit, empty FIFO, no bank conflict                      13 cycles   14 cycles
-forwarded texel, the FIFO head waiting for the sector  8 cycles    8 cycles
-=====================================================  ==========  =========
+==========================================================  ==========  =========
+Case                                                        Design      Limit
+==========================================================  ==========  =========
+hit, empty FIFO, no bank conflict                           13 cycles   14 cycles
+forwarded texel, the oldest request waiting for the sector  8 cycles    8 cycles
+==========================================================  ==========  =========
 
 The hit latency applies to a request whose valid lines are all present and
 whose lanes all hit sectors filled at least 64 cycles earlier, and that
-finds no older request in TL1. The
-forward latency applies to the oldest request in TL1 while every other lane
-it still has to return waits for a sector, and while the filter has granted
-at least seven credits that TL1 has not spent. A sector that arrives before
-its request is the oldest is read later from its landing-queue entry, its
-write buffers or the banks.
+finds no older request in TL1. The forward latency applies to the oldest
+request in TL1 while every other lane it still has to return waits for a
+sector or is being forwarded, and while the filter has granted at least
+seven credits, beyond one for each sector being forwarded, that TL1 has not
+spent. A sector that arrives before its request is the oldest is read later
+from its landing-queue entry, its write buffers or the banks.
 
 Credits
 -------
