@@ -149,11 +149,15 @@ Capacity and replacement
 ------------------------
 
 TL1 holds up to 128 requests in its request FIFO, plus those in its lookup
-pipeline and its head queue. A missing line takes a way whose line is
+pipeline and its head queue. Requests enter the FIFO whether or not the
+filter grants texel credits. A missing line takes a way whose line is
 invalid if its set has one. Otherwise it takes the first way, from a
-rotating start, that no request in TL1 uses and that has no sector waiting
-for a fill. If there is none, the allocation waits. A valid line is
-therefore never evicted while its set has an invalid way.
+rotating start, that neither its request nor a request ahead of it in TL1
+still has to read and that has no sector waiting for a fill. If there is
+none, the allocation waits. A valid line is therefore never evicted while
+its set has an invalid way. Ways are released in groups of requests, so a
+way can still be passed over after its last request has read it, until the
+other requests of that group have read theirs.
 
 Misses and fills
 ----------------
