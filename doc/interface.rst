@@ -164,6 +164,8 @@ Misses and fills
 
 TL1 sends one miss for each requested sector that is absent. A request that
 finds its sector already missed and not yet written sends no second miss.
+``miss_valid`` and the miss payload stay unchanged until the transfer, or
+until a reset.
 ``miss_id`` names one of 32 fill-table entries, which stays in use until the
 sector has been written to both of its banks. Fills arrive in any order.
 
