@@ -274,7 +274,17 @@ Offset   Name         Access  Contents
 
 Event counters are 32 bits and wrap. ``HITS`` counts each distinct
 requested sector of a request once, so two lines with one address add their
-sectors once. A counter clear takes effect in one ``clk`` cycle, and an
+sectors once.
+
+A read returns the values held just after the edge of its address
+handshake. ``REQS`` and ``MISSES`` count a transfer two cycles after it,
+``FILLS`` and the dropped count three. ``HITS`` counts a request's sectors
+after it leaves the lookup pipeline and before its first beat, and ``FWDS``
+and ``PASSES`` count a beat's lanes and the beat when its pass is issued, up
+to four cycles before the beat is on ``tex_*``. ``STATUS`` follows TL1's
+state by up to four cycles.
+
+A counter clear takes effect in one ``clk`` cycle, and an
 event in that cycle may or may not be counted. ``rst_n`` and a write of ``CONTROL``
 bit 1 clear them. The dropped-fill count is cleared the same way.
 
