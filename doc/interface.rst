@@ -284,9 +284,10 @@ and ``PASSES`` count a beat's lanes and the beat when its pass is issued, up
 to four cycles before the beat is on ``tex_*``. ``STATUS`` follows TL1's
 state by up to four cycles.
 
-A counter clear takes effect in one ``clk`` cycle, and an
-event in that cycle may or may not be counted. ``rst_n`` and a write of ``CONTROL``
-bit 1 clear them. The dropped-fill count is cleared the same way.
+``rst_n`` and a write of ``CONTROL`` bit 1 clear the counters and the
+dropped-fill count. A counter clear takes effect at the end of the first
+``clk`` cycle in which its write's ``s_axi_bvalid`` is high, and an event
+that a counter would count in that cycle is lost.
 
 ``CONTROL`` bit 0 starts an invalidation. ``req_ready`` falls within four
 cycles of the write response, and stays low until every accepted request
