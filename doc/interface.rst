@@ -290,9 +290,12 @@ dropped-fill count. A counter clear takes effect at the end of the first
 that a counter would count in that cycle is lost.
 
 ``CONTROL`` bit 0 starts an invalidation. ``req_ready`` falls within four
-cycles of the write response, and stays low until every accepted request
-has returned its last beat and every fill-table entry is free. All lines
-are then invalid, and ``req_ready`` rises again. A request accepted before
+``clk`` cycles of the first cycle in which ``s_axi_bvalid`` is high, and
+stays low until every accepted request has returned its last beat and every
+fill-table entry is free. All lines are then invalid, and ``req_ready``
+rises again, at least 11 cycles after the first cycle in which
+``s_axi_bvalid`` is high and within 48 cycles of the latest of that cycle,
+the last beat and the last fill. A request accepted before
 ``req_ready`` fell is served from the contents before the invalidation. A
 second write of bit 0 while one is pending has no further effect.
 
