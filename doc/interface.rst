@@ -300,7 +300,11 @@ the last beat and the last fill. A request accepted before
 second write of bit 0 while one is pending has no further effect.
 
 ``STATUS`` idle is set when no request is in TL1 and no fill-table entry is
-in use.
+in use, by 41 cycles after the later of the last beat and the last fill.
+The longest wait comes when every write buffer is held full by reads of all
+banks until the last beat, since the 32 fill-table entries are then freed
+one a cycle. While an invalidation is pending, idle can read 0 for one
+cycle as the tags are cleared.
 
 Where requests meet
 -------------------
