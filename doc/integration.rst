@@ -166,15 +166,18 @@ Liberty views give the insertion delay from the ``clk`` pin to the block's
 port registers. The same holds for the AXI master's clock against
 ``clk_axi``.
 
-Inside the block the registers on the two sides of a partition pin need
-not be clocked together. The texel select registers of a bank partition
-stand behind its clock gates, later than the partition's mean, and the
-lane merge's registers, which take their outputs over wires that cross a
-partition on M7, are clocked about 20 ps after the top's mean. The texel
-paths lose part of their cycle to the skew that is left, and the lane
-merge's later clock wins 20 ps of it back. These registers are not port
-registers of the block, so no skew bar applies to them, and flat timing of
-the top with its partitions at every corner and mode decides their paths.
+Inside the block the registers on the two sides of a partition pin need not
+be clocked together. The texel select registers of a bank partition stand
+behind its clock gates, later than the partition's mean. The lane merge's
+registers take the partitions' outputs over wires that cross a partition on
+M7 and drive ``tex_data``, ``tex_mask``, ``tex_valid`` and ``tex_last``
+directly, so they are the south port's registers and the port register skew
+bar of 42.4 ps applies to them. The ``tex_data`` registers, behind the lane
+merge's output clock gate, are clocked about 20 ps after the mean, inside
+that bar. The texel paths lose part of their cycle to the skew across the
+partition pins, and the later clock wins 20 ps of it back. No skew bar
+applies to the texel select registers, and flat timing of the top with its
+partitions at every corner and mode decides the texel paths.
 ``make check-port-skew`` reports the skew across each partition pin.
 
 Resets
