@@ -211,8 +211,8 @@ Cycle       Event
 ==========  ===================================================================
 1 to 3      ``req_ready``, ``tex_valid``, ``miss_valid`` and ``fill_credit``
             are low, and ``fill_valid`` and ``tex_credit`` are ignored.
-4           Every credit counter of the block is out of reset, and the ports
-            may open.
+4           Every credit counter of the block is out of reset.
+5           ``req_ready`` may rise.
 8           The filter may send its first ``tex_credit``.
 16          The block may send its first ``fill_credit``. The L2 interface
             must be counting by then.
