@@ -52,7 +52,11 @@ module tl1_regs (
   function automatic logic mapped(input logic [11:0] address);
     logic [3:0] index;
     index = address[5:2];
-    mapped = address[11:6] == '0 && address[1:0] == '0 && index != 4'd3 && index <= INDEX_PASSES;
+    mapped = address[11:6] == '0 && index != 4'd3 && index <= INDEX_PASSES;
+  endfunction
+
+  function automatic logic control(input logic [11:0] address);
+    control = address[11:2] == CONTROL_ADDRESS[11:2];
   endfunction
 
   logic        aresetn_q;
@@ -143,14 +147,14 @@ module tl1_regs (
   assign w_held_next = w_have & ~write_go;
   assign bvalid_next = write_go | (s_axi_bvalid & ~s_axi_bready);
 
-  assign write_control = aw_take ? s_axi_awaddr == CONTROL_ADDRESS : aw_control;
+  assign write_control = aw_take ? control(s_axi_awaddr) : aw_control;
   assign write_error = aw_take ? ~mapped(s_axi_awaddr) : aw_error;
   assign write_invalidate = w_take ? s_axi_wdata[0] & s_axi_wstrb[0] : w_invalidate;
   assign write_clear = w_take ? s_axi_wdata[1] & s_axi_wstrb[0] : w_clear;
 
   always_ff @(posedge clk_axi) begin
     if (aw_take) begin
-      aw_control <= s_axi_awaddr == CONTROL_ADDRESS;
+      aw_control <= control(s_axi_awaddr);
       aw_error <= ~mapped(s_axi_awaddr);
     end
   end
