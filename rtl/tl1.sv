@@ -215,6 +215,7 @@ module tl1
   tl1_request_register u_request (
     .clk            (clk),
     .rst_n          (rst_n_top),
+    .rst_n_port     (rst_n),
     .hold           (hold),
     .req_valid      (req_valid),
     .req_ready      (req_ready),

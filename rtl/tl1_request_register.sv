@@ -1,6 +1,7 @@
 module tl1_request_register (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         rst_n_port,
   input  logic         hold,
   input  logic         req_valid,
   output logic         req_ready,
@@ -53,13 +54,21 @@ module tl1_request_register (
     if (!running) begin
       lk_valid <= 1'b0;
       skid_valid <= 1'b0;
-      req_ready <= 1'b0;
       accepted <= 1'b0;
     end else begin
       lk_valid <= lookup_valid_next;
       skid_valid <= skid_valid_next;
-      req_ready <= ~hold & ~skid_valid_next;
       accepted <= take;
+    end
+  end
+
+  // ready takes the reset at the port, one edge ahead of the pipeline, so that
+  // no request is taken at an edge that clears the pipeline
+  always_ff @(posedge clk) begin
+    if (!rst_n_port || !running) begin
+      req_ready <= 1'b0;
+    end else begin
+      req_ready <= ~hold & ~skid_valid_next;
     end
   end
 
