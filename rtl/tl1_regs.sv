@@ -93,6 +93,8 @@ module tl1_regs (
 
   logic        rst_n_q;
   logic        running;
+  logic        core_ready_q;
+  logic        block_running;
   logic        tick_seen;
   logic        axi_slot;
   logic        read_seen;
@@ -249,6 +251,15 @@ module tl1_regs (
     end
   end
 
+  // the clk side enters reset one edge after the clk_axi edge that closes the
+  // port, so that no address or data is taken while it is in reset, and leaves
+  // it with the core
+  always_ff @(posedge clk) begin
+    core_ready_q <= core_ready;
+  end
+
+  assign block_running = running | core_ready_q;
+
   always_ff @(posedge clk) begin
     if (read_request && !read_seen) begin
       read_data <= register_value;
@@ -258,7 +269,7 @@ module tl1_regs (
   assign clear_pulse = clear_request & ~clear_seen;
 
   always_ff @(posedge clk) begin
-    if (!running) begin
+    if (!block_running) begin
       ctl_invalidate <= 1'b0;
     end else begin
       ctl_invalidate <= invalidate_request & ~invalidate_seen;
@@ -267,7 +278,7 @@ module tl1_regs (
 
   // event capture
   always_ff @(posedge clk) begin
-    if (!running) begin
+    if (!block_running) begin
       event_request <= 1'b0;
       event_hit_sectors <= '0;
       event_miss <= 1'b0;
@@ -288,7 +299,7 @@ module tl1_regs (
 
   // counters
   always_ff @(posedge clk) begin
-    if (!running || clear_pulse) begin
+    if (!block_running || clear_pulse) begin
       count_requests <= '0;
       count_hits <= '0;
       count_misses <= '0;
