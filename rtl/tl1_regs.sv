@@ -60,6 +60,7 @@ module tl1_regs (
   endfunction
 
   logic        aresetn_q;
+  logic        axi_reset;
   logic        axi_tick;
   logic        core_ready;
   logic        port_open;
@@ -135,8 +136,9 @@ module tl1_regs (
     end
   end
 
-  // ready also follows the reset port directly, so that no transfer is
-  // accepted in the cycle that the registered reset clears
+  // the channels also follow the reset port directly, so that a handshake at
+  // the first edge of a reset is dropped and the valids are low after it
+  assign axi_reset = ~s_axi_aresetn | ~aresetn_q;
   assign port_open = s_axi_aresetn & aresetn_q & core_ready;
 
   // write channels
@@ -169,7 +171,7 @@ module tl1_regs (
   end
 
   always_ff @(posedge clk_axi) begin
-    if (!aresetn_q) begin
+    if (axi_reset) begin
       aw_held <= 1'b0;
       w_held <= 1'b0;
       s_axi_awready <= 1'b0;
@@ -204,7 +206,7 @@ module tl1_regs (
   end
 
   always_ff @(posedge clk_axi) begin
-    if (!aresetn_q) begin
+    if (axi_reset) begin
       read_request <= 1'b0;
       s_axi_arready <= 1'b0;
       s_axi_rvalid <= 1'b0;
