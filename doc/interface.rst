@@ -188,31 +188,58 @@ Reset               Minimum length     What it clears
                     cycles             pending addresses, data and responses
 ==================  =================  =======================================
 
-The reset is registered before it reaches the port logic, so the ports
-follow ``rst_n`` two cycles late. A transfer offered in the first two cycles
-of a reset may be accepted and is then lost. This is harmless, because the
-address unit, the filter and the L2 interface are reset by the same
-``rst_n``. From the third cycle of a reset through cycle 3 after ``rst_n``
-rises (cycle 1 being the first cycle in which ``rst_n`` is sampled high),
-``req_ready``, ``tex_valid``, ``miss_valid`` and ``fill_credit`` are low and
-``fill_valid`` and ``tex_credit`` are ignored. ``req_ready`` may rise from
-cycle 5. The rules of the Credits section keep the neighbours from sending
-in cycles 4 to 7. The cache contents are lost, so every line is invalid after a
-reset.
+Cycles of ``rst_n`` are ``clk`` cycles. Cycle 1 of the reset is the first
+cycle in which ``rst_n`` is sampled low, and cycle 1 after it is the first
+cycle in which ``rst_n`` is sampled high again. Cycles of the AXI port are
+``clk_axi`` cycles. Under ``rst_n``, ``clk_axi`` cycle 1 of the reset is the
+one that contains cycle 1 of the reset. Under ``s_axi_aresetn``, cycle 1 of
+the reset is the first ``clk_axi`` cycle in which ``s_axi_aresetn`` is
+sampled low, and cycle 1 after it the first in which it is sampled high
+again.
 
-The AXI port stops accepting addresses and data within two ``clk_axi``
-cycles after either reset falls (``s_axi_awready``, ``s_axi_wready`` and
-``s_axi_arready`` low), and accepts none while either reset is low after
-that. A transfer that the AXI port has accepted completes on the AXI side.
-``s_axi_bvalid`` and ``s_axi_rvalid`` fall by the third ``clk_axi`` cycle
-of ``s_axi_aresetn`` low, so the AXI master, which is reset by the same
-signal, must ignore them in the first two cycles of the reset. Driving them
-low at once would need a path from the reset input to the outputs, which
-the two port budgets of 850 ps leave no time for in a 1,694 ps cycle.
+==================  ====================  ========================  ============================
+Reset               Ports                 Low or ignored from       Until
+==================  ====================  ========================  ============================
+``rst_n``           ``req_ready``         cycle 2 of the reset      cycle 4 after it
+``rst_n``           ``fill_valid`` and    cycle 2 of the reset      cycle 3 after it
+                    ``tex_credit`` are
+                    ignored
+``rst_n``           ``tex_valid``,        cycle 3 of the reset      cycle 3 after it
+                    ``miss_valid``,
+                    ``fill_credit``
+``rst_n``           ``s_axi_awready``,    ``clk_axi`` cycle 3 of    the last ``clk_axi`` cycle
+                    ``s_axi_wready``,     the reset                 that begins before cycle 5
+                    ``s_axi_arready``                               after it
+``s_axi_aresetn``   ``s_axi_awready``,    cycle 2 of the reset      cycle 2 after it
+                    ``s_axi_wready``,
+                    ``s_axi_arready``
+``s_axi_aresetn``   ``s_axi_bvalid``,     cycle 2 of the reset      the next response
+                    ``s_axi_rvalid``
+==================  ====================  ========================  ============================
 
-A reset of ``s_axi_aresetn`` alone leaves the cache and counters as they
-are. A control write that was accepted on both channels before it takes
-effect whole. One that was not is lost.
+A request, fill or texel credit in cycle 1 of an ``rst_n`` reset may still
+be taken by its port register, and the reset then drops it together with
+every request and fill accepted before it. The address unit, the filter and
+the L2 interface are reset by the same ``rst_n``, so they must ignore
+``tex_valid``, ``miss_valid`` and ``fill_credit`` in cycles 1 and 2. The
+rules of the Credits section keep the neighbours from sending in cycles 4
+to 7. The cache contents are lost, so every line is invalid after a reset.
+
+Addresses and data that the AXI port takes in ``clk_axi`` cycles 1 and 2 of
+an ``rst_n`` reset complete on the AXI side. A control write among them, or
+one whose effect would reach the core while ``rst_n`` is low, may be
+dropped, since the reset clears the cache and the counters in any case.
+The first ``clk_axi`` cycle in which the port accepts again begins in cycle
+5 or cycle 6 after the reset, depending on the phase of ``clk_axi``. While
+both resets are low, the port opens at the later of the two.
+
+A handshake at the end of cycle 1 of an ``s_axi_aresetn`` reset is ignored
+on every channel, and the AXI port drops every address, data and response
+that it holds. A reset of ``s_axi_aresetn`` alone leaves the cache and
+counters as they are. A control write takes effect whole if its last
+handshake precedes the edge that ends cycle 1 of the reset, which is the
+first ``clk_axi`` edge that samples ``s_axi_aresetn`` low, and has no
+effect otherwise.
 
 The AXI clock
 -------------
@@ -236,10 +263,11 @@ Registers
 
 The register block is an AXI4-Lite slave with 12-bit addresses and 32-bit
 data. It accepts one write and one read at a time. A write needs both its
-address and its data, in either order. Byte strobes apply to ``CONTROL``. An
-address not in the table below returns ``SLVERR`` (2'b10) and reads zero.
-Address bits [1:0] are ignored.
-All other responses are ``OKAY``.
+address and its data, in either order. Byte strobes apply to ``CONTROL``.
+Address bits [1:0] are ignored, so a register answers at each of the four
+byte addresses of its word (0x009 reads ``STATUS``). An address whose bits
+[11:2] match no offset in the table below returns ``SLVERR`` (2'b10) and
+reads zero. All other responses are ``OKAY``.
 
 =======  ===========  ======  ===============================================
 Offset   Name         Access  Contents
