@@ -200,27 +200,37 @@ At power-up ``clk`` is started, ``clk_axi_phase`` toggles, and both resets
 are held low for at least their minimum lengths. ``clk_axi`` follows the
 phase from the second rising edge of ``clk``, and the length of
 ``s_axi_aresetn`` counts from the first ``clk_axi`` edge after it. The
-resets can be released in either order. While either reset is low the AXI
-port accepts no address or data. A reset of ``s_axi_aresetn`` alone leaves the cache and the counters
-as they are.
+resets can be released in either order. The AXI port takes no address or
+data from ``clk_axi`` cycle 3 of an ``rst_n`` reset, and none from cycle 1
+of an ``s_axi_aresetn`` reset, whose first handshake it ignores. A reset of
+``s_axi_aresetn`` alone leaves the cache and the counters as they are. The
+interface specification (:doc:`interface`, "Resets") gives the cycles in
+which each port is closed.
 
-Cycle 1 below is the first cycle in which ``rst_n`` is sampled high.
+Cycle 1 below is the first cycle in which ``rst_n`` is sampled high again
+after a reset.
 
 ==========  ===================================================================
 Cycle       Event
 ==========  ===================================================================
 1 to 3      ``req_ready``, ``tex_valid``, ``miss_valid`` and ``fill_credit``
             are low, and ``fill_valid`` and ``tex_credit`` are ignored.
-4           Every credit counter of the block is out of reset.
+4           Every credit counter of the block is out of reset. ``req_ready``
+            is still low.
 5           ``req_ready`` may rise.
+5 or 6      The first ``clk_axi`` cycle in which the AXI port accepts again
+            begins, with the phase of ``clk_axi``, unless ``s_axi_aresetn``
+            is still low.
 8           The filter may send its first ``tex_credit``.
 16          The block may send its first ``fill_credit``. The L2 interface
             must be counting by then.
 ==========  ===================================================================
 
-``rst_n`` also resets the L2 interface and the filter's credit logic,
-which the chip must drive from the same reset. A reset of ``rst_n`` cancels
-every miss that L2 accepted before it. No fill for such a miss may arrive
+``rst_n`` also resets the address unit, the L2 interface and the filter's
+credit logic, which the chip must drive from the same reset. They must
+ignore ``tex_valid``, ``miss_valid`` and ``fill_credit`` in the first two
+cycles of the reset. A reset of ``rst_n`` cancels every miss that L2
+accepted before it. No fill for such a miss may arrive
 after ``rst_n`` falls, and a fill that arrives while the block is in reset
 is ignored and returns no credit.
 
