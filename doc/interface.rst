@@ -323,14 +323,14 @@ stays low until every accepted request has returned its last beat and every
 fill-table entry is free. All lines are then invalid, and ``req_ready``
 rises again, at least 11 cycles after the first cycle in which
 ``s_axi_bvalid`` is high and within 48 cycles of the latest of that cycle,
-the last beat and the last fill. A request accepted before
-``req_ready`` fell is served from the contents before the invalidation. A
-second write of bit 0 while one is pending has no further effect.
+the last beat and the last fill. A request accepted before ``req_ready``
+fell is served from the contents before the invalidation. A second write of
+bit 0 while one is pending has no further effect.
 
 ``STATUS`` idle is set when no request is in TL1 and no fill-table entry is
 in use, by 41 cycles after the later of the last beat and the last fill.
-The longest wait comes when every write buffer is held full by reads of all
-banks until the last beat, since the 32 fill-table entries are then freed
+The longest wait comes when the write buffers are held full by reads until
+the last beat, since the fill-table entries of their sectors are then freed
 one a cycle. While an invalidation is pending, idle can read 0 for one
 cycle as the tags are cleared.
 
