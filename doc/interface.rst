@@ -354,8 +354,8 @@ All ways of a set in use by requests in        The allocation waits until a way
 flight or with pending sectors                 is released.
 Two lines of one request needing one bank of   Served in separate beats, in a
 one partition                                  free order.
-A fill for a sector that the FIFO head needs   Its lanes are forwarded within
-                                               8 cycles; the sector is also
+A fill for a sector that the oldest request    Its lanes are forwarded within
+waits for                                      8 cycles; the sector is also
                                                written.
 A fill for a sector that a later request       The sector is written, and the
 needs                                          request reads it from the
