@@ -218,9 +218,9 @@ Cycle       Event
 4           Every credit counter of the block is out of reset. ``req_ready``
             is still low.
 5           ``req_ready`` may rise.
-5 or 6      The first ``clk_axi`` cycle in which the AXI port accepts again
-            begins, with the phase of ``clk_axi``, unless ``s_axi_aresetn``
-            is still low.
+5 or 6      The AXI port accepts again from the ``clk_axi`` cycle that
+            begins here, in cycle 5 or 6 with the phase of ``clk_axi``,
+            unless ``s_axi_aresetn`` is still low.
 8           The filter may send its first ``tex_credit``.
 16          The block may send its first ``fill_credit``. The L2 interface
             must be counting by then.
