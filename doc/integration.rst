@@ -230,9 +230,9 @@ Cycle       Event
 credit logic, which the chip must drive from the same reset. They must
 ignore ``tex_valid``, ``miss_valid`` and ``fill_credit`` in the first two
 cycles of the reset. A reset of ``rst_n`` cancels every miss that L2
-accepted before it. No fill for such a miss may arrive
-after ``rst_n`` falls, and a fill that arrives while the block is in reset
-is ignored and returns no credit.
+accepted before it. No fill for such a miss may arrive after ``rst_n``
+falls, and a fill that arrives while the block is in reset is ignored and
+returns no credit.
 
 Credits
 -------
