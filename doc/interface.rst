@@ -87,11 +87,11 @@ requested lane are fetched.
 Each request returns one or more beats. Every requested lane is carried by
 exactly one beat of its request, and no other lane is. The last beat has
 ``tex_last`` set. A request with no requested lane returns a single beat
-with ``tex_mask`` zero. Every beat of a request with requested lanes
-carries at least one of them. Data bits of lanes outside ``tex_mask`` are
-zero. How the lanes are split over beats, and the order of the beats within a
-request, are free. Requests return in the order they were accepted, and
-every beat of one request leaves before any beat of the next.
+with ``tex_mask`` zero. Every beat of a request with requested lanes carries
+at least one of them. Data bits of lanes outside ``tex_mask`` are zero. How
+the lanes are split over beats, and the order of the beats within a request,
+are free. Requests return in the order they were accepted, and every beat of
+one request leaves before any beat of the next.
 
 A request whose lanes all hit sectors filled at least 64 cycles earlier,
 and whose lines lie in different bank partitions (line address bits [1:0]
@@ -165,9 +165,9 @@ Misses and fills
 TL1 sends one miss for each requested sector that is absent. A request that
 finds its sector already missed and not yet written sends no second miss.
 ``miss_valid`` and the miss payload stay unchanged until the transfer, or
-until a reset.
-``miss_id`` names one of 32 fill-table entries, which stays in use until the
-sector has been written to both of its banks. Fills arrive in any order.
+until a reset. ``miss_id`` names one of 32 fill-table entries, which stays
+in use until the sector has been written to both of its banks. Fills arrive
+in any order.
 
 A fill whose ``fill_id`` does not name an entry whose miss transfer
 completed in an earlier cycle and whose fill has not yet arrived is
