@@ -49,7 +49,7 @@ The monitor checks the following on every run.
   its fields until it completes.
 
 ``make bench`` builds the testbench for each revision and runs each entry
-below, then the runs with four banks (below). A run passes when its last
+below, then the runs with four and with six banks (below). A run passes when its last
 line is ``BENCH PASS`` and no check has failed. Figures are printed on lines
 that begin with ``FIGURE``.
 
@@ -72,6 +72,8 @@ Run            Content
 ``xcheck``     four-state run, no control output unknown after reset
 ``victims``    the write-buffer and victim cases of ``limits`` alone, for the
                planted RTL faults
+``fill_rate``  fill bursts and a stream of misses, with the fill rate and
+               each fill credit's return judged (below)
 =============  ===============================================================
 
 The bank partition, the tag partition, the top's scheduler and fill path, and
@@ -219,6 +221,36 @@ line 2's held tags take every tag write of their    a line of the four sets miss
 way, whatever its set                               read-back
 ==================================================  =====================================
 
+Fill rate
+~~~~~~~~~
+
+The ``fill_rate`` run measures fills per cycle with an L2 model that sends
+a fill in every cycle in which it holds a credit and a fill is due, using a
+credit that arrives in cycle c in cycle c+1. Each request names four new
+lines in four random sets, with all 32 lanes valid and lane l on line
+l/8 at a word of sector (l/2) mod 4, so that it misses 16 sectors.
+
+In each of 20 bursts two such requests are sent while L2 holds back its
+fills. When all 32 misses are outstanding and L2 holds its eight credits,
+the fills follow, in the order of the misses in the first ten bursts and in
+random order in the last ten. A burst passes when its 32 fills take exactly
+32 cycles, from the first fill to the last.
+
+A stream of 48 requests then follows back to back, and each fill is due
+six cycles after its miss. Every cycle in which a fill is due must carry a
+fill, from the first miss of the stream to its last fill. No cycle at the
+start or the end of the stream is excused. The ramp at the start is only
+the six cycles before the first fill is due, which carry no fill and are not
+counted.
+
+With eight credits, one fill a cycle needs every credit back within seven
+cycles of its fill. Credits carry no id, so after the first eight the n-th
+credit answers the n-th fill, and the run fails on the first credit that
+comes later than that. The run checks every texel returned, like every
+other run, and prints the burst lengths, the sectors per cycle of both
+parts, the fills in the cycles in which one was due, and the longest
+credit return.
+
 Four banks
 ~~~~~~~~~~
 
@@ -255,6 +287,17 @@ fill sectors per cycle                 1           1.000       1.000
 hit latency, empty FIFO, no conflict   14 cycles   13          13
 forwarded texel latency                8 cycles    8           8
 =====================================  ==========  ==========  ==========
+
+Six banks
+~~~~~~~~~
+
+``make bench-banks6`` builds and runs the testbench in the same way on a
+copy of the RTL package with ``BANKS`` = 6, under
+``build/bench-banks6/<rev>``, with the same runs as at four banks and
+``xcheck`` in the four-state simulator. It covers a size inside the
+parameter's range, where a partition has six ways and a line's eight bank
+words no longer fall evenly on its banks. ``make bench`` runs it after the
+four-bank runs.
 
 Figures
 ~~~~~~~
