@@ -166,15 +166,18 @@ Liberty views give the insertion delay from the ``clk`` pin to the block's
 port registers. The same holds for the AXI master's clock against
 ``clk_axi``.
 
-Inside the block the registers on the two sides of a partition pin need
-not be clocked together. The texel select registers of a bank partition
-stand behind its clock gates, later than the partition's mean, and the
-lane merge's registers, which take their outputs over wires that cross a
-partition on M7, are clocked about 20 ps after the top's mean. The texel
-paths lose part of their cycle to the skew that is left, and the lane
-merge's later clock wins 20 ps of it back. These registers are not port
-registers of the block, so no skew bar applies to them, and flat timing of
-the top with its partitions at every corner and mode decides their paths.
+Inside the block the registers on the two sides of a partition pin need not
+be clocked together. The texel select registers of a bank partition stand
+behind its clock gates, later than the partition's mean. The lane merge's
+registers take the partitions' outputs over wires that cross a partition on
+M7 and drive ``tex_data``, ``tex_mask``, ``tex_valid`` and ``tex_last``
+directly, so they are the south port's registers and the port register skew
+bar of 42.4 ps applies to them. The ``tex_data`` registers, behind the lane
+merge's output clock gate, are clocked about 20 ps after the mean, inside
+that bar. The texel paths lose part of their cycle to the skew across the
+partition pins, and the later clock wins 20 ps of it back. No skew bar
+applies to the texel select registers, and flat timing of the top with its
+partitions at every corner and mode decides the texel paths.
 ``make check-port-skew`` reports the skew across each partition pin.
 
 Resets
@@ -197,29 +200,39 @@ At power-up ``clk`` is started, ``clk_axi_phase`` toggles, and both resets
 are held low for at least their minimum lengths. ``clk_axi`` follows the
 phase from the second rising edge of ``clk``, and the length of
 ``s_axi_aresetn`` counts from the first ``clk_axi`` edge after it. The
-resets can be released in either order. While either reset is low the AXI
-port accepts no address or data. A reset of ``s_axi_aresetn`` alone leaves the cache and the counters
-as they are.
+resets can be released in either order. The AXI port takes no address or
+data from ``clk_axi`` cycle 3 of an ``rst_n`` reset, and none from cycle 1
+of an ``s_axi_aresetn`` reset, whose first handshake it ignores. A reset of
+``s_axi_aresetn`` alone leaves the cache and the counters as they are. The
+interface specification (:doc:`interface`, "Resets") gives the cycles in
+which each port is closed.
 
-Cycle 1 below is the first cycle in which ``rst_n`` is sampled high.
+Cycle 1 below is the first cycle in which ``rst_n`` is sampled high again
+after a reset.
 
 ==========  ===================================================================
 Cycle       Event
 ==========  ===================================================================
 1 to 3      ``req_ready``, ``tex_valid``, ``miss_valid`` and ``fill_credit``
             are low, and ``fill_valid`` and ``tex_credit`` are ignored.
-4           Every credit counter of the block is out of reset, and the ports
-            may open.
+4           Every credit counter of the block is out of reset. ``req_ready``
+            is still low.
+5           ``req_ready`` may rise.
+5 or 6      The AXI port accepts again from the ``clk_axi`` cycle that
+            begins here, in cycle 5 or 6 with the phase of ``clk_axi``,
+            unless ``s_axi_aresetn`` is still low.
 8           The filter may send its first ``tex_credit``.
 16          The block may send its first ``fill_credit``. The L2 interface
             must be counting by then.
 ==========  ===================================================================
 
-``rst_n`` also resets the L2 interface and the filter's credit logic,
-which the chip must drive from the same reset. A reset of ``rst_n`` cancels
-every miss that L2 accepted before it. No fill for such a miss may arrive
-after ``rst_n`` falls, and a fill that arrives while the block is in reset
-is ignored and returns no credit.
+``rst_n`` also resets the address unit, the L2 interface and the filter's
+credit logic, which the chip must drive from the same reset. They must
+ignore ``tex_valid``, ``miss_valid`` and ``fill_credit`` in the first two
+cycles of the reset. A reset of ``rst_n`` cancels every miss that L2
+accepted before it. No fill for such a miss may arrive after ``rst_n``
+falls, and a fill that arrives while the block is in reset is ignored and
+returns no credit.
 
 Credits
 -------

@@ -87,15 +87,18 @@ requested lane are fetched.
 Each request returns one or more beats. Every requested lane is carried by
 exactly one beat of its request, and no other lane is. The last beat has
 ``tex_last`` set. A request with no requested lane returns a single beat
-with ``tex_mask`` zero. Data bits of lanes outside ``tex_mask`` are zero.
-How the lanes are split over beats, and the order of the beats within a
-request, are free. Requests return in the order they were accepted, and
-every beat of one request leaves before any beat of the next.
+with ``tex_mask`` zero. Every beat of a request with requested lanes carries
+at least one of them. Data bits of lanes outside ``tex_mask`` are zero. How
+the lanes are split over beats, and the order of the beats within a request,
+are free. Requests return in the order they were accepted, and every beat of
+one request leaves before any beat of the next.
 
-A request whose lanes all hit, whose lines lie in different bank partitions
-(line address bits [1:0] differ) or need different banks, returns in one
-beat. Lanes of one line that fall in the same 16-byte bank word never
-conflict.
+A request whose lanes all hit sectors filled at least 64 cycles earlier,
+and whose lines lie in different bank partitions (line address bits [1:0]
+differ) or need different banks, returns in one beat. Lanes of one line, or
+of lines with one address, that fall in the same 16-byte bank word never
+conflict. With ``BANKS = 4``, words ``w`` and ``w + 16`` of a line lie in
+one bank at two rows and need separate beats.
 
 Throughput and latency
 ----------------------
@@ -106,20 +109,21 @@ and returns 32 texels every cycle. Fills are accepted at one sector a cycle.
 Latency counts from the cycle in which a request or a sector is accepted
 (cycle 0) to the cycle in which its beat is on ``tex_*``.
 
-=====================================================  ==========  =========
-Case                                                   Design      Limit
-=====================================================  ==========  =========
-hit, empty FIFO, no bank conflict                      13 cycles   14 cycles
-forwarded texel, the FIFO head waiting for the sector  8 cycles    8 cycles
-=====================================================  ==========  =========
+==========================================================  ==========  =========
+Case                                                        Design      Limit
+==========================================================  ==========  =========
+hit, empty FIFO, no bank conflict                           13 cycles   14 cycles
+forwarded texel, the oldest request waiting for the sector  8 cycles    8 cycles
+==========================================================  ==========  =========
 
-The hit latency applies to a request whose lanes all hit sectors filled
-at least 64 cycles earlier and that finds no older request in TL1. The
-forward latency applies to the oldest request in TL1 while every other lane
-it still has to return waits for a sector, and while the filter has granted
-at least seven credits that TL1 has not spent. A sector that arrives before
-its request is the oldest is read later from its landing-queue entry, its
-write buffers or the banks.
+The hit latency applies to a request whose valid lines are all present and
+whose lanes all hit sectors filled at least 64 cycles earlier, and that
+finds no older request in TL1. The forward latency applies to the oldest
+request in TL1 while every other lane it still has to return waits for a
+sector or is being forwarded, and while the filter has granted at least
+seven credits, beyond one for each sector being forwarded, that TL1 has not
+spent. A sector that arrives before its request is the oldest is read later
+from its landing-queue entry, its write buffers or the banks.
 
 Credits
 -------
@@ -172,19 +176,25 @@ Capacity and replacement
 ------------------------
 
 TL1 holds up to 128 requests in its request FIFO, plus those in its lookup
-pipeline and its head queue. A missing line takes a way whose line is
+pipeline and its head queue. Requests enter the FIFO whether or not the
+filter grants texel credits. A missing line takes a way whose line is
 invalid if its set has one. Otherwise it takes the first way, from a
-rotating start, that no request in TL1 uses and that has no sector waiting
-for a fill. If there is none, the allocation waits. A valid line is
-therefore never evicted while its set has an invalid way.
+rotating start, that neither its request nor a request ahead of it in TL1
+still has to read and that has no sector waiting for a fill. If there is
+none, the allocation waits. A valid line is therefore never evicted while
+its set has an invalid way. Ways are released in groups of requests, so a
+way can still be passed over after its last request has read it, until the
+other requests of that group have read theirs.
 
 Misses and fills
 ----------------
 
 TL1 sends one miss for each requested sector that is absent. A request that
 finds its sector already missed and not yet written sends no second miss.
-``miss_id`` names one of 32 fill-table entries, which stays in use until the
-sector has been written to both of its banks. Fills arrive in any order.
+``miss_valid`` and the miss payload stay unchanged until the transfer, or
+until a reset. ``miss_id`` names one of 32 fill-table entries, which stays
+in use until the sector has been written to both of its banks. Fills arrive
+in any order.
 
 A fill whose ``fill_id`` does not name an entry whose miss transfer
 completed in an earlier cycle and whose fill has not yet arrived is
@@ -215,31 +225,58 @@ Reset               Minimum length     What it clears
                     cycles             pending addresses, data and responses
 ==================  =================  =======================================
 
-The reset is registered before it reaches the port logic, so the ports
-follow ``rst_n`` two cycles late. A transfer offered in the first two cycles
-of a reset may be accepted and is then lost. This is harmless, because the
-address unit, the filter and the L2 interface are reset by the same
-``rst_n``. From the third cycle of a reset through cycle 3 after ``rst_n``
-rises (cycle 1 being the first cycle in which ``rst_n`` is sampled high),
-``req_ready``, ``tex_valid``, ``miss_valid`` and ``fill_credit`` are low and
-``fill_valid`` and ``tex_credit`` are ignored. ``req_ready`` may rise from
-cycle 5. The rules of the Credits section keep the neighbours from sending
-in cycles 4 to 7. The cache contents are lost, so every line is invalid after a
-reset.
+Cycles of ``rst_n`` are ``clk`` cycles. Cycle 1 of the reset is the first
+cycle in which ``rst_n`` is sampled low, and cycle 1 after it is the first
+cycle in which ``rst_n`` is sampled high again. Cycles of the AXI port are
+``clk_axi`` cycles. Under ``rst_n``, ``clk_axi`` cycle 1 of the reset is the
+one that contains cycle 1 of the reset. Under ``s_axi_aresetn``, cycle 1 of
+the reset is the first ``clk_axi`` cycle in which ``s_axi_aresetn`` is
+sampled low, and cycle 1 after it the first in which it is sampled high
+again.
 
-The AXI port stops accepting addresses and data within two ``clk_axi``
-cycles after either reset falls (``s_axi_awready``, ``s_axi_wready`` and
-``s_axi_arready`` low), and accepts none while either reset is low after
-that. A transfer that the AXI port has accepted completes on the AXI side.
-``s_axi_bvalid`` and ``s_axi_rvalid`` fall by the third ``clk_axi`` cycle
-of ``s_axi_aresetn`` low, so the AXI master, which is reset by the same
-signal, must ignore them in the first two cycles of the reset. Driving them
-low at once would need a path from the reset input to the outputs, which
-the two port budgets of 850 ps leave no time for in a 1,694 ps cycle.
+==================  ====================  ========================  ============================
+Reset               Ports                 Low or ignored from       Until
+==================  ====================  ========================  ============================
+``rst_n``           ``req_ready``         cycle 2 of the reset      cycle 4 after it
+``rst_n``           ``fill_valid`` and    cycle 2 of the reset      cycle 3 after it
+                    ``tex_credit`` are
+                    ignored
+``rst_n``           ``tex_valid``,        cycle 3 of the reset      cycle 3 after it
+                    ``miss_valid``,
+                    ``fill_credit``
+``rst_n``           ``s_axi_awready``,    ``clk_axi`` cycle 3 of    the last ``clk_axi`` cycle
+                    ``s_axi_wready``,     the reset                 that begins before cycle 5
+                    ``s_axi_arready``                               after it
+``s_axi_aresetn``   ``s_axi_awready``,    cycle 2 of the reset      cycle 2 after it
+                    ``s_axi_wready``,
+                    ``s_axi_arready``
+``s_axi_aresetn``   ``s_axi_bvalid``,     cycle 2 of the reset      the next response
+                    ``s_axi_rvalid``
+==================  ====================  ========================  ============================
 
-A reset of ``s_axi_aresetn`` alone leaves the cache and counters as they
-are. A control write that was accepted on both channels before it takes
-effect whole. One that was not is lost.
+A request, fill or texel credit in cycle 1 of an ``rst_n`` reset may still
+be taken by its port register, and the reset then drops it together with
+every request and fill accepted before it. The address unit, the filter and
+the L2 interface are reset by the same ``rst_n``, so they must ignore
+``tex_valid``, ``miss_valid`` and ``fill_credit`` in cycles 1 and 2. The
+rules of the Credits section keep the neighbours from sending in cycles 4
+to 7. The cache contents are lost, so every line is invalid after a reset.
+
+Addresses and data that the AXI port takes in ``clk_axi`` cycles 1 and 2 of
+an ``rst_n`` reset complete on the AXI side. A control write among them, or
+one whose effect would reach the core while ``rst_n`` is low, may be
+dropped, since the reset clears the cache and the counters in any case.
+The first ``clk_axi`` cycle in which the port accepts again begins in cycle
+5 or cycle 6 after the reset, depending on the phase of ``clk_axi``. While
+both resets are low, the port opens at the later of the two.
+
+A handshake at the end of cycle 1 of an ``s_axi_aresetn`` reset is ignored
+on every channel, and the AXI port drops every address, data and response
+that it holds. A reset of ``s_axi_aresetn`` alone leaves the cache and
+counters as they are. A control write takes effect whole if its last
+handshake precedes the edge that ends cycle 1 of the reset, which is the
+first ``clk_axi`` edge that samples ``s_axi_aresetn`` low, and has no
+effect otherwise.
 
 The AXI clock
 -------------
@@ -263,10 +300,11 @@ Registers
 
 The register block is an AXI4-Lite slave with 12-bit addresses and 32-bit
 data. It accepts one write and one read at a time. A write needs both its
-address and its data, in either order. Byte strobes apply to ``CONTROL``. An
-address not in the table below returns ``SLVERR`` (2'b10) and reads zero.
-Address bits [1:0] are ignored.
-All other responses are ``OKAY``.
+address and its data, in either order. Byte strobes apply to ``CONTROL``.
+Address bits [1:0] are ignored, so a register answers at each of the four
+byte addresses of its word (0x009 reads ``STATUS``). An address whose bits
+[11:2] match no offset in the table below returns ``SLVERR`` (2'b10) and
+reads zero. All other responses are ``OKAY``.
 
 =======  ===========  ======  ===============================================
 Offset   Name         Access  Contents
@@ -277,9 +315,10 @@ Offset   Name         Access  Contents
 0x004    ``CONTROL``  WO      bit 0: invalidate all; bit 1: clear the event
                               counters. Reads zero.
 0x008    ``STATUS``   RO      bit 0: idle; bit 1: invalidation pending;
-                              bits [15:8]: FIFO occupancy; bits [21:16]:
-                              fill-table entries in use; bits [31:24]:
-                              dropped fills, saturating at 255
+                              bits [15:8]: requests in the request FIFO
+                              and its output register, 0 to 129; bits
+                              [21:16]: fill-table entries in use; bits
+                              [31:24]: dropped fills, saturating at 255
 0x010    ``REQS``     RO      requests accepted
 0x014    ``HITS``     RO      requested sectors found present or pending
 0x018    ``MISSES``   RO      misses sent
@@ -290,19 +329,37 @@ Offset   Name         Access  Contents
 
 Event counters are 32 bits and wrap. ``HITS`` counts each distinct
 requested sector of a request once, so two lines with one address add their
-sectors once. A counter clear takes effect in one ``clk`` cycle, and an
-event in that cycle may or may not be counted. ``rst_n`` and a write of ``CONTROL``
-bit 1 clear them. The dropped-fill count is cleared the same way.
+sectors once.
+
+A read returns the values held just after the edge of its address
+handshake. ``REQS`` and ``MISSES`` count a transfer two cycles after it,
+``FILLS`` and the dropped count three. ``HITS`` counts a request's sectors
+after it leaves the lookup pipeline and before its first beat, and ``FWDS``
+and ``PASSES`` count a beat's lanes and the beat when its pass is issued, up
+to four cycles before the beat is on ``tex_*``. ``STATUS`` follows TL1's
+state by up to four cycles.
+
+``rst_n`` and a write of ``CONTROL`` bit 1 clear the counters and the
+dropped-fill count. A counter clear takes effect at the end of the first
+``clk`` cycle in which its write's ``s_axi_bvalid`` is high, and an event
+that a counter would count in that cycle is lost.
 
 ``CONTROL`` bit 0 starts an invalidation. ``req_ready`` falls within four
-cycles of the write response, and stays low until every accepted request
-has returned its last beat and every fill-table entry is free. All lines
-are then invalid, and ``req_ready`` rises again. A request accepted before
-``req_ready`` fell is served from the contents before the invalidation. A
-second write of bit 0 while one is pending has no further effect.
+``clk`` cycles of the first cycle in which ``s_axi_bvalid`` is high, and
+stays low until every accepted request has returned its last beat and every
+fill-table entry is free. All lines are then invalid, and ``req_ready``
+rises again, at least 11 cycles after the first cycle in which
+``s_axi_bvalid`` is high and within 48 cycles of the latest of that cycle,
+the last beat and the last fill. A request accepted before ``req_ready``
+fell is served from the contents before the invalidation. A second write of
+bit 0 while one is pending has no further effect.
 
 ``STATUS`` idle is set when no request is in TL1 and no fill-table entry is
-in use.
+in use, by 41 cycles after the later of the last beat and the last fill.
+The longest wait comes when the write buffers are held full by reads until
+the last beat, since the fill-table entries of their sectors are then freed
+one a cycle. While an invalidation is pending, idle can read 0 for one
+cycle as the tags are cleared.
 
 Where requests meet
 -------------------
@@ -324,8 +381,8 @@ All ways of a set in use by requests in        The allocation waits until a way
 flight or with pending sectors                 is released.
 Two lines of one request needing one bank of   Served in separate beats, in a
 one partition                                  free order.
-A fill for a sector that the FIFO head needs   Its lanes are forwarded within
-                                               8 cycles; the sector is also
+A fill for a sector that the oldest request    Its lanes are forwarded within
+waits for                                      8 cycles; the sector is also
                                                written.
 A fill for a sector that a later request       The sector is written, and the
 needs                                          request reads it from the
