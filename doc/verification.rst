@@ -251,6 +251,21 @@ other run, and prints the burst lengths, the sectors per cycle of both
 parts, the fills in the cycles in which one was due, and the longest
 credit return.
 
+The figures are the same in both revisions at eight, six and four banks
+(``make bench`` at 7dc6e2c). The stream's sectors per cycle are set by the
+tag partition, which takes the next request after about 21 cycles while
+the 16 misses of a request go out.
+
+==============================================  ==========  ========
+Figure of ``test=fill_rate``                    Limit       Measured
+==============================================  ==========  ========
+longest burst of 32 fills, miss order           32 cycles   32
+longest burst of 32 fills, random order         32 cycles   32
+stream, fills in the cycles with a fill due     1           1.000
+stream, sectors per cycle, first to last fill   none        0.766
+longest fill credit return                      7 cycles    6
+==============================================  ==========  ========
+
 Four banks
 ~~~~~~~~~~
 
@@ -277,7 +292,7 @@ model's counters no longer hold, although every texel still matches (the
 first case counts 72 misses against the model's 64). The cases of
 ``victims`` are a part of ``limits``, run alone for the planted faults.
 
-Every run passes in both revisions (856d279).
+Every run passes in both revisions (7dc6e2c).
 
 =====================================  ==========  ==========  ==========
 Figure of ``test=workload``            Limit       Base        Final
@@ -298,6 +313,22 @@ copy of the RTL package with ``BANKS`` = 6, under
 parameter's range, where a partition has six ways and a line's eight bank
 words no longer fall evenly on its banks. ``make bench`` runs it after the
 four-bank runs.
+
+At five to seven banks bank word b of the line in way v lies in bank
+(8v + b) mod ``BANKS``, so the bank of a word depends on the way of its
+line, which the ports do not show. The monitor's bank-conflict rule
+therefore takes two lines of one partition to conflict, and judges only
+requests whose lines lie in different partitions or repeat one address.
+The pending-victim case of ``limits`` reads every bank of the partition in
+every pass, so that the waiting sector's writes stay in the write buffers
+whatever way its line takes. At eight and four banks, where a word's bank
+is the same in every way, the rule and the case are the ones described
+above.
+
+Every run passes in both revisions (7dc6e2c), with the workload figures of
+the four-bank table above. The planted ``pending_row`` fault of ``make
+bench-faults``, built by hand at six banks, is caught there by its named
+check.
 
 Figures
 ~~~~~~~
