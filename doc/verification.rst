@@ -312,7 +312,7 @@ copy of the RTL package with ``BANKS`` = 6, under
 ``xcheck`` in the four-state simulator. It covers a size inside the
 parameter's range, where a partition has six ways and a line's eight bank
 words no longer fall evenly on its banks. ``make bench`` runs it after the
-four-bank runs.
+four-bank runs, and ``make ci`` beside the four-bank runs.
 
 At five to seven banks bank word b of the line in way v lies in bank
 (8v + b) mod ``BANKS``, so the bank of a word depends on the way of its

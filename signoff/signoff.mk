@@ -103,7 +103,7 @@ echo "$$passed passed, $$failed failed, $$skipped skipped" | tee -a $(2); \
 test $$failed -eq 0
 endef
 
-CI_STEPS = $(call joined,$(addprefix signoff-front-,$(SIGNOFF_DESIGNS)) bench-banks4) \
+CI_STEPS = $(call joined,$(addprefix signoff-front-,$(SIGNOFF_DESIGNS)) bench-banks4 bench-banks6) \
 	$(CI_FLOW_GOALS) \
 	$(CI_EQUIVALENCE_GOALS) \
 	$(call joined,$(addprefix signoff-early-,$(SIGNOFF_DESIGNS))) \
