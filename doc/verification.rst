@@ -67,7 +67,8 @@ Run            Content
                tags (below)
 ``resets``     each reset alone, together, in mid-traffic and against AXI
                transfers
-``registers``  register map, counters, strobes, invalidation, dropped fills
+``registers``  register map at every value of address bits [1:0], counters,
+               strobes, invalidation, dropped fills
 ``cases``      directed streams written by the reference model
 ``xcheck``     four-state run, no control output unknown after reset
 ``victims``    the write-buffer and victim cases of ``limits`` alone, for the

@@ -2100,6 +2100,7 @@ module tl1_tb;
     normal_knobs();
     power_up();
     base = 32'hFACE_0000;
+    register_low_bits(base);
     read_register(REG_ID, value);
     read_register(REG_CONTROL, value);
     for (int i = 0; i < 7; i++) begin
@@ -2222,6 +2223,102 @@ module tl1_tb;
     check_registers();
   endtask
 
+
+  // address bits [1:0]: each mapped register read at every low-bit value against its aligned
+  // read, unmapped addresses still SLVERR and without effect, and CONTROL written at each value
+  task automatic register_low_bits(logic [31:0] base);
+    logic [11:0] mapped [9];
+    logic [11:0] unmapped [9];
+    logic [38:0] lines[$];
+    logic [31:0] aligned;
+    logic [31:0] value;
+    int earlier;
+    mapped = '{REG_STATUS, REG_ID, REG_CONTROL, REG_REQS, REG_PASSES, REG_HITS, REG_MISSES, REG_FILLS, REG_FWDS};
+    unmapped = '{12'h00C, 12'h028, 12'h02C, 12'h03C, 12'h040, 12'h0FC, 12'h100, 12'h800, 12'hFFC};
+    lines.delete();
+    for (int t = 0; t < 4; t++) begin
+      lines.push_back(line_of(100 + t, tag_of(900 + t, base)));
+    end
+    make_pool(8, 4, 0, base);
+    start_traffic(MODE_RANDOM);
+    wait_cycles(600);
+    quiesce();
+    if (exp_reqs == 0 || exp_misses == 0) begin
+      fail("no requests or misses counted before the reads with address bits [1:0] set");
+    end
+
+    // reads at rest, where every register holds still
+    foreach (mapped[i]) begin
+      read_register(mapped[i], aligned);
+      for (int low = 1; low < 4; low++) begin
+        read_register(mapped[i] | 12'(low), value);
+        if (value != aligned) begin
+          fail($sformatf("read of %h returned %h, the read of %h %h", mapped[i] | 12'(low), value, mapped[i], aligned));
+        end
+      end
+    end
+    check_registers();
+
+    // unmapped addresses and read-only registers written at every low-bit value change nothing
+    warm_lines(lines);
+    wait_drained(4000);
+    foreach (unmapped[i]) begin
+      for (int low = 0; low < 4; low++) begin
+        read_register(unmapped[i] | 12'(low), value);
+        write_register(unmapped[i] | 12'(low), 32'h3, 4'hF);
+      end
+    end
+    for (int low = 1; low < 4; low++) begin
+      write_register(REG_ID | 12'(low), 32'hFFFF_FFFF, 4'hF);
+      write_register(REG_STATUS | 12'(low), 32'hFFFF_FFFF, 4'hF);
+      write_register(REG_REQS | 12'(low), 32'h0, 4'hF);
+    end
+    check_registers();
+    earlier = misses_seen;
+    warm_lines(lines);
+    wait_drained(4000);
+    expect_no_new_misses(earlier, "present lines read after writes of 3 to unmapped addresses");
+
+    // counter clear at CONTROL plus 1, 2 and 3; without the strobe of byte 0 it does nothing
+    for (int low = 1; low < 4; low++) begin
+      start_traffic(MODE_RANDOM);
+      wait_cycles(300);
+      quiesce();
+      write_register(REG_CONTROL | 12'(low), 32'h2, 4'hE);
+      check_registers();
+      if (exp_reqs == 0) begin
+        fail($sformatf("no requests counted before the clear written to %h", REG_CONTROL | 12'(low)));
+      end
+      write_register(REG_CONTROL | 12'(low), 32'h2, 4'hF);
+      check_counter($sformatf("REQS after a clear written to %h", REG_CONTROL | 12'(low)), REG_REQS, 0);
+      check_counter($sformatf("MISSES after a clear written to %h", REG_CONTROL | 12'(low)), REG_MISSES, 0);
+      check_registers();
+    end
+
+    // invalidation at CONTROL plus 1, 2 and 3
+    for (int low = 1; low < 4; low++) begin
+      int invalidations_before;
+      warm_lines(lines);
+      wait_drained(4000);
+      invalidations_before = invalidations;
+      write_register(REG_CONTROL | 12'(low), 32'h1, 4'h1);
+      wait_cycles(20);
+      read_register(REG_STATUS, value);
+      if (value[1:0] != 2'b01) begin
+        fail($sformatf("STATUS %h after an invalidation written to %h", value, REG_CONTROL | 12'(low)));
+      end
+      earlier = misses_seen;
+      warm_lines(lines);
+      wait_drained(4000);
+      expect_misses(earlier, 4 * lines.size(), $sformatf("lines read after an invalidation written to %h", REG_CONTROL | 12'(low)));
+      if (invalidations != invalidations_before + 1) begin
+        fail($sformatf("%0d invalidations seen after one written to %h", invalidations - invalidations_before,
+                       REG_CONTROL | 12'(low)));
+      end
+    end
+    quiesce();
+    check_registers();
+  endtask
 
   // directed streams written by the reference model, with its texels and counters
   localparam int CASE_INDEX_WORDS = 1024;

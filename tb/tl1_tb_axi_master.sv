@@ -84,10 +84,10 @@ module tl1_tb_axi_master
       if (resp != (register_mapped(read_op.addr) ? 2'b00 : 2'b10)) begin
         fail($sformatf("AXI read of %h: response %b", read_op.addr, resp));
       end
-      if ((!register_mapped(read_op.addr) || read_op.addr == REG_CONTROL) && data != 0) begin
+      if ((!register_mapped(read_op.addr) || register_word(read_op.addr) == REG_CONTROL) && data != 0) begin
         fail($sformatf("AXI read of %h returned %h, not zero", read_op.addr, data));
       end
-      if (read_op.addr == REG_ID && data != ID_VALUE) begin
+      if (register_word(read_op.addr) == REG_ID && data != ID_VALUE) begin
         fail($sformatf("ID reads %h, expected %h", data, ID_VALUE));
       end
     end

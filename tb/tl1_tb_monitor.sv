@@ -727,7 +727,7 @@ module tl1_tb_monitor
       write_w = 1'b0;
       write_complete = 1'b1;
       invalidation_write_open = 1'b0;
-      if (write_addr == REG_CONTROL && write_strb[0]) begin
+      if (register_word(write_addr) == REG_CONTROL && write_strb[0]) begin
         if (write_data[1]) begin
           clear_counts();
         end

@@ -193,9 +193,14 @@ package tl1_tb_pkg;
     return mask;
   endfunction
 
+  // address bits [1:0] are ignored
+  function automatic logic [11:0] register_word(logic [11:0] addr);
+    return {addr[11:2], 2'b00};
+  endfunction
+
   function automatic bit register_mapped(logic [11:0] addr);
-    return addr inside {REG_ID, REG_CONTROL, REG_STATUS, REG_REQS, REG_HITS, REG_MISSES,
-                        REG_FILLS, REG_FWDS, REG_PASSES};
+    return register_word(addr) inside {REG_ID, REG_CONTROL, REG_STATUS, REG_REQS, REG_HITS, REG_MISSES,
+                                       REG_FILLS, REG_FWDS, REG_PASSES};
   endfunction
 
 endpackage
