@@ -42,11 +42,14 @@ The monitor checks the following on every run.
   cycles, and a forwarded lane within 8 cycles of its sector.
 * ``req_ready``, ``tex_valid``, ``miss_valid`` and ``fill_credit`` stay low
   in reset and for three cycles after, and ``fill_credit`` stays low until
-  cycle 16.
+  cycle 16. No request is accepted at an edge that samples ``rst_n`` low.
 * L2 holds at most eight fill credits, and the block at most 63 texel
   credits.
-* The AXI port is not ready while a reset is low, and every handshake holds
-  its fields until it completes.
+* The AXI port is not ready while a reset is low, and takes no address or
+  data at a ``clk_axi`` edge after two ``clk`` cycles of ``rst_n`` low.
+  ``s_axi_bvalid`` and ``s_axi_rvalid`` are low from the second ``clk_axi``
+  cycle of ``s_axi_aresetn`` low. Every handshake holds its fields until it
+  completes.
 
 ``make bench`` builds the testbench for each revision and runs each entry
 below, then the runs with four banks (below). A run passes when its last
@@ -134,6 +137,16 @@ read and write
 ``s_axi_aresetn`` falling in each ``clk`` cycle of  ``resets``
 a counter clear and of an invalidation write
 ``rst_n`` while an invalidation waits               ``resets``
+``rst_n`` while the address unit offers a request   ``resets``
+in every cycle, with a request and a register read
+offered in the first cycle after
+an invalidation write offered in each ``clk``       ``resets``
+cycle around ``rst_n`` falling, with both channels
+at once and with its data held until lines are
+present after the reset
+``s_axi_aresetn`` while a write response and read   ``resets``
+data are held, with a read offered in the first
+cycle after
 reset from a random start state                     ``xcheck``, netlist runs
                                                     of sign-off
 ==================================================  ============================

@@ -2088,6 +2088,194 @@ module tl1_tb;
     end
     quiesce();
     check_registers();
+
+    reset_port_cases(base);
+  endtask
+
+  // rst_n low for `length` cycles while the address unit goes on offering requests, with a
+  // STATUS read queued in the last cycle of the reset when `read` is set
+  task automatic core_reset_offering(int length, bit read);
+    rst_n = 1'b0;
+    for (int k = 1; k <= length; k++) begin
+      if (k == length && read) begin
+        axi_read_ops.push_back('{write: 1'b0, addr: REG_STATUS, data: '0, strb: '0});
+      end
+      @(negedge clk);
+    end
+    rst_n = 1'b1;
+  endtask
+
+  // the request taken after rst_n rises, within `limit` cycles of the rise
+  task automatic expect_request_after_reset(int limit, string what);
+    int earlier;
+    earlier = accepted;
+    for (int k = 0; k < limit && accepted == earlier; k++) begin
+      @(negedge clk);
+    end
+    if (accepted == earlier) begin
+      fail($sformatf("%s: no request accepted within %0d cycles after rst_n rose", what, limit));
+    end
+  endtask
+
+  task automatic expect_read_after_reset(string what);
+    axi_result_t result;
+    int start;
+    start = cycle;
+    while (axi_read_results.size() == 0 && cycle - start < 200) begin
+      @(negedge clk);
+    end
+    if (axi_read_results.size() == 0) begin
+      fail($sformatf("%s: the STATUS read offered as the reset ended got no response", what));
+      return;
+    end
+    result = axi_read_results.pop_front();
+    if (result.lost) begin
+      fail($sformatf("%s: the STATUS read offered as the reset ended was lost", what));
+    end
+  endtask
+
+  // the ports closed while the logic behind them is in reset
+  task automatic reset_port_cases(logic [31:0] base);
+    logic [38:0] lines[$];
+    logic [31:0] value;
+    bit lost;
+    int earlier;
+    normal_knobs();
+    make_pool(8, 4, 0, base);
+    lines.delete();
+    for (int t = 0; t < 3; t++) begin
+      lines.push_back(line_of(84 + 4 * t, tag_of(760 + t, base)));
+    end
+
+    // rst_n falling at random points of traffic in which the address unit offers a request in
+    // every cycle; the request offered in the first cycle after it is taken and answered
+    req_gap_percent = 0;
+    for (int k = 0; k < 12; k++) begin
+      start_traffic(MODE_RANDOM);
+      wait_cycles(150 + below(150));
+      axi_eager = 1'b1;
+      core_reset_offering(16, 1'b1);
+      expect_request_after_reset(16, "requests offered through rst_n");
+      expect_read_after_reset("requests offered through rst_n");
+      axi_eager = 1'b0;
+    end
+    wait_cycles(200);
+    quiesce();
+    check_registers();
+
+    // an invalidation write offered in each clk cycle from three before rst_n falls to eight
+    // after, both channels at once; a write refused in the reset is taken after it
+    for (int k = 0; k < 12; k++) begin
+      start_traffic(MODE_RANDOM);
+      wait_cycles(100 + below(100));
+      fork
+        begin
+          wait_cycles(k);
+          axi_eager = 1'b1;
+          axi_write(REG_CONTROL, 32'h1, 4'h1, lost);
+          if (lost) begin
+            fail($sformatf("an invalidation write offered %0d cycles from rst_n falling was lost", k - 3));
+          end
+        end
+        begin
+          wait_cycles(3);
+          core_reset_offering(16, 1'b1);
+          expect_request_after_reset(16, "an invalidation write offered through rst_n");
+          req_mode = MODE_IDLE;
+        end
+      join
+      expect_read_after_reset("an invalidation write offered through rst_n");
+      axi_eager = 1'b0;
+      wait_drained(4000);
+      wait_cycles(20);
+      read_register(REG_STATUS, value);
+      if (value[1]) begin
+        fail($sformatf("STATUS %h: the invalidation written %0d cycles from rst_n falling is still pending", value, k - 3));
+      end
+    end
+    quiesce();
+    check_registers();
+
+    // the same write with its data held back until lines are present after the reset, so that its
+    // effect shows: every sector misses again once it is answered
+    for (int k = 0; k < 8; k++) begin
+      axi_aw_percent = 100;
+      axi_w_percent = 0;
+      fork
+        begin
+          wait_cycles(k + 2);
+          axi_write(REG_CONTROL, 32'h1, 4'h1, lost);
+          if (lost) begin
+            fail($sformatf("an invalidation write whose address was offered %0d cycles into rst_n was lost", k - 1));
+          end
+        end
+        begin
+          wait_cycles(3);
+          core_reset_offering(16, 1'b0);
+          req_mode = MODE_IDLE;
+          wait_drained(4000);
+          warm_lines(lines);
+          wait_drained(4000);
+          earlier = misses_seen;
+          axi_w_percent = 100;
+        end
+      join
+      wait_cycles(20);
+      warm_lines(lines);
+      wait_drained(4000);
+      expect_misses(earlier, 4 * lines.size(),
+                    $sformatf("lines read after an invalidation whose address was offered %0d cycles into rst_n", k - 1));
+    end
+    axi_aw_percent = 60;
+    axi_w_percent = 60;
+    quiesce();
+    check_registers();
+
+    // s_axi_aresetn while a write response and read data are held, from each clk cycle after both
+    // show; a read offered in the first cycle after the reset is answered
+    normal_knobs();
+    start_traffic(MODE_RANDOM);
+    for (int k = 0; k < 6; k++) begin
+      int start;
+      axi_hold_responses = 1'b1;
+      axi_eager = 1'b1;
+      axi_write_ops.push_back('{write: 1'b1, addr: REG_ID, data: 32'h0, strb: 4'hF});
+      axi_read_ops.push_back('{write: 1'b0, addr: REG_ID, data: '0, strb: '0});
+      start = cycle;
+      while (!(s_axi_bvalid && s_axi_rvalid) && cycle - start < 200) begin
+        @(negedge clk);
+      end
+      if (!(s_axi_bvalid && s_axi_rvalid)) begin
+        fail("no write response and read data shown while the master held them");
+      end
+      wait_cycles(k);
+      axi_reset_request = 4;
+      while ((axi_write_results.size() == 0 || axi_read_results.size() == 0) && cycle - start < 400) begin
+        @(negedge clk);
+      end
+      if (axi_write_results.size() == 0 || axi_read_results.size() == 0) begin
+        fail("the held write and read were not ended by s_axi_aresetn");
+      end else begin
+        void'(axi_write_results.pop_front());
+        void'(axi_read_results.pop_front());
+      end
+      fork
+        begin
+          axi_read(REG_STATUS, value, lost);
+          if (lost) begin
+            fail("a read offered in the first cycle after s_axi_aresetn, with responses held before it, was lost");
+          end
+        end
+        begin
+          wait (s_axi_aresetn);
+          axi_hold_responses = 1'b0;
+        end
+      join
+      axi_eager = 1'b0;
+      wait_cycles(50 + below(50));
+    end
+    quiesce();
+    check_registers();
   endtask
 
   // register map, counters, strobes, invalidation, dropped fills

@@ -143,9 +143,10 @@ module tl1_tb_axi_master
         s_axi_awvalid <= 1'b0;
         s_axi_wvalid <= 1'b0;
         s_axi_arvalid <= 1'b0;
-        // the readies are free in reset, and a response still shown in its first two cycles is ignored
-        s_axi_bready <= below(2) == 1;
-        s_axi_rready <= below(2) == 1;
+        // the readies are free in reset unless responses are held, and a response still shown in
+        // its first cycle is ignored
+        s_axi_bready <= !axi_hold_responses && below(2) == 1;
+        s_axi_rready <= !axi_hold_responses && below(2) == 1;
       end else begin
         s_axi_aresetn <= 1'b1;
         if (!write_active && axi_write_ops.size() > 0) begin
@@ -169,8 +170,8 @@ module tl1_tb_axi_master
                         && (s_axi_wvalid || axi_eager || below(100) < axi_w_percent);
         s_axi_arvalid <= read_active && !ar_done
                          && (s_axi_arvalid || axi_eager || below(100) < axi_r_percent);
-        s_axi_bready <= axi_eager || below(100) < axi_b_percent;
-        s_axi_rready <= axi_eager || below(100) < axi_r_percent;
+        s_axi_bready <= !axi_hold_responses && (axi_eager || below(100) < axi_b_percent);
+        s_axi_rready <= !axi_hold_responses && (axi_eager || below(100) < axi_r_percent);
       end
     end
   end

@@ -573,6 +573,9 @@ module tl1_tb_monitor
       end
       low_cycles = 0;
     end
+    if (!rst_n && core_started && req_valid && req_ready) begin
+      fail($sformatf("request accepted at an edge that samples rst_n low, in cycle %0d of the reset", low_cycles));
+    end
     judged = core_started && (rst_n || low_cycles >= CORE_SETTLE);
     if (!judged) begin
       return;
@@ -665,6 +668,17 @@ module tl1_tb_monitor
     end else begin
       axi_low_cycles = 0;
     end
+    if (axi_started && !s_axi_aresetn && axi_low_cycles >= AXI_RESPONSE_LOW && (s_axi_bvalid || s_axi_rvalid)) begin
+      fail($sformatf("an AXI response in clk_axi cycle %0d of s_axi_aresetn low (bvalid %b rvalid %b)",
+                     axi_low_cycles, s_axi_bvalid, s_axi_rvalid));
+    end
+    if (core_started && !rst_n && low_cycles >= AXI_CORE_CLOSED) begin
+      if ((s_axi_awvalid && s_axi_awready) || (s_axi_wvalid && s_axi_wready) || (s_axi_arvalid && s_axi_arready)) begin
+        fail($sformatf("AXI transfer taken at a clk_axi edge in clk cycle %0d of rst_n low (aw %b w %b ar %b)",
+                       low_cycles, s_axi_awvalid && s_axi_awready, s_axi_wvalid && s_axi_wready,
+                       s_axi_arvalid && s_axi_arready));
+      end
+    end
     judged = axi_started && (s_axi_aresetn || axi_low_cycles >= AXI_SETTLE);
     if (!judged) begin
       return;
@@ -677,10 +691,6 @@ module tl1_tb_monitor
       end
     end
     if (!s_axi_aresetn) begin
-      if (s_axi_bvalid || s_axi_rvalid) begin
-        fail($sformatf("an AXI response in clk_axi cycle %0d of s_axi_aresetn low (bvalid %b rvalid %b)",
-                       axi_low_cycles, s_axi_bvalid, s_axi_rvalid));
-      end
       return;
     end
     if (previous_b_stall && (!s_axi_bvalid || s_axi_bresp != previous_bresp)) begin

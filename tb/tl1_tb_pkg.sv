@@ -15,6 +15,12 @@ package tl1_tb_pkg;
   localparam int CORE_IGNORED_LAST = 3;
   localparam int AXI_SETTLE = 3;
 
+  // no request is taken at an edge that samples rst_n low; no AXI address or data is taken at a
+  // clk_axi edge after two clk cycles of rst_n low, and s_axi_bvalid and s_axi_rvalid are low from
+  // the second clk_axi cycle of s_axi_aresetn low
+  localparam int AXI_CORE_CLOSED = 2;
+  localparam int AXI_RESPONSE_LOW = 2;
+
   localparam logic [11:0] REG_ID = 12'h000;
   localparam logic [11:0] REG_CONTROL = 12'h004;
   localparam logic [11:0] REG_STATUS = 12'h008;
@@ -112,6 +118,7 @@ package tl1_tb_pkg;
   int axi_r_percent = 70;
   bit axi_eager = 1'b0;
   int axi_reset_request = 0;
+  bit axi_hold_responses = 1'b0;
 
   // kept by the monitor
   int cycle = 0;
