@@ -40,16 +40,17 @@ The monitor checks the following on every run.
   policy of a request that needs it.
 * A hit with an empty FIFO and no conflict returns in one beat within 14
   cycles, and a forwarded lane within 8 cycles of its sector.
-* ``req_ready``, ``tex_valid``, ``miss_valid`` and ``fill_credit`` stay low
-  in reset and for three cycles after, and ``fill_credit`` stays low until
-  cycle 16. No request is accepted at an edge that samples ``rst_n`` low.
+* ``req_ready`` is low from cycle 2 of an ``rst_n`` reset, and
+  ``tex_valid``, ``miss_valid`` and ``fill_credit`` from cycle 3, all
+  through cycle 4 after it. ``fill_credit`` stays low until cycle 16.
 * L2 holds at most eight fill credits, and the block at most 63 texel
   credits.
-* The AXI port is not ready while a reset is low, and takes no address or
-  data at a ``clk_axi`` edge after two ``clk`` cycles of ``rst_n`` low.
-  ``s_axi_bvalid`` and ``s_axi_rvalid`` are low from the second ``clk_axi``
-  cycle of ``s_axi_aresetn`` low. Every handshake holds its fields until it
-  completes.
+* The AXI port is not ready for an address or data from ``clk_axi`` cycle
+  3 of an ``rst_n`` reset through the last ``clk_axi`` cycle that begins
+  before cycle 5 after it, nor from cycle 2 of an ``s_axi_aresetn`` reset
+  through cycle 2 after it. ``s_axi_bvalid`` and ``s_axi_rvalid`` are low
+  from cycle 2 of ``s_axi_aresetn``. Every handshake holds its fields until
+  it completes.
 
 ``make bench`` builds the testbench for each revision and runs each entry
 below, then the runs with four banks (below). A run passes when its last
@@ -147,9 +148,19 @@ present after the reset
 ``s_axi_aresetn`` while a write response and read   ``resets``
 data are held, with a read offered in the first
 cycle after
+a counter clear, an invalidation and a read         ``resets``
+offered only in cycle 1 of ``s_axi_aresetn``
 reset from a random start state                     ``xcheck``, netlist runs
                                                     of sign-off
 ==================================================  ============================
+
+These cases also hold the ports to the cycles of the interface
+specification. A request offered through ``rst_n`` is taken in cycle 5
+after it, because the block is empty, and the AXI port takes its first
+address or data after ``rst_n`` in the ``clk_axi`` cycle that begins in
+cycle 5 or 6. A read offered in the first cycle after ``s_axi_aresetn`` is
+taken in cycle 3. Transfers offered only in cycle 1 of ``s_axi_aresetn``
+change no register or line and get no response.
 
 Design review
 ~~~~~~~~~~~~~

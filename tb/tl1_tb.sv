@@ -519,9 +519,9 @@ module tl1_tb;
     read_register(12'h00C, value);
   endtask
 
-  // rst_n low for exactly `length` cycles; the drivers stop a cycle before or, as the
-  // specification allows, keep offering in the first two cycles of the reset. Junk
-  // requests, fills and credits go from the third cycle of the reset to cycle 3 after it.
+  // rst_n low for exactly `length` cycles; the drivers stop a cycle before or keep offering in
+  // cycle 1 of the reset, where a transfer may be taken and is then dropped. Junk requests,
+  // fills and credits go from cycle 2 of the reset to cycle 3 after it.
   task automatic core_reset(int length, bit junk, bit resume);
     bit lead;
     lead = below(2) == 1;
@@ -532,7 +532,7 @@ module tl1_tb;
     end
     rst_n = 1'b0;
     for (int k = 1; k <= length; k++) begin
-      if (k == CORE_SETTLE - 1) begin
+      if (k == CORE_CLOSED - 1) begin
         quiet = 1'b1;
         req_block = 1'b1;
         if (junk) begin
@@ -2105,18 +2105,22 @@ module tl1_tb;
     rst_n = 1'b1;
   endtask
 
-  // the request taken after rst_n rises, within `limit` cycles of the rise
-  task automatic expect_request_after_reset(int limit, string what);
-    int earlier;
-    earlier = accepted;
-    for (int k = 0; k < limit && accepted == earlier; k++) begin
+  // a request offered through rst_n is taken in cycle 5 after it, the first in which req_ready
+  // may be high, since the block is empty
+  task automatic expect_request_after_reset(string what);
+    for (int k = 0; k < 20 && request_after_core_reset < 0; k++) begin
       @(negedge clk);
     end
-    if (accepted == earlier) begin
-      fail($sformatf("%s: no request accepted within %0d cycles after rst_n rose", what, limit));
+    if (request_after_core_reset < 0) begin
+      fail($sformatf("%s: no request taken within 20 cycles after rst_n", what));
+    end else if (request_after_core_reset != CORE_QUIET_AFTER + 1) begin
+      fail($sformatf("%s: the request offered through rst_n was taken in cycle %0d after it, not %0d", what,
+                     request_after_core_reset, CORE_QUIET_AFTER + 1));
     end
   endtask
 
+  // the read offered as rst_n ends is answered, and the port takes its first address or data
+  // in the clk_axi cycle that begins in cycle 5 or 6 after the reset
   task automatic expect_read_after_reset(string what);
     axi_result_t result;
     int start;
@@ -2131,6 +2135,10 @@ module tl1_tb;
     result = axi_read_results.pop_front();
     if (result.lost) begin
       fail($sformatf("%s: the STATUS read offered as the reset ended was lost", what));
+    end
+    if (!(axi_after_core_reset inside {AXI_CORE_REOPEN, AXI_CORE_REOPEN + 1})) begin
+      fail($sformatf("%s: the AXI port took its first address or data in the clk_axi cycle that began in cycle %0d after rst_n, not %0d or %0d",
+                     what, axi_after_core_reset, AXI_CORE_REOPEN, AXI_CORE_REOPEN + 1));
     end
   endtask
 
@@ -2155,7 +2163,7 @@ module tl1_tb;
       wait_cycles(150 + below(150));
       axi_eager = 1'b1;
       core_reset_offering(16, 1'b1);
-      expect_request_after_reset(16, "requests offered through rst_n");
+      expect_request_after_reset("requests offered through rst_n");
       expect_read_after_reset("requests offered through rst_n");
       axi_eager = 1'b0;
     end
@@ -2180,7 +2188,7 @@ module tl1_tb;
         begin
           wait_cycles(3);
           core_reset_offering(16, 1'b1);
-          expect_request_after_reset(16, "an invalidation write offered through rst_n");
+          expect_request_after_reset("an invalidation write offered through rst_n");
           req_mode = MODE_IDLE;
         end
       join
@@ -2265,6 +2273,10 @@ module tl1_tb;
           if (lost) begin
             fail("a read offered in the first cycle after s_axi_aresetn, with responses held before it, was lost");
           end
+          if (axi_after_axi_reset != AXI_REOPEN) begin
+            fail($sformatf("the read offered in the first cycle after s_axi_aresetn was taken in cycle %0d after it, not %0d",
+                           axi_after_axi_reset, AXI_REOPEN));
+          end
         end
         begin
           wait (s_axi_aresetn);
@@ -2273,6 +2285,40 @@ module tl1_tb;
       join
       axi_eager = 1'b0;
       wait_cycles(50 + below(50));
+    end
+    quiesce();
+    check_registers();
+
+    // a write and a read offered only in cycle 1 of s_axi_aresetn, whose handshakes are ignored:
+    // the counters keep their counts, present lines still hit and no response follows
+    for (int k = 0; k < 2; k++) begin
+      start_traffic(MODE_RANDOM);
+      wait_cycles(300);
+      quiesce();
+      warm_lines(lines);
+      wait_drained(4000);
+      if (exp_reqs == 0) begin
+        fail("no requests counted before the write offered in cycle 1 of s_axi_aresetn");
+      end
+      axi_offer_in_reset = 1'b1;
+      axi_write_ops.push_back('{write: 1'b1, addr: REG_CONTROL, data: (k == 0) ? 32'h3 : 32'h2, strb: 4'hF});
+      axi_read_ops.push_back('{write: 1'b0, addr: REG_REQS, data: '0, strb: '0});
+      axi_eager = 1'b1;
+      axi_reset(4);
+      axi_offer_in_reset = 1'b0;
+      if (axi_write_results.size() != 1 || axi_read_results.size() != 1) begin
+        fail("the write and read offered in cycle 1 of s_axi_aresetn did not end with the reset");
+      end
+      axi_write_results.delete();
+      axi_read_results.delete();
+      axi_read(REG_STATUS, value, lost);
+      axi_eager = 1'b0;
+      wait_cycles(20);
+      check_registers();
+      earlier = misses_seen;
+      warm_lines(lines);
+      wait_drained(4000);
+      expect_no_new_misses(earlier, $sformatf("present lines read after an invalidation offered in cycle 1 of s_axi_aresetn (%0d)", k));
     end
     quiesce();
     check_registers();

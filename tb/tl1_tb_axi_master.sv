@@ -36,6 +36,7 @@ module tl1_tb_axi_master
   bit read_active = 1'b0;
   bit ar_done = 1'b0;
   int reset_left = 0;
+  bit reset_first = 1'b0;
 
   initial begin
     s_axi_aresetn = 1'b0;
@@ -98,6 +99,20 @@ module tl1_tb_axi_master
     read_active = 1'b0;
   endfunction
 
+  function automatic void start_ops();
+    if (!write_active && axi_write_ops.size() > 0) begin
+      write_op = axi_write_ops.pop_front();
+      write_active = 1'b1;
+      aw_done = 1'b0;
+      w_done = 1'b0;
+    end
+    if (!read_active && axi_read_ops.size() > 0) begin
+      read_op = axi_read_ops.pop_front();
+      read_active = 1'b1;
+      ar_done = 1'b0;
+    end
+  endfunction
+
   // handshakes complete at the clk_axi edge that follows a low clk_axi cycle
   always @(posedge sample_clk) begin
     if (!clk_axi) begin
@@ -134,6 +149,7 @@ module tl1_tb_axi_master
     end
     if (clk_axi) begin
       if (axi_reset_request > 0) begin
+        reset_first = reset_left == 0;
         reset_left = axi_reset_request;
         axi_reset_request = 0;
       end
@@ -143,23 +159,25 @@ module tl1_tb_axi_master
         s_axi_awvalid <= 1'b0;
         s_axi_wvalid <= 1'b0;
         s_axi_arvalid <= 1'b0;
+        // a master whose valids follow its reset a cycle late offers the next transfer in cycle 1
+        if (reset_first && axi_offer_in_reset) begin
+          start_ops();
+          s_axi_awaddr <= write_op.addr;
+          s_axi_wdata <= write_op.data;
+          s_axi_wstrb <= write_op.strb;
+          s_axi_araddr <= read_op.addr;
+          s_axi_awvalid <= write_active && !aw_done;
+          s_axi_wvalid <= write_active && !w_done;
+          s_axi_arvalid <= read_active && !ar_done;
+        end
+        reset_first = 1'b0;
         // the readies are free in reset unless responses are held, and a response still shown in
         // its first cycle is ignored
         s_axi_bready <= !axi_hold_responses && below(2) == 1;
         s_axi_rready <= !axi_hold_responses && below(2) == 1;
       end else begin
         s_axi_aresetn <= 1'b1;
-        if (!write_active && axi_write_ops.size() > 0) begin
-          write_op = axi_write_ops.pop_front();
-          write_active = 1'b1;
-          aw_done = 1'b0;
-          w_done = 1'b0;
-        end
-        if (!read_active && axi_read_ops.size() > 0) begin
-          read_op = axi_read_ops.pop_front();
-          read_active = 1'b1;
-          ar_done = 1'b0;
-        end
+        start_ops();
         s_axi_awaddr <= write_op.addr;
         s_axi_wdata <= write_op.data;
         s_axi_wstrb <= write_op.strb;

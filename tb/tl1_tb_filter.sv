@@ -54,7 +54,7 @@ module tl1_tb_filter
     end
     tex_credit <= 1'b0;
     if (!rst_n || quiet) begin
-      if (filter_junk && !rst_n && low_cycles + 1 >= CORE_SETTLE) begin
+      if (filter_junk && !rst_n && low_cycles + 1 >= CORE_CLOSED) begin
         tex_credit <= below(2) == 1;
       end
     end else if (since_rise + 1 < 8) begin

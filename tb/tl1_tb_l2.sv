@@ -111,7 +111,7 @@ module tl1_tb_l2
     fill_data <= random_sector();
     miss_ready <= ready;
     if (!rst_n || quiet) begin
-      if (l2_junk && !rst_n && low_cycles + 1 >= CORE_SETTLE) begin
+      if (l2_junk && !rst_n && low_cycles + 1 >= CORE_CLOSED) begin
         fill_valid <= below(2) == 1;
       end
     end else if (since_rise + 1 <= CORE_QUIET_AFTER) begin

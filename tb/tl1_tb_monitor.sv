@@ -83,6 +83,7 @@ module tl1_tb_monitor
   int since_rise = 0;
   bit core_started = 1'b0;
   int axi_low_cycles = 0;
+  int axi_since_rise = 0;
   int axi_core_low_cycles = 0;
   bit axi_started = 1'b0;
   int credit_low_cycle = 0;
@@ -573,8 +574,12 @@ module tl1_tb_monitor
       end
       low_cycles = 0;
     end
-    if (!rst_n && core_started && req_valid && req_ready) begin
-      fail($sformatf("request accepted at an edge that samples rst_n low, in cycle %0d of the reset", low_cycles));
+    if (!rst_n) begin
+      request_after_core_reset = -1;
+      axi_after_core_reset = -1;
+    end
+    if (!rst_n && core_started && low_cycles >= CORE_CLOSED && low_cycles < CORE_SETTLE && req_ready) begin
+      fail($sformatf("req_ready high in cycle %0d of the reset", low_cycles));
     end
     judged = core_started && (rst_n || low_cycles >= CORE_SETTLE);
     if (!judged) begin
@@ -643,6 +648,9 @@ module tl1_tb_monitor
     previous_ready = req_ready;
     requests_inside = requests.size();
     if (req_valid && req_ready) begin
+      if (request_after_core_reset < 0) begin
+        request_after_core_reset = since_rise;
+      end
       accept_request();
     end
   endfunction
@@ -654,6 +662,8 @@ module tl1_tb_monitor
     axi_core_low_cycles = rst_n ? 0 : axi_core_low_cycles + 1;
     if (!s_axi_aresetn) begin
       axi_low_cycles++;
+      axi_since_rise = 0;
+      axi_after_axi_reset = -1;
       if (axi_low_cycles >= AXI_SETTLE) begin
         axi_started = 1'b1;
       end
@@ -666,20 +676,10 @@ module tl1_tb_monitor
         write_complete = 1'b0;
       end
     end else begin
+      axi_since_rise = (axi_low_cycles > 0) ? 1 : (axi_since_rise > 0) ? axi_since_rise + 1 : 0;
       axi_low_cycles = 0;
     end
-    if (axi_started && !s_axi_aresetn && axi_low_cycles >= AXI_RESPONSE_LOW && (s_axi_bvalid || s_axi_rvalid)) begin
-      fail($sformatf("an AXI response in clk_axi cycle %0d of s_axi_aresetn low (bvalid %b rvalid %b)",
-                     axi_low_cycles, s_axi_bvalid, s_axi_rvalid));
-    end
-    if (core_started && !rst_n && low_cycles >= AXI_CORE_CLOSED) begin
-      if ((s_axi_awvalid && s_axi_awready) || (s_axi_wvalid && s_axi_wready) || (s_axi_arvalid && s_axi_arready)) begin
-        fail($sformatf("AXI transfer taken at a clk_axi edge in clk cycle %0d of rst_n low (aw %b w %b ar %b)",
-                       low_cycles, s_axi_awvalid && s_axi_awready, s_axi_wvalid && s_axi_wready,
-                       s_axi_arvalid && s_axi_arready));
-      end
-    end
-    judged = axi_started && (s_axi_aresetn || axi_low_cycles >= AXI_SETTLE);
+    judged = axi_started && (s_axi_aresetn || axi_low_cycles >= AXI_CLOSED);
     if (!judged) begin
       return;
     end
@@ -687,10 +687,32 @@ module tl1_tb_monitor
     core_reset_settled = !rst_n && axi_core_low_cycles >= AXI_SETTLE;
     if (!s_axi_aresetn || core_reset_settled) begin
       if (s_axi_awready || s_axi_wready || s_axi_arready) begin
-        fail("the AXI port is ready for an address or data while a reset is low");
+        fail($sformatf("the AXI port is ready for an address or data in clk_axi cycle %0d of %s low",
+                       s_axi_aresetn ? axi_core_low_cycles : axi_low_cycles, s_axi_aresetn ? "rst_n" : "s_axi_aresetn"));
+      end
+    end
+
+    // closed after each reset until it accepts again; the clk_axi cycle began one clk cycle ago
+    if (s_axi_aresetn && axi_since_rise > 0 && axi_since_rise < AXI_REOPEN && (s_axi_awready || s_axi_wready || s_axi_arready)) begin
+      fail($sformatf("the AXI port is ready for an address or data in clk_axi cycle %0d after s_axi_aresetn", axi_since_rise));
+    end
+    if (rst_n && since_rise > 0 && since_rise - 1 < AXI_CORE_REOPEN && (s_axi_awready || s_axi_wready || s_axi_arready)) begin
+      fail($sformatf("the AXI port is ready for an address or data in the clk_axi cycle that begins in cycle %0d after rst_n",
+                     since_rise - 1));
+    end
+    if (s_axi_aresetn && ((s_axi_awvalid && s_axi_awready) || (s_axi_wvalid && s_axi_wready) || (s_axi_arvalid && s_axi_arready))) begin
+      if (rst_n && since_rise > 0 && axi_after_core_reset < 0) begin
+        axi_after_core_reset = since_rise - 1;
+      end
+      if (axi_since_rise > 0 && axi_after_axi_reset < 0) begin
+        axi_after_axi_reset = axi_since_rise;
       end
     end
     if (!s_axi_aresetn) begin
+      if (s_axi_bvalid || s_axi_rvalid) begin
+        fail($sformatf("an AXI response in clk_axi cycle %0d of s_axi_aresetn low (bvalid %b rvalid %b)",
+                       axi_low_cycles, s_axi_bvalid, s_axi_rvalid));
+      end
       return;
     end
     if (previous_b_stall && (!s_axi_bvalid || s_axi_bresp != previous_bresp)) begin

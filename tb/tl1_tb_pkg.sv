@@ -8,18 +8,21 @@ package tl1_tb_pkg;
   localparam int HIT_LIMIT = 14;
   localparam int FORWARD_LIMIT = 8;
 
-  // ports follow a reset two cycles late; after rst_n rises they stay quiet to cycle 4,
-  // and fills and texel credits are ignored to cycle 3 and counted from cycle 4
+  // reset cycles as the interface counts them. In rst_n, req_ready is low and fills and texel
+  // credits are ignored from cycle 2, and the other outputs are low from cycle 3; after it they
+  // stay quiet to cycle 4, and fills and texel credits are ignored to cycle 3.
+  localparam int CORE_CLOSED = 2;
   localparam int CORE_SETTLE = 3;
   localparam int CORE_QUIET_AFTER = 4;
   localparam int CORE_IGNORED_LAST = 3;
-  localparam int AXI_SETTLE = 3;
 
-  // no request is taken at an edge that samples rst_n low; no AXI address or data is taken at a
-  // clk_axi edge after two clk cycles of rst_n low, and s_axi_bvalid and s_axi_rvalid are low from
-  // the second clk_axi cycle of s_axi_aresetn low
-  localparam int AXI_CORE_CLOSED = 2;
-  localparam int AXI_RESPONSE_LOW = 2;
+  // the AXI readies are low from clk_axi cycle 3 of rst_n, and the first clk_axi cycle that
+  // accepts again begins in cycle 5 or 6 after it. In s_axi_aresetn the readies, s_axi_bvalid
+  // and s_axi_rvalid are low from cycle 2, and the port accepts again from cycle 3 after it.
+  localparam int AXI_SETTLE = 3;
+  localparam int AXI_CORE_REOPEN = 5;
+  localparam int AXI_CLOSED = 2;
+  localparam int AXI_REOPEN = 3;
 
   localparam logic [11:0] REG_ID = 12'h000;
   localparam logic [11:0] REG_CONTROL = 12'h004;
@@ -119,6 +122,7 @@ package tl1_tb_pkg;
   bit axi_eager = 1'b0;
   int axi_reset_request = 0;
   bit axi_hold_responses = 1'b0;
+  bit axi_offer_in_reset = 1'b0;
 
   // kept by the monitor
   int cycle = 0;
@@ -143,6 +147,13 @@ package tl1_tb_pkg;
   int worst_forward_latency = 0;
   int hit_latency_samples = 0;
   int forward_latency_samples = 0;
+
+  // the first acceptance after a reset: the cycle after rst_n of the first request and of the
+  // start of the clk_axi cycle of the first AXI address or data, and the clk_axi cycle after
+  // s_axi_aresetn of the first AXI address or data; -1 until then
+  int request_after_core_reset = -1;
+  int axi_after_core_reset = -1;
+  int axi_after_axi_reset = -1;
 
   // expected register contents since the last clear
   longint exp_reqs = 0;
