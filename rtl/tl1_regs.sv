@@ -52,10 +52,15 @@ module tl1_regs (
   function automatic logic mapped(input logic [11:0] address);
     logic [3:0] index;
     index = address[5:2];
-    mapped = address[11:6] == '0 && address[1:0] == '0 && index != 4'd3 && index <= INDEX_PASSES;
+    mapped = address[11:6] == '0 && index != 4'd3 && index <= INDEX_PASSES;
+  endfunction
+
+  function automatic logic control(input logic [11:0] address);
+    control = address[11:2] == CONTROL_ADDRESS[11:2];
   endfunction
 
   logic        aresetn_q;
+  logic        axi_reset;
   logic        axi_tick;
   logic        core_ready;
   logic        port_open;
@@ -89,6 +94,8 @@ module tl1_regs (
 
   logic        rst_n_q;
   logic        running;
+  logic        core_ready_q;
+  logic        block_running;
   logic        tick_seen;
   logic        axi_slot;
   logic        read_seen;
@@ -129,8 +136,9 @@ module tl1_regs (
     end
   end
 
-  // ready also follows the reset port directly, so that no transfer is
-  // accepted in the cycle that the registered reset clears
+  // the channels also follow the reset port directly, so that a handshake at
+  // the first edge of a reset is dropped and the valids are low after it
+  assign axi_reset = ~s_axi_aresetn | ~aresetn_q;
   assign port_open = s_axi_aresetn & aresetn_q & core_ready;
 
   // write channels
@@ -143,14 +151,14 @@ module tl1_regs (
   assign w_held_next = w_have & ~write_go;
   assign bvalid_next = write_go | (s_axi_bvalid & ~s_axi_bready);
 
-  assign write_control = aw_take ? s_axi_awaddr == CONTROL_ADDRESS : aw_control;
+  assign write_control = aw_take ? control(s_axi_awaddr) : aw_control;
   assign write_error = aw_take ? ~mapped(s_axi_awaddr) : aw_error;
   assign write_invalidate = w_take ? s_axi_wdata[0] & s_axi_wstrb[0] : w_invalidate;
   assign write_clear = w_take ? s_axi_wdata[1] & s_axi_wstrb[0] : w_clear;
 
   always_ff @(posedge clk_axi) begin
     if (aw_take) begin
-      aw_control <= s_axi_awaddr == CONTROL_ADDRESS;
+      aw_control <= control(s_axi_awaddr);
       aw_error <= ~mapped(s_axi_awaddr);
     end
   end
@@ -163,7 +171,7 @@ module tl1_regs (
   end
 
   always_ff @(posedge clk_axi) begin
-    if (!aresetn_q) begin
+    if (axi_reset) begin
       aw_held <= 1'b0;
       w_held <= 1'b0;
       s_axi_awready <= 1'b0;
@@ -198,7 +206,7 @@ module tl1_regs (
   end
 
   always_ff @(posedge clk_axi) begin
-    if (!aresetn_q) begin
+    if (axi_reset) begin
       read_request <= 1'b0;
       s_axi_arready <= 1'b0;
       s_axi_rvalid <= 1'b0;
@@ -245,6 +253,15 @@ module tl1_regs (
     end
   end
 
+  // the clk side enters reset one edge after the clk_axi edge that closes the
+  // port, so that no address or data is taken while it is in reset, and leaves
+  // it with the core
+  always_ff @(posedge clk) begin
+    core_ready_q <= core_ready;
+  end
+
+  assign block_running = running | core_ready_q;
+
   always_ff @(posedge clk) begin
     if (read_request && !read_seen) begin
       read_data <= register_value;
@@ -254,7 +271,7 @@ module tl1_regs (
   assign clear_pulse = clear_request & ~clear_seen;
 
   always_ff @(posedge clk) begin
-    if (!running) begin
+    if (!block_running) begin
       ctl_invalidate <= 1'b0;
     end else begin
       ctl_invalidate <= invalidate_request & ~invalidate_seen;
@@ -263,7 +280,7 @@ module tl1_regs (
 
   // event capture
   always_ff @(posedge clk) begin
-    if (!running) begin
+    if (!block_running) begin
       event_request <= 1'b0;
       event_hit_sectors <= '0;
       event_miss <= 1'b0;
@@ -284,7 +301,7 @@ module tl1_regs (
 
   // counters
   always_ff @(posedge clk) begin
-    if (!running || clear_pulse) begin
+    if (!block_running || clear_pulse) begin
       count_requests <= '0;
       count_hits <= '0;
       count_misses <= '0;
