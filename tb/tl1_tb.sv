@@ -519,9 +519,9 @@ module tl1_tb;
     read_register(12'h00C, value);
   endtask
 
-  // rst_n low for exactly `length` cycles; the drivers stop a cycle before or, as the
-  // specification allows, keep offering in the first two cycles of the reset. Junk
-  // requests, fills and credits go from the third cycle of the reset to cycle 3 after it.
+  // rst_n low for exactly `length` cycles; the drivers stop a cycle before or keep offering in
+  // cycle 1 of the reset, where a transfer may be taken and is then dropped. Junk requests,
+  // fills and credits go from cycle 2 of the reset to cycle 3 after it.
   task automatic core_reset(int length, bit junk, bit resume);
     bit lead;
     lead = below(2) == 1;
@@ -532,7 +532,7 @@ module tl1_tb;
     end
     rst_n = 1'b0;
     for (int k = 1; k <= length; k++) begin
-      if (k == CORE_SETTLE - 1) begin
+      if (k == CORE_CLOSED - 1) begin
         quiet = 1'b1;
         req_block = 1'b1;
         if (junk) begin
@@ -2094,6 +2094,240 @@ module tl1_tb;
     end
     quiesce();
     check_registers();
+
+    reset_port_cases(base);
+  endtask
+
+  // rst_n low for `length` cycles while the address unit goes on offering requests, with a
+  // STATUS read queued in the last cycle of the reset when `read` is set
+  task automatic core_reset_offering(int length, bit read);
+    rst_n = 1'b0;
+    for (int k = 1; k <= length; k++) begin
+      if (k == length && read) begin
+        axi_read_ops.push_back('{write: 1'b0, addr: REG_STATUS, data: '0, strb: '0});
+      end
+      @(negedge clk);
+    end
+    rst_n = 1'b1;
+  endtask
+
+  // a request offered through rst_n is taken in cycle 5 after it, the first in which req_ready
+  // may be high, since the block is empty
+  task automatic expect_request_after_reset(string what);
+    for (int k = 0; k < 20 && request_after_core_reset < 0; k++) begin
+      @(negedge clk);
+    end
+    if (request_after_core_reset < 0) begin
+      fail($sformatf("%s: no request taken within 20 cycles after rst_n", what));
+    end else if (request_after_core_reset != CORE_QUIET_AFTER + 1) begin
+      fail($sformatf("%s: the request offered through rst_n was taken in cycle %0d after it, not %0d", what,
+                     request_after_core_reset, CORE_QUIET_AFTER + 1));
+    end
+  endtask
+
+  // the read offered as rst_n ends is answered, and the port takes its first address or data
+  // in the clk_axi cycle that begins in cycle 5 or 6 after the reset
+  task automatic expect_read_after_reset(string what);
+    axi_result_t result;
+    int start;
+    start = cycle;
+    while (axi_read_results.size() == 0 && cycle - start < 200) begin
+      @(negedge clk);
+    end
+    if (axi_read_results.size() == 0) begin
+      fail($sformatf("%s: the STATUS read offered as the reset ended got no response", what));
+      return;
+    end
+    result = axi_read_results.pop_front();
+    if (result.lost) begin
+      fail($sformatf("%s: the STATUS read offered as the reset ended was lost", what));
+    end
+    if (!(axi_after_core_reset inside {AXI_CORE_REOPEN, AXI_CORE_REOPEN + 1})) begin
+      fail($sformatf("%s: the AXI port took its first address or data in the clk_axi cycle that began in cycle %0d after rst_n, not %0d or %0d",
+                     what, axi_after_core_reset, AXI_CORE_REOPEN, AXI_CORE_REOPEN + 1));
+    end
+  endtask
+
+  // the ports closed while the logic behind them is in reset
+  task automatic reset_port_cases(logic [31:0] base);
+    logic [38:0] lines[$];
+    logic [31:0] value;
+    bit lost;
+    int earlier;
+    normal_knobs();
+    make_pool(8, 4, 0, base);
+    lines.delete();
+    for (int t = 0; t < 3; t++) begin
+      lines.push_back(line_of(84 + 4 * t, tag_of(760 + t, base)));
+    end
+
+    // rst_n falling at random points of traffic in which the address unit offers a request in
+    // every cycle; the request offered in the first cycle after it is taken and answered
+    req_gap_percent = 0;
+    for (int k = 0; k < 12; k++) begin
+      start_traffic(MODE_RANDOM);
+      wait_cycles(150 + below(150));
+      axi_eager = 1'b1;
+      core_reset_offering(16, 1'b1);
+      expect_request_after_reset("requests offered through rst_n");
+      expect_read_after_reset("requests offered through rst_n");
+      axi_eager = 1'b0;
+    end
+    wait_cycles(200);
+    quiesce();
+    check_registers();
+
+    // an invalidation write offered in each clk cycle from three before rst_n falls to eight
+    // after, both channels at once; a write refused in the reset is taken after it
+    for (int k = 0; k < 12; k++) begin
+      start_traffic(MODE_RANDOM);
+      wait_cycles(100 + below(100));
+      fork
+        begin
+          wait_cycles(k);
+          axi_eager = 1'b1;
+          axi_write(REG_CONTROL, 32'h1, 4'h1, lost);
+          if (lost) begin
+            fail($sformatf("an invalidation write offered %0d cycles from rst_n falling was lost", k - 3));
+          end
+        end
+        begin
+          wait_cycles(3);
+          core_reset_offering(16, 1'b1);
+          expect_request_after_reset("an invalidation write offered through rst_n");
+          req_mode = MODE_IDLE;
+        end
+      join
+      expect_read_after_reset("an invalidation write offered through rst_n");
+      axi_eager = 1'b0;
+      wait_drained(4000);
+      wait_cycles(20);
+      read_register(REG_STATUS, value);
+      if (value[1]) begin
+        fail($sformatf("STATUS %h: the invalidation written %0d cycles from rst_n falling is still pending", value, k - 3));
+      end
+    end
+    quiesce();
+    check_registers();
+
+    // the same write with its data held back until lines are present after the reset, so that its
+    // effect shows: every sector misses again once it is answered
+    for (int k = 0; k < 8; k++) begin
+      axi_aw_percent = 100;
+      axi_w_percent = 0;
+      fork
+        begin
+          wait_cycles(k + 2);
+          axi_write(REG_CONTROL, 32'h1, 4'h1, lost);
+          if (lost) begin
+            fail($sformatf("an invalidation write whose address was offered %0d cycles into rst_n was lost", k - 1));
+          end
+        end
+        begin
+          wait_cycles(3);
+          core_reset_offering(16, 1'b0);
+          req_mode = MODE_IDLE;
+          wait_drained(4000);
+          warm_lines(lines);
+          wait_drained(4000);
+          earlier = misses_seen;
+          axi_w_percent = 100;
+        end
+      join
+      wait_cycles(20);
+      warm_lines(lines);
+      wait_drained(4000);
+      expect_misses(earlier, 4 * lines.size(),
+                    $sformatf("lines read after an invalidation whose address was offered %0d cycles into rst_n", k - 1));
+    end
+    axi_aw_percent = 60;
+    axi_w_percent = 60;
+    quiesce();
+    check_registers();
+
+    // s_axi_aresetn while a write response and read data are held, from each clk cycle after both
+    // show; a read offered in the first cycle after the reset is answered
+    normal_knobs();
+    start_traffic(MODE_RANDOM);
+    for (int k = 0; k < 6; k++) begin
+      int start;
+      axi_hold_responses = 1'b1;
+      axi_eager = 1'b1;
+      axi_write_ops.push_back('{write: 1'b1, addr: REG_ID, data: 32'h0, strb: 4'hF});
+      axi_read_ops.push_back('{write: 1'b0, addr: REG_ID, data: '0, strb: '0});
+      start = cycle;
+      while (!(s_axi_bvalid && s_axi_rvalid) && cycle - start < 200) begin
+        @(negedge clk);
+      end
+      if (!(s_axi_bvalid && s_axi_rvalid)) begin
+        fail("no write response and read data shown while the master held them");
+      end
+      wait_cycles(k);
+      axi_reset_request = 4;
+      while ((axi_write_results.size() == 0 || axi_read_results.size() == 0) && cycle - start < 400) begin
+        @(negedge clk);
+      end
+      if (axi_write_results.size() == 0 || axi_read_results.size() == 0) begin
+        fail("the held write and read were not ended by s_axi_aresetn");
+      end else begin
+        void'(axi_write_results.pop_front());
+        void'(axi_read_results.pop_front());
+      end
+      fork
+        begin
+          axi_read(REG_STATUS, value, lost);
+          if (lost) begin
+            fail("a read offered in the first cycle after s_axi_aresetn, with responses held before it, was lost");
+          end
+          if (axi_after_axi_reset != AXI_REOPEN) begin
+            fail($sformatf("the read offered in the first cycle after s_axi_aresetn was taken in cycle %0d after it, not %0d",
+                           axi_after_axi_reset, AXI_REOPEN));
+          end
+        end
+        begin
+          wait (s_axi_aresetn);
+          axi_hold_responses = 1'b0;
+        end
+      join
+      axi_eager = 1'b0;
+      wait_cycles(50 + below(50));
+    end
+    quiesce();
+    check_registers();
+
+    // a write and a read offered only in cycle 1 of s_axi_aresetn, whose handshakes are ignored:
+    // the counters keep their counts, present lines still hit and no response follows
+    for (int k = 0; k < 2; k++) begin
+      start_traffic(MODE_RANDOM);
+      wait_cycles(300);
+      quiesce();
+      warm_lines(lines);
+      wait_drained(4000);
+      if (exp_reqs == 0) begin
+        fail("no requests counted before the write offered in cycle 1 of s_axi_aresetn");
+      end
+      axi_offer_in_reset = 1'b1;
+      axi_write_ops.push_back('{write: 1'b1, addr: REG_CONTROL, data: (k == 0) ? 32'h3 : 32'h2, strb: 4'hF});
+      axi_read_ops.push_back('{write: 1'b0, addr: REG_REQS, data: '0, strb: '0});
+      axi_eager = 1'b1;
+      axi_reset(4);
+      axi_offer_in_reset = 1'b0;
+      if (axi_write_results.size() != 1 || axi_read_results.size() != 1) begin
+        fail("the write and read offered in cycle 1 of s_axi_aresetn did not end with the reset");
+      end
+      axi_write_results.delete();
+      axi_read_results.delete();
+      axi_read(REG_STATUS, value, lost);
+      axi_eager = 1'b0;
+      wait_cycles(20);
+      check_registers();
+      earlier = misses_seen;
+      warm_lines(lines);
+      wait_drained(4000);
+      expect_no_new_misses(earlier, $sformatf("present lines read after an invalidation offered in cycle 1 of s_axi_aresetn (%0d)", k));
+    end
+    quiesce();
+    check_registers();
   endtask
 
   // register map, counters, strobes, invalidation, dropped fills
@@ -2106,6 +2340,7 @@ module tl1_tb;
     normal_knobs();
     power_up();
     base = 32'hFACE_0000;
+    register_low_bits(base);
     read_register(REG_ID, value);
     read_register(REG_CONTROL, value);
     for (int i = 0; i < 7; i++) begin
@@ -2228,6 +2463,102 @@ module tl1_tb;
     check_registers();
   endtask
 
+
+  // address bits [1:0]: each mapped register read at every low-bit value against its aligned
+  // read, unmapped addresses still SLVERR and without effect, and CONTROL written at each value
+  task automatic register_low_bits(logic [31:0] base);
+    logic [11:0] mapped [9];
+    logic [11:0] unmapped [9];
+    logic [38:0] lines[$];
+    logic [31:0] aligned;
+    logic [31:0] value;
+    int earlier;
+    mapped = '{REG_STATUS, REG_ID, REG_CONTROL, REG_REQS, REG_PASSES, REG_HITS, REG_MISSES, REG_FILLS, REG_FWDS};
+    unmapped = '{12'h00C, 12'h028, 12'h02C, 12'h03C, 12'h040, 12'h0FC, 12'h100, 12'h800, 12'hFFC};
+    lines.delete();
+    for (int t = 0; t < 4; t++) begin
+      lines.push_back(line_of(100 + t, tag_of(900 + t, base)));
+    end
+    make_pool(8, 4, 0, base);
+    start_traffic(MODE_RANDOM);
+    wait_cycles(600);
+    quiesce();
+    if (exp_reqs == 0 || exp_misses == 0) begin
+      fail("no requests or misses counted before the reads with address bits [1:0] set");
+    end
+
+    // reads at rest, where every register holds still
+    foreach (mapped[i]) begin
+      read_register(mapped[i], aligned);
+      for (int low = 1; low < 4; low++) begin
+        read_register(mapped[i] | 12'(low), value);
+        if (value != aligned) begin
+          fail($sformatf("read of %h returned %h, the read of %h %h", mapped[i] | 12'(low), value, mapped[i], aligned));
+        end
+      end
+    end
+    check_registers();
+
+    // unmapped addresses and read-only registers written at every low-bit value change nothing
+    warm_lines(lines);
+    wait_drained(4000);
+    foreach (unmapped[i]) begin
+      for (int low = 0; low < 4; low++) begin
+        read_register(unmapped[i] | 12'(low), value);
+        write_register(unmapped[i] | 12'(low), 32'h3, 4'hF);
+      end
+    end
+    for (int low = 1; low < 4; low++) begin
+      write_register(REG_ID | 12'(low), 32'hFFFF_FFFF, 4'hF);
+      write_register(REG_STATUS | 12'(low), 32'hFFFF_FFFF, 4'hF);
+      write_register(REG_REQS | 12'(low), 32'h0, 4'hF);
+    end
+    check_registers();
+    earlier = misses_seen;
+    warm_lines(lines);
+    wait_drained(4000);
+    expect_no_new_misses(earlier, "present lines read after writes of 3 to unmapped addresses");
+
+    // counter clear at CONTROL plus 1, 2 and 3; without the strobe of byte 0 it does nothing
+    for (int low = 1; low < 4; low++) begin
+      start_traffic(MODE_RANDOM);
+      wait_cycles(300);
+      quiesce();
+      write_register(REG_CONTROL | 12'(low), 32'h2, 4'hE);
+      check_registers();
+      if (exp_reqs == 0) begin
+        fail($sformatf("no requests counted before the clear written to %h", REG_CONTROL | 12'(low)));
+      end
+      write_register(REG_CONTROL | 12'(low), 32'h2, 4'hF);
+      check_counter($sformatf("REQS after a clear written to %h", REG_CONTROL | 12'(low)), REG_REQS, 0);
+      check_counter($sformatf("MISSES after a clear written to %h", REG_CONTROL | 12'(low)), REG_MISSES, 0);
+      check_registers();
+    end
+
+    // invalidation at CONTROL plus 1, 2 and 3
+    for (int low = 1; low < 4; low++) begin
+      int invalidations_before;
+      warm_lines(lines);
+      wait_drained(4000);
+      invalidations_before = invalidations;
+      write_register(REG_CONTROL | 12'(low), 32'h1, 4'h1);
+      wait_cycles(20);
+      read_register(REG_STATUS, value);
+      if (value[1:0] != 2'b01) begin
+        fail($sformatf("STATUS %h after an invalidation written to %h", value, REG_CONTROL | 12'(low)));
+      end
+      earlier = misses_seen;
+      warm_lines(lines);
+      wait_drained(4000);
+      expect_misses(earlier, 4 * lines.size(), $sformatf("lines read after an invalidation written to %h", REG_CONTROL | 12'(low)));
+      if (invalidations != invalidations_before + 1) begin
+        fail($sformatf("%0d invalidations seen after one written to %h", invalidations - invalidations_before,
+                       REG_CONTROL | 12'(low)));
+      end
+    end
+    quiesce();
+    check_registers();
+  endtask
 
   // directed streams written by the reference model, with its texels and counters
   localparam int CASE_INDEX_WORDS = 1024;

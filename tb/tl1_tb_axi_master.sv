@@ -36,6 +36,7 @@ module tl1_tb_axi_master
   bit read_active = 1'b0;
   bit ar_done = 1'b0;
   int reset_left = 0;
+  bit reset_first = 1'b0;
 
   initial begin
     s_axi_aresetn = 1'b0;
@@ -84,10 +85,10 @@ module tl1_tb_axi_master
       if (resp != (register_mapped(read_op.addr) ? 2'b00 : 2'b10)) begin
         fail($sformatf("AXI read of %h: response %b", read_op.addr, resp));
       end
-      if ((!register_mapped(read_op.addr) || read_op.addr == REG_CONTROL) && data != 0) begin
+      if ((!register_mapped(read_op.addr) || register_word(read_op.addr) == REG_CONTROL) && data != 0) begin
         fail($sformatf("AXI read of %h returned %h, not zero", read_op.addr, data));
       end
-      if (read_op.addr == REG_ID && data != ID_VALUE) begin
+      if (register_word(read_op.addr) == REG_ID && data != ID_VALUE) begin
         fail($sformatf("ID reads %h, expected %h", data, ID_VALUE));
       end
     end
@@ -96,6 +97,20 @@ module tl1_tb_axi_master
     result.data = data;
     axi_read_results.push_back(result);
     read_active = 1'b0;
+  endfunction
+
+  function automatic void start_ops();
+    if (!write_active && axi_write_ops.size() > 0) begin
+      write_op = axi_write_ops.pop_front();
+      write_active = 1'b1;
+      aw_done = 1'b0;
+      w_done = 1'b0;
+    end
+    if (!read_active && axi_read_ops.size() > 0) begin
+      read_op = axi_read_ops.pop_front();
+      read_active = 1'b1;
+      ar_done = 1'b0;
+    end
   endfunction
 
   // handshakes complete at the clk_axi edge that follows a low clk_axi cycle
@@ -134,6 +149,7 @@ module tl1_tb_axi_master
     end
     if (clk_axi) begin
       if (axi_reset_request > 0) begin
+        reset_first = reset_left == 0;
         reset_left = axi_reset_request;
         axi_reset_request = 0;
       end
@@ -143,22 +159,25 @@ module tl1_tb_axi_master
         s_axi_awvalid <= 1'b0;
         s_axi_wvalid <= 1'b0;
         s_axi_arvalid <= 1'b0;
-        // the readies are free in reset, and a response still shown in its first two cycles is ignored
-        s_axi_bready <= below(2) == 1;
-        s_axi_rready <= below(2) == 1;
+        // a master whose valids follow its reset a cycle late offers the next transfer in cycle 1
+        if (reset_first && axi_offer_in_reset) begin
+          start_ops();
+          s_axi_awaddr <= write_op.addr;
+          s_axi_wdata <= write_op.data;
+          s_axi_wstrb <= write_op.strb;
+          s_axi_araddr <= read_op.addr;
+          s_axi_awvalid <= write_active && !aw_done;
+          s_axi_wvalid <= write_active && !w_done;
+          s_axi_arvalid <= read_active && !ar_done;
+        end
+        reset_first = 1'b0;
+        // the readies are free in reset unless responses are held, and a response still shown in
+        // its first cycle is ignored
+        s_axi_bready <= !axi_hold_responses && below(2) == 1;
+        s_axi_rready <= !axi_hold_responses && below(2) == 1;
       end else begin
         s_axi_aresetn <= 1'b1;
-        if (!write_active && axi_write_ops.size() > 0) begin
-          write_op = axi_write_ops.pop_front();
-          write_active = 1'b1;
-          aw_done = 1'b0;
-          w_done = 1'b0;
-        end
-        if (!read_active && axi_read_ops.size() > 0) begin
-          read_op = axi_read_ops.pop_front();
-          read_active = 1'b1;
-          ar_done = 1'b0;
-        end
+        start_ops();
         s_axi_awaddr <= write_op.addr;
         s_axi_wdata <= write_op.data;
         s_axi_wstrb <= write_op.strb;
@@ -169,8 +188,8 @@ module tl1_tb_axi_master
                         && (s_axi_wvalid || axi_eager || below(100) < axi_w_percent);
         s_axi_arvalid <= read_active && !ar_done
                          && (s_axi_arvalid || axi_eager || below(100) < axi_r_percent);
-        s_axi_bready <= axi_eager || below(100) < axi_b_percent;
-        s_axi_rready <= axi_eager || below(100) < axi_r_percent;
+        s_axi_bready <= !axi_hold_responses && (axi_eager || below(100) < axi_b_percent);
+        s_axi_rready <= !axi_hold_responses && (axi_eager || below(100) < axi_r_percent);
       end
     end
   end
