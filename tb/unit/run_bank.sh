@@ -6,6 +6,7 @@ build="$root/build/unit/bank"
 what=${1:-all}
 seed=${SEED:-1}
 cycles=${CYCLES:-20000}
+threads=${BENCH_THREADS:-4}
 export TMPDIR=/tmp
 
 cd "$root"
@@ -66,7 +67,7 @@ simulate() {
   local banks=$2
   local dir="$build/$rev-$banks"
   echo "simulate: size $banks, $rev"
-  verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style \
+  verilator --binary --timing --assert -j "$threads" -Wno-fatal -Wno-lint -Wno-style \
     --x-assign unique --x-initial unique \
     --top-module tl1_bank_tb -Mdir "$dir" -o tl1_bank_tb \
     "$(package "$banks")" "rtl/rev/$rev/tl1_rev_pkg.sv" "${rtl[@]}" "${models[@]}" \

@@ -5,11 +5,12 @@ root=$(cd "$(dirname "$0")/../.." && pwd)
 revision=${1:-base}
 [ $# -gt 0 ] && shift
 seeds=${*:-1 2 3}
+threads=${BENCH_THREADS:-4}
 build=$root/build/unit/periph/$revision
 mkdir -p "$build"
 export TMPDIR=/tmp
 
-verilator --binary --timing -j 4 --timescale 1ps/1ps -Wno-fatal -Wno-lint -Wno-style \
+verilator --binary --timing -j "$threads" --timescale 1ps/1ps -Wno-fatal -Wno-lint -Wno-style \
   --x-assign unique --x-initial unique \
   --top-module tl1_periph_tb -Mdir "$build" -o tl1_periph_tb \
   "$root/rtl/tl1_pkg.sv" \

@@ -6,6 +6,7 @@ root=$(cd "$(dirname "$0")/../.." && pwd)
 build=$root/build/unit/tag
 seeds=${SEEDS:-2}
 sizes=${SIZES:-8 4}
+threads=${BENCH_THREADS:-4}
 export TMPDIR=/tmp
 
 cd "$root"
@@ -69,7 +70,7 @@ for banks in $sizes; do
     grep '^%' "$out/lint.log" || true
   fi
 
-  verilator --binary --timing --assert -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+  verilator --binary --timing --assert -j "$threads" --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
     --top-module tl1_tag_tb --Mdir "$out/obj" -o tl1_tag_tb \
     "${rtl[@]}" "${models[@]}" tb/unit/tl1_tag_tb.sv > "$out/build.log" 2>&1 \
     || { tail -40 "$out/build.log"; exit 1; }

@@ -6,6 +6,7 @@ root=$(cd "$(dirname "$0")/../.." && pwd)
 build=${BUILD:-$root/build/unit/top}
 seeds=${SEEDS:-3}
 requests=${REQUESTS:-3000}
+threads=${BENCH_THREADS:-4}
 
 sources=(
   rtl/tl1_pkg.sv
@@ -37,7 +38,7 @@ for rev in base final; do
       files+=("$root/$source")
     fi
   done
-  verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style \
+  verilator --binary --timing --assert -j "$threads" -Wno-fatal -Wno-lint -Wno-style \
     --top-module tl1_top_tb --Mdir "$out/obj" -o tl1_top_tb "${files[@]}" > "$out/build.log" 2>&1 \
     || { cat "$out/build.log"; exit 1; }
 
