@@ -123,6 +123,7 @@ module tl1_periph_tb;
   tl1_request_register u_request (
     .clk            (clk),
     .rst_n          (rst_n_top),
+    .rst_n_port     (rst_n),
     .hold           (hold),
     .req_valid      (req_valid),
     .req_ready      (req_ready),
@@ -257,7 +258,8 @@ module tl1_periph_tb;
   bit miss_stall_last = 1'b0;
   logic [ENTRY_BITS-1:0] miss_last;
 
-  bit axi_port_last = 1'b0;
+  int axi_low_run = 0;
+  int axi_high_run = 0;
   bit axi_reset_q = 1'b0;
   bit model_aw = 1'b0;
   bit model_w = 1'b0;
@@ -333,6 +335,8 @@ module tl1_periph_tb;
     int high_now;
     bit flush;
     bit axi_edge;
+    int axi_low_now;
+    int axi_high_now;
     bit aw_transfer;
     bit w_transfer;
     bit ar_transfer;
@@ -360,7 +364,7 @@ module tl1_periph_tb;
 
     // ports held low in and after rst_n
     if (checks_on) begin
-      if (req_ready && (low_now >= 3 || (high_now >= 1 && high_now <= 3))) begin
+      if (req_ready && (low_now >= 2 || (high_now >= 1 && high_now <= 3))) begin
         fail($sformatf("req_ready high with rst_n low for %0d or high for %0d cycles", low_now, high_now));
       end
       if (miss_valid && (low_now >= 3 || (high_now >= 1 && high_now <= 3))) begin
@@ -528,9 +532,14 @@ module tl1_periph_tb;
         r_count++;
         r_seen = {s_axi_rresp, s_axi_rdata};
       end
+      axi_low_now = s_axi_aresetn ? 0 : axi_low_run + 1;
+      axi_high_now = s_axi_aresetn ? axi_high_run + 1 : 0;
       if (checks_on) begin
-        if ((s_axi_awready || s_axi_wready || s_axi_arready) && !axi_port_last) begin
-          fail("AXI ready high after s_axi_aresetn was sampled low");
+        if ((s_axi_awready || s_axi_wready || s_axi_arready) && (axi_low_now >= 2 || (axi_high_now >= 1 && axi_high_now <= 2))) begin
+          fail($sformatf("AXI ready high with s_axi_aresetn low for %0d or high for %0d clk_axi cycles", axi_low_now, axi_high_now));
+        end
+        if ((s_axi_bvalid || s_axi_rvalid) && axi_low_now >= 2) begin
+          fail($sformatf("AXI response valid with s_axi_aresetn low for %0d clk_axi cycles", axi_low_now));
         end
         if ((aw_transfer || w_transfer || ar_transfer) && !s_axi_aresetn) begin
           fail("AXI transfer while s_axi_aresetn low");
@@ -538,7 +547,7 @@ module tl1_periph_tb;
         if ((s_axi_awready || s_axi_wready || s_axi_arready) && low_now > axi_ready_lag) begin
           axi_ready_lag = low_now;
         end
-        if ((s_axi_awready || s_axi_wready || s_axi_arready) && (low_now >= 5 || (high_now >= 1 && high_now <= 3))) begin
+        if ((s_axi_awready || s_axi_wready || s_axi_arready) && (low_now >= 5 || (high_now >= 1 && high_now <= 5))) begin
           fail($sformatf("AXI ready high with rst_n low for %0d or high for %0d cycles", low_now, high_now));
         end
         if (b_stall_last && axi_reset_q && (s_axi_bvalid !== 1'b1 || s_axi_bresp !== bresp_last)) begin
@@ -605,7 +614,8 @@ module tl1_periph_tb;
       r_stall_last = s_axi_rvalid && !s_axi_rready;
       r_last = {s_axi_rresp, s_axi_rdata};
       axi_reset_q = s_axi_aresetn;
-      axi_port_last = s_axi_aresetn;
+      axi_low_run = axi_low_now;
+      axi_high_run = axi_high_now;
     end
 
     low_run = low_now;
