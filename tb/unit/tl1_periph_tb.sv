@@ -197,12 +197,16 @@ module tl1_periph_tb;
     .ctl_invalidate   (ctl_invalidate)
   );
 
-  // register map of the specification
+  // register map of the specification, decoded from address bits [11:2]
   function automatic bit address_mapped(input logic [11:0] address);
-    case (address)
+    case ({address[11:2], 2'b00})
       12'h000, 12'h004, 12'h008, 12'h010, 12'h014, 12'h018, 12'h01C, 12'h020, 12'h024: return 1'b1;
       default: return 1'b0;
     endcase
+  endfunction
+
+  function automatic bit address_control(input logic [11:0] address);
+    return address[11:2] == 10'h001;
   endfunction
 
   function automatic logic [REQUEST_BITS-1:0] random_request();
@@ -317,7 +321,7 @@ module tl1_periph_tb;
     if (!address_mapped(address)) begin
       return '0;
     end
-    case (address)
+    case ({address[11:2], 2'b00})
       12'h000: return ID_VALUE;
       12'h008: return {model_dropped, 2'd0, model_status[15:2], 6'd0, model_status[1:0]};
       12'h010: return model_requests;
@@ -598,8 +602,8 @@ module tl1_periph_tb;
           writes_accepted++;
           response_queue.push_back(address_mapped(model_aw_address) ? OKAY : SLVERR);
           write_effect = 1'b1;
-          write_invalidate = model_aw_address == 12'h004 && model_w_strobe[0] && model_w_data[0];
-          write_clear = model_aw_address == 12'h004 && model_w_strobe[0] && model_w_data[1];
+          write_invalidate = address_control(model_aw_address) && model_w_strobe[0] && model_w_data[0];
+          write_clear = address_control(model_aw_address) && model_w_strobe[0] && model_w_data[1];
           model_aw = 1'b0;
           model_w = 1'b0;
         end
@@ -1003,14 +1007,26 @@ module tl1_periph_tb;
     read_expect(12'h00C, 0, 32'h0, SLVERR);
     read_expect(12'h028, 2, 32'h0, SLVERR);
     read_expect(12'h040, 0, 32'h0, SLVERR);
-    read_expect(12'h001, 0, 32'h0, SLVERR);
     read_expect(12'hFFC, 1, 32'h0, SLVERR);
+    read_expect(12'h00F, 0, 32'h0, SLVERR);
+    read_expect(12'h029, 1, 32'h0, SLVERR);
+    read_expect(12'hFFF, 0, 32'h0, SLVERR);
     write_expect(12'h00C, 32'hFFFF_FFFF, 4'hF, 0, 0, 0, SLVERR);
     write_expect(12'h100, 32'h3, 4'hF, 1, 2, 1, SLVERR);
     write_expect(12'h804, 32'h3, 4'hF, 2, 3, 0, SLVERR);
+    write_expect(12'h00D, 32'h3, 4'hF, 0, 0, 0, SLVERR);
+    write_expect(12'h807, 32'h3, 4'hF, 1, 1, 0, SLVERR);
     write_expect(12'h000, 32'h0, 4'hF, 0, 0, 0, OKAY);
+    write_expect(12'h003, 32'h3, 4'hF, 2, 1, 0, OKAY);
     read_expect(12'h000, 0, ID_VALUE, OKAY);
     check_invalidates("unmapped writes");
+
+    // every byte address of a word reads its register
+    for (int offset = 0; offset < 4; offset++) begin
+      read_expect(12'h000 + 12'(offset), offset, ID_VALUE, OKAY);
+      read_expect(12'h004 + 12'(offset), 0, 32'h0, OKAY);
+      read_expect(12'h024 + 12'(offset), 0, 32'h0, OKAY);
+    end
 
     // status inputs
     @(negedge clk);
@@ -1019,13 +1035,15 @@ module tl1_periph_tb;
     st_fifo_count = 8'hA5;
     st_fill_count = 6'h2C;
     clocks(3);
-    read_expect(12'h008, 0, {8'd0, 2'd0, 6'h2C, 8'hA5, 6'd0, 1'b0, 1'b1}, OKAY);
+    for (int offset = 0; offset < 4; offset++) begin
+      read_expect(12'h008 + 12'(offset), 0, {8'd0, 2'd0, 6'h2C, 8'hA5, 6'd0, 1'b0, 1'b1}, OKAY);
+    end
 
     // invalidate in every channel order, with response back-pressure
     for (int order = 0; order < 3; order++) begin
       for (int gap = 0; gap < 4; gap++) begin
         previous = invalidate_seen;
-        write_expect(12'h004, 32'h1, 4'h1, order, gap, gap * 2, OKAY);
+        write_expect(12'h004 + 12'(gap), 32'h1, 4'h1, order, gap, gap * 2, OKAY);
         clocks(4);
         if (invalidate_seen - previous != 1) begin
           fail($sformatf("order %0d gap %0d: %0d ctl_invalidate pulses", order, gap, invalidate_seen - previous));
@@ -1439,9 +1457,9 @@ module tl1_periph_tb;
              core_reset(RESET_CYCLES);
              axi_reset(AXI_RESET_CYCLES);
            join
-        3: axi_write(12'h004, $urandom(), 4'($urandom()), $urandom_range(2), $urandom_range(3), $urandom_range(3), response, done);
+        3: axi_write(12'h004 + 12'($urandom_range(3)), $urandom(), 4'($urandom()), $urandom_range(2), $urandom_range(3), $urandom_range(3), response, done);
         default: begin
-          axi_read(12'($urandom_range(10) * 4), $urandom_range(3), data, response, done);
+          axi_read(12'($urandom_range(10) * 4 + $urandom_range(3)), $urandom_range(3), data, response, done);
         end
       endcase
       clocks($urandom_range(60));
