@@ -273,10 +273,17 @@ module tl1_periph_tb;
   bit write_effect = 1'b0;
   bit write_invalidate = 1'b0;
   bit write_clear = 1'b0;
+  bit write_optional = 1'b0;
+  bit invalidate_due = 1'b0;
+  bit invalidate_due_optional = 1'b0;
+  bit clear_open = 1'b0;
   logic [1:0] response_queue [$];
   bit read_capture = 1'b0;
   logic [11:0] read_address;
+  bit read_in_reset = 1'b0;
   logic [33:0] read_queue [$];
+  logic [33:0] read_other_queue [$];
+  bit read_free_queue [$];
   bit b_stall_last = 1'b0;
   logic [1:0] bresp_last;
   bit r_stall_last = 1'b0;
@@ -287,6 +294,7 @@ module tl1_periph_tb;
   longint read_responses = 0;
 
   longint invalidate_expected = 0;
+  longint invalidate_optional = 0;
   longint invalidate_seen = 0;
   bit invalidate_last = 1'b0;
   longint clear_expected = 0;
@@ -299,6 +307,14 @@ module tl1_periph_tb;
   logic [31:0] model_passes = '0;
   logic [7:0] model_dropped = '0;
   logic [22:0] model_events = '0;
+  logic [31:0] shadow_requests = '0;
+  logic [31:0] shadow_hits = '0;
+  logic [31:0] shadow_misses = '0;
+  logic [31:0] shadow_fills = '0;
+  logic [31:0] shadow_forwards = '0;
+  logic [31:0] shadow_passes = '0;
+  logic [7:0] shadow_dropped = '0;
+  logic [22:0] shadow_events = '0;
   logic [15:0] model_status = '0;
 
   longint aw_count = 0;
@@ -317,19 +333,20 @@ module tl1_periph_tb;
   logic probe_phase_before = 1'b0;
   logic phase_at_edge = 1'b0;
 
-  function automatic logic [31:0] model_register(input logic [11:0] address);
+  // shadow: the counters as they would be without rst_n
+  function automatic logic [31:0] model_register(input logic [11:0] address, input bit shadow);
     if (!address_mapped(address)) begin
       return '0;
     end
     case ({address[11:2], 2'b00})
       12'h000: return ID_VALUE;
-      12'h008: return {model_dropped, 2'd0, model_status[15:2], 6'd0, model_status[1:0]};
-      12'h010: return model_requests;
-      12'h014: return model_hits;
-      12'h018: return model_misses;
-      12'h01C: return model_fills;
-      12'h020: return model_forwards;
-      12'h024: return model_passes;
+      12'h008: return {shadow ? shadow_dropped : model_dropped, 2'd0, model_status[15:2], 6'd0, model_status[1:0]};
+      12'h010: return shadow ? shadow_requests : model_requests;
+      12'h014: return shadow ? shadow_hits : model_hits;
+      12'h018: return shadow ? shadow_misses : model_misses;
+      12'h01C: return shadow ? shadow_fills : model_fills;
+      12'h020: return shadow ? shadow_forwards : model_forwards;
+      12'h024: return shadow ? shadow_passes : model_passes;
       default: return '0;
     endcase
   endfunction
@@ -351,6 +368,8 @@ module tl1_periph_tb;
     logic [ENTRY_BITS-1:0] expected_entry;
     logic [ENTRY_BITS-1:0] entry;
     logic [33:0] expected_read;
+    logic [33:0] other_read;
+    bit read_free;
     logic [1:0] expected_response;
 
     cycle++;
@@ -463,17 +482,34 @@ module tl1_periph_tb;
       end
     end
 
-    // register block: write effects one clk cycle after the write is taken
+    // register block: a control write clears the counters one clk cycle after it is
+    // taken and reaches the core with ctl_invalidate one cycle later. One taken in
+    // clk_axi cycles 1 and 2 of rst_n, or acting while rst_n is low, may be dropped,
+    // and the counters are then open until the reset has cleared them
     clear_now = 1'b0;
-    if (write_effect) begin
-      if (write_invalidate && !flush) begin
+    if (invalidate_due) begin
+      if (invalidate_due_optional || low_now >= 1) begin
+        invalidate_optional++;
+      end else begin
         invalidate_expected++;
       end
-      if (write_clear && !flush) begin
+      invalidate_due = 1'b0;
+    end
+    if (write_effect) begin
+      if (write_invalidate) begin
+        invalidate_due = 1'b1;
+        invalidate_due_optional = write_optional;
+      end
+      if (write_clear && (write_optional || low_now >= 1)) begin
+        clear_open = 1'b1;
+      end else if (write_clear && !flush) begin
         clear_expected++;
         clear_now = 1'b1;
       end
       write_effect = 1'b0;
+    end
+    if (flush_last && !flush) begin
+      clear_open = 1'b0;
     end
     if (checks_on && ctl_invalidate === 1'b1) begin
       invalidate_seen++;
@@ -483,9 +519,12 @@ module tl1_periph_tb;
     end
     invalidate_last = ctl_invalidate === 1'b1;
 
-    // register block: read capture one clk cycle after the address is taken
+    // register block: read capture one clk cycle after the address is taken; a read
+    // taken in rst_n may still find the counters as they were before it
     if (read_capture) begin
-      read_queue.push_back({address_mapped(read_address) ? OKAY : SLVERR, model_register(read_address)});
+      read_queue.push_back({address_mapped(read_address) ? OKAY : SLVERR, model_register(read_address, 1'b0)});
+      read_other_queue.push_back({address_mapped(read_address) ? OKAY : SLVERR, model_register(read_address, read_in_reset)});
+      read_free_queue.push_back(read_in_reset && clear_open);
       read_capture = 1'b0;
     end
 
@@ -514,6 +553,26 @@ module tl1_periph_tb;
     end else begin
       model_events = {7'd0, ev_extra_pass, ev_forward_lanes, ev_dropped, ev_fill, ev_miss, ev_hit_sectors, ev_request};
     end
+    if (!flush) begin
+      shadow_requests = model_requests;
+      shadow_hits = model_hits;
+      shadow_misses = model_misses;
+      shadow_fills = model_fills;
+      shadow_forwards = model_forwards;
+      shadow_passes = model_passes;
+      shadow_dropped = model_dropped;
+    end else begin
+      shadow_requests = shadow_requests + 32'(shadow_events[0]);
+      shadow_hits = shadow_hits + 32'(shadow_events[5:1]);
+      shadow_misses = shadow_misses + 32'(shadow_events[6]);
+      shadow_fills = shadow_fills + 32'(shadow_events[7]);
+      shadow_forwards = shadow_forwards + 32'(shadow_events[14:9]);
+      shadow_passes = shadow_passes + 32'(shadow_events[15]);
+      if (shadow_events[8] && shadow_dropped != 8'hFF) begin
+        shadow_dropped = shadow_dropped + 1'b1;
+      end
+    end
+    shadow_events = {7'd0, ev_extra_pass, ev_forward_lanes, ev_dropped, ev_fill, ev_miss, ev_hit_sectors, ev_request};
     model_status = {st_fill_count, st_fifo_count, st_inv_pending, st_idle};
 
     // register block: axi port at each clk_axi edge
@@ -566,6 +625,8 @@ module tl1_periph_tb;
         model_w = 1'b0;
         response_queue.delete();
         read_queue.delete();
+        read_other_queue.delete();
+        read_free_queue.delete();
       end else begin
         if (s_axi_bvalid && s_axi_bready) begin
           responses++;
@@ -584,6 +645,14 @@ module tl1_periph_tb;
             fail("read response without a read");
           end else begin
             expected_read = read_queue.pop_front();
+            other_read = read_other_queue.pop_front();
+            read_free = read_free_queue.pop_front();
+            if (read_free && s_axi_rresp === expected_read[33:32]) begin
+              expected_read = {s_axi_rresp, s_axi_rdata};
+            end
+            if ({s_axi_rresp, s_axi_rdata} === other_read) begin
+              expected_read = other_read;
+            end
             if ({s_axi_rresp, s_axi_rdata} !== expected_read) begin
               fail($sformatf("read gave %b %h, expected %b %h", s_axi_rresp, s_axi_rdata, expected_read[33:32], expected_read[31:0]));
             end
@@ -602,6 +671,7 @@ module tl1_periph_tb;
           writes_accepted++;
           response_queue.push_back(address_mapped(model_aw_address) ? OKAY : SLVERR);
           write_effect = 1'b1;
+          write_optional = low_now >= 1 && low_now <= 4;
           write_invalidate = address_control(model_aw_address) && model_w_strobe[0] && model_w_data[0];
           write_clear = address_control(model_aw_address) && model_w_strobe[0] && model_w_data[1];
           model_aw = 1'b0;
@@ -611,6 +681,7 @@ module tl1_periph_tb;
           reads_accepted++;
           read_capture = 1'b1;
           read_address = s_axi_araddr;
+          read_in_reset = low_now >= 1;
         end
       end
       b_stall_last = s_axi_bvalid && !s_axi_bready;
@@ -945,8 +1016,9 @@ module tl1_periph_tb;
 
   task automatic check_invalidates(input string where);
     clocks(6);
-    if (invalidate_seen != invalidate_expected) begin
-      fail($sformatf("%s: %0d ctl_invalidate pulses, expected %0d", where, invalidate_seen, invalidate_expected));
+    if (invalidate_seen < invalidate_expected || invalidate_seen > invalidate_expected + invalidate_optional) begin
+      fail($sformatf("%s: %0d ctl_invalidate pulses, expected %0d and up to %0d that rst_n may drop",
+                     where, invalidate_seen, invalidate_expected, invalidate_optional));
     end
   endtask
 
@@ -1507,7 +1579,8 @@ module tl1_periph_tb;
 
     // final figures
     $display("axi: %0d writes, %0d reads, %0d write and %0d read responses", writes_accepted, reads_accepted, responses, read_responses);
-    $display("ctl_invalidate: %0d pulses, %0d expected; %0d clears", invalidate_seen, invalidate_expected, clear_expected);
+    $display("ctl_invalidate: %0d pulses, %0d expected, up to %0d more that rst_n may drop; %0d clears",
+             invalidate_seen, invalidate_expected, invalidate_optional, clear_expected);
     $display("clk_axi: %0d edges, %0d during a reset", axi_edges, axi_edges_in_reset);
     $display("last cycle of rst_n low with the port open: req_ready %0d, miss_valid %0d, AXI ready %0d", request_ready_lag, miss_valid_lag, axi_ready_lag);
     if (errors != 0) begin
