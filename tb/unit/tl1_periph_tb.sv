@@ -328,6 +328,10 @@ module tl1_periph_tb;
   int miss_valid_lag = 0;
   int axi_ready_lag = 0;
   longint axi_edges = 0;
+  longint first_edge_transfers = 0;
+  longint reads_in_reset = 0;
+  int read_taken_after_core = 0;
+  int read_taken_after_axi = 0;
   longint axi_edges_in_reset = 0;
   logic probe_phase_at_edge = 1'b0;
   logic probe_phase_before = 1'b0;
@@ -604,8 +608,8 @@ module tl1_periph_tb;
         if ((s_axi_bvalid || s_axi_rvalid) && axi_low_now >= 2) begin
           fail($sformatf("AXI response valid with s_axi_aresetn low for %0d clk_axi cycles", axi_low_now));
         end
-        if ((aw_transfer || w_transfer || ar_transfer) && !s_axi_aresetn) begin
-          fail("AXI transfer while s_axi_aresetn low");
+        if ((aw_transfer || w_transfer || ar_transfer) && axi_low_now >= 2) begin
+          fail("AXI transfer after cycle 1 of s_axi_aresetn");
         end
         if ((s_axi_awready || s_axi_wready || s_axi_arready) && low_now > axi_ready_lag) begin
           axi_ready_lag = low_now;
@@ -620,7 +624,15 @@ module tl1_periph_tb;
           fail("read response changed before rready");
         end
       end
-      if (!axi_reset_q) begin
+      if ((aw_transfer || w_transfer || ar_transfer || (s_axi_bvalid && s_axi_bready) || (s_axi_rvalid && s_axi_rready)) && axi_low_now == 1) begin
+        first_edge_transfers++;
+      end
+      if (ar_transfer) begin
+        read_taken_after_core = high_now;
+        read_taken_after_axi = axi_high_now;
+      end
+      // a handshake at the edge that ends cycle 1 of s_axi_aresetn is ignored
+      if (!axi_reset_q || !s_axi_aresetn) begin
         model_aw = 1'b0;
         model_w = 1'b0;
         response_queue.delete();
@@ -682,6 +694,7 @@ module tl1_periph_tb;
           read_capture = 1'b1;
           read_address = s_axi_araddr;
           read_in_reset = low_now >= 1;
+          reads_in_reset += longint'(read_in_reset);
         end
       end
       b_stall_last = s_axi_bvalid && !s_axi_bready;
@@ -1000,10 +1013,16 @@ module tl1_periph_tb;
     rst_n = 1'b1;
   endtask
 
-  task automatic axi_reset(input int length);
+  // with keep, the master drives its valids and readies on through cycle 1 of the reset
+  task automatic axi_reset(input int length, input bit keep = 1'b0);
     @(negedge clk_axi);
     #1;
     s_axi_aresetn = 1'b0;
+    if (keep) begin
+      @(negedge clk_axi);
+      #1;
+      length--;
+    end
     s_axi_awvalid = 1'b0;
     s_axi_wvalid = 1'b0;
     s_axi_arvalid = 1'b0;
@@ -1373,6 +1392,9 @@ module tl1_periph_tb;
         read_expect(12'h018, 0, 32'h0, OKAY);
       end
     join
+    if (read_taken_after_core != 6 && read_taken_after_core != 7) begin
+      fail($sformatf("read waiting through rst_n taken in cycle %0d after it", read_taken_after_core));
+    end
     for (int i = 0; i < 6; i++) begin
       read_expect(12'h010 + 12'(4 * i), 0, 32'h0, OKAY);
     end
@@ -1410,8 +1432,11 @@ module tl1_periph_tb;
         axi_reset(AXI_RESET_CYCLES);
       end
     join
-    // access in the first cycle after the reset
+    // access in the first cycle after the reset, taken in cycle 3 after it
     read_expect(12'h010, 0, previous, OKAY);
+    if (read_taken_after_axi != 3) begin
+      fail($sformatf("read offered after s_axi_aresetn taken in clk_axi cycle %0d after it", read_taken_after_axi));
+    end
     clocks(6);
     if (invalidate_seen != invalidates) begin
       fail("half-taken write acted");
@@ -1455,6 +1480,9 @@ module tl1_periph_tb;
     join
     for (int i = 0; i < 6; i++) begin
       read_expect(12'h010 + 12'(4 * i), 0, 32'h0, OKAY);
+      if (i == 0 && read_taken_after_core != 6 && read_taken_after_core != 7) begin
+        fail($sformatf("read after both resets taken in cycle %0d after rst_n", read_taken_after_core));
+      end
     end
     read_value(12'h008, data);
     if (data[31:24] != 0) begin
@@ -1469,8 +1497,10 @@ module tl1_periph_tb;
 
   // each reset at every clk cycle of a control write
   task automatic test_reset_offsets();
+    logic [31:0] data;
     logic [1:0] response;
     bit done;
+    longint start;
     for (int offset = 0; offset < 14; offset++) begin
       for (int order = 0; order < 3; order++) begin
         fork
@@ -1498,6 +1528,57 @@ module tl1_periph_tb;
       end
     end
     check_invalidates("s_axi_aresetn at each offset");
+    start = first_edge_transfers;
+    for (int offset = 0; offset < 7; offset++) begin
+      for (int order = 0; order < 3; order++) begin
+        fork
+          axi_write(12'h004, 32'h1, 4'h1, order, offset % 2, 0, response, done);
+          begin
+            axi_clocks(offset);
+            axi_reset(AXI_RESET_CYCLES, 1'b1);
+          end
+        join
+        write_expect(12'h004, 32'h1, 4'h1, 0, 0, 0, OKAY);
+      end
+    end
+    check_invalidates("s_axi_aresetn with the master driving its first cycle");
+    if (first_edge_transfers == start) begin
+      fail("no handshake at the first edge of s_axi_aresetn");
+    end
+
+    // reads across each reset, with the counters moving
+    @(negedge clk);
+    events_on = 1'b1;
+    for (int offset = -8; offset < 14; offset++) begin
+      fork
+        begin
+          clocks(offset < 0 ? -offset : 0);
+          axi_read(12'h010 + 12'(4 * ((offset + 8) % 6)), (offset + 8) % 3, data, response, done);
+        end
+        begin
+          clocks(offset > 0 ? offset : 0);
+          core_reset(RESET_CYCLES);
+        end
+      join
+      if (!done || response !== OKAY) begin
+        fail($sformatf("offset %0d: read across rst_n not completed", offset));
+      end
+      clocks(8);
+    end
+    for (int offset = 0; offset < 7; offset++) begin
+      for (int keep = 0; keep < 2; keep++) begin
+        fork
+          axi_read(12'h008 + 12'(4 * offset), keep, data, response, done);
+          begin
+            axi_clocks(offset);
+            axi_reset(AXI_RESET_CYCLES, 1'(keep));
+          end
+        join
+        read_value(12'h010, data);
+      end
+    end
+    @(negedge clk);
+    events_on = 1'b0;
     for (int offset = 0; offset < 10; offset++) begin
       fork
         axi_write(12'h004, 32'h1, 4'h1, offset % 3, 1, 0, response, done);
@@ -1578,10 +1659,12 @@ module tl1_periph_tb;
     test_soak();
 
     // final figures
-    $display("axi: %0d writes, %0d reads, %0d write and %0d read responses", writes_accepted, reads_accepted, responses, read_responses);
+    $display("axi: %0d writes, %0d reads (%0d taken in rst_n), %0d write and %0d read responses",
+             writes_accepted, reads_accepted, reads_in_reset, responses, read_responses);
     $display("ctl_invalidate: %0d pulses, %0d expected, up to %0d more that rst_n may drop; %0d clears",
              invalidate_seen, invalidate_expected, invalidate_optional, clear_expected);
-    $display("clk_axi: %0d edges, %0d during a reset", axi_edges, axi_edges_in_reset);
+    $display("clk_axi: %0d edges, %0d during a reset, %0d with a handshake at the first edge of s_axi_aresetn",
+             axi_edges, axi_edges_in_reset, first_edge_transfers);
     $display("last cycle of rst_n low with the port open: req_ready %0d, miss_valid %0d, AXI ready %0d", request_ready_lag, miss_valid_lag, axi_ready_lag);
     if (errors != 0) begin
       $fatal(1, "FAIL: %0d errors", errors);
