@@ -329,6 +329,7 @@ module tl1_periph_tb;
   int axi_ready_lag = 0;
   longint axi_edges = 0;
   longint first_edge_transfers = 0;
+  longint first_edge_writes = 0;
   longint reads_in_reset = 0;
   int read_taken_after_core = 0;
   int read_taken_after_axi = 0;
@@ -626,6 +627,9 @@ module tl1_periph_tb;
       end
       if ((aw_transfer || w_transfer || ar_transfer || (s_axi_bvalid && s_axi_bready) || (s_axi_rvalid && s_axi_rready)) && axi_low_now == 1) begin
         first_edge_transfers++;
+      end
+      if ((aw_transfer || w_transfer) && (aw_transfer || model_aw) && (w_transfer || model_w) && axi_low_now == 1) begin
+        first_edge_writes++;
       end
       if (ar_transfer) begin
         read_taken_after_core = high_now;
@@ -1033,12 +1037,26 @@ module tl1_periph_tb;
     s_axi_aresetn = 1'b1;
   endtask
 
+  // each check judges the pulses since the one before
+  longint checked_seen = 0;
+  longint checked_expected = 0;
+  longint checked_optional = 0;
+
   task automatic check_invalidates(input string where);
+    longint seen;
+    longint due;
+    longint optional;
     clocks(6);
-    if (invalidate_seen < invalidate_expected || invalidate_seen > invalidate_expected + invalidate_optional) begin
+    seen = invalidate_seen - checked_seen;
+    due = invalidate_expected - checked_expected;
+    optional = invalidate_optional - checked_optional;
+    if (seen < due || seen > due + optional) begin
       fail($sformatf("%s: %0d ctl_invalidate pulses, expected %0d and up to %0d that rst_n may drop",
-                     where, invalidate_seen, invalidate_expected, invalidate_optional));
+                     where, seen, due, optional));
     end
+    checked_seen = invalidate_seen;
+    checked_expected = invalidate_expected;
+    checked_optional = invalidate_optional;
   endtask
 
   task automatic drain_axi();
@@ -1528,22 +1546,24 @@ module tl1_periph_tb;
       end
     end
     check_invalidates("s_axi_aresetn at each offset");
-    start = first_edge_transfers;
-    for (int offset = 0; offset < 7; offset++) begin
+    start = first_edge_writes;
+    for (int offset = 0; offset < 5; offset++) begin
       for (int order = 0; order < 3; order++) begin
-        fork
-          axi_write(12'h004, 32'h1, 4'h1, order, offset % 2, 0, response, done);
-          begin
-            axi_clocks(offset);
-            axi_reset(AXI_RESET_CYCLES, 1'b1);
-          end
-        join
-        write_expect(12'h004, 32'h1, 4'h1, 0, 0, 0, OKAY);
+        for (int gap = 0; gap < 3; gap++) begin
+          fork
+            axi_write(12'h004, 32'h1, 4'h1, order, gap, 0, response, done);
+            begin
+              axi_clocks(offset);
+              axi_reset(AXI_RESET_CYCLES, 1'b1);
+            end
+          join
+          write_expect(12'h004, 32'h1, 4'h1, 0, 0, 0, OKAY);
+        end
       end
     end
     check_invalidates("s_axi_aresetn with the master driving its first cycle");
-    if (first_edge_transfers == start) begin
-      fail("no handshake at the first edge of s_axi_aresetn");
+    if (first_edge_writes == start) begin
+      fail("no write completed at the first edge of s_axi_aresetn");
     end
 
     // reads across each reset, with the counters moving
@@ -1663,8 +1683,8 @@ module tl1_periph_tb;
              writes_accepted, reads_accepted, reads_in_reset, responses, read_responses);
     $display("ctl_invalidate: %0d pulses, %0d expected, up to %0d more that rst_n may drop; %0d clears",
              invalidate_seen, invalidate_expected, invalidate_optional, clear_expected);
-    $display("clk_axi: %0d edges, %0d during a reset, %0d with a handshake at the first edge of s_axi_aresetn",
-             axi_edges, axi_edges_in_reset, first_edge_transfers);
+    $display("clk_axi: %0d edges, %0d during a reset, %0d with a handshake at the first edge of s_axi_aresetn, %0d completing a write",
+             axi_edges, axi_edges_in_reset, first_edge_transfers, first_edge_writes);
     $display("last cycle of rst_n low with the port open: req_ready %0d, miss_valid %0d, AXI ready %0d", request_ready_lag, miss_valid_lag, axi_ready_lag);
     if (errors != 0) begin
       $fatal(1, "FAIL: %0d errors", errors);
