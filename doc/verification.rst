@@ -83,7 +83,11 @@ reaches 2^31 events, so the register block's unit testbench
 (``tb/unit/run_periph.sh``) loads each 32-bit event counter, and its
 reference, 16 events short of the carry into bit 31 and then 16 short of
 the wrap, and reads every counter before and after the carry under random
-events.
+events. The same bench offers a control write and a register read in every
+cycle around each reset, with a handshake at the edge that ends cycle 1 of
+``s_axi_aresetn``. A counter read taken while ``rst_n`` is low may return
+zero or the count without the reset, since the interface specification does
+not say in which cycle of the reset the counters clear.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
