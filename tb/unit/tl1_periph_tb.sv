@@ -123,6 +123,7 @@ module tl1_periph_tb;
   tl1_request_register u_request (
     .clk            (clk),
     .rst_n          (rst_n_top),
+    .rst_n_port     (rst_n),
     .hold           (hold),
     .req_valid      (req_valid),
     .req_ready      (req_ready),
@@ -196,12 +197,16 @@ module tl1_periph_tb;
     .ctl_invalidate   (ctl_invalidate)
   );
 
-  // register map of the specification
+  // register map of the specification, decoded from address bits [11:2]
   function automatic bit address_mapped(input logic [11:0] address);
-    case (address)
+    case ({address[11:2], 2'b00})
       12'h000, 12'h004, 12'h008, 12'h010, 12'h014, 12'h018, 12'h01C, 12'h020, 12'h024: return 1'b1;
       default: return 1'b0;
     endcase
+  endfunction
+
+  function automatic bit address_control(input logic [11:0] address);
+    return address[11:2] == 10'h001;
   endfunction
 
   function automatic logic [REQUEST_BITS-1:0] random_request();
@@ -257,7 +262,8 @@ module tl1_periph_tb;
   bit miss_stall_last = 1'b0;
   logic [ENTRY_BITS-1:0] miss_last;
 
-  bit axi_port_last = 1'b0;
+  int axi_low_run = 0;
+  int axi_high_run = 0;
   bit axi_reset_q = 1'b0;
   bit model_aw = 1'b0;
   bit model_w = 1'b0;
@@ -267,10 +273,17 @@ module tl1_periph_tb;
   bit write_effect = 1'b0;
   bit write_invalidate = 1'b0;
   bit write_clear = 1'b0;
+  bit write_optional = 1'b0;
+  bit invalidate_due = 1'b0;
+  bit invalidate_due_optional = 1'b0;
+  bit clear_open = 1'b0;
   logic [1:0] response_queue [$];
   bit read_capture = 1'b0;
   logic [11:0] read_address;
+  bit read_in_reset = 1'b0;
   logic [33:0] read_queue [$];
+  logic [33:0] read_other_queue [$];
+  bit read_free_queue [$];
   bit b_stall_last = 1'b0;
   logic [1:0] bresp_last;
   bit r_stall_last = 1'b0;
@@ -281,6 +294,7 @@ module tl1_periph_tb;
   longint read_responses = 0;
 
   longint invalidate_expected = 0;
+  longint invalidate_optional = 0;
   longint invalidate_seen = 0;
   bit invalidate_last = 1'b0;
   longint clear_expected = 0;
@@ -293,6 +307,14 @@ module tl1_periph_tb;
   logic [31:0] model_passes = '0;
   logic [7:0] model_dropped = '0;
   logic [22:0] model_events = '0;
+  logic [31:0] shadow_requests = '0;
+  logic [31:0] shadow_hits = '0;
+  logic [31:0] shadow_misses = '0;
+  logic [31:0] shadow_fills = '0;
+  logic [31:0] shadow_forwards = '0;
+  logic [31:0] shadow_passes = '0;
+  logic [7:0] shadow_dropped = '0;
+  logic [22:0] shadow_events = '0;
   logic [15:0] model_status = '0;
 
   longint aw_count = 0;
@@ -306,24 +328,30 @@ module tl1_periph_tb;
   int miss_valid_lag = 0;
   int axi_ready_lag = 0;
   longint axi_edges = 0;
+  longint first_edge_transfers = 0;
+  longint first_edge_writes = 0;
+  longint reads_in_reset = 0;
+  int read_taken_after_core = 0;
+  int read_taken_after_axi = 0;
   longint axi_edges_in_reset = 0;
   logic probe_phase_at_edge = 1'b0;
   logic probe_phase_before = 1'b0;
   logic phase_at_edge = 1'b0;
 
-  function automatic logic [31:0] model_register(input logic [11:0] address);
+  // shadow: the counters as they would be without rst_n
+  function automatic logic [31:0] model_register(input logic [11:0] address, input bit shadow);
     if (!address_mapped(address)) begin
       return '0;
     end
-    case (address)
+    case ({address[11:2], 2'b00})
       12'h000: return ID_VALUE;
-      12'h008: return {model_dropped, 2'd0, model_status[15:2], 6'd0, model_status[1:0]};
-      12'h010: return model_requests;
-      12'h014: return model_hits;
-      12'h018: return model_misses;
-      12'h01C: return model_fills;
-      12'h020: return model_forwards;
-      12'h024: return model_passes;
+      12'h008: return {shadow ? shadow_dropped : model_dropped, 2'd0, model_status[15:2], 6'd0, model_status[1:0]};
+      12'h010: return shadow ? shadow_requests : model_requests;
+      12'h014: return shadow ? shadow_hits : model_hits;
+      12'h018: return shadow ? shadow_misses : model_misses;
+      12'h01C: return shadow ? shadow_fills : model_fills;
+      12'h020: return shadow ? shadow_forwards : model_forwards;
+      12'h024: return shadow ? shadow_passes : model_passes;
       default: return '0;
     endcase
   endfunction
@@ -333,6 +361,8 @@ module tl1_periph_tb;
     int high_now;
     bit flush;
     bit axi_edge;
+    int axi_low_now;
+    int axi_high_now;
     bit aw_transfer;
     bit w_transfer;
     bit ar_transfer;
@@ -343,6 +373,8 @@ module tl1_periph_tb;
     logic [ENTRY_BITS-1:0] expected_entry;
     logic [ENTRY_BITS-1:0] entry;
     logic [33:0] expected_read;
+    logic [33:0] other_read;
+    bit read_free;
     logic [1:0] expected_response;
 
     cycle++;
@@ -360,7 +392,7 @@ module tl1_periph_tb;
 
     // ports held low in and after rst_n
     if (checks_on) begin
-      if (req_ready && (low_now >= 3 || (high_now >= 1 && high_now <= 3))) begin
+      if (req_ready && (low_now >= 2 || (high_now >= 1 && high_now <= 3))) begin
         fail($sformatf("req_ready high with rst_n low for %0d or high for %0d cycles", low_now, high_now));
       end
       if (miss_valid && (low_now >= 3 || (high_now >= 1 && high_now <= 3))) begin
@@ -455,17 +487,34 @@ module tl1_periph_tb;
       end
     end
 
-    // register block: write effects one clk cycle after the write is taken
+    // register block: a control write clears the counters one clk cycle after it is
+    // taken and reaches the core with ctl_invalidate one cycle later. One taken in
+    // clk_axi cycles 1 and 2 of rst_n, or acting while rst_n is low, may be dropped,
+    // and the counters are then open until the reset has cleared them
     clear_now = 1'b0;
-    if (write_effect) begin
-      if (write_invalidate && !flush) begin
+    if (invalidate_due) begin
+      if (invalidate_due_optional || low_now >= 1) begin
+        invalidate_optional++;
+      end else begin
         invalidate_expected++;
       end
-      if (write_clear && !flush) begin
+      invalidate_due = 1'b0;
+    end
+    if (write_effect) begin
+      if (write_invalidate) begin
+        invalidate_due = 1'b1;
+        invalidate_due_optional = write_optional;
+      end
+      if (write_clear && (write_optional || low_now >= 1)) begin
+        clear_open = 1'b1;
+      end else if (write_clear && !flush) begin
         clear_expected++;
         clear_now = 1'b1;
       end
       write_effect = 1'b0;
+    end
+    if (flush_last && !flush) begin
+      clear_open = 1'b0;
     end
     if (checks_on && ctl_invalidate === 1'b1) begin
       invalidate_seen++;
@@ -475,9 +524,12 @@ module tl1_periph_tb;
     end
     invalidate_last = ctl_invalidate === 1'b1;
 
-    // register block: read capture one clk cycle after the address is taken
+    // register block: read capture one clk cycle after the address is taken; a read
+    // taken in rst_n may still find the counters as they were before it
     if (read_capture) begin
-      read_queue.push_back({address_mapped(read_address) ? OKAY : SLVERR, model_register(read_address)});
+      read_queue.push_back({address_mapped(read_address) ? OKAY : SLVERR, model_register(read_address, 1'b0)});
+      read_other_queue.push_back({address_mapped(read_address) ? OKAY : SLVERR, model_register(read_address, read_in_reset)});
+      read_free_queue.push_back(read_in_reset && clear_open);
       read_capture = 1'b0;
     end
 
@@ -506,6 +558,26 @@ module tl1_periph_tb;
     end else begin
       model_events = {7'd0, ev_extra_pass, ev_forward_lanes, ev_dropped, ev_fill, ev_miss, ev_hit_sectors, ev_request};
     end
+    if (!flush) begin
+      shadow_requests = model_requests;
+      shadow_hits = model_hits;
+      shadow_misses = model_misses;
+      shadow_fills = model_fills;
+      shadow_forwards = model_forwards;
+      shadow_passes = model_passes;
+      shadow_dropped = model_dropped;
+    end else begin
+      shadow_requests = shadow_requests + 32'(shadow_events[0]);
+      shadow_hits = shadow_hits + 32'(shadow_events[5:1]);
+      shadow_misses = shadow_misses + 32'(shadow_events[6]);
+      shadow_fills = shadow_fills + 32'(shadow_events[7]);
+      shadow_forwards = shadow_forwards + 32'(shadow_events[14:9]);
+      shadow_passes = shadow_passes + 32'(shadow_events[15]);
+      if (shadow_events[8] && shadow_dropped != 8'hFF) begin
+        shadow_dropped = shadow_dropped + 1'b1;
+      end
+    end
+    shadow_events = {7'd0, ev_extra_pass, ev_forward_lanes, ev_dropped, ev_fill, ev_miss, ev_hit_sectors, ev_request};
     model_status = {st_fill_count, st_fifo_count, st_inv_pending, st_idle};
 
     // register block: axi port at each clk_axi edge
@@ -528,17 +600,22 @@ module tl1_periph_tb;
         r_count++;
         r_seen = {s_axi_rresp, s_axi_rdata};
       end
+      axi_low_now = s_axi_aresetn ? 0 : axi_low_run + 1;
+      axi_high_now = s_axi_aresetn ? axi_high_run + 1 : 0;
       if (checks_on) begin
-        if ((s_axi_awready || s_axi_wready || s_axi_arready) && !axi_port_last) begin
-          fail("AXI ready high after s_axi_aresetn was sampled low");
+        if ((s_axi_awready || s_axi_wready || s_axi_arready) && (axi_low_now >= 2 || (axi_high_now >= 1 && axi_high_now <= 2))) begin
+          fail($sformatf("AXI ready high with s_axi_aresetn low for %0d or high for %0d clk_axi cycles", axi_low_now, axi_high_now));
         end
-        if ((aw_transfer || w_transfer || ar_transfer) && !s_axi_aresetn) begin
-          fail("AXI transfer while s_axi_aresetn low");
+        if ((s_axi_bvalid || s_axi_rvalid) && axi_low_now >= 2) begin
+          fail($sformatf("AXI response valid with s_axi_aresetn low for %0d clk_axi cycles", axi_low_now));
+        end
+        if ((aw_transfer || w_transfer || ar_transfer) && axi_low_now >= 2) begin
+          fail("AXI transfer after cycle 1 of s_axi_aresetn");
         end
         if ((s_axi_awready || s_axi_wready || s_axi_arready) && low_now > axi_ready_lag) begin
           axi_ready_lag = low_now;
         end
-        if ((s_axi_awready || s_axi_wready || s_axi_arready) && (low_now >= 5 || (high_now >= 1 && high_now <= 3))) begin
+        if ((s_axi_awready || s_axi_wready || s_axi_arready) && (low_now >= 5 || (high_now >= 1 && high_now <= 5))) begin
           fail($sformatf("AXI ready high with rst_n low for %0d or high for %0d cycles", low_now, high_now));
         end
         if (b_stall_last && axi_reset_q && (s_axi_bvalid !== 1'b1 || s_axi_bresp !== bresp_last)) begin
@@ -548,11 +625,24 @@ module tl1_periph_tb;
           fail("read response changed before rready");
         end
       end
-      if (!axi_reset_q) begin
+      if ((aw_transfer || w_transfer || ar_transfer || (s_axi_bvalid && s_axi_bready) || (s_axi_rvalid && s_axi_rready)) && axi_low_now == 1) begin
+        first_edge_transfers++;
+      end
+      if ((aw_transfer || w_transfer) && (aw_transfer || model_aw) && (w_transfer || model_w) && axi_low_now == 1) begin
+        first_edge_writes++;
+      end
+      if (ar_transfer) begin
+        read_taken_after_core = high_now;
+        read_taken_after_axi = axi_high_now;
+      end
+      // a handshake at the edge that ends cycle 1 of s_axi_aresetn is ignored
+      if (!axi_reset_q || !s_axi_aresetn) begin
         model_aw = 1'b0;
         model_w = 1'b0;
         response_queue.delete();
         read_queue.delete();
+        read_other_queue.delete();
+        read_free_queue.delete();
       end else begin
         if (s_axi_bvalid && s_axi_bready) begin
           responses++;
@@ -571,6 +661,14 @@ module tl1_periph_tb;
             fail("read response without a read");
           end else begin
             expected_read = read_queue.pop_front();
+            other_read = read_other_queue.pop_front();
+            read_free = read_free_queue.pop_front();
+            if (read_free && s_axi_rresp === expected_read[33:32]) begin
+              expected_read = {s_axi_rresp, s_axi_rdata};
+            end
+            if ({s_axi_rresp, s_axi_rdata} === other_read) begin
+              expected_read = other_read;
+            end
             if ({s_axi_rresp, s_axi_rdata} !== expected_read) begin
               fail($sformatf("read gave %b %h, expected %b %h", s_axi_rresp, s_axi_rdata, expected_read[33:32], expected_read[31:0]));
             end
@@ -589,8 +687,9 @@ module tl1_periph_tb;
           writes_accepted++;
           response_queue.push_back(address_mapped(model_aw_address) ? OKAY : SLVERR);
           write_effect = 1'b1;
-          write_invalidate = model_aw_address == 12'h004 && model_w_strobe[0] && model_w_data[0];
-          write_clear = model_aw_address == 12'h004 && model_w_strobe[0] && model_w_data[1];
+          write_optional = low_now >= 1 && low_now <= 4;
+          write_invalidate = address_control(model_aw_address) && model_w_strobe[0] && model_w_data[0];
+          write_clear = address_control(model_aw_address) && model_w_strobe[0] && model_w_data[1];
           model_aw = 1'b0;
           model_w = 1'b0;
         end
@@ -598,6 +697,8 @@ module tl1_periph_tb;
           reads_accepted++;
           read_capture = 1'b1;
           read_address = s_axi_araddr;
+          read_in_reset = low_now >= 1;
+          reads_in_reset += longint'(read_in_reset);
         end
       end
       b_stall_last = s_axi_bvalid && !s_axi_bready;
@@ -605,7 +706,8 @@ module tl1_periph_tb;
       r_stall_last = s_axi_rvalid && !s_axi_rready;
       r_last = {s_axi_rresp, s_axi_rdata};
       axi_reset_q = s_axi_aresetn;
-      axi_port_last = s_axi_aresetn;
+      axi_low_run = axi_low_now;
+      axi_high_run = axi_high_now;
     end
 
     low_run = low_now;
@@ -915,10 +1017,16 @@ module tl1_periph_tb;
     rst_n = 1'b1;
   endtask
 
-  task automatic axi_reset(input int length);
+  // with keep, the master drives its valids and readies on through cycle 1 of the reset
+  task automatic axi_reset(input int length, input bit keep = 1'b0);
     @(negedge clk_axi);
     #1;
     s_axi_aresetn = 1'b0;
+    if (keep) begin
+      @(negedge clk_axi);
+      #1;
+      length--;
+    end
     s_axi_awvalid = 1'b0;
     s_axi_wvalid = 1'b0;
     s_axi_arvalid = 1'b0;
@@ -929,11 +1037,26 @@ module tl1_periph_tb;
     s_axi_aresetn = 1'b1;
   endtask
 
+  // each check judges the pulses since the one before
+  longint checked_seen = 0;
+  longint checked_expected = 0;
+  longint checked_optional = 0;
+
   task automatic check_invalidates(input string where);
+    longint seen;
+    longint due;
+    longint optional;
     clocks(6);
-    if (invalidate_seen != invalidate_expected) begin
-      fail($sformatf("%s: %0d ctl_invalidate pulses, expected %0d", where, invalidate_seen, invalidate_expected));
+    seen = invalidate_seen - checked_seen;
+    due = invalidate_expected - checked_expected;
+    optional = invalidate_optional - checked_optional;
+    if (seen < due || seen > due + optional) begin
+      fail($sformatf("%s: %0d ctl_invalidate pulses, expected %0d and up to %0d that rst_n may drop",
+                     where, seen, due, optional));
     end
+    checked_seen = invalidate_seen;
+    checked_expected = invalidate_expected;
+    checked_optional = invalidate_optional;
   endtask
 
   task automatic drain_axi();
@@ -993,14 +1116,26 @@ module tl1_periph_tb;
     read_expect(12'h00C, 0, 32'h0, SLVERR);
     read_expect(12'h028, 2, 32'h0, SLVERR);
     read_expect(12'h040, 0, 32'h0, SLVERR);
-    read_expect(12'h001, 0, 32'h0, SLVERR);
     read_expect(12'hFFC, 1, 32'h0, SLVERR);
+    read_expect(12'h00F, 0, 32'h0, SLVERR);
+    read_expect(12'h029, 1, 32'h0, SLVERR);
+    read_expect(12'hFFF, 0, 32'h0, SLVERR);
     write_expect(12'h00C, 32'hFFFF_FFFF, 4'hF, 0, 0, 0, SLVERR);
     write_expect(12'h100, 32'h3, 4'hF, 1, 2, 1, SLVERR);
     write_expect(12'h804, 32'h3, 4'hF, 2, 3, 0, SLVERR);
+    write_expect(12'h00D, 32'h3, 4'hF, 0, 0, 0, SLVERR);
+    write_expect(12'h807, 32'h3, 4'hF, 1, 1, 0, SLVERR);
     write_expect(12'h000, 32'h0, 4'hF, 0, 0, 0, OKAY);
+    write_expect(12'h003, 32'h3, 4'hF, 2, 1, 0, OKAY);
     read_expect(12'h000, 0, ID_VALUE, OKAY);
     check_invalidates("unmapped writes");
+
+    // every byte address of a word reads its register
+    for (int offset = 0; offset < 4; offset++) begin
+      read_expect(12'h000 + 12'(offset), offset, ID_VALUE, OKAY);
+      read_expect(12'h004 + 12'(offset), 0, 32'h0, OKAY);
+      read_expect(12'h024 + 12'(offset), 0, 32'h0, OKAY);
+    end
 
     // status inputs
     @(negedge clk);
@@ -1009,13 +1144,15 @@ module tl1_periph_tb;
     st_fifo_count = 8'hA5;
     st_fill_count = 6'h2C;
     clocks(3);
-    read_expect(12'h008, 0, {8'd0, 2'd0, 6'h2C, 8'hA5, 6'd0, 1'b0, 1'b1}, OKAY);
+    for (int offset = 0; offset < 4; offset++) begin
+      read_expect(12'h008 + 12'(offset), 0, {8'd0, 2'd0, 6'h2C, 8'hA5, 6'd0, 1'b0, 1'b1}, OKAY);
+    end
 
     // invalidate in every channel order, with response back-pressure
     for (int order = 0; order < 3; order++) begin
       for (int gap = 0; gap < 4; gap++) begin
         previous = invalidate_seen;
-        write_expect(12'h004, 32'h1, 4'h1, order, gap, gap * 2, OKAY);
+        write_expect(12'h004 + 12'(gap), 32'h1, 4'h1, order, gap, gap * 2, OKAY);
         clocks(4);
         if (invalidate_seen - previous != 1) begin
           fail($sformatf("order %0d gap %0d: %0d ctl_invalidate pulses", order, gap, invalidate_seen - previous));
@@ -1273,6 +1410,9 @@ module tl1_periph_tb;
         read_expect(12'h018, 0, 32'h0, OKAY);
       end
     join
+    if (read_taken_after_core != 6 && read_taken_after_core != 7) begin
+      fail($sformatf("read waiting through rst_n taken in cycle %0d after it", read_taken_after_core));
+    end
     for (int i = 0; i < 6; i++) begin
       read_expect(12'h010 + 12'(4 * i), 0, 32'h0, OKAY);
     end
@@ -1310,8 +1450,11 @@ module tl1_periph_tb;
         axi_reset(AXI_RESET_CYCLES);
       end
     join
-    // access in the first cycle after the reset
+    // access in the first cycle after the reset, taken in cycle 3 after it
     read_expect(12'h010, 0, previous, OKAY);
+    if (read_taken_after_axi != 3) begin
+      fail($sformatf("read offered after s_axi_aresetn taken in clk_axi cycle %0d after it", read_taken_after_axi));
+    end
     clocks(6);
     if (invalidate_seen != invalidates) begin
       fail("half-taken write acted");
@@ -1355,6 +1498,9 @@ module tl1_periph_tb;
     join
     for (int i = 0; i < 6; i++) begin
       read_expect(12'h010 + 12'(4 * i), 0, 32'h0, OKAY);
+      if (i == 0 && read_taken_after_core != 6 && read_taken_after_core != 7) begin
+        fail($sformatf("read after both resets taken in cycle %0d after rst_n", read_taken_after_core));
+      end
     end
     read_value(12'h008, data);
     if (data[31:24] != 0) begin
@@ -1369,8 +1515,10 @@ module tl1_periph_tb;
 
   // each reset at every clk cycle of a control write
   task automatic test_reset_offsets();
+    logic [31:0] data;
     logic [1:0] response;
     bit done;
+    longint start;
     for (int offset = 0; offset < 14; offset++) begin
       for (int order = 0; order < 3; order++) begin
         fork
@@ -1398,6 +1546,59 @@ module tl1_periph_tb;
       end
     end
     check_invalidates("s_axi_aresetn at each offset");
+    start = first_edge_writes;
+    for (int offset = 0; offset < 5; offset++) begin
+      for (int order = 0; order < 3; order++) begin
+        for (int gap = 0; gap < 3; gap++) begin
+          fork
+            axi_write(12'h004, 32'h1, 4'h1, order, gap, 0, response, done);
+            begin
+              axi_clocks(offset);
+              axi_reset(AXI_RESET_CYCLES, 1'b1);
+            end
+          join
+          write_expect(12'h004, 32'h1, 4'h1, 0, 0, 0, OKAY);
+        end
+      end
+    end
+    check_invalidates("s_axi_aresetn with the master driving its first cycle");
+    if (first_edge_writes == start) begin
+      fail("no write completed at the first edge of s_axi_aresetn");
+    end
+
+    // reads across each reset, with the counters moving
+    @(negedge clk);
+    events_on = 1'b1;
+    for (int offset = -8; offset < 14; offset++) begin
+      fork
+        begin
+          clocks(offset < 0 ? -offset : 0);
+          axi_read(12'h010 + 12'(4 * ((offset + 8) % 6)), (offset + 8) % 3, data, response, done);
+        end
+        begin
+          clocks(offset > 0 ? offset : 0);
+          core_reset(RESET_CYCLES);
+        end
+      join
+      if (!done || response !== OKAY) begin
+        fail($sformatf("offset %0d: read across rst_n not completed", offset));
+      end
+      clocks(8);
+    end
+    for (int offset = 0; offset < 7; offset++) begin
+      for (int keep = 0; keep < 2; keep++) begin
+        fork
+          axi_read(12'h008 + 12'(4 * offset), keep, data, response, done);
+          begin
+            axi_clocks(offset);
+            axi_reset(AXI_RESET_CYCLES, 1'(keep));
+          end
+        join
+        read_value(12'h010, data);
+      end
+    end
+    @(negedge clk);
+    events_on = 1'b0;
     for (int offset = 0; offset < 10; offset++) begin
       fork
         axi_write(12'h004, 32'h1, 4'h1, offset % 3, 1, 0, response, done);
@@ -1429,9 +1630,9 @@ module tl1_periph_tb;
              core_reset(RESET_CYCLES);
              axi_reset(AXI_RESET_CYCLES);
            join
-        3: axi_write(12'h004, $urandom(), 4'($urandom()), $urandom_range(2), $urandom_range(3), $urandom_range(3), response, done);
+        3: axi_write(12'h004 + 12'($urandom_range(3)), $urandom(), 4'($urandom()), $urandom_range(2), $urandom_range(3), $urandom_range(3), response, done);
         default: begin
-          axi_read(12'($urandom_range(10) * 4), $urandom_range(3), data, response, done);
+          axi_read(12'($urandom_range(10) * 4 + $urandom_range(3)), $urandom_range(3), data, response, done);
         end
       endcase
       clocks($urandom_range(60));
@@ -1478,9 +1679,12 @@ module tl1_periph_tb;
     test_soak();
 
     // final figures
-    $display("axi: %0d writes, %0d reads, %0d write and %0d read responses", writes_accepted, reads_accepted, responses, read_responses);
-    $display("ctl_invalidate: %0d pulses, %0d expected; %0d clears", invalidate_seen, invalidate_expected, clear_expected);
-    $display("clk_axi: %0d edges, %0d during a reset", axi_edges, axi_edges_in_reset);
+    $display("axi: %0d writes, %0d reads (%0d taken in rst_n), %0d write and %0d read responses",
+             writes_accepted, reads_accepted, reads_in_reset, responses, read_responses);
+    $display("ctl_invalidate: %0d pulses, %0d expected, up to %0d more that rst_n may drop; %0d clears",
+             invalidate_seen, invalidate_expected, invalidate_optional, clear_expected);
+    $display("clk_axi: %0d edges, %0d during a reset, %0d with a handshake at the first edge of s_axi_aresetn, %0d completing a write",
+             axi_edges, axi_edges_in_reset, first_edge_transfers, first_edge_writes);
     $display("last cycle of rst_n low with the port open: req_ready %0d, miss_valid %0d, AXI ready %0d", request_ready_lag, miss_valid_lag, axi_ready_lag);
     if (errors != 0) begin
       $fatal(1, "FAIL: %0d errors", errors);
