@@ -4,8 +4,10 @@ Design review
 This table records every fault that a review of the plan showed with a
 failing case, the fix adopted for it, and the test or run that covers it.
 Rows R1 to R11 concern the plan as first written, rows S1 to S5 the
-ordering, reset and credit rules of the fixed plan, and row S6 the scan
-chains of the top as laid out.
+ordering, reset and credit rules of the fixed plan, row S6 the scan
+chains of the top as laid out, and rows T1 to T3 the fill path, the size
+parameter from 4 to 8 banks and the port closing in reset as changed after
+release 1.0.
 
 .. list-table::
    :header-rows: 1
@@ -201,3 +203,37 @@ chains of the top as laid out.
        ``clk_axi``.
      - sign-off clocks check in shift mode; ``make check-scan`` and
        ``make check-floorplan`` (every other flip-flop on a chain)
+   * - T1
+     - ``BANKS`` = 6. Lines 0x1000 (way 0) and 0x1004 (way 1) lie in one
+       partition, and a hit on word 0 of the first and word 16 of the
+       second returns in two beats, since both words lie in bank 0. The
+       interface gave no bank rule for 5 to 7 banks, so its one-beat rule
+       could not be judged at the ports.
+     - medium
+     - With 5 to 7 banks the interface promises one beat only for lines in
+       different partitions or with one address, and states that words
+       ``w`` and ``w + 4 * BANKS`` of a line need separate beats.
+     - bench monitor's bank-conflict rule at 5 to 7 banks, ``make
+       bench-banks6``
+   * - T2
+     - Requests R1 and R2 miss in different partitions, and R2's fill
+       arrives 2 to 6 cycles after R1's while R1's last beat is in flight.
+       R2's credit comes in cycle 5, not in the cycle 3 that the interface
+       gave for a sector that the oldest request does not wait for, because
+       the sector is held for the scheduler's head, which R1 still is.
+     - low
+     - The interface's credit rule names the head, the oldest request that
+       has not issued its last pass.
+     - bench run ``test=fill_rate`` (every credit within seven cycles); the
+       exact cycle of each credit is not checked by a run
+   * - T3
+     - The plan's list of changes after the RTL freeze and the README's
+       sign-off statement left out the RTL changes of the fill path, the
+       size parameter and the reset closing, which add paths that no
+       sign-off run has timed (``rst_n`` into the ``req_ready`` port
+       register, ``s_axi_aresetn`` into the AXI channel registers).
+     - low
+     - The plan lists each change with its reason, and the README states
+       which commit is signed off and which layouts the later changes have.
+     - CI flow and ``signoff run --only slack`` on the routed tops;
+       ``make signoff``

@@ -98,7 +98,11 @@ and whose lines lie in different bank partitions (line address bits [1:0]
 differ) or need different banks, returns in one beat. Lanes of one line, or
 of lines with one address, that fall in the same 16-byte bank word never
 conflict. With ``BANKS = 4``, words ``w`` and ``w + 16`` of a line lie in
-one bank at two rows and need separate beats.
+one bank at two rows and need separate beats. With ``BANKS`` from 5 to 7,
+words ``w`` and ``w + 4 * BANKS`` of a line do the same, and the bank of a
+word also depends on the way that holds its line, which the ports do not
+show. There the one-beat rule covers only lines in different bank
+partitions or with one address.
 
 Throughput and latency
 ----------------------
@@ -149,8 +153,10 @@ banks in the first cycle, from cycle 2 on, in which both of these hold:
   bank's macro writes, one in every cycle in which the bank holds an entry
   and no pass reads it.
 - The sector is not held for forwarding. It is held in every cycle after
-  one in which the oldest request waited for it, and in the cycle after its
-  forward pass was issued.
+  one in which the scheduler's head waited for it, and in the cycle after
+  its forward pass was issued. The head is the oldest request that has not
+  issued its last pass, which it does six cycles before its last beat is on
+  ``tex_*``.
 
 At most one sector leaves a cycle. When several may leave, the entries take
 turns in a fixed ring, starting from the entry after the one that left last.
@@ -159,7 +165,7 @@ The fill's credit is on ``fill_credit`` in the cycle after its sector
 leaves, and in cycle 2 for a fill dropped in cycle 1. At most one credit is
 sent a cycle, and a credit that falls due while others wait follows them. A
 sector that no request waits for therefore leaves in cycle 2 at the earliest
-and returns its credit in cycle 3. A sector that the oldest request waits
+and returns its credit in cycle 3. A sector that the head waits
 for when it arrives is forwarded by a pass issued in cycle 2 at the
 earliest, and then leaves in cycle 4 and returns its credit in cycle 5 at
 the earliest. Eight credits carry one fill a cycle when L2 uses each credit

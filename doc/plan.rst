@@ -247,4 +247,18 @@ Change                             Reason
 port register ahead of the         routed base top: the divider, then the port register
 divider                            of ``clk_axi_phase``, was clocked 297 ps before the
                                    mean at SS against at most 42.4 ps
+Register address bits [1:0]        Reads and writes at an address with bits [1:0] set
+ignored in the decode              answered SLVERR, against the interface's register map
+``req_ready`` cleared from the     A request was taken at the edge that cleared the
+``rst_n`` port, the AXI channels   request pipeline, AXI addresses were taken while the
+reset from ``s_axi_aresetn``, and  register block's ``clk`` side was in reset, and
+the register block's ``clk`` side  ``s_axi_bvalid`` and ``s_axi_rvalid`` stayed high in
+entering reset after the AXI       the second ``clk_axi`` cycle of an AXI reset; the
+readies fall                       requirements allow no transfer into logic in reset
+Write-buffer space counted from    32 fills took 33 cycles at eight banks and up to 41
+the banks' retirement rule, and    at four, against one sector a cycle, because credits
+a forwarded landing entry read     waited for retirement reports and forward passes
+one stage earlier
+Bank mapping for 5 to 7 banks      The size parameter is accepted from 4 to 8; at 5 to
+and a size check at elaboration    7 banks fills were written to the wrong banks
 =================================  =====================================================
