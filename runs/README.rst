@@ -118,6 +118,8 @@ Run                              Revision  Stage      WNS (ps)  TNS (ps)  Hold  
 ``tl1`` sign-off ECO             base      GDS        3.5       0         20.2  --        0        18.0%
 ``tl1`` sign-off ECO             final     GDS        10.5      0         15.3  --        0        18.2%
 ``tl1`` ECO clock pin repeater   final     GDS        9.8       0         15.3  --        0        18.2%
+``tl1`` repaired RTL             base      GDS        14.5      0         16.2  --        0        18.2%
+``tl1`` repaired RTL             final     GDS        -14.3     -91       19.4  --        0        18.5%
 ===============================  ========  =========  ========  ========  ====  ========  =======  ===========
 
 The rows with fixed scan ports and with the bank's scan ports gathered at
@@ -153,6 +155,10 @@ one. The whole sign-off runs are in :doc:`signoff_runs`. The ``make signoff``
 from a clean checkout of 6a2cb1e rebuilt every level's DEF byte for byte
 the same as the one that the separate whole runs judged, and passed
 sign-off at every level.
+
+The "repaired RTL" rows are the tops of the RTL changed after release 1.0,
+recorded in :doc:`tl1_top_repairs`; the partitions' layouts did not change
+with it.
 
 Records: :doc:`tl1_bank_outline`, :doc:`tl1_tag_outline`,
 :doc:`tl1_top_placement`, :doc:`tl1_bank_route`, :doc:`tl1_tag_route`.

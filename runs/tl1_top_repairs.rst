@@ -1,0 +1,86 @@
+Top layouts of the repaired RTL
+===============================
+
+The RTL changes listed in the design plan's section "RTL freeze" after the
+``clk_axi_phase`` register touch only the top at eight banks: the register
+block, the request register, the fill port and the forward path. The
+partitions' synthesized netlists are unchanged, so their layouts are
+rebuilt as they were, and both tops were laid out again by ``make final``
+on four threads at fc8f2d4.
+
+Synthesis of the top grew by 419 cells in the base revision (44,469 to
+44,888) and by 638 in the final one (44,491 to 45,129), with 254 more
+registers, mostly the forward path's 256-bit wait register.
+
+Results
+-------
+
+Flow figures from ``6_final`` at SS on the router's extraction, sign-off
+figures from ``make signoff-routed-tl1-<rev>`` (the sign-off command's
+placement, macros, grid, routing and slack checks) on the same layouts.
+
+===============================  ============  ============
+Figure                           Base          Final
+===============================  ============  ============
+flow setup at SS                 +14.5 ps      -14.3 ps
+flow TNS at SS                   0             -91.2 ps
+flow hold at SS                  +16.2 ps      +19.4 ps
+router violations                0             0
+cells after routing              73,109        75,172
+SLVT share after routing         19.0%         14.4%
+sign-off setup, func, SS         met           -68.6 ps
+sign-off hold, FF, both modes    -7.4 ps       met
+===============================  ============  ============
+
+The final top's sign-off slack check fails one item:
+
+.. code-block:: text
+
+   FAIL  slack        35 of 36 items passed, 2213 s
+           fail setup/func/SS: -0.068567 ns (at least 0), scan_in[15] to u_tag/scan_in[3]; 8 of 26783 endpoints miss, by 0.08308 ns in all
+
+The other seven ends miss by 3.5 ps or less: two grant registers of the
+scheduler fed from the FIFO head (``u_scheduler.gr_lanes[47]``, -3.5 ps)
+and lane merge registers fed from ``u_bank1`` (-2.9 ps).
+
+The base top's slack check fails hold at FF in both modes:
+
+.. code-block:: text
+
+   FAIL  slack        34 of 36 items passed, 2764 s
+           fail hold/func/FF: -0.007435 ns (at least 0), u_forward.wait_word[69]$_DFF_P_/QN to u_forward.delay_word[65]$_DFF_P_/SI; 7 of 26783 endpoints miss, by 0.03482 ns in all
+           fail hold/shift/FF: -0.007435 ns (at least 0), u_forward.wait_word[69]$_DFF_P_/QN to u_forward.delay_word[65]$_DFF_P_/SI; 7 of 38925 endpoints miss, by 0.03482 ns in all
+
+Cause
+-----
+
+``scan_in[15]`` feeds scan chain 3 of the tag partition through the top.
+Its port buffer and one repair buffer (BUFx12f) drive 57 fF of wire to a
+buffer that the ECO stage put at the partition's pin, because the pin was
+over its slew limit. On the sign-off command's parasitics that wire and the
+pin buffer take 205 ps, and the path ends 68.6 ps late. The ECO judged the
+pin on the parasitics of the layout before its own buffers, and its setup
+repair sizes cells only, so it could neither see the delay of the wire it
+left behind nor split that wire. The flow's own report, on the router's
+extraction, gives this end +5.1 ps.
+
+The base top's hold misses are scan hops from the new wait register of the
+forward path into the delay register beside it. The ECO put a repeater on
+the clock pin of the delay register's clock gate (96.1 ps of slew at TT),
+which clocks those registers later, after its list of hold ends had been
+made from the layout before it, as the ECO script's comment says.
+
+Before the ECO the final top missed setup by 154.7 ps on the sign-off
+parasitics at the AXI address and control registers, whose input paths
+carry hold buffers for shift mode. The base top missed by 22.1 ps before
+its ECO. The ECO's sizing brought both back.
+
+Not done
+--------
+
+No whole sign-off run has been made on these layouts, and flat timing on
+the sign-off parasitics has not run for want of those runs. The misses stand
+in ``signoff/pending``. The next run mends both in the ECO stage: a
+second round on the sign-off parasitics of the layout after the first,
+which lists the hold ends that the clock repeater moved, and a repeater on
+a long wire that ends at a partition's pin buffer.
