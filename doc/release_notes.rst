@@ -1,6 +1,41 @@
 Release notes
 =============
 
+After release 1.0
+-----------------
+
+The present commit is not a release and is not signed off. It repairs four
+faults of release 1.0 in the RTL, each with a bench check that fails on
+the release's RTL and passes now:
+
+- Register addresses with bits [1:0] set answered SLVERR. The register is
+  now chosen by address bits [11:2] (``test=registers``).
+- The request port took a request at the edge that cleared the request
+  pipeline, the AXI port took addresses and data while the register
+  block's ``clk`` side was in reset, and ``s_axi_bvalid`` and
+  ``s_axi_rvalid`` stayed high in the second ``clk_axi`` cycle of an AXI
+  reset. The ports now close as the interface's section "Resets" states
+  (``test=resets``, ``test=limits``). The mend for the AXI port under
+  ``rst_n`` is inside the register block and shows at no port.
+- 32 fills took 33 cycles at eight banks and up to 41 at four, since
+  credits waited for the banks' retirement reports and for forward passes.
+  Fills are now accepted at one sector a cycle in bursts and in a stream,
+  with every credit back within 6 cycles of its fill (``test=fill_rate``
+  at eight, six and four banks).
+- ``BANKS`` from 5 to 7 wrote fills to the wrong banks. Every size from 4
+  to 8 now returns correct texels, a size outside that range stops
+  elaboration, and ``make bench-banks6`` runs the bench at six banks. The
+  sizes below eight banks are not laid out.
+
+The outline, the pins and the partition outlines are those of release
+1.0, and at eight banks the partitions' netlists are unchanged. The tops
+of the repaired RTL are laid out by the flow (runs/tl1_top_repairs.rst),
+and the sign-off command's slack check fails on both, by 68.6 ps of setup
+at SS in the final top and 7.4 ps of hold at FF in the base top, as
+``signoff/pending`` lists. No whole sign-off run has been made on them.
+Flat timing now reads the netlists and parasitics of the sign-off
+command's whole runs, so it cannot run before them.
+
 Release 1.0
 -----------
 
@@ -11,8 +46,8 @@ block, base and final, in one outline (434.16 x 387.18 um) and one set of
 pins, and everything that builds and judges them from a clean checkout:
 
 - the RTL of the top ``tl1``, the tag partition ``tl1_tag`` and the bank
-  partition ``tl1_bank``, with ``BANKS`` accepted from 4 to 8 and laid out
-  at 8;
+  partition ``tl1_bank``, laid out with ``BANKS`` at 8 and run at 4 (at 5
+  to 7 this release's RTL writes fills to the wrong banks);
 - the self-checking testbench with its reference model, the four-state and
   scan shift benches, and the protocol models;
 - the constraints of each level in func and shift mode;
@@ -94,9 +129,8 @@ checks:
 - The clock skew across the partitions' pins is reported and not bounded
   (78.5 ps at SS in the final revision, the lane merge clocked late on
   purpose). Flat timing at every corner and mode judges those paths.
-- The sizes below eight banks are not laid out. At four and at six banks
-  the bench passes on both revisions (``make bench-banks4`` and ``make
-  bench-banks6``). Five and seven banks are not run.
+- The sizes below eight banks are not laid out. At four banks the bench
+  passes on both revisions (``make bench-banks4``).
 - ``make signoff`` runs both tops' whole runs side by side, which needed
   88.5 GB of memory and swap together. ``SIGNOFF_TOPS_APART=1`` runs them
   one after the other, which takes about 2 h 30 min longer.
