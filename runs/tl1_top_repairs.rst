@@ -75,12 +75,39 @@ parasitics at the AXI address and control registers, whose input paths
 carry hold buffers for shift mode. The base top missed by 22.1 ps before
 its ECO. The ECO's sizing brought both back.
 
+Trial: a second ECO round
+-------------------------
+
+A trial that did not land added a second round to the ECO stage, on the
+sign-off command's parasitics of the first round's layout (stages
+``5_6_parasitics`` to ``5_6_eco``), and placed the slew buffer of a wire
+into a partition's input halfway from its driver instead of at the pin.
+
+==========================================  ============  ============
+Figure (flow, 6_final at SS)                Base          Final
+==========================================  ============  ============
+setup at SS                                 +14.5 ps      -34.6 ps
+sign-off parasitics ahead of round 2        +2.1 ps       -81.3 ps
+hold ends under 3 ps at FF for round 2      18            0
+==========================================  ============  ============
+
+In the base top the second round found the forward path's scan hops under
+the hold margin (-7.4 ps at ``u_forward.delay_word[65]``) and gave each two
+hold buffers. In the final top the port ``scan_in[15]`` stands on the west
+edge at (0, 338.9) um and the tag partition's pin ``scan_in[3]`` on the
+partition's west edge at (5.6, 127.2) um, so the wire runs 212 um down the
+5.6 um strip between the die's edge and the partition, which holds no
+rows. The halfway buffer was legalized at (103.5, 205.7) um, in the
+channel east of the partition, and the wire now goes there and back. The
+end went from -68.6 to -81.3 ps, and sizing in the second round took it
+back to -56.1 ps only, so the halfway placement was dropped. The wire
+needs the port nearer the pin, or a repeater row in that strip.
+
 Not done
 --------
 
 No whole sign-off run has been made on these layouts, and flat timing on
 the sign-off parasitics has not run for want of those runs. The misses stand
-in ``signoff/pending``. The next run mends both in the ECO stage: a
-second round on the sign-off parasitics of the layout after the first,
-which lists the hold ends that the clock repeater moved, and a repeater on
-a long wire that ends at a partition's pin buffer.
+in ``signoff/pending``. The next run adds the second ECO round for the base
+top's hold ends and moves the port ``scan_in[15]`` next to the tag
+partition's pin in the top's pin plan.
