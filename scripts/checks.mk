@@ -19,9 +19,9 @@ check-scan: $(SCAN_DIR)/cells/cells.json
 		--bench tests/scan_shift_tb.sv --work $(SCAN_DIR) --period-ns $(SCAN_PERIOD_NS) --seed $(SCAN_SEED) \
 		--simulate '$(SCAN_SIMULATE)' $(SCAN_DESIGNS)
 
-# setup and hold of the top with its partitions' netlists and parasitics, flat, and a report of the clock skew
-# between the registers on both sides of each partition pin; both revisions run even where the first fails, and each
-# session at the top takes about 7 GB
+# setup and hold of the top with its partitions, flat, on the netlists and parasitics that the levels' whole sign-off
+# runs wrote, and a report of the clock skew between the registers on both sides of each partition pin on the flow's
+# own; both revisions run even where the first fails, and each session at the top takes about 7 GB
 FLAT_REVS ?= base final
 FLAT_JOBS ?= 1
 PORT_SKEW_JOBS ?= 1
@@ -58,7 +58,9 @@ FLAT_FAULT_RUN = scripts/flat_timing.py --level $(FLAT_FAULT_LEVEL) --modes func
 
 .PHONY: check-flat-timing-fault check-port-skew-fault
 check-flat-timing-fault:
-	$(call flat_fault,no-spef,$(call FLAT_FAULT_RUN,no-spef),missing .*6_final.spef)
+	$(call flat_fault,no-signoff-run,$(call FLAT_FAULT_RUN,no-signoff-run),missing .*signoff/.*/layout/final.v)
+	$(call flat_fault,no-parasitics,$(call FLAT_FAULT_RUN,no-parasitics),missing .*signoff/.*/parasitics/SS.spef)
+	$(call flat_fault,old-signoff-run,$(call FLAT_FAULT_RUN,old-signoff-run),missing a sign-off run of .*6_final.def)
 	$(call flat_fault,short-period,$(call FLAT_FAULT_RUN,short-period),FAIL  func SS: setup -[0-9])
 	$(call flat_fault,no-output-delay,$(call FLAT_FAULT_RUN,no-output-delay),FAIL  func SS: check_setup: .*unconstrained)
 

@@ -23,7 +23,8 @@ foreach entry $flat_parasitics {
   }
 }
 
-# drivers without parasitics, leaving out those with no load, such as a memory's unused outputs
+# drivers without parasitics, leaving out those with no load, such as a memory's unused outputs and unread
+# inputs, which the sign-off extraction writes no net for
 sta::with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
 set unannotated 0
 set unloaded 0
@@ -36,7 +37,7 @@ foreach line [split $annotation \n] {
     set connected [[sta::find_pin $name] connected_pin_iterator]
     while {[$connected has_next]} {
       set pin [$connected next]
-      if {[$pin is_load] || [$pin is_top_level_port]} {
+      if {[$pin is_load]} {
         incr loads
       }
     }

@@ -5,6 +5,7 @@ import re
 import subprocess
 import sys
 import time
+import tomllib
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
@@ -42,6 +43,12 @@ def level_dir(level, rev, build=BUILD):
     return build / ("common" if level == "tl1_tag" else rev) / level
 
 
+def run_name(level, rev):
+    """The name of a level's sign-off configuration, which names the folder of its whole run."""
+    config = tomllib.loads((ROOT / "signoff" / f"{level}.toml").read_text())
+    return config.get("name", level).replace("$rev", rev)
+
+
 def platform(expression):
     result = subprocess.run(["tclsh"], input=f"source flow/platform.tcl\nputs [concat {expression}]\n",
                             cwd=ROOT, capture_output=True, text=True)
@@ -55,7 +62,7 @@ def tcl_list(items):
 
 
 class Design:
-    """The netlists, parasitics and constraints of one level, flat with its partitions for the top."""
+    """The netlists and the router's parasitics of one level's final stage, flat with its partitions for the top."""
 
     def __init__(self, rev, level, trial=False, build=BUILD, constraints=ROOT / "constraints"):
         self.rev = rev
@@ -114,10 +121,13 @@ class Design:
             lines += CELL_DERATE.findall((self.constraints / f"{name}.{mode}.sdc").read_text())
         return lines
 
+    def parasitics_at(self, corner):
+        return self.parasitics
+
     def inputs(self):
         return self.netlists + [spef for _, spef in self.parasitics] + [self.sdc(mode) for mode in MODES]
 
-    def strip(self, folder):
+    def prepare(self, folder):
         """Copies of the netlists without the fill and tap cells, which carry no signal and most of the instances."""
         self.stamps = {path: path.stat().st_mtime for path in self.inputs()}
         physical = "|".join(re.escape(name) for name in sorted(physical_cells()))
@@ -132,6 +142,58 @@ class Design:
     def changed(self):
         return [shown(path) for path, stamp in self.stamps.items()
                 if not path.is_file() or path.stat().st_mtime != stamp]
+
+
+class SignoffDesign(Design):
+    """What the levels' whole sign-off runs wrote, flat with the partitions for the top: each run's
+    OUT/layout/final.v and OUT/parasitics/CORNER.spef, as 'signoff help levels' names them."""
+
+    def __init__(self, rev, level, corners, build=BUILD, constraints=ROOT / "constraints"):
+        self.rev = rev
+        self.top = level
+        self.build = build
+        self.constraints = constraints
+        self.netlists = []
+        self.corner_parasitics = {corner: [] for corner in corners}
+        self.missing = []
+        instances = [("", level)] + (list(PARTITIONS.items()) if level == "tl1" else [])
+        runs = {name: build / "signoff" / run_name(name, rev) for _, name in instances}
+        self.runs = list(runs.values())
+        for name in runs:
+            netlist = runs[name] / "layout" / "final.v"
+            layout = level_dir(name, rev, build) / "6_final.def"
+            for path in (netlist, layout):
+                if not path.is_file():
+                    self.missing.append(path)
+            if netlist.is_file():
+                self.netlists.append(netlist)
+                if layout.is_file() and netlist.stat().st_mtime < layout.stat().st_mtime:
+                    self.missing.append(f"a sign-off run of {shown(layout)}, which is newer than {shown(netlist)}")
+        for corner in corners:
+            for path, name in instances:
+                spef = runs[name] / "parasitics" / f"{corner}.spef"
+                if spef.is_file():
+                    self.corner_parasitics[corner].append((path, spef))
+                elif spef not in self.missing:
+                    self.missing.append(spef)
+        self.partition_levels = sorted({name for _, name in instances[1:]})
+        for mode in MODES:
+            for name in [level] + self.partition_levels:
+                sdc = constraints / f"{name}.{mode}.sdc"
+                if not sdc.is_file():
+                    self.missing.append(sdc)
+
+    def parasitics_at(self, corner):
+        return self.corner_parasitics[corner]
+
+    def inputs(self):
+        spefs = [spef for entries in self.corner_parasitics.values() for _, spef in entries]
+        return self.netlists + spefs + [self.sdc(mode) for mode in MODES]
+
+    def prepare(self, folder):
+        """The runs wrote their netlists without fill and tap cells, so they are read as they are."""
+        self.stamps = {path: path.stat().st_mtime for path in self.inputs()}
+        self.read_netlists = list(self.netlists)
 
 
 def corner_libs(corner, folder):
@@ -164,7 +226,7 @@ def run_session(design, mode, corner, folder, check_script, threads, libs, pream
         f"set flat_top {design.top}",
         f"set flat_libs [list {tcl_list(libs)}]",
         f"set flat_netlists [list {tcl_list(design.read_netlists)}]",
-        f"set flat_parasitics [list {' '.join('{' + tcl_list(entry) + '}' for entry in design.parasitics)}]",
+        f"set flat_parasitics [list {' '.join('{' + tcl_list(entry) + '}' for entry in design.parasitics_at(corner))}]",
         f"set flat_sdc {{{shown(design.sdc(mode))}}}",
         f"set flat_derates [list {tcl_list(design.derates(mode))}]",
         f"set flat_out {{{folder}}}",
@@ -235,7 +297,7 @@ def judge(facts):
 def run_sessions(design, modes, corners, folder, check_script, threads, jobs, preamble=""):
     """Every mode at every corner, a session each and up to jobs at once; results in the order asked."""
     libs = {corner: corner_libs(corner, BUILD / "flat" / "lib") for corner in corners}
-    design.strip(folder / "netlist")
+    design.prepare(folder / "netlist")
     plan = [(mode, corner) for mode in modes for corner in corners]
 
     def one(entry):
@@ -250,7 +312,8 @@ def run_sessions(design, modes, corners, folder, check_script, threads, jobs, pr
 
 
 def main():
-    parser = argparse.ArgumentParser(description="setup and hold of the top with its partitions, flat, one corner a session")
+    parser = argparse.ArgumentParser(description="setup and hold of the top with its partitions, flat, one corner a session, "
+                                     "on the netlists and parasitics of the levels' whole sign-off runs")
     parser.add_argument("--rev", required=True, choices=("base", "final"))
     parser.add_argument("--level", default="tl1", choices=LEVELS, help="tl1 with its partitions, or one level alone")
     parser.add_argument("--modes", nargs="+", default=list(MODES), choices=MODES)
@@ -258,28 +321,26 @@ def main():
     parser.add_argument("--threads", type=int, default=2, help="threads of each session")
     parser.add_argument("--jobs", type=int, default=1, help="sessions at once, each taking up to 7 GB at the top")
     parser.add_argument("--out", default="build/flat", help="results go to OUT/REV, or OUT/REV/LEVEL for one level")
-    parser.add_argument("--build", default="build", help="the build folder that holds the levels")
+    parser.add_argument("--build", default="build",
+                        help="the build folder that holds the levels and, under signoff/, their whole sign-off runs")
     parser.add_argument("--constraints", default="constraints", help="the folder of the levels' SDC files")
-    parser.add_argument("--trial", action="store_true",
-                        help="stand placed netlists without parasitics in for unrouted levels; fails all the same")
     args = parser.parse_args()
 
     folder = ROOT / args.out / args.rev
     if args.level != "tl1":
         folder = folder / args.level
     folder.mkdir(parents=True, exist_ok=True)
-    design = Design(args.rev, args.level, args.trial, ROOT / args.build, ROOT / args.constraints)
-    summary = [f"flat timing of {args.level} {args.rev}, ps; setup and hold at every corner, clocks propagated"]
+    design = SignoffDesign(args.rev, args.level, args.corners, ROOT / args.build, ROOT / args.constraints)
+    summary = [f"flat timing of {args.level} {args.rev}, ps; setup and hold at every corner, clocks propagated",
+               f"netlists and parasitics of {', '.join(shown(run) for run in design.runs)}"]
     failures = [f"missing {shown(item) if isinstance(item, Path) else item}" for item in design.missing]
     for item in failures:
         print(f"FAIL  {item}")
-    if failures and not design.stand_ins:
+    if failures:
         summary += [f"FAIL  {item}" for item in failures]
         (folder / "summary.txt").write_text("\n".join(summary) + "\n")
         print(f"FLAT TIMING FAIL: {len(failures)} inputs missing")
         return 1
-    for placed in design.stand_ins:
-        print(f"note  trial: {shown(placed)} stands in, without parasitics")
 
     rows = []
     try:
@@ -306,14 +367,10 @@ def main():
         misses = sum(figure[2] for figure in (setup, hold) if figure)
         summary.append(f"{mode:<6} {corner:<6} {cell(setup, 0):>8} {cell(hold, 0):>8} {cell(setup, 1):>10} "
                        f"{cell(hold, 1):>10} {misses:>7}  {result}")
-    summary += [f"note  {note}" for note in design.notes]
-    summary += [f"note  trial: {shown(placed)} stood in, without parasitics" for placed in design.stand_ins]
     summary += [f"FAIL  {item}" for item in failures]
     verdict = "FAIL" if failures else "PASS"
     summary.append(f"FLAT TIMING {verdict}: {len(rows)} sessions, {len(failures)} failures")
     (folder / "summary.txt").write_text("\n".join(summary) + "\n")
-    for note in design.notes:
-        print(f"note  {note}")
     print(f"FLAT TIMING {verdict}: {len(rows)} sessions, {len(failures)} failures; see {shown(folder / 'summary.txt')}")
     return 1 if failures else 0
 

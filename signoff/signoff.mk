@@ -12,7 +12,7 @@ SIGNOFF_FLOW_GOALS ?= $(CI_FLOW_GOALS)
 
 # the project's own checks that a sign-off runs beside the command: the light ones and the port skew report (one
 # session of about 7 GB at a time) beside the partitions' runs, flat timing (three sessions of about 7 GB at once)
-# once the tops' runs are done
+# once the tops' runs are done, since it reads the netlists and parasitics that every level's whole run writes
 SIGNOFF_LIGHT_GOALS ?= check-floorplan+sim-four-state+check-scan+check-port-skew
 SIGNOFF_FLAT_GOALS ?= check-flat-timing
 SIGNOFF_FLAT_JOBS ?= 3
