@@ -177,7 +177,8 @@ merge's output clock gate, are clocked about 20 ps after the mean, inside
 that bar. The texel paths lose part of their cycle to the skew across the
 partition pins, and the later clock wins 20 ps of it back. No skew bar
 applies to the texel select registers, and flat timing of the top with its
-partitions at every corner and mode decides the texel paths.
+partitions decides the texel paths at every corner and mode, on the sign-off
+command's extraction of every level.
 ``make check-port-skew`` reports the skew across each partition pin.
 
 Resets

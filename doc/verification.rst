@@ -525,7 +525,8 @@ four-state run                     no control output unknown after reset       `
                                    (``make sim-four-state``)
 flat timing                        the top with its partitions flat, across    ``make
                                    every partition boundary, at every corner   check-flat-timing``
-                                   and mode
+                                   and mode, on the netlists and parasitics
+                                   of every level's whole sign-off run
 clock skew at partition pins       a report of the skew between the registers  ``make
                                    on both sides of each partition pin         check-port-skew``
 floorplan and scan targets         utilization, channels, aspect, pin sides,   ``make
