@@ -539,3 +539,25 @@ SLVT share                         at most 28% of cells                        p
                                                                                summary, not
                                                                                judged
 =================================  ==========================================  =============
+
+Flat timing links the final netlist that each level's whole sign-off run
+writes (``layout/final.v`` in ``build/signoff/tl1-<rev>``,
+``build/signoff/tl1_bank-<rev>`` and ``build/signoff/tl1_tag``) and reads
+that run's extraction at each corner (``parasitics/SS.spef``, ``TT.spef``
+and ``FF.spef``), a partition's on each of its instances. Each mode and
+corner is one session with the level's constraints and the partitions'
+derates on their memories. The check fails when one of these files is
+missing or a run is older than its level's routed DEF, so ``make signoff``
+runs it after the tops' whole runs.
+
+At the top, the constraints count the port budgets from the mean clock
+arrival of every register of the flat design, the partitions' included,
+while the sign-off command counts from the top's own registers. On the
+layouts of the repaired RTL the flat mean is 3.6 ps (base) and 8.8 ps
+(final) later at SS. A port input's flat slack is therefore that much
+below the command's, and a port output's that much above.
+
+``make check-flat-timing-fault`` plants five faults on the base bank
+partition, and the check must fail on each: no sign-off run, a run
+without its SS parasitics, a run older than the layout, a 150 ps clock
+and texel outputs without an output delay.
