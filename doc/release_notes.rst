@@ -34,7 +34,12 @@ and the sign-off command's slack check fails on both, by 68.6 ps of setup
 at SS in the final top and 7.4 ps of hold at FF in the base top, as
 ``signoff/pending`` lists. No whole sign-off run has been made on them.
 Flat timing now reads the netlists and parasitics of the sign-off
-command's whole runs, so it cannot run before them.
+command's whole runs, so it cannot run before them. Timed so, with
+``signoff run --only parasitics`` in place of the whole runs, the repaired
+tops miss (base -5.9 ps of setup and -7.4 ps of hold, final -77.1 ps of
+setup), and so does release 1.0's base top, by 1.1 ps of setup at SS from
+``fill_valid`` into the fill port's clock gate, which the router's
+extraction had put at +4.2 ps.
 
 Release 1.0
 -----------
@@ -100,7 +105,7 @@ scan shift through every chain                152 of 152 chains
 clock skew across the partitions' pins        report, base 45.1 ps, final
                                               78.5 ps at SS
 flat timing of the top with its partitions    setup base +4.2 ps, final
-                                              +11.4 ps at SS; hold +3.9 ps
+(router's extraction)                         +11.4 ps at SS; hold +3.9 ps
                                               and +5.3 ps at FF
 ============================================  ==============================
 
