@@ -104,8 +104,8 @@ four-state run after reset                    pass
 scan shift through every chain                152 of 152 chains
 clock skew across the partitions' pins        report, base 45.1 ps, final
                                               78.5 ps at SS
-flat timing of the top with its partitions    setup base +4.2 ps, final
-(router's extraction)                         +11.4 ps at SS; hold +3.9 ps
+flat timing, on the router's extraction       setup base +4.2 ps, final
+                                              +11.4 ps at SS; hold +3.9 ps
                                               and +5.3 ps at FF
 ============================================  ==============================
 
