@@ -106,8 +106,12 @@ needs the port nearer the pin, or a repeater row in that strip.
 Not done
 --------
 
-No whole sign-off run has been made on these layouts, and flat timing on
-the sign-off parasitics has not run for want of those runs. The misses stand
-in ``signoff/pending``. The next run adds the second ECO round for the base
+No whole sign-off run has been made on these layouts. Flat timing ran on
+the sign-off command's extraction of every level, with ``signoff run
+--only parasitics`` in place of the whole runs: the base top misses setup
+by 5.9 ps at SS on a texel path from ``u_bank1`` (2 ends) and hold by
+7.4 ps at FF on the same scan hops as above, and the final top misses
+setup by 77.1 ps on the path from ``scan_in[15]``. The misses stand in
+``signoff/pending``. The next run adds the second ECO round for the base
 top's hold ends and moves the port ``scan_in[15]`` next to the tag
 partition's pin in the top's pin plan.
