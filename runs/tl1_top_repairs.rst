@@ -55,9 +55,13 @@ Cause
 -----
 
 ``scan_in[15]`` feeds scan chain 3 of the tag partition through the top.
-Its port buffer and one repair buffer (BUFx12f) drive 57 fF of wire to a
-buffer that the ECO stage put at the partition's pin, because the pin was
-over its slew limit. On the sign-off command's parasitics that wire and the
+The port stands on the west edge at (0, 127.2) um, beside the partition's
+pin ``scan_in[3]`` at (5.6, 127.2) um, but the 5.6 um strip between the
+die's edge and the partition holds no rows, so the port buffer stands at
+(0.6, 338.9) um, the nearest row, and the net runs 212 um up the strip and
+back. The port buffer and one repair buffer (BUFx12f) drive 57 fF of wire
+to a buffer that the ECO stage put by the partition's pin, because the pin
+was over its slew limit. On the sign-off command's parasitics that wire and the
 pin buffer take 205 ps, and the path ends 68.6 ps late. The ECO judged the
 pin on the parasitics of the layout before its own buffers, and its setup
 repair sizes cells only, so it could neither see the delay of the wire it
@@ -93,15 +97,12 @@ hold ends under 3 ps at FF for round 2      18            0
 
 In the base top the second round found the forward path's scan hops under
 the hold margin (-7.4 ps at ``u_forward.delay_word[65]``) and gave each two
-hold buffers. In the final top the port ``scan_in[15]`` stands on the west
-edge at (0, 338.9) um and the tag partition's pin ``scan_in[3]`` on the
-partition's west edge at (5.6, 127.2) um, so the wire runs 212 um down the
-5.6 um strip between the die's edge and the partition, which holds no
-rows. The halfway buffer was legalized at (103.5, 205.7) um, in the
-channel east of the partition, and the wire now goes there and back. The
-end went from -68.6 to -81.3 ps, and sizing in the second round took it
-back to -56.1 ps only, so the halfway placement was dropped. The wire
-needs the port nearer the pin, or a repeater row in that strip.
+hold buffers. In the final top the halfway buffer on the wire from the
+port buffer back down to the tag partition's pin was legalized at (103.5,
+205.7) um, in the channel east of the partition, since the strip west of
+it has no rows. The end went from -68.6 to -81.3 ps, and sizing in the
+second round took it back to -56.1 ps only, so the halfway placement was
+dropped.
 
 Not done
 --------
@@ -113,5 +114,5 @@ by 5.9 ps at SS on a texel path from ``u_bank1`` (2 ends) and hold by
 7.4 ps at FF on the same scan hops as above, and the final top misses
 setup by 77.1 ps on the path from ``scan_in[15]``. The misses stand in
 ``signoff/pending``. The next run adds the second ECO round for the base
-top's hold ends and moves the port ``scan_in[15]`` next to the tag
-partition's pin in the top's pin plan.
+top's hold ends, and leaves the port buffer off a scan port whose
+partition pin stands across that strip, or gives the strip rows.
