@@ -123,11 +123,12 @@ forwarded texel, the oldest request waiting for the sector  8 cycles    8 cycles
 The hit latency applies to a request whose valid lines are all present and
 whose lanes all hit sectors filled at least 64 cycles earlier, and that
 finds no older request in TL1. The forward latency applies to the oldest
-request in TL1 while every other lane it still has to return waits for a
-sector or is being forwarded, and while the filter has granted at least
-seven credits, beyond one for each sector being forwarded, that TL1 has not
-spent. A sector that arrives before its request is the oldest is read later
-from its landing-queue entry, its write buffers or the banks.
+request in TL1, once it has sent all its misses, while every other lane it
+still has to return waits for a sector or is being forwarded, and while the
+filter has granted at least seven credits, beyond one for each sector being
+forwarded, that TL1 has not spent. A sector that arrives before its request
+is the oldest, or while it still has misses to send, is read later from its
+landing-queue entry, its write buffers or the banks.
 
 Credits
 -------
