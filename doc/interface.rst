@@ -395,9 +395,10 @@ A fill for a sector that a later request       The sector is written, and the
 needs                                          request reads it from the
                                                landing queue, the write buffer
                                                or the banks.
-A read of a sector still in a write buffer     Base: the read waits until the
-                                               write retires. Final: the read
-                                               takes the buffer's data.
+A read of a sector still in a write buffer     Base: every read of the
+                                               request waits until the write
+                                               retires. Final: the read takes
+                                               the buffer's data.
 Invalidation under traffic                     See ``CONTROL``; no accepted
                                                request is lost or changed.
 A fill with an id that is not outstanding      Dropped and counted, credit

@@ -274,7 +274,10 @@ In the final revision a read whose row matches a write-buffer entry takes
 its data from the entry. An entry can neither retire nor reload in the
 cycle of such a read, so the bank registers only which entry matched and
 reads that entry again in the next cycle, in step with the macro's read
-data. In the base revision the scheduler never reads a buffered sector.
+data. In the base revision the scheduler never reads a buffered sector,
+and it issues no read pass while the head waits for one. No bank is then
+read, so the writes retire in the next cycles and the head's passes are
+those of its bank conflicts alone.
 
 Partition interfaces
 --------------------

@@ -115,6 +115,9 @@ a fill for a sector that the FIFO head needs        ``review``, ``workload``
 a fill for a sector that a later request needs      ``review``
 a read of a sector still in a write buffer, in      ``review``
 each revision
+a one-beat hit on a sector whose bank writes have   ``review``
+waited since its fill behind reads of every bank
+of its partition, for each partition and sector
 invalidation under traffic                          ``registers``
 a fill with an id that is not outstanding           ``registers``, ``resets``
 ==================================================  ============================
@@ -184,7 +187,8 @@ R2    both victims in one tag RAM word                      ``review``, pipeline
 R3    beat order, and a forward right behind the head's     every run, ``review``,
       last read pass                                        ``workload``
 R4    a sector read in the cycles around its fill, in both  ``review``
-      revisions
+      revisions, and a one-beat hit on a sector whose
+      writes wait behind a stream of reads
 R5    a fill held in the landing queue while hits keep its  ``review``, message
       banks busy                                            model
 R6    the filter withholding credits at random, no beat     ``limits``, every run

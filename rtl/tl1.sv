@@ -150,6 +150,7 @@ module tl1
   logic [PARTITIONS*8-1:0]                      retire_valid;
   logic [PARTITIONS*8-1:0][FILL_ID_BITS-1:0]    retire_id;
   logic [FILL_ENTRIES-1:0]                      table_block;
+  logic [FILL_ENTRIES-1:0]                      table_buffered;
   logic [FILL_ENTRIES-1:0][SLOT_BITS-1:0]       table_slot;
   logic [FILL_ENTRIES-1:0][1:0]                 table_sector;
   logic                                         table_empty;
@@ -407,6 +408,7 @@ module tl1
     .advance           (advance),
     .tex_credit        (tex_credit),
     .table_block       (table_block),
+    .table_buffered    (table_buffered),
     .table_slot        (table_slot),
     .table_sector      (table_sector),
     .allocation_valid  (allocation_valid),
@@ -463,6 +465,7 @@ module tl1
     .retire_valid         (retire_valid),
     .retire_id            (retire_id),
     .table_block          (table_block),
+    .table_buffered       (table_buffered),
     .table_slot           (table_slot),
     .table_sector         (table_sector),
     .fr_valid             (fr_valid),

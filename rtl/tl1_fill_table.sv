@@ -35,6 +35,7 @@ module tl1_fill_table
   input  logic [PARTITIONS*8-1:0][FILL_ID_BITS-1:0]   retire_id,
 
   output logic [FILL_ENTRIES-1:0]                     table_block,
+  output logic [FILL_ENTRIES-1:0]                     table_buffered,
   output logic [FILL_ENTRIES-1:0][SLOT_BITS-1:0]      table_slot,
   output logic [FILL_ENTRIES-1:0][1:0]                table_sector,
 
@@ -176,6 +177,21 @@ module tl1_fill_table
       end
       fr_valid <= |retired;
       fr_id <= release_id;
+    end
+  end
+
+  // a sector in its write buffers, which only the final revision's banks return
+  if (REV_FINAL) begin : g_buffer_read
+    assign table_buffered = '0;
+  end else begin : g_buffer_wait
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        table_buffered <= '0;
+      end else begin
+        for (int entry = 0; entry < FILL_ENTRIES; entry++) begin
+          table_buffered[entry] <= state_next[entry] == BUFFERED;
+        end
+      end
     end
   end
 

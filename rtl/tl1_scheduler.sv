@@ -18,6 +18,7 @@ module tl1_scheduler
   input  logic                                        tex_credit,
 
   input  logic [FILL_ENTRIES-1:0]                     table_block,
+  input  logic [FILL_ENTRIES-1:0]                     table_buffered,
   input  logic [FILL_ENTRIES-1:0][SLOT_BITS-1:0]      table_slot,
   input  logic [FILL_ENTRIES-1:0][1:0]                table_sector,
   input  logic                                        allocation_valid,
@@ -92,6 +93,8 @@ module tl1_scheduler
   logic [LINES-1:0][FILL_ENTRIES-1:0]        table_match;
   logic [SECTORS-1:0][FILL_ENTRIES-1:0]      table_sector_hot;
   logic [LINES-1:0][SECTORS-1:0]             blocked;
+  logic [LINES-1:0][SECTORS-1:0]             buffered;
+  logic                                      buffer_wait;
   logic [KEYS-1:0][BANKS-1:0]                candidate;
   logic [KEYS-1:0][BANKS-1:0]                selected;
   logic [KEYS-1:0][BANKS-1:0]                read_cell;
@@ -253,6 +256,17 @@ module tl1_scheduler
     end
   end
 
+  // a sector in a write buffer, in the base revision only, where the banks cannot return it. The head
+  // then issues no read pass until its writes retire, so that it is not split, and with no read of
+  // the head the arbiter retires them in the next free cycles of their banks.
+  for (genvar line = 0; line < LINES; line++) begin : g_buffered
+    for (genvar sector = 0; sector < SECTORS; sector++) begin : g_sector
+      assign buffered[line][sector] = |(table_buffered & table_match[line] & table_sector_hot[sector]);
+    end
+  end
+
+  assign buffer_wait = |(waiting_sector & buffered);
+
   for (genvar key = 0; key < KEYS; key++) begin : g_candidate
     for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
       assign candidate[key][bank] = waiting[key][bank] && !blocked[key_line(key)][sector_of[key][bank]];
@@ -294,7 +308,7 @@ module tl1_scheduler
   end
 
   // served lanes
-  assign read_cell = forward_any ? '0 : selected;
+  assign read_cell = (forward_any || buffer_wait) ? '0 : selected;
 
   always_comb begin
     read_lanes = '0;
@@ -336,7 +350,7 @@ module tl1_scheduler
   assign any_candidate = |candidate;
   assign none_requested = !(|requested);
   assign last = forward_any ? &forward_covered : &read_covered;
-  assign issue = head_valid && credit_ok && (forward_any || any_candidate || (first && none_requested));
+  assign issue = head_valid && credit_ok && (forward_any || (any_candidate && !buffer_wait) || (first && none_requested));
   assign advance = issue && last;
   assign head_free = !head_valid || advance;
 

@@ -1118,6 +1118,92 @@ module tl1_tb;
     protocol_model_cases();
     quiesce();
     check_registers();
+    buffered_sector_hits();
+    quiesce();
+    check_registers();
+  endtask
+
+  // a one-beat hit on a sector whose bank writes have waited behind reads of every bank of its
+  // partition since its fill, one variant for each partition and sector; the filter grants the
+  // most credits that TL1 counts, so that the reads never pause, and keeps them to the end of the test
+  task automatic buffered_sector_hits();
+    logic [31:0] base;
+    base = 32'h0B0F_0000;
+    l2_delay_min = 2;
+    l2_delay_max = 4;
+    filter_buffers = TEX_CREDIT_MAX;
+    filter_return_min = 1;
+    filter_return_max = 1;
+    wait_cycles(20);
+    for (int variant = 0; variant < 4; variant++) begin
+      int partition;
+      int sector;
+      int filled;
+      int start;
+      int earlier;
+      logic [38:0] pressure [4];
+      logic [38:0] others [4];
+      logic [38:0] line_x;
+      request_t hit;
+      partition = variant;
+      sector = (variant + 2) % 4;
+      for (int k = 0; k < 4; k++) begin
+        pressure[k] = line_of(partition + 4 * (8 + k), tag_of(variant, base));
+        others[k] = line_of(k + 4 * 13, tag_of(0, base));
+        push(whole_line(pressure[k], 0));
+        if (k != partition) begin
+          push(whole_line(others[k], 0));
+        end
+      end
+      line_x = line_of(partition + 4 * 12, tag_of(10 + variant, base));
+      for (int other = 0; other < 4; other++) begin
+        if (other != sector) begin
+          push(one_sector(line_x, other, 0));
+        end
+      end
+      wait_drained(4000);
+      wait_cycles(64);
+
+      // the miss of line X, then reads of every bank of the partition, one request a cycle
+      earlier = fills_seen;
+      push(one_sector(line_x, sector, 0));
+      start = cycle;
+      while (fills_seen == earlier && cycle - start < 2000) begin
+        if (directed_requests.size() < 4) begin
+          push(one_beat_line(pressure[directed_requests.size()]));
+        end
+        @(negedge clk);
+      end
+      if (fills_seen == earlier) begin
+        fail("buffered sector case: no fill for line X");
+      end
+      filled = cycle;
+      while (cycle - filled < 72) begin
+        if (directed_requests.size() < 4) begin
+          push(one_beat_line(pressure[(cycle + directed_requests.size()) % 4]));
+        end
+        @(negedge clk);
+      end
+
+      // line X on the sector just filled, and a present line in each other partition
+      new_draft();
+      for (int k = 0; k < 4; k++) begin
+        draft_line(k, (k == partition) ? line_x : others[k]);
+      end
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (lane % 4 == 1) begin
+          draft_lane(lane, partition, 8 * sector + lane / 4);
+        end else begin
+          draft_lane(lane, (partition + ((lane % 4 == 0) ? 1 : lane % 4)) % 4, lane % (4 * tl1_pkg::BANKS));
+        end
+      end
+      hit = draft;
+      push(hit);
+      for (int k = 0; k < 16; k++) begin
+        push(one_beat_line(pressure[k % 4]));
+      end
+      wait_drained(4000);
+    end
   endtask
 
   // lines never requested before, a few to each of sets 112 to 127
