@@ -159,6 +159,7 @@ route: cts
 		flow/report_layout.tcl,$(DIR)/5_4_reroute.odb)
 	$(if $(ECO),$(call eco_round,5_5,5_4_reroute))
 	$(if $(ECO),$(call eco_round,5_6,5_5_eco))
+	$(if $(ECO),$(call eco_round,5_7,5_6_eco))
 
 # the top's setup at SS and hold at FF in both modes on the sign-off command's own parasitics of the routed
 # database, which the router's extraction does not reproduce on long wires: late paths sized or buffered, and
@@ -178,7 +179,8 @@ eco_settings = flow/$(LEVEL)/route.tcl flow/tree_constraints.tcl $(call eco_sign
 	$(call hold_ends,$(1)) $(call clock_slew,$(1))
 HOOK_SETTINGS_5_5_eco = $(call eco_settings,5_5)
 HOOK_SETTINGS_5_6_eco = $(call eco_settings,5_6)
-ROUTED = $(DIR)/$(if $(ECO),5_6_eco,5_4_reroute).odb
+HOOK_SETTINGS_5_7_eco = $(call eco_settings,5_7)
+ROUTED = $(DIR)/$(if $(ECO),5_7_eco,5_4_reroute).odb
 
 # $(1) round, $(2) the layout that it starts from
 define eco_round
