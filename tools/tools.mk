@@ -207,7 +207,7 @@ $(foreach mode,$(ECO_MODES),$(STAGE) --name $(1)_clock_slew_$(mode) --inputs $(D
 	STAGE_OUT=$(DIR)/report/$(1)_clock_slew_$(mode).txt CLOCK_SLEW_LIMIT=$(ECO_CLOCK_SLEW_LIMIT) \
 	PARTITION_VIEWS="$(PARTITION_VIEWS)" $(ROUTER) -exit -no_splash -threads $(THREADS) flow/clock_slew.tcl
 )
-$(call router_stage,$(1)_eco,$(DIR)/$(2).odb,flow/eco.tcl flow/route_check.tcl flow/report_layout.tcl,\
+$(call router_stage,$(1)_eco,$(DIR)/$(2).odb,tools/eco_repair.tcl flow/eco.tcl flow/route_check.tcl flow/report_layout.tcl,\
 	$(DIR)/$(1)_eco.odb,ECO_SPEF=$(call eco_signoff,$(1))/parasitics/SS.spef HOLD_ENDS="$(call hold_ends,$(1))" \
 	CLOCK_SLEW="$(call clock_slew,$(1))" HOLD_MARGIN=$(ECO_HOLD_MARGIN) SETUP_MARGIN=$(ECO_SETUP_MARGIN))
 endef
