@@ -148,8 +148,10 @@ if {$late < $setup_margin_eco} {
   }
 }
 
+# sizing only: each buffer that repair would add brings new wires, and routed again through the crowded south
+# band the texel wires among them detoured by more than the repair had gained
 if {$late < $setup_margin_eco} {
-  repair_timing -setup -setup_margin $setup_margin_eco -skip_pin_swap -skip_gate_cloning -skip_cell_moves
+  eco_setup_repair $setup_margin_eco
 }
 
 set eased 0
