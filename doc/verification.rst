@@ -383,7 +383,7 @@ RTL line and branch coverage, ``tl1``       90%          all runs            100
 mutants caught, all modules                 26 of 30     all runs            29 (``tl1``),
                                                                              30 (``tl1_bank``),
                                                                              30 (``tl1_tag``)
-mutants caught, control logic               14 of 20     all runs            19, 19, 19
+mutants caught, control logic               14 of 20     all runs            18, 19, 19
 ==========================================  ===========  ==================  =================
 
 The victim and write-buffer cases raised the counts from 28, 29 and 28 of
@@ -391,11 +391,12 @@ all modules and 19, 19 and 17 of control logic (bench at commit fee1d97).
 They catch the faults in the tag fill table's pending rows, which show as a
 line evicted while its sector waits for its bank writes, and the write
 buffer that clears its newer entry when the older one retires, which shows
-as a read that never drains. Four mutants survive, and none of them can be
+as a read that never drains. Five mutants survive, and none of them can be
 seen at the block's ports. The numbers are those of the fixed draw, the
-same in both revisions except where given, and the mutant runs of ``tl1``
-and ``tl1_bank`` (base) and ``tl1_tag`` with the bench of commit a5beb3c
-gave the same verdicts.
+same in both revisions except where given. The ``tl1`` numbers are those of
+the draw on the RTL of commit 462eeb6, whose new scheduler and fill-table
+lines renumbered the draw, and the mutant runs of ``tl1_bank`` (base) and
+``tl1_tag`` with the bench of commit a5beb3c gave the same verdicts.
 
 - ``tl1`` 21, the status block's ``!table_empty`` term. The top's fill
   table holds an entry only from two cycles after the tag partition
@@ -403,11 +404,15 @@ gave the same verdicts.
   tag partition's idle flag, which the status block reads, is low through
   that whole time, so the term never changes ``STATUS`` idle or the start
   of an invalidation.
-- ``tl1`` 107, bit 29 of the ``PASSES`` counter, which needs 2^29 extra
+- ``tl1`` 108, bit 29 of the ``PASSES`` counter, which needs 2^29 extra
   beats, about six hours of simulation, where all runs together have 40 s.
   The mutant netlist is flat and the bench may not reach inside it, so the
   counter cannot be loaded either. The register block's unit testbench
   loads it (above), and fails with bit 29 held low in a copy of the RTL.
+- ``tl1`` 104, bit 30 of the ``REQUESTS`` counter's next value, which needs
+  2^30 requests, for the same reason. The register block's unit testbench
+  fails with that bit held low in a copy of the RTL (17 errors at seed 1,
+  the first a read of 0x3FFF_FFF0 where 0x7FFF_FFF0 was due).
 - ``tl1_bank`` 99, the texel select's ``select_valid`` without its reset.
   It follows ``read_valid``, which is reset, so it differs only in the
   partition's first reset cycle. The lane merge, one reset register ahead,
