@@ -304,4 +304,8 @@ a forwarded landing entry read     waited for retirement reports and forward pas
 one stage earlier
 Bank mapping for 5 to 7 banks      The size parameter is accepted from 4 to 8; at 5 to
 and a size check at elaboration    7 banks fills were written to the wrong banks
+Base revision: no read pass while  A hit on a sector filled 72 cycles earlier, whose
+the head waits for a buffered      writes had waited behind reads of every bank of its
+sector                             partition, returned in two beats against the
+                                   interface's one-beat rule
 =================================  =====================================================
