@@ -8,7 +8,9 @@ scheduler's view of a buffered sector. It adds no pins, and both revisions
 are laid out in the same block outline, partition outlines and pin set.
 
 Figures come from synthesis and from the whole sign-off runs of the
-``make signoff`` from a clean checkout of f7d8f80 (runs/signoff_runs.rst).
+``make signoff`` from a clean checkout of f7d8f80, and for the base top
+and the partitions' power from their whole runs on the RTL of 462eeb6
+(runs/signoff_runs.rst).
 Every slack through a macro rests on its typical-only timing view with a
 10% derate, so it is an estimate.
 
@@ -26,14 +28,16 @@ Level         Figure           Base     Final    Change
 ``tl1_bank``  clock gates      28       28       none
 ``tl1_bank``  logic area, um2  4,088.8  4,509.1  +10.3%
 ``tl1_tag``   cells            65,880   65,880   none
-``tl1``       cells            44,888   45,129   +241
-block         cells            213,368  232,233  +8.8%
+``tl1``       cells            45,447   45,129   -318
+block         cells            213,927  232,233  +8.6%
 ============  ===============  =======  =======  ======
 
 The added logic selects a matched write-buffer entry's data into each
 bank's read register and registers which entry matched. The block grows by
-8.8% in cells against the specification's estimate of about 8%, nearly all
-of it in the four bank partitions (18,624 cells).
+8.6% in cells against the specification's estimate of about 8%, all of it
+in the four bank partitions (18,624 cells). The final top is smaller than
+the base top, whose scheduler holds the head's read passes while a sector
+waits in a write buffer.
 
 After layout, from the whole sign-off runs of the bank partition:
 
@@ -45,7 +49,7 @@ standard cell area, um2            5,365.3   6,045.2   +12.7%
 free-area utilization, placed      55.1%     61.6%     +6.5
 free-area utilization, routed      56.8%     64.0%     +7.2
 wire length, um                    579,515   714,919   +23.4%
-power at the workload, mW          70.4      72.2      +2.5%
+power at the workload, mW          70.2      72.2      +2.8%
 =================================  ========  ========  ======
 
 The specification plans 54% (base) and 58% (final) of the free area. The
@@ -79,30 +83,32 @@ Top level, whole sign-off runs, in ps:
 ===============  =======  ========  ======
 Check            Base     Final     Change
 ===============  =======  ========  ======
-setup SS, func   +44.7    +48.7     +4.0
-setup SS, shift  +984.2   +1,071.3  +87.1
-hold FF, func    +3.1     +3.0      -0.1
-hold FF, shift   +3.1     +3.0      -0.1
+setup SS, func   +7.2     +48.7     +41.5
+setup SS, shift  +995.9   +1,071.3  +75.4
+hold FF, func    +3.0     +3.0      0.0
+hold FF, shift   +3.0     +3.0      0.0
 ===============  =======  ========  ======
 
 The base top's worst setup path runs from an upper bank partition's texel
 output, through its repeater in the channel, to the lane merge
-(``tex_data[347]``). The final top's runs inside the register block, on the
+(``tex_data[858]``). The final top's runs inside the register block, on the
 pass counter's carry chain, so its texel paths have more than +48.7 ps.
-The drop does not touch either path's logic, so the 4 ps between the
-revisions lie in the two layouts of the bank partition and of the top. The
-worst hold ends of both tops are scan paths between FIFO head registers.
+The drop does not touch either path's logic, so the 41.5 ps between the
+revisions lie in the two layouts of the top, whose texel wires from
+``u_bank1`` detour through the south band by different amounts
+(runs/tl1_base_buffer_wait.rst). The worst hold ends of both tops are scan
+paths into the scheduler's pass register and between FIFO head registers.
 
 =================================  ==========  ==========  ======
 Block figure                       Base        Final       Change
 =================================  ==========  ==========  ======
-power at the workload, mW          462.2       469.8       +1.6%
-top standard cell area, um2        10,862.5    10,948.4    +0.8%
-top wire length, um                2,002,325   1,961,618   -2.0%
-static IR drop, top rail           0.47%       0.48%       +0.01
+power at the workload, mW          459.9       469.8       +2.2%
+top standard cell area, um2        10,791.0    10,948.4    +1.5%
+top wire length, um                1,985,600   1,961,618   -1.2%
+static IR drop, top rail           0.54%       0.48%       -0.06
 =================================  ==========  ==========  ======
 
-The power covers the whole block. Of it, 428.5 mW (base) and 435.6 mW
+The power covers the whole block. Of it, 428.6 mW (base) and 435.6 mW
 (final) are the partitions', as their own runs give them, and the rest is
 the top's own logic.
 
@@ -113,5 +119,5 @@ The drop needed no change to the flow, the constraints or the floorplan.
 Both revisions are built by the same scripts with ``REV`` set, in the
 same outlines and with the same pins. The ECO's clock pin repeater
 (runs/tl1_top_clock_pin_slew.rst) lists no pin in either top of the
-present layout (worst 59.2 ps at TT in the base top, 38.1 ps in the final
+present layout (worst 43.8 ps at TT in the base top, 38.1 ps in the final
 one).

@@ -4,7 +4,7 @@ Release notes
 After release 1.0
 -----------------
 
-The present commit is not a release. It repairs four faults of release
+The present commit is not a release. It repairs five faults of release
 1.0 in the RTL, each with a bench check that fails on the release's RTL
 and passes now:
 
@@ -26,6 +26,11 @@ and passes now:
   to 8 now returns correct texels, a size outside that range stops
   elaboration, and ``make bench-banks6`` runs the bench at six banks. The
   sizes below eight banks are not laid out.
+- In the base revision a hit on a sector whose bank writes had waited
+  behind reads of every bank of its partition returned in two beats,
+  against the one-beat rule for sectors filled 64 cycles earlier. The
+  scheduler now issues no read pass while the head waits for a buffered
+  sector (``test=review``, at eight, six and five banks).
 
 The outline, the pins and the partition outlines are those of release
 1.0, and at eight banks the partitions' netlists are unchanged. The tops
@@ -33,35 +38,39 @@ of the repaired RTL are laid out with four changes of the flow
 (runs/tl1_top_south_band.rst): rows west of the tag partition for the
 buffers of its scan ports, the upper partitions' lane repeaters spread
 over nine rows of the south band, the fill register and its clock gate at
-the west edge, and a placement margin on the texel paths. The ECO runs a
-second round on the parasitics of the first.
+the west edge, and a placement margin on the texel paths. The ECO runs
+three rounds, each on the parasitics of the layout before it, and its
+setup repair sizes cells without adding buffers
+(runs/tl1_base_buffer_wait.rst).
 
-The repaired design is signed off by one ``make signoff`` from a clean
-checkout of commit f7d8f80, with the sign-off command at version 1.6d. It
-rebuilt every level of both revisions to GDS, gave SIGNOFF PASS at every
-level and revision, and every own check passed (runs/signoff_runs.rst,
-"make signoff from a clean checkout at f7d8f80"). The commits after it
-change only documents and ``runs/signoff.csv``.
+One ``make signoff`` from a clean checkout of commit f7d8f80, with the
+sign-off command at version 1.6d, rebuilt every level of both revisions to
+GDS, gave SIGNOFF PASS at every level and revision, and every own check
+passed (runs/signoff_runs.rst, "make signoff from a clean checkout at
+f7d8f80"). After the base revision's repair of 462eeb6 the partitions and
+the final top are unchanged, and the base top was laid out again and
+judged by its own whole run and the project's checks (runs/signoff_runs.rst,
+"Base top of 462eeb6"). The README gives the state of that sign-off.
 
 ============  ========  ============  ========  =======  =======  =======
 Level         Revision  Verdict       Setup SS  Hold FF  IR drop  Power
 ============  ========  ============  ========  =======  =======  =======
-``tl1_bank``  base      SIGNOFF PASS  +58.5 ps  +3.3 ps  0.47%    70.4 mW
+``tl1_bank``  base      SIGNOFF PASS  +58.5 ps  +3.3 ps  0.47%    70.2 mW
 ``tl1_bank``  final     SIGNOFF PASS  +53.1 ps  +3.2 ps  0.54%    72.2 mW
 ``tl1_tag``   both      SIGNOFF PASS  +50.9 ps  +2.6 ps  0.65%    146.8 mW
-``tl1``       base      SIGNOFF PASS  +44.7 ps  +3.1 ps  0.47%    462.2 mW
+``tl1``       base      see README    +7.2 ps   +3.0 ps  0.54%    459.9 mW
 ``tl1``       final     SIGNOFF PASS  +48.7 ps  +3.0 ps  0.48%    469.8 mW
 ============  ========  ============  ========  =======  =======  =======
 
-Flat timing on the sign-off command's extraction of every level passes at every corner in both modes, with setup +48.4 ps (base) and
+Flat timing on the sign-off command's extraction of every level passes at
+every corner in both modes, with setup +0.7 ps (base, at 462eeb6) and
 +47.3 ps (final) at SS and hold +2.6 ps at FF in both. Release 1.0's base top missed flat timing by 1.1 ps of
 setup at SS from ``fill_valid`` into the fill port's clock gate, which the
 router's extraction had put at +4.2 ps; that path now starts beside its
 port. The open items of release 1.0 below hold for this design in kind,
 and the README gives their present figures. The base top's worst clock
-pin slew at TT is now 59.2 ps, and its SLVT share after routing is 28.7%,
-over the specification's 28% if that is read for one level (the block as
-a whole is at 11.9%).
+pin slew at TT is now 38.6 ps (43.8 ps with the clock gates), and no
+level's SLVT share after routing is above 22.7% (the final top).
 
 Release 1.0
 -----------

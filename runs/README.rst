@@ -128,14 +128,21 @@ Run                              Revision  Stage      WNS (ps)  TNS (ps)  Hold  
 ``tl1`` fill register, trial     final     detailed   10.9      0         --    --        --       --
 ``tl1`` texel placement margin   base      GDS        15.9      0         13.3  --        0        18.5%
 ``tl1`` texel placement margin   final     GDS        11.0      0         13.1  --        0        18.6%
+``tl1`` buffered-sector wait     base      GDS        -141.1    -761      13.8  --        0        --
+``tl1`` ECO third round, trial   base      GDS        -94.7     -283      -37   --        0        19.0%
+``tl1`` ECO sizing only          base      GDS        10.5      0         13.9  --        0        18.4%
 ===============================  ========  =========  ========  ========  ====  ========  =======  ===========
 
-The last eight ``tl1`` rows are recorded in :doc:`tl1_top_south_band`; the
-two trial rows stopped after detailed routing and give the figures of stage
-``5_route``. The "texel placement margin" rows are the present layout of
-both tops. The ``make signoff`` from a clean checkout of f7d8f80 rebuilt
-them with the same figures and passed sign-off at every level
-(:doc:`signoff_runs`).
+The eight ``tl1`` rows before the last three are recorded in
+:doc:`tl1_top_south_band`; the two trial rows there stopped after detailed
+routing and give the figures of stage ``5_route``. The ``make signoff``
+from a clean checkout of f7d8f80 rebuilt the "texel placement margin" rows
+with the same figures and passed sign-off at every level
+(:doc:`signoff_runs`). The "texel placement margin" row of the final top
+is its present layout. The last three rows are the base top of the RTL of
+462eeb6, recorded in :doc:`tl1_base_buffer_wait`; the "ECO sizing only"
+row is its present layout. The utilization of the first of them was not
+kept.
 
 The rows with fixed scan ports and with the bank's scan ports gathered at
 the lower end of its macro row are recorded in :doc:`tl1_scan_ports` and

@@ -12,18 +12,18 @@ tl1-base,bench_fill_stream_sectors_per_cycle,0.766
 tl1-base,bench_forward_latency_cycles,8
 tl1-base,bench_hit_latency_cycles,13
 tl1-base,bench_hit_texels_per_cycle,32
-tl1-base,cell_area_um2,10862.5
+tl1-base,cell_area_um2,10791
 tl1-base,core_area_um2,167212
 tl1-base,die_area_um2,168098
 tl1-base,excepted_endpoints,0
 tl1-base,exceptions,3
-tl1-base,hold_slack_ns,0.003072
+tl1-base,hold_slack_ns,0.00297
 tl1-base,period_ns,0.847
-tl1-base,power_mw,462.225
-tl1-base,setup_slack_ns,0.044722
-tl1-base,synth_cells,44883
-tl1-base,timed_endpoints,68128
-tl1-base,wire_length_um,2.00232e+06
+tl1-base,power_mw,459.898
+tl1-base,setup_slack_ns,0.007165
+tl1-base,synth_cells,45442
+tl1-base,timed_endpoints,68288
+tl1-base,wire_length_um,1.9856e+06
 tl1-final,aspect_height_width,0.891791
 tl1-final,aspect_width_height,1.12134
 tl1-final,bench_fill_burst_cycles_miss_order,32
@@ -60,7 +60,7 @@ tl1_bank-base,excepted_endpoints,0
 tl1_bank-base,exceptions,3
 tl1_bank-base,hold_slack_ns,0.003331
 tl1_bank-base,period_ns,0.847
-tl1_bank-base,power_mw,70.436
+tl1_bank-base,power_mw,70.2064
 tl1_bank-base,setup_slack_ns,0.058547
 tl1_bank-base,synth_cells,25642
 tl1_bank-base,timed_endpoints,30301
@@ -92,7 +92,7 @@ tl1_tag,excepted_endpoints,0
 tl1_tag,exceptions,3
 tl1_tag,hold_slack_ns,0.002588
 tl1_tag,period_ns,0.847
-tl1_tag,power_mw,146.778
+tl1_tag,power_mw,146.794
 tl1_tag,setup_slack_ns,0.050877
 tl1_tag,synth_cells,65859
 tl1_tag,timed_endpoints,68495

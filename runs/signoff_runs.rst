@@ -699,3 +699,80 @@ for its first 2 h 45 min, at a lower priority, which slowed both: the
 partitions' runs took about twice as long as at 6a2cb1e, and the peak of
 step 2 includes CI's processes. The machine had 47 GB of memory and
 40 GB of swap, and 52 GB of swap from step 3 on.
+
+Base top of 462eeb6
+-------------------
+
+Commit 462eeb6 changed the fill table and the scheduler of the base
+revision, both in the top. The base top was laid out again
+(runs/tl1_base_buffer_wait.rst) and judged by its whole run,
+``make signoff-whole-tl1-base SIGNOFF_TOPS_APART=1
+SIGNOFF_WHOLE_FLAGS=--record`` (``-j 14``), on the layout that the flow of
+b816843 builds (its routed DEF is byte-identical to the one judged). The
+partitions and the final top were not laid out again: their synthesized
+netlists and routed DEFs equal those of the run above. Every check of the
+sign-off command passed but ``levels``:
+
+.. code-block:: text
+
+   FAIL  levels       0 of 2 items passed, 0 s
+           fail tl1_tag: build/signoff/tl1_tag/report.json says PASS, but changed since: rtl/tl1.sv, rtl/tl1_fill_table.sv, rtl/tl1_scheduler.sv
+           fail tl1_bank: build/signoff/tl1_bank-base/report.json says PASS, but changed since: rtl/tl1.sv, rtl/tl1_fill_table.sv, rtl/tl1_scheduler.sv
+   SIGNOFF FAIL tl1-base (not signed off): 29 passed; failed: levels; not applicable: frozen, antenna, rebuilt, record
+
+The partitions' reports came from the run at f7d8f80, and their design
+descriptions read every RTL file, so the check counts them as stale even
+though the partitions' netlists are unchanged.
+
+========  ========  =======  =======  =======  =======  ==========  ==========  =====
+Level     Setup SS  Hold SS  Hold TT  Hold FF  IR drop  Clock pin   Port        Power
+                                                        slew TT     skew        (mW)
+========  ========  =======  =======  =======  =======  ==========  ==========  =====
+``tl1``   +7.2      +11.1    +6.3     +3.0     0.54%    38.6 ps     25.5 ps     459.9
+========  ========  =======  =======  =======  =======  ==========  ==========  =====
+
+The worst setup end is ``u_merge.tex_data[858]`` from ``u_bank1``, and the
+worst hold end at FF a scan path from the fill port's ``wr_row`` into the
+scheduler's ``ps_row``. No pin is over its slew limit (worst 318.9 ps
+against 320 ps at SS), DRC and LVS pass, and the router's violations are
+0. The bench in the run measured 32 fills in 32 cycles in both orders, one
+fill in every cycle with one due and every credit back within 6 cycles.
+The run took 2 h 6 min; its record wrote the base top's rows of
+``runs/signoff.csv``.
+
+The project's checks ran on the same layouts: ``make check-floorplan``
+(104 passed), ``make sim-four-state`` (pass), ``make check-scan`` (152 of
+152 chains), ``make check-port-skew FLAT_REVS=base`` (pass; 43.7 ps at SS
+with 8 of 7,313 pins over 42.4 ps, 47.3 ps at FF with 21) and ``make
+check-flat-timing FLAT_REVS=base`` on this run's extraction and the
+partitions' runs above:
+
+========  ========  =======  =======  =======
+Revision  Setup SS  Hold SS  Hold TT  Hold FF
+========  ========  =======  =======  =======
+base      +0.7      +11.1    +6.2     +2.6
+========  ========  =======  =======  =======
+
+Flat setup at SS is worst from the ``tex_credit`` port into the
+scheduler's credit register (+0.7 ps), then on the texel path from
+``u_bank1`` into ``u_merge.tex_data[858]`` (+1.5 ps).
+
+The partitions' whole runs then ran again on the present RTL, side by side
+with ``-j 4`` and ``--record``, in 37 minutes, and a run of the ``levels``
+check alone followed for each top:
+
+.. code-block:: text
+
+   SIGNOFF PASS tl1_bank-base: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+   SIGNOFF PASS tl1_bank-final: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+   SIGNOFF PASS tl1_tag: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+   PASS  levels       2 of 2 items passed, 29 s     (tl1-base, --only levels)
+   PASS  levels       2 of 2 items passed, 26 s     (tl1-final, --only levels)
+
+Their figures equal those of the run at f7d8f80 but for power at the
+workload, 70.2 mW in the base bank partition (70.4 mW before) and
+146.8 mW in the tag partition, which their records wrote. The base top's
+power of 459.9 mW counts each partition with its earlier run's figure. No
+single whole run of the base top has yet given SIGNOFF PASS with every
+level's report current; the next ``make signoff``, which runs the
+partitions ahead of the tops, is that run.
