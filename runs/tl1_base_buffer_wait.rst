@@ -34,14 +34,8 @@ detailed routing 34 ps worse than in the layout of f7d8f80 (ECO input
 -12.9 ps against +21.2 ps). The first ECO round sized 37 cells and put
 strong buffers at seven of ``u_bank1``'s texel pins. The second round read
 -12.1 ps, and its setup repair sized 50 cells to +5.2 ps. For the last
-0.8 ps under its 6 ps margin it then added 2,253 buffers, and 1,734 nets
-were routed again:
-
-.. code-block:: text
-
-   ECO: setup -12.1 ps at SS, 0 pins over their slew limit, 0 clock pins over theirs at TT, 52 hold ends under 3 ps at FF
-          2c |       0 |      50 |        0 |      0 |     0 |    -0.0% |    5.244 |       -0.8 |      1 | u_merge.tex_data\[818\]$_DFF_P_/D
-          4b |       0 |      50 |     2253 |      0 |     0 |    +0.2% |    9.173 |        0.0 |      0 | u_head.head\[35\]$_DFFE_PP_/D
+0.8 ps under its 6 ps margin it then added 2,253 buffers, which took the
+worst end to +9.2 ps by its own reading, and 1,734 nets were routed again.
 
 Routed again through the south band, texel wires among them detoured. One
 hop between two inverters 32 um apart (``rebuffer65868`` to
