@@ -708,7 +708,7 @@ revision, both in the top. The base top was laid out again
 (runs/tl1_base_buffer_wait.rst) and judged by its whole run,
 ``make signoff-whole-tl1-base SIGNOFF_TOPS_APART=1
 SIGNOFF_WHOLE_FLAGS=--record`` (``-j 14``), on the layout that the flow of
-b816843 builds (its routed DEF is byte-identical to the one judged). The
+9a5c775 builds (its routed DEF is byte-identical to the one judged). The
 partitions and the final top were not laid out again: their synthesized
 netlists and routed DEFs equal those of the run above. Every check of the
 sign-off command passed but ``levels``:
