@@ -19,7 +19,7 @@ tl1-base,excepted_endpoints,0
 tl1-base,exceptions,3
 tl1-base,hold_slack_ns,0.00297
 tl1-base,period_ns,0.847
-tl1-base,power_mw,459.898
+tl1-base,power_mw,458.997
 tl1-base,setup_slack_ns,0.007165
 tl1-base,synth_cells,45442
 tl1-base,timed_endpoints,68288
@@ -44,7 +44,7 @@ tl1-final,excepted_endpoints,0
 tl1-final,exceptions,3
 tl1-final,hold_slack_ns,0.003001
 tl1-final,period_ns,0.847
-tl1-final,power_mw,469.822
+tl1-final,power_mw,469.839
 tl1-final,setup_slack_ns,0.048669
 tl1-final,synth_cells,45124
 tl1-final,timed_endpoints,68128
