@@ -9,16 +9,16 @@ are laid out in the same block outline, partition outlines and pin set.
 
 Figures come from synthesis and from the whole sign-off runs of the
 ``make signoff`` from a clean checkout of f7d8f80, and for the base top
-and the partitions' power from their whole runs on the RTL of 462eeb6
-(runs/signoff_runs.rst).
-Every slack through a macro rests on its typical-only timing view with a
+and for power from the whole runs of every level on the RTL of 462eeb6
+(runs/signoff_runs.rst). Every slack through a macro rests on its typical-only timing view with a
 10% derate, so it is an estimate.
 
 Area
 ----
 
-Synthesis at SS, from the flow's synthesis reports. Cells include the macros and the clock gates, the top counts each
-partition as one cell, and logic area leaves out the macros:
+Synthesis at SS, from the flow's synthesis reports. Cells include the
+macros and the clock gates, the top counts each partition as one cell, and
+logic area leaves out the macros:
 
 ============  ===============  =======  =======  ======
 Level         Figure           Base     Final    Change
@@ -102,13 +102,13 @@ paths into the scheduler's pass register and between FIFO head registers.
 =================================  ==========  ==========  ======
 Block figure                       Base        Final       Change
 =================================  ==========  ==========  ======
-power at the workload, mW          459.9       469.8       +2.2%
+power at the workload, mW          459.0       469.8       +2.4%
 top standard cell area, um2        10,791.0    10,948.4    +1.5%
 top wire length, um                1,985,600   1,961,618   -1.2%
 static IR drop, top rail           0.54%       0.48%       -0.06
 =================================  ==========  ==========  ======
 
-The power covers the whole block. Of it, 428.6 mW (base) and 435.6 mW
+The power covers the whole block. Of it, 427.6 mW (base) and 435.6 mW
 (final) are the partitions', as their own runs give them, and the rest is
 the top's own logic.
 

@@ -48,9 +48,12 @@ sign-off command at version 1.6d, rebuilt every level of both revisions to
 GDS, gave SIGNOFF PASS at every level and revision, and every own check
 passed (runs/signoff_runs.rst, "make signoff from a clean checkout at
 f7d8f80"). After the base revision's repair of 462eeb6 the partitions and
-the final top are unchanged, and the base top was laid out again and
-judged by its own whole run and the project's checks (runs/signoff_runs.rst,
-"Base top of 462eeb6"). The README gives the state of that sign-off.
+the final top are unchanged, and the base top was laid out again. The
+partitions' whole runs and then both tops' whole runs on that RTL gave
+SIGNOFF PASS at every level and revision, and the project's checks passed
+on the same layouts (runs/signoff_runs.rst, "Base top of 462eeb6" and
+"Both tops at df04af7"). These were separate runs, not one ``make
+signoff`` from a clean checkout.
 
 ============  ========  ============  ========  =======  =======  =======
 Level         Revision  Verdict       Setup SS  Hold FF  IR drop  Power
@@ -58,16 +61,16 @@ Level         Revision  Verdict       Setup SS  Hold FF  IR drop  Power
 ``tl1_bank``  base      SIGNOFF PASS  +58.5 ps  +3.3 ps  0.47%    70.2 mW
 ``tl1_bank``  final     SIGNOFF PASS  +53.1 ps  +3.2 ps  0.54%    72.2 mW
 ``tl1_tag``   both      SIGNOFF PASS  +50.9 ps  +2.6 ps  0.65%    146.8 mW
-``tl1``       base      see README    +7.2 ps   +3.0 ps  0.54%    459.9 mW
+``tl1``       base      SIGNOFF PASS  +7.2 ps   +3.0 ps  0.54%    459.0 mW
 ``tl1``       final     SIGNOFF PASS  +48.7 ps  +3.0 ps  0.48%    469.8 mW
 ============  ========  ============  ========  =======  =======  =======
 
 Flat timing on the sign-off command's extraction of every level passes at
 every corner in both modes, with setup +0.7 ps (base, at 462eeb6) and
-+47.3 ps (final) at SS and hold +2.6 ps at FF in both. Release 1.0's base top missed flat timing by 1.1 ps of
-setup at SS from ``fill_valid`` into the fill port's clock gate, which the
-router's extraction had put at +4.2 ps; that path now starts beside its
-port. The open items of release 1.0 below hold for this design in kind,
++47.3 ps (final) at SS and hold +2.6 ps at FF in both. Release 1.0's base
+top missed flat timing by 1.1 ps of setup at SS from ``fill_valid`` into
+the fill port's clock gate, which the router's extraction had put at
++4.2 ps; that path now starts beside its port. The open items of release 1.0 below hold for this design in kind,
 and the README gives their present figures. The base top's worst clock
 pin slew at TT is now 38.6 ps (43.8 ps with the clock gates), and no
 level's SLVT share after routing is above 22.7% (the final top).

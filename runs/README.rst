@@ -142,7 +142,8 @@ with the same figures and passed sign-off at every level
 is its present layout. The last three rows are the base top of the RTL of
 462eeb6, recorded in :doc:`tl1_base_buffer_wait`; the "ECO sizing only"
 row is its present layout. The utilization of the first of them was not
-kept.
+kept. Both tops' present layouts passed sign-off in the whole runs at
+df04af7 (:doc:`signoff_runs`).
 
 The rows with fixed scan ports and with the bank's scan ports gathered at
 the lower end of its macro row are recorded in :doc:`tl1_scan_ports` and

@@ -772,7 +772,51 @@ check alone followed for each top:
 Their figures equal those of the run at f7d8f80 but for power at the
 workload, 70.2 mW in the base bank partition (70.4 mW before) and
 146.8 mW in the tag partition, which their records wrote. The base top's
-power of 459.9 mW counts each partition with its earlier run's figure. No
-single whole run of the base top has yet given SIGNOFF PASS with every
-level's report current; the next ``make signoff``, which runs the
-partitions ahead of the tops, is that run.
+power of 459.9 mW counts each partition with its earlier run's figure.
+
+Both tops at df04af7
+--------------------
+
+Both tops' whole runs then ran side by side on the same layouts, after the
+partitions' runs above, so that every level's report was current:
+``make -j2 signoff-whole-tl1-base signoff-whole-tl1-final
+SIGNOFF_WHOLE_FLAGS=--record`` (``-j 7`` each) on a checkout of df04af7.
+
+.. code-block:: text
+
+   PASS  levels       2 of 2 items passed, 0 s
+   SIGNOFF PASS tl1-final: 30 passed; not applicable: frozen, antenna, rebuilt, record
+   PASS  levels       2 of 2 items passed, 0 s
+   SIGNOFF PASS tl1-base: 30 passed; not applicable: frozen, antenna, rebuilt, record
+
+========  ========  =======  =======  =======  =======  ==========  ==========  =====
+Revision  Setup SS  Hold SS  Hold TT  Hold FF  IR drop  Clock pin   Port        Power
+                                                        slew TT     skew        (mW)
+========  ========  =======  =======  =======  =======  ==========  ==========  =====
+base      +7.2      +11.1    +6.3     +3.0     0.54%    38.6 ps     25.5 ps     459.0
+final     +48.7     +14.0    +7.6     +3.0     0.48%    38.1 ps     32.1 ps     469.8
+========  ========  =======  =======  =======  =======  ==========  ==========  =====
+
+Every figure equals the earlier run of the same layout (the base top
+above, the final top at f7d8f80) but power, which now counts the
+partitions' new reports. The worst slew is 318.9 ps in the base top and
+299.9 ps in the final top, against 320 ps. The final top's run took
+1 h 51 min and the base top's 2 h 18 min. Memory and swap together,
+sampled once a minute with ``free``, reached 77.0 GB 42 minutes in. The
+records wrote both tops' rows of ``runs/signoff.csv``.
+
+``make check-flat-timing FLAT_JOBS=2`` then read every level's netlist
+and the parasitics of these runs and passed at every corner in both modes,
+with the figures of the earlier runs of the same layouts:
+
+========  ========  =======  =======  =======
+Revision  Setup SS  Hold SS  Hold TT  Hold FF
+========  ========  =======  =======  =======
+base      +0.7      +11.1    +6.2     +2.6
+final     +47.3     +14.0    +7.6     +2.6
+========  ========  =======  =======  =======
+
+The port skew report, the floorplan and scan target check, scan shift and
+the four-state run read the RTL or the flow's outputs, which are unchanged
+since their runs above (base top) and at f7d8f80 (final top), and were not
+run again.
