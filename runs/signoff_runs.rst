@@ -820,3 +820,17 @@ The port skew report, the floorplan and scan target check, scan shift and
 the four-state run read the RTL or the flow's outputs, which are unchanged
 since their runs above (base top) and at f7d8f80 (final top), and were not
 run again.
+
+A CI run of df04af7 stopped at the equivalence of the base bank partition
+when the machine's disk, then 20 GB free beside two swap files, filled:
+
+.. code-block:: text
+
+   OSError: [Errno 28] No space left on device
+   FAIL equivalence/tl1_bank-base: failed and not listed in signoff/pending
+
+With the swap files removed, ``bash .ci/run`` on a clean clone of cf60582
+(the same design, flow and scripts) passed all 28 steps in 1 h 55 min, and
+its build folder held 21 GB at the end. Its routed DEFs of all five levels
+are byte-identical to the ones judged above. The equivalence check of the
+base bank partition, which had run out of room, took 9 s.
