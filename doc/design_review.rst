@@ -70,8 +70,10 @@ release 1.0.
        pending sector in the fill table. The fill-table entry is held until
        both bank writes retire, and a slot named by an entry is never a
        victim.
-     - bench run ``test=limits`` (fills landing while reads hold a bank of
-       their pair); ``model/murphi/tl1_messages.m`` and ``tl1_pipeline.m``
+     - bench runs ``test=limits`` (fills landing while reads hold a bank of
+       their pair) and ``test=review`` (one-beat hits on sectors that reads
+       kept in the landing queue); ``model/murphi/tl1_messages.m`` and
+       ``tl1_pipeline.m``
    * - R6
      - The texel credit count was kept after the lane merge, five or more
        cycles behind the scheduler, so passes already in flight had no

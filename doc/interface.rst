@@ -162,6 +162,13 @@ banks in the first cycle, from cycle 2 on, in which both of these hold:
 At most one sector leaves a cycle. When several may leave, the entries take
 turns in a fixed ring, starting from the entry after the one that left last.
 
+Under a stream of reads a bank may have no free entry for a long time. A
+sector that is still in the queue in cycle 34 or later, and that is not
+held but cannot leave because one of its banks has no free entry, stops the
+read passes. From the next cycle on TL1 issues no pass that reads a bank
+until no such sector is left, so that the banks write their buffered
+sectors to the macros. Forward passes still go.
+
 The fill's credit is on ``fill_credit`` in the cycle after its sector
 leaves, and in cycle 2 for a fill dropped in cycle 1. At most one credit is
 sent a cycle, and a credit that falls due while others wait follows them. A

@@ -156,6 +156,16 @@ cycle, because a freed entry is loaded again at the following edge at the
 earliest. A forwarded sector therefore leaves at edge 4 at the earliest and
 one that no request waits for at edge 2.
 
+Each entry counts the cycles since it was loaded, up to 32. A bank writes
+only in cycles in which it is not read, so a stream of reads could keep an
+entry waiting for write-buffer space without bound, and a later hit on its
+sector would need a forward pass besides its read pass. An entry that has
+counted 32 and is neither held nor able to leave for want of space sets the
+register ``landing_late``, and while it is set the scheduler issues no read
+pass. The banks then write their oldest entries in the next cycles, and the
+entry leaves in the first cycle in which both its banks have space and the
+ring reaches it.
+
 The fill port keeps, for each bank, the write-buffer space that the bank
 will have in the next cycle. A bank writes its oldest entry to its macro in
 every cycle in which it holds one and its read enable, captured from

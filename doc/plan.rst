@@ -308,4 +308,8 @@ Base revision: no read pass while  A hit on a sector filled 72 cycles earlier, w
 the head waits for a buffered      writes had waited behind reads of every bank of its
 sector                             partition, returned in two beats against the
                                    interface's one-beat rule
+No read pass while a landing-      In the final revision a hit on a sector filled about
+queue sector has waited 32         95 cycles earlier, which reads of its banks had kept
+cycles for write-buffer space      in the landing queue, returned in two beats against
+                                   the interface's one-beat rule
 =================================  =====================================================

@@ -118,6 +118,10 @@ each revision
 a one-beat hit on a sector whose bank writes have   ``review``
 waited since its fill behind reads of every bank
 of its partition, for each partition and sector
+one-beat hits on sectors that reads of every bank   ``review``
+of their partition have kept in the landing queue
+since their fills, for each partition, with one to
+four missing lines a request
 invalidation under traffic                          ``registers``
 a fill with an id that is not outstanding           ``registers``, ``resets``
 ==================================================  ============================
@@ -190,7 +194,8 @@ R4    a sector read in the cycles around its fill, in both  ``review``
       revisions, and a one-beat hit on a sector whose
       writes wait behind a stream of reads
 R5    a fill held in the landing queue while hits keep its  ``review``, message
-      banks busy                                            model
+      banks busy, and one-beat hits on sectors that reads   model
+      kept there since their fills
 R6    the filter withholding credits at random, no beat     ``limits``, every run
       without a credit
 R7    resets from random start states, four-state run, AXI  ``resets``, ``xcheck``,

@@ -162,6 +162,7 @@ module tl1
   logic [SLOT_BITS-1:0]                         arrival_slot;
   logic [1:0]                                   arrival_sector;
   logic [LANDING_DEPTH-1:0]                     landing_claimed;
+  logic                                         landing_late;
   logic [LANDING_DEPTH-1:0]                     landing_reading;
   logic [LANDING_BITS-1:0]                      read_entry;
   logic [255:0]                                 read_data;
@@ -422,6 +423,7 @@ module tl1
     .arrival_slot      (arrival_slot),
     .arrival_sector    (arrival_sector),
     .landing_claimed   (landing_claimed),
+    .landing_late      (landing_late),
     .ps_valid          (ps_valid),
     .ps_lane_word      (ps_lane_word),
     .ps_lane_select    (ps_lane_select),
@@ -521,6 +523,7 @@ module tl1
     .arrival_slot   (arrival_slot),
     .arrival_sector (arrival_sector),
     .landing_hold   (landing_claimed | landing_reading),
+    .landing_late   (landing_late),
     .read_entry     (read_entry),
     .read_data      (read_data),
     .wr_valid       (wr_valid),

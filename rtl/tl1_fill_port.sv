@@ -35,6 +35,7 @@ module tl1_fill_port
   output logic [SLOT_BITS-1:0]                        arrival_slot,
   output logic [1:0]                                  arrival_sector,
   input  logic [LANDING_DEPTH-1:0]                    landing_hold,
+  output logic                                        landing_late,
   input  logic [$clog2(LANDING_DEPTH)-1:0]            read_entry,
   output logic [255:0]                                read_data,
 
@@ -50,6 +51,8 @@ module tl1_fill_port
 );
 
   localparam int LANDING_BITS = $clog2(LANDING_DEPTH);
+  localparam int PATIENCE = 32;
+  localparam int AGE_BITS = $clog2(PATIENCE + 1);
   localparam int SPACE_BITS = $clog2(WB_DEPTH + 1);
   localparam int OWED_BITS = $clog2(LANDING_DEPTH + 3);
   localparam int PART_LOW = WAY_BITS;
@@ -77,6 +80,8 @@ module tl1_fill_port
   logic [FILL_ID_BITS-1:0]               send_id;
   logic [255:0]                          send_data;
   logic [LANDING_DEPTH-1:0]              eligible;
+  logic [LANDING_DEPTH-1:0]              stalled;
+  logic [LANDING_DEPTH-1:0]              landing_old;
   logic [LANDING_DEPTH-1:0]              eligible_ahead;
   logic [LANDING_DEPTH-1:0]              send_pick;
   logic [LANDING_BITS-1:0]               send_index;
@@ -197,6 +202,19 @@ module tl1_fill_port
         landing_valid[entry] <= (landing_valid[entry] && !send_pick[entry]) || landing_load[entry];
       end
     end
+
+    // cycles in the queue, up to the patience
+    logic [AGE_BITS-1:0] age;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n || landing_load[entry]) begin
+        age <= '0;
+      end else if (age != AGE_BITS'(PATIENCE)) begin
+        age <= age + 1'b1;
+      end
+    end
+
+    assign landing_old[entry] = age == AGE_BITS'(PATIENCE);
   end
 
   assign read_data = landing_data[read_entry];
@@ -262,6 +280,18 @@ module tl1_fill_port
                                && ((entry_banks[entry] & ~room[partition]) == '0);
     end
     assign eligible[entry] = landing_valid[entry] && !landing_hold[entry] && (|fits);
+    assign stalled[entry] = landing_valid[entry] && !landing_hold[entry] && !(|fits);
+  end
+
+  // a bank retires a buffered write only in a cycle without a read, so under a stream of reads a
+  // sector could wait in the queue without bound. One that has waited PATIENCE cycles without room
+  // stops the read passes until it has room, and the banks then retire their writes.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      landing_late <= 1'b0;
+    end else begin
+      landing_late <= |(stalled & landing_old);
+    end
   end
 
   assign eligible_ahead = eligible & ~((LANDING_DEPTH'(1) << send_pointer) - 1'b1);

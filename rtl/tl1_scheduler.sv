@@ -33,6 +33,7 @@ module tl1_scheduler
   input  logic [SLOT_BITS-1:0]                        arrival_slot,
   input  logic [1:0]                                  arrival_sector,
   output logic [LANDING_DEPTH-1:0]                    landing_claimed,
+  input  logic                                        landing_late,
 
   output logic                                        ps_valid,
   output logic [LANES-1:0][WORD_BITS-1:0]             ps_lane_word,
@@ -95,6 +96,7 @@ module tl1_scheduler
   logic [LINES-1:0][SECTORS-1:0]             blocked;
   logic [LINES-1:0][SECTORS-1:0]             buffered;
   logic                                      buffer_wait;
+  logic                                      read_hold;
   logic [KEYS-1:0][BANKS-1:0]                candidate;
   logic [KEYS-1:0][BANKS-1:0]                selected;
   logic [KEYS-1:0][BANKS-1:0]                read_cell;
@@ -111,6 +113,7 @@ module tl1_scheduler
   logic [LANES-1:0]                          read_lanes;
   logic [LANES-1:0]                          forward_served;
   logic                                      any_candidate;
+  logic                                      any_waiting;
   logic                                      none_requested;
   logic                                      last;
   logic                                      issue;
@@ -267,6 +270,9 @@ module tl1_scheduler
 
   assign buffer_wait = |(waiting_sector & buffered);
 
+  // no read pass either while the fill port has a sector that reads have long kept from its banks
+  assign read_hold = buffer_wait || landing_late;
+
   for (genvar key = 0; key < KEYS; key++) begin : g_candidate
     for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
       assign candidate[key][bank] = waiting[key][bank] && !blocked[key_line(key)][sector_of[key][bank]];
@@ -308,7 +314,7 @@ module tl1_scheduler
   end
 
   // served lanes
-  assign read_cell = (forward_any || buffer_wait) ? '0 : selected;
+  assign read_cell = (forward_any || read_hold) ? '0 : selected;
 
   always_comb begin
     read_lanes = '0;
@@ -348,9 +354,10 @@ module tl1_scheduler
   end
 
   assign any_candidate = |candidate;
+  assign any_waiting = |waiting;
   assign none_requested = !(|requested);
-  assign last = forward_any ? &forward_covered : &read_covered;
-  assign issue = head_valid && credit_ok && (forward_any || (any_candidate && !buffer_wait) || (first && none_requested));
+  assign last = forward_any ? &forward_covered : (&read_covered && !(landing_late && any_waiting));
+  assign issue = head_valid && credit_ok && (forward_any || (any_candidate && !read_hold) || (first && none_requested));
   assign advance = issue && last;
   assign head_free = !head_valid || advance;
 

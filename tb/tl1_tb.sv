@@ -1121,6 +1121,9 @@ module tl1_tb;
     buffered_sector_hits();
     quiesce();
     check_registers();
+    landed_sector_hits();
+    quiesce();
+    check_registers();
   endtask
 
   // a one-beat hit on a sector whose bank writes have waited behind reads of every bank of its
@@ -1203,6 +1206,129 @@ module tl1_tb;
         push(one_beat_line(pressure[k % 4]));
       end
       wait_drained(4000);
+    end
+  endtask
+
+  // one-beat hits on sectors that have stayed in the landing queue since their fills. A bank
+  // retires a buffered write only in a cycle without a read, and reads of every bank of the
+  // partition in every cycle keep most of the sectors missed on one pair of banks in the queue.
+  // Each variant takes another partition and sector, with requests of one to four missing lines.
+  task automatic landed_sector_hits();
+    logic [31:0] base;
+    int groups [4][$];
+    base = 32'h0B1A_0000;
+    groups = '{'{1, 1, 1, 1, 1}, '{2, 2, 2}, '{4, 3}, '{1, 3, 4}};
+    l2_delay_min = 0;
+    l2_delay_max = 2;
+    filter_buffers = TEX_CREDIT_MAX;
+    filter_return_min = 1;
+    filter_return_max = 1;
+    wait_cycles(20);
+    for (int variant = 0; variant < 4; variant++) begin
+      int partition;
+      int sector;
+      int count;
+      int filled;
+      int start;
+      int earlier;
+      logic [38:0] first;
+      logic [38:0] second;
+      logic [38:0] others [4];
+      logic [38:0] lines [8];
+      request_t pressure;
+      partition = variant;
+      sector = (variant + 1) % 4;
+      first = line_of(partition + 4 * 20, tag_of(variant, base));
+      second = line_of(partition + 4 * 21, tag_of(variant, base));
+      push(whole_line(first, 0));
+      push(whole_line(second, 0));
+      for (int k = 0; k < 4; k++) begin
+        others[k] = line_of(k + 4 * 22, tag_of(variant, base));
+        if (k != partition) begin
+          push(whole_line(others[k], 0));
+        end
+      end
+      foreach (lines[k]) begin
+        lines[k] = line_of(partition + 4 * (23 + k), tag_of(16 + 8 * variant + k, base));
+      end
+      wait_drained(4000);
+      wait_cycles(64);
+
+      // two passes, each reading every bank
+      new_draft();
+      draft_line(0, first);
+      draft_line(1, second);
+      for (int lane = 0; lane < LANES; lane++) begin
+        draft_lane(lane, lane / 16, 4 * (lane % tl1_pkg::BANKS));
+      end
+      pressure = draft;
+
+      // reads one request a cycle, then the misses among them
+      earlier = fills_seen;
+      start = cycle;
+      while (cycle - start < 40) begin
+        if (directed_requests.size() < 4) begin
+          push(pressure);
+        end
+        @(negedge clk);
+      end
+      count = 0;
+      foreach (groups[variant][g]) begin
+        new_draft();
+        for (int line = 0; line < groups[variant][g]; line++) begin
+          draft_line(line, lines[count + line]);
+          for (int word = 0; word < 8; word++) begin
+            draft_lane(8 * line + word, line, 8 * sector + word);
+          end
+        end
+        count += groups[variant][g];
+        push(draft);
+        repeat (1 + below(3)) begin
+          push(pressure);
+        end
+      end
+      while (fills_seen - earlier < count && cycle - start < 2000) begin
+        if (directed_requests.size() < 4) begin
+          push(pressure);
+        end
+        @(negedge clk);
+      end
+      if (fills_seen - earlier < count) begin
+        fail($sformatf("landed sector case: %0d of %0d fills", fills_seen - earlier, count));
+      end
+      filled = cycle;
+      while (cycle - filled < 72) begin
+        if (directed_requests.size() < 4) begin
+          push(pressure);
+        end
+        @(negedge clk);
+      end
+
+      // each missed line on its sector, and a present line in each other partition
+      earlier = one_beat_requests;
+      for (int k = 0; k < count; k++) begin
+        new_draft();
+        for (int line = 0; line < 4; line++) begin
+          draft_line(line, (line == partition) ? lines[k] : others[line]);
+        end
+        for (int lane = 0; lane < LANES; lane++) begin
+          if (lane % 4 == 3) begin
+            draft_lane(lane, partition, 8 * sector + lane / 4);
+          end else begin
+            draft_lane(lane, (partition + 1 + lane % 4) % 4, lane % (4 * tl1_pkg::BANKS));
+          end
+        end
+        push(draft);
+        push(pressure);
+      end
+      for (int k = 0; k < 16; k++) begin
+        push(pressure);
+      end
+      wait_drained(4000);
+      if (one_beat_requests - earlier != count) begin
+        fail($sformatf("landed sector case, partition %0d: %0d of %0d requests judged as one-beat hits",
+                       partition, one_beat_requests - earlier, count));
+      end
     end
   endtask
 

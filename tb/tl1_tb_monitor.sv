@@ -375,6 +375,9 @@ module tl1_tb_monitor
         fail($sformatf("request %0d, a hit with an empty FIFO and no conflict, took %0d cycles", r.id, latency));
       end
     end
+    if (r.one_beat && !r.missed && r.requested != 0) begin
+      one_beat_requests++;
+    end
     if (r.one_beat && !r.missed && r.requested != 0 && r.beats != 1) begin
       fail($sformatf("request %0d, a hit with no bank conflict, returned in %0d beats", r.id, r.beats));
     end

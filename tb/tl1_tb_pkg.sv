@@ -155,6 +155,7 @@ package tl1_tb_pkg;
   int worst_forward_latency = 0;
   int hit_latency_samples = 0;
   int forward_latency_samples = 0;
+  int one_beat_requests = 0;
 
   // the first acceptance after a reset: the cycle after rst_n of the first request and of the
   // start of the clk_axi cycle of the first AXI address or data, and the clk_axi cycle after

@@ -92,6 +92,7 @@ module tl1_top_tb;
   logic [SLOT_BITS-1:0]                         arrival_slot;
   logic [1:0]                                   arrival_sector;
   logic [LANDING_DEPTH-1:0]                     landing_claimed;
+  logic                                         landing_late;
   logic [LANDING_DEPTH-1:0]                     landing_reading;
   logic [LANDING_BITS-1:0]                      read_entry;
   logic [255:0]                                 read_data;
@@ -176,6 +177,7 @@ module tl1_top_tb;
     .arrival_slot      (arrival_slot),
     .arrival_sector    (arrival_sector),
     .landing_claimed   (landing_claimed),
+    .landing_late      (landing_late),
     .ps_valid          (ps_valid),
     .ps_lane_word      (ps_lane_word),
     .ps_row            (ps_row),
@@ -256,6 +258,7 @@ module tl1_top_tb;
     .arrival_slot   (arrival_slot),
     .arrival_sector (arrival_sector),
     .landing_hold   (landing_claimed | landing_reading),
+    .landing_late   (landing_late),
     .read_entry     (read_entry),
     .read_data      (read_data),
     .wr_valid       (wr_valid),
