@@ -400,8 +400,11 @@ as a read that never drains. Five mutants survive, and none of them can be
 seen at the block's ports. The numbers are those of the fixed draw, the
 same in both revisions except where given. The ``tl1`` numbers are those of
 the draw on the RTL of commit 462eeb6, whose new scheduler and fill-table
-lines renumbered the draw, and the mutant runs of ``tl1_bank`` (base) and
-``tl1_tag`` with the bench of commit a5beb3c gave the same verdicts.
+lines renumbered the draw. The draw on the RTL of commit 836fd0b, with the
+fill port's landing wait, catches the same 29 of 30 and 18 of 20 in both
+revisions and leaves the same three survivors. The mutant runs of
+``tl1_bank`` (base) and ``tl1_tag`` with the bench of commit a5beb3c gave
+the same verdicts.
 
 - ``tl1`` 21, the status block's ``!table_empty`` term. The top's fill
   table holds an entry only from two cycles after the tag partition

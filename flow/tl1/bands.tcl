@@ -1,6 +1,14 @@
 # the south band holds the lane merge and the last stage of the forward path: their registers and the logic
 # that feeds them or the texel port; every other cell of the top goes to the north band
 set south_registers {u_merge.* u_forward.south_* u_forward.u_south_gate.*}
+
+# In the base top the scheduler's tex_credit register, in the north band, took the port's 340 ps budget and
+# some 430 ps of wire across the block in one cycle and missed setup by 7 ps at SS, so there it stands in the
+# south band beside its port and the long wire lies on its output side. The final top meets the path in the
+# north band, and with the register moved its texel wires from u_bank1 came out of routing 223 ps late.
+if {$::env(REV) eq "base"} {
+  lappend south_registers u_scheduler.credit_input*
+}
 set south_wiring 25.0
 
 set block [ord::get_db_block]
