@@ -225,6 +225,15 @@ arrival, while the gate is clocked about 220 ps before that mean so that
 its registers come out with the others. That leaves about 70 ps for the
 enable's wire, which a gate 216 um from the port missed by 20 to 30 ps.
 
+In the base top the scheduler's ``tex_credit`` register and its input gate
+stand in the south band beside the port. In the north band one cycle held
+the port's 340 ps budget and about 430 ps of repeated wire across the
+block, 7 ps short at SS, while beside the port the long wire lies on the
+register's output, which has the whole cycle to the credit counter. The
+final top keeps the register in the north band, where its layout meets the
+path. Moved there as well, it left the final top's texel wires from
+``u_bank1`` 227 ps late after detailed routing.
+
 A net from one band to the other, such as the forward path's sector
 register into the forward select, would cross both bank rows on about
 280 um of M7, which at the sign-off extraction's 3.7 kohm and 64 fF gives

@@ -12,18 +12,18 @@ tl1-base,bench_fill_stream_sectors_per_cycle,0.766
 tl1-base,bench_forward_latency_cycles,8
 tl1-base,bench_hit_latency_cycles,13
 tl1-base,bench_hit_texels_per_cycle,32
-tl1-base,cell_area_um2,10791
+tl1-base,cell_area_um2,11361.4
 tl1-base,core_area_um2,167212
 tl1-base,die_area_um2,168098
 tl1-base,excepted_endpoints,0
 tl1-base,exceptions,3
-tl1-base,hold_slack_ns,0.00297
+tl1-base,hold_slack_ns,0.003048
 tl1-base,period_ns,0.847
-tl1-base,power_mw,458.997
-tl1-base,setup_slack_ns,0.007165
-tl1-base,synth_cells,45442
-tl1-base,timed_endpoints,68288
-tl1-base,wire_length_um,1.9856e+06
+tl1-base,power_mw,462.404
+tl1-base,setup_slack_ns,0.012874
+tl1-base,synth_cells,45976
+tl1-base,timed_endpoints,68533
+tl1-base,wire_length_um,2.01982e+06
 tl1-final,aspect_height_width,0.891791
 tl1-final,aspect_width_height,1.12134
 tl1-final,bench_fill_burst_cycles_miss_order,32
@@ -37,18 +37,18 @@ tl1-final,bench_fill_stream_sectors_per_cycle,0.766
 tl1-final,bench_forward_latency_cycles,8
 tl1-final,bench_hit_latency_cycles,13
 tl1-final,bench_hit_texels_per_cycle,32
-tl1-final,cell_area_um2,10948.4
+tl1-final,cell_area_um2,11076.8
 tl1-final,core_area_um2,167212
 tl1-final,die_area_um2,168098
 tl1-final,excepted_endpoints,0
 tl1-final,exceptions,3
-tl1-final,hold_slack_ns,0.003001
+tl1-final,hold_slack_ns,0.00304
 tl1-final,period_ns,0.847
-tl1-final,power_mw,469.839
-tl1-final,setup_slack_ns,0.048669
-tl1-final,synth_cells,45124
-tl1-final,timed_endpoints,68128
-tl1-final,wire_length_um,1.96162e+06
+tl1-final,power_mw,468.943
+tl1-final,setup_slack_ns,0.006412
+tl1-final,synth_cells,44811
+tl1-final,timed_endpoints,68373
+tl1-final,wire_length_um,1.99503e+06
 tl1_bank-base,bench_fill_sectors_per_cycle,1
 tl1_bank-base,bench_forward_latency_cycles,8
 tl1_bank-base,bench_hit_latency_cycles,13
